@@ -1,0 +1,466 @@
+Zoanthid-DSM interface
+======================
+
+This note gives every port and register of ``dsm_top`` and of the hardened
+lane ``dsm_lane``, and the rules that a testbench or an integrator needs at
+each of them. Cycle counts are in clk_core cycles unless another clock is
+named. The behaviour behind the ports is in the specification.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 54
+
+   * - port
+     - dir
+     - clock
+     - description
+   * - ``clk_core``
+     - in
+     -
+     - 1.0625 GHz main clock (period 0.941 ns)
+   * - ``core_rst_n``
+     - in
+     - async
+     - clk_core domain reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - clk_cfg domain reset, active low
+   * - ``clk_cfg_out``
+     - out
+     -
+     - forwarded clk_cfg (clk_core divided by 2) for the AXI4-Lite master
+   * - ``s_axis_tdata[127:0]``
+     - in
+     - clk_core
+     - one 16-bit two's-complement sample per lane, lane k in bits
+       ``[16k+15:16k]``
+   * - ``s_axis_tvalid``
+     - in
+     - clk_core
+     - AXI4-Stream valid
+   * - ``s_axis_tready``
+     - out
+     - clk_core
+     - AXI4-Stream ready, driven straight from a flop
+   * - ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, ``s_axil_awready``
+     - in/out
+     - clk_cfg
+     - AXI4-Lite write address channel
+   * - ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``,
+       ``s_axil_wready``
+     - in/out
+     - clk_cfg
+     - AXI4-Lite write data channel
+   * - ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``
+     - out/in
+     - clk_cfg
+     - AXI4-Lite write response channel
+   * - ``s_axil_araddr[11:0]``, ``s_axil_arvalid``, ``s_axil_arready``
+     - in/out
+     - clk_cfg
+     - AXI4-Lite read address channel
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``,
+       ``s_axil_rready``
+     - out/in
+     - clk_cfg
+     - AXI4-Lite read data channel
+   * - ``irq``
+     - out
+     - clk_cfg
+     - level interrupt, active high
+   * - ``clk_tx0`` .. ``clk_tx7``
+     - in
+     -
+     - SerDes word clocks, 531.25 MHz, asynchronous to clk_core and to each other
+   * - ``tx0_rst_n`` .. ``tx7_rst_n``
+     - in
+     - async
+     - clk_txK domain resets, active low
+   * - ``tx0_data[7:0]`` .. ``tx7_data[7:0]``
+     - out
+     - clk_txK
+     - SerDes data, bit 0 is the earliest bit on the line
+   * - ``scan_clk``
+     - in
+     -
+     - 250 MHz shift clock
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 selects scan_clk on every clock mux
+   * - ``scan_en``
+     - in
+     - static
+     - 1 shifts the chains and forces every clock gate on
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - in/out
+     - scan_clk
+     - chain heads and tails, listed under Scan chains
+
+AXI4-Stream ingest
+------------------
+
+A transfer happens at a rising clk_core edge at which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. Every transfer carries one sample for each of
+the eight lanes, and sample n of the stream is sample n of every lane.
+
+``s_axis_tready`` is high in at most every other cycle, so at most one beat is
+taken every two cycles. It is low while ``core_rst_n`` or the core reset
+synchronizer holds the clk_core domain in reset, and low while any lane has no
+free sample slot for its next block. The source may hold ``s_axis_tvalid``
+high with the same data for as long as it likes, and may drop it between
+beats. TKEEP, TLAST and TUSER are not used.
+
+Inputs are timed at the sender's flops, whose clk_core insertion matches
+ours. They change no earlier than 60 ps and settle by 420 ps after clk_core at
+those flops. ``s_axis_tready`` has an output delay of 470 ps.
+
+AXI4-Lite control port
+----------------------
+
+The port follows AXI4-Lite with a 32-bit data bus and a 12-bit byte address.
+AWPROT and ARPROT are not provided. ``s_axil_wstrb`` is ignored and every
+write replaces the whole register. The slave takes one transaction at a time.
+When a write (address and data both valid) and a read are offered in the same
+cycle, the write is taken first, so a read that follows a write to the same
+address returns the written value.
+
+The master must clock its flops from ``clk_cfg_out`` so that they are clocked
+420 ps after clk_core at our clk_core pin, which is the mean arrival of
+clk_cfg at our own registers. ``clk_cfg_out`` is tapped at the root of the
+clk_cfg tree and reaches the pin between 150 ps and 250 ps after clk_core, so
+the master adds 170 ps to 270 ps of its own insertion. Inputs and outputs
+have budgets of 850 ps against that 420 ps arrival.
+
+Responses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address range
+     - condition
+     - response
+   * - ``0x000`` .. ``0x0FF``
+     - always
+     - OKAY
+   * - ``0x100`` .. ``0x7FF``
+     - clk_core domain out of reset
+     - OKAY
+   * - ``0x100`` .. ``0x7FF``
+     - clk_core domain in reset when the access is taken or before it ends
+     - SLVERR, read data 0, write lost
+   * - any unlisted address
+     - always
+     - OKAY, read data 0, write ignored
+
+A core reset alone never stops the AXI4-Lite port. An access to the clk_core
+range that is under way when the core reset is asserted ends with SLVERR,
+and no access is lost or left without a response.
+
+Global registers (clk_cfg domain)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 12 48
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x44534D01``
+     - block identifier
+   * - ``0x004``
+     - ``RELEASE_LATENCY``
+     - RW
+     - 1280
+     - ``[10:0]`` release latency L in clk_core cycles
+   * - ``0x008``
+     - ``IRQ_STATUS``
+     - RO
+     - 0
+     - ``[7:0]`` lane k interrupt level, ``[15:8]`` lane k late-block flag
+       (cleared through ``LATE_COUNT``)
+   * - ``0x00C``
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - ``[15:0]`` enables for the bits of ``IRQ_STATUS``
+   * - ``0x010``
+     - ``CORE_STATUS``
+     - RO
+     - 0
+     - ``[0]`` clk_core domain out of reset
+
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+``RELEASE_LATENCY`` must only be changed while no stream is running (after a
+core reset and before the first beat), because every block in flight is timed
+with it. L must satisfy ``(L + 136) / 128 <= 2 * SUBMODS`` and L >= 700.
+
+Top clk_core registers
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 8 46
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x100 + 4k``
+     - ``LATE_COUNT`` (lane k)
+     - RC
+     - 0
+     - ``[15:0]`` blocks of lane k that were not complete at their release
+       time, saturating; a read returns the count and clears it and the late
+       flag of lane k
+
+RC registers are cleared by a read. An event in the same cycle as the
+clearing read is counted after the clear, so it is never lost.
+
+Lane registers (clk_core domain)
+--------------------------------
+
+Lane k occupies ``0x400 + 0x80 * k`` to ``0x47F + 0x80 * k``, with the
+register at offset ``4 * i`` at lane register index i.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 12 50
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x00``
+     - ``GAIN0``
+     - RW
+     - ``0x800``
+     - ``[11:0]`` gain at step 0, unsigned with 11 fraction bits
+   * - ``0x04``
+     - ``GAIN1``
+     - RW
+     - ``0x600``
+     - gain at step 1
+   * - ``0x08``
+     - ``GAIN2``
+     - RW
+     - ``0x400``
+     - gain at step 2
+   * - ``0x0C``
+     - ``GAIN3``
+     - RW
+     - ``0x300``
+     - gain at step 3
+   * - ``0x10``
+     - ``SOFT_LIMIT``
+     - RW
+     - see specification
+     - ``[15:0]`` soft limit, in units of each state's limit step
+   * - ``0x14``
+     - ``HARD_LIMIT``
+     - RW
+     - see specification
+     - ``[15:0]`` hard limit, in the same units
+   * - ``0x18``
+     - ``REPLAY_COUNT``
+     - RC
+     - 0
+     - ``[15:0]`` replays admitted, saturating
+   * - ``0x1C``
+     - ``LOOP_RESET_COUNT``
+     - RC
+     - 0
+     - ``[15:0]`` loop resets, saturating
+   * - ``0x20``
+     - ``BLOCK_COUNT``
+     - RC
+     - 0
+     - ``[15:0]`` blocks whose final pass ended, saturating
+   * - ``0x24``
+     - ``STATUS``
+     - W1C
+     - 0
+     - ``[0]`` a replay was admitted, ``[1]`` a loop reset happened,
+       ``[2]`` a replay was refused for lack of time
+   * - ``0x28``
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - ``[2:0]`` enables for ``STATUS``
+
+The lane interrupt level is ``|(STATUS & IRQ_ENABLE)``. Gains and limits are
+read by every sub-modulator at the start of each pass attempt, so a write
+takes effect at the next attempt. Unlisted lane offsets read 0 and ignore
+writes.
+
+SerDes ports
+------------
+
+Each lane sends 8 bits per clk_txK cycle. Bit 0 of ``txK_data`` is the
+earliest bit on the line. A modulated word of 64 bits goes out over eight
+cycles, bits ``[7:0]`` first. When no word is ready the lane sends the idle
+byte ``0x55``, which is also the value during reset. Outputs are timed
+against the clk_txK pin with a setup of 660 ps and a hold of 40 ps at the
+SerDes.
+
+Reset ports
+-----------
+
+Every reset port is asynchronous and active low, and is synchronized inside
+the block. Minimum assertion lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - minimum low time
+     - what it resets
+   * - ``core_rst_n``
+     - 16 clk_core cycles and 4 cycles of every clk_txK
+     - ingest, sample and release buffers, the clk_core logic of every lane
+   * - ``cfg_rst_n``
+     - 16 clk_core cycles
+     - the clk_cfg divider, the AXI4-Lite slave and the global registers
+   * - ``txK_rst_n``
+     - 4 clk_txK cycles and 8 clk_core cycles
+     - the clk_txK side of lane K's gearbox
+
+A port whose logic is in reset accepts nothing: ``s_axis_tready`` is low
+during a core reset, and the AXI4-Lite channels give no ready during a cfg
+reset. The first access may be offered in the first cycle after the reset
+port rises.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - top clk_core registers
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - top clk_cfg registers
+   * - ``scan_in[2+2k]`` to ``scan_out[2+2k]``
+     - lane k clk_core registers
+   * - ``scan_in[3+2k]`` to ``scan_out[3+2k]``
+     - lane k clk_tx register
+
+In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and every flop is
+clocked by ``scan_clk`` through its domain's clock mux. In the ``func`` mode
+both are 0.
+
+Lane ports
+----------
+
+``dsm_lane`` is hardened once and placed eight times. Every port but the
+clocks, ``tx_rst_n``, ``tx_data`` and the scan ports is on clk_core and is
+registered on both sides of the lane boundary. A value driven from a flop in
+the top in cycle c is seen by a lane register at the end of cycle c, and the
+lane logic acts on it in cycle c+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 6 56
+
+   * - group
+     - port
+     - dir
+     - description
+   * - clock
+     - ``clk_core``, ``core_reset``
+     - in
+     - clk_core after the top's scan mux, and the synchronized core reset,
+       active high
+   * - smp
+     - ``smp_req_valid``, ``smp_req_slot[3:0]``, ``smp_req_word[4:0]``,
+       ``smp_req_tag[2:0]``
+     - out
+     - sample word request: slot, word index 0 to 16, and the number of the
+       requesting sub-modulator
+   * - smp
+     - ``smp_rsp_valid``, ``smp_rsp_data[63:0]``, ``smp_rsp_tag[2:0]``
+     - in
+     - sample word response, with the tag of its request
+   * - blk
+     - ``blk_ready_valid``, ``blk_ready_slot[3:0]``, ``blk_ready_num[3:0]``
+     - in
+     - block k is complete in its sample slot; block number modulo 16
+   * - blk
+     - ``blk_latency[10:0]``
+     - in
+     - release latency L, static while streams run
+   * - blk
+     - ``blk_free_valid``, ``blk_free_slot[3:0]``
+     - out
+     - the final pass of the block in this slot has ended, so the slot is free
+   * - bits
+     - ``bits_valid``, ``bits_data[63:0]``, ``bits_num[3:0]``,
+       ``bits_word[2:0]``
+     - out
+     - a finished bit word of block ``bits_num``, word index 0 to 7
+   * - rel
+     - ``rel_valid``, ``rel_data[63:0]``
+     - in
+     - a released word for the gearbox FIFO
+   * - rel
+     - ``rel_credit``
+     - out
+     - one gearbox FIFO entry was freed (one pulse per entry)
+   * - rel
+     - ``rel_tx_reset``
+     - out
+     - the gearbox is held in reset (either side); the release buffer
+       discards due blocks while it is high
+   * - cfg
+     - ``cfg_valid``, ``cfg_write``, ``cfg_addr[4:0]``, ``cfg_wdata[31:0]``
+     - in
+     - register access strobe, one cycle per access, lane register index
+   * - cfg
+     - ``cfg_rdata[31:0]``
+     - out
+     - read data, valid two cycles after ``cfg_valid`` is high on the port,
+       held until the next access
+   * - irq
+     - ``irq_level``
+     - out
+     - lane interrupt level
+   * - tx
+     - ``clk_tx``, ``tx_rst_n``
+     - in
+     - SerDes clock and its raw reset
+   * - tx
+     - ``tx_data[7:0]``
+     - out
+     - SerDes data on clk_tx
+   * - scan
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[1:0]``,
+       ``scan_out[1:0]``
+     - in/out
+     - chain 0 is the lane's clk_core registers, chain 1 its clk_tx registers
+
+Rules at the lane ports:
+
+- The lane keeps at most four sample word requests outstanding. A request
+  is outstanding from the cycle it is driven until its response is seen. The
+  top answers every request within 12 cycles, in request order.
+- ``blk_ready_valid`` pulses once per block, in block order. ``blk_free_valid``
+  pulses once per block, but blocks can end out of order.
+- Bit words of one block can arrive in any order and can be sent again by a
+  replay. Word 7 is sent exactly once per block, last, after its final pass.
+- The release buffer starts with four credits. It sends a word only while it
+  holds a credit, and gets one back with each ``rel_credit`` pulse. When
+  ``rel_tx_reset`` falls it sets its credits to four again.

@@ -1,0 +1,165 @@
+Zoanthid-DSM specification
+==========================
+
+Zoanthid-DSM is the eight-lane, seventh-order one-bit delta-sigma modulator
+of an optical fronthaul transmitter. Each lane turns one antenna's 16-bit IF
+samples into a 4.25 Gb/s one-bit stream for its SerDes. The block runs at
+1.0625 GHz (clk_core) and is built in ASAP7 as two levels: ``dsm_lane``,
+hardened once and placed eight times, and ``dsm_top``, which holds the lanes,
+the 16 SRAMs and the shared logic. Ports and registers are in the interface
+note.
+
+Data flow and rates
+-------------------
+
+One AXI4-Stream beat carries one sample for each lane, and the source offers
+at most one beat every two cycles. A lane therefore takes 0.5 samples a
+cycle, and 8x interpolation gives the 4 bits a cycle that its SerDes takes
+(8 bits per clk_tx cycle at half the clk_core rate).
+
+Samples are cut into blocks of 64. Each complete block is dispatched to the
+first idle sub-modulator of its lane. A pass modulates four warm-up samples
+(the last four of the previous block) and the 64 samples of the block, so it
+runs 68 x 8 = 544 loop cycles and keeps the last 512 bits. The first 32 bits
+are discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - N = 5
+     - N = 6
+     - N = 7
+   * - capacity, bits per cycle (N x 512 / 544)
+     - 4.71
+     - 5.65
+     - 6.59
+   * - sub-modulator cycles per block at line rate (N x 128)
+     - 640
+     - 768
+     - 896
+   * - spare cycles per block, and sustained replays per block
+     - 96, 0.18
+     - 224, 0.41
+     - 352, 0.65
+   * - sample slots (2N)
+     - 10
+     - 12
+     - 14
+   * - default release latency L
+     - 1,024
+     - 1,280
+     - 1,536
+
+The lane parameter ``SUBMODS`` (N) is 6.
+
+Block timing
+------------
+
+Every block event is tied to a fixed cycle, so the reference model can follow
+the RTL cycle by cycle. Cycles are clk_core cycles. "In cycle c" means that a
+register holds the value during cycle c, after the edge that starts it.
+
+Sample buffer (top)
+~~~~~~~~~~~~~~~~~~~
+
+- A lane sample word holds four samples, the lowest-numbered one in bits
+  ``[15:0]``. A slot holds 17 words: word 0 holds the warm-up samples -4 to -1
+  and word w (1 to 16) holds samples 4(w-1) to 4(w-1)+3 of the block.
+- Slot s occupies sample RAM words ``17 s`` to ``17 s + 16``.
+- R(k) is the cycle in which the sample RAM write of word 16 of block k
+  happens. In cycle R(k)+1 the sample buffer allocates the slot for block
+  k+1 (the lowest free slot) and writes word 16 of block k again as word 0 of
+  that slot. After reset the first slot is slot 0, and its word 0 is written
+  with zeros in the first cycle after reset.
+- If no slot is free in cycle R(k)+1 the copy waits until one is, and the
+  ingest takes no beat until the copy is written.
+- ``blk_ready_valid`` with the slot and block number of block k is high on
+  the lane port in cycle R(k)+1. The block number counts from 0 after reset,
+  modulo 16.
+- A slot becomes free in the cycle after ``blk_free_valid`` for it is seen by
+  the top register, that is two cycles after the lane drives it.
+
+Lane scheduler
+~~~~~~~~~~~~~~
+
+- The lane registers ``blk_ready_valid`` and puts block k into a pending FIFO
+  of depth 2N. Block k can be dispatched from cycle R(k)+2 on.
+- In each cycle in which the FIFO is not empty and a sub-modulator is idle,
+  the oldest block is dispatched to the idle sub-modulator with the lowest
+  number. This cycle is the dispatch cycle D. One block is dispatched per
+  cycle at most.
+- The remaining time of block k in cycle c is T(k) - c, where
+  T(k) = R(k) + L. The lane computes it from the cycle in which it sees
+  ``blk_ready_valid`` and from ``blk_latency``.
+- The first pass attempt of a block starts its loop cycle 0 in cycle
+  D + 32. In the 32 cycles before, words 0 and 1 of the slot are requested
+  for the sub-modulator, which covers the worst response latency with every
+  other sub-modulator asking at the same time.
+- A sub-modulator is busy from cycle D until the end of its last attempt's
+  loop cycle 546, and can be dispatched again in the cycle after it.
+
+Pass attempt
+~~~~~~~~~~~~
+
+An attempt runs loop cycles n = 0 to 546 at one gain step. The loop state
+x[n] is held in registers during loop cycle n, and the output bit of loop
+cycle n is b[n] = 1 when x7[n] >= 0. The loop updates in loop cycles 0 to 543
+(x[n+1] is loaded at the end of loop cycle n) and holds x[544] in loop cycles
+544 to 546.
+
+- The first attempt of a block copies x[0] into the saved-state registers. A
+  replay attempt loads the saved state as its x[0]. The first attempt of a
+  block starts from the state that the sub-modulator's previous pass left
+  (zero after reset).
+- The hard-limit flag H[n] is true when any state of x[n] lies above the hard
+  limit or below its negative. H[n] is checked for n = 0 to 544 and acts in
+  loop cycle n + 2, the action cycle m.
+- In the action cycle the lane decides. A replay is admitted when n > 0, the
+  gain step is below 3, and the remaining time in cycle m is at least 608
+  cycles. Otherwise the loop is reset: zero is loaded into every state at the
+  end of cycle m, instead of the update or the hold.
+- A replay ends the attempt in cycle m. The new attempt, at the next gain
+  step, starts its loop cycle 0 in cycle m + 33.
+- Flags of x[m-1] and x[m] are ignored after an action, because they belong
+  to the same event. A hit on x[0] always resets the loop, since restoring
+  x[0] cannot clear it.
+- Bits b[32] to b[543] are kept. Word w (0 to 7) holds b[32 + 64w + j] in
+  bit j. Words 0 to 6 are sent as they are completed. Word 7 is sent only
+  when the attempt reaches loop cycle 546 without a replay, and that ends the
+  block's final pass: ``blk_free_valid`` follows, and the sub-modulator
+  becomes idle.
+- The sub-modulator keeps x[544], or zero after a loop reset in loop cycles
+  544 to 546, as the start state of its next block.
+
+Release (top)
+~~~~~~~~~~~~~
+
+- Bit words are written to release RAM word ``8 (k mod 16) + w``. Writes win
+  the single port. Writing word 7 of block k sets the full flag of entry
+  k mod 16.
+- In cycle T(k) = R(k) + L the release buffer looks at entry k mod 16. If it
+  is full, it clears the flag and sends words 0 to 7 of the entry through
+  ``rel_`` in order, one word per cycle while it holds a credit and the RAM
+  port is free. If it is not full, block k is late: the late count of the lane
+  is raised, the entry is marked for discard, and nothing is sent, so the
+  gearbox sends idle for that block's 128 cycles. When word 7 of a block
+  marked for discard arrives, the mark is cleared and the full flag stays
+  clear.
+- While ``rel_tx_reset`` is high, a block that falls due is discarded (its
+  flag cleared, or marked for discard if incomplete, without a late count),
+  and a block being sent stops. When ``rel_tx_reset`` falls, the credits are
+  set to four and sending starts again with the next block that falls due.
+
+Gearbox (lane)
+~~~~~~~~~~~~~~
+
+- Released words enter a four-word asynchronous FIFO with Gray-coded
+  pointers. The clk_tx side takes a word whenever it has sent the last byte
+  of the previous one and the FIFO is not empty, and sends byte b of the word
+  (bits ``[8b+7:8b]``) in the b-th clk_tx cycle. With no word to send it sends
+  the idle byte ``0x55``.
+- Each side of the FIFO sees the other side's reset through a synchronizer.
+  Both pointers stay at zero, words arriving are dropped, and
+  ``rel_tx_reset`` is high, until both sides are out of reset and each has
+  seen the other out of reset.
