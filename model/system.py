@@ -5,40 +5,70 @@ from dataclasses import dataclass, field
 LANES = 8
 SUBMODS = 6
 SLOTS = 2 * SUBMODS
-RELEASE_ENTRIES = 16
+PENDING_DEPTH = 2 * SUBMODS
 BLOCK_SAMPLES = 64
 WARM_UP_SAMPLES = 4
 BLOCK_WORDS = 8
 WORD_BITS = 64
+STATE_COUNT = 7
 GAIN_STEPS = 4
 COUNTER_MAX = 0xFFFF
 
 # LATENCIES
-# Every fixed latency of the block timing in clk_core cycles. The three marked
-# provisional belong to the RTL and must be set to the values it reports.
-READY_START = 4             # first cycle with accept_ok high after reset (provisional)
-INGEST_TO_WRITE = 6         # R(k) = c + this, beat 64k+63 taken at the end of cycle c (provisional)
+# Cycle 0 is the first cycle after a core reset in which s_axis_tready is high.
+# Every figure below is in clk_core cycles.
+READY_PERIOD = 2            # tready is high in every even cycle while a slot is free
+INGEST_TO_WRITE = 3         # beat taken in cycle c is written to the sample RAM in c + 3
 READY_TO_DISPATCH = 2       # block k can be dispatched from R(k) + 2
 DISPATCH_TO_LOOP = 32       # first attempt loop cycle 0 in D + 32
-ACTION_TO_LOOP = 33         # replay attempt loop cycle 0 in m + 33, m the absolute action cycle
+ACTION_TO_LOOP = 33         # replay attempt loop cycle 0 in m + 33
 LAST_LOOP_CYCLE = 546       # busy through this loop cycle of the final attempt
-REPLAY_BUDGET = 608         # least remaining time T(k) - m at which a replay is admitted
-FULL_FLAG_LATENCY = 8       # loop cycle 546 of the final attempt to the full flag seen (provisional)
-SLOT_FREE_LATENCY = 4       # loop cycle 546 of the final attempt to the slot counted free (provisional)
+REPLAY_BUDGET = 608         # least remaining time T(k) - m that admits a replay
 
-# A replay admitted at the limit ends its loop cycle 546 exactly this many
-# cycles before T(k). Lateness is only predicted outside the band between 0 and
-# this margin, because inside it the answer rests on the RTL's full flag latency.
+# The specification bounds neither the path from loop cycle 546 to the full flag
+# nor the one to the free slot. A replay admitted at the limit ends its loop cycle
+# 546 exactly RELEASE_MARGIN cycles before T(k), so a block is predicted late only
+# when it ends at or after T(k), in time when it ends RELEASE_MARGIN or more
+# before, and a case with a block in between is refused.
 RELEASE_MARGIN = REPLAY_BUDGET - ACTION_TO_LOOP - LAST_LOOP_CYCLE
+SLOT_FREE_MAX = 16          # loop cycle 546 to the slot counted free, bound for the pool check
+
+# A register write started by the testbench in cycle W reaches the lane within
+# 48 cycles, and an attempt reads gains and limits at the earliest in its dispatch
+# or action cycle, 33 cycles before its loop cycle 0. No attempt of the lane may
+# start its loop cycle 0 from W to W + WRITE_WINDOW, so that the model knows which
+# value every attempt read.
+WRITE_WINDOW = 96
 
 # REGISTER MAP
+ID_ADDRESS = 0x000
 RELEASE_LATENCY_ADDRESS = 0x004
-LATENCY_RESET = 1280
+IRQ_STATUS_ADDRESS = 0x008
+IRQ_ENABLE_ADDRESS = 0x00C
+CORE_STATUS_ADDRESS = 0x010
+LATE_COUNT_BASE = 0x100
 LANE_BASE = 0x400
 LANE_STRIDE = 0x80
+
+ID_VALUE = 0x44534D01
+LATENCY_RESET = 1280
+
 GAIN_OFFSET = 0x00
 SOFT_LIMIT_OFFSET = 0x10
 HARD_LIMIT_OFFSET = 0x14
+REPLAY_COUNT_OFFSET = 0x18
+LOOP_RESET_COUNT_OFFSET = 0x1C
+BLOCK_COUNT_OFFSET = 0x20
+STATUS_OFFSET = 0x24
+LANE_IRQ_ENABLE_OFFSET = 0x28
+
+STATUS_REPLAY = 1 << 0
+STATUS_LOOP_RESET = 1 << 1
+STATUS_REFUSED = 1 << 2
+
+
+class ModelError(Exception):
+    pass
 
 
 def load_loop():
@@ -49,43 +79,144 @@ def lane_address(lane, offset):
     return LANE_BASE + LANE_STRIDE * lane + offset
 
 
+def late_count_address(lane):
+    return LATE_COUNT_BASE + 4 * lane
+
+
+def saturate(value):
+    return min(COUNTER_MAX, value)
+
+
+# REGISTERS
+@dataclass
+class LaneSettings:
+    gains: tuple
+    soft_limit: int
+    hard_limit: int
+
+
 @dataclass
 class Registers:
     latency: int
-    gains: list
-    soft_limits: list
-    hard_limits: list
+    lanes: list                 # LaneSettings of every lane
+    irq_enable: int = 0
+    lane_irq_enables: list = field(default_factory=lambda: [0] * LANES)
 
     @classmethod
     def at_reset(cls, loop):
-        return cls(latency=LATENCY_RESET,
-                   gains=[list(loop.GAIN_RESET) for _ in range(LANES)],
-                   soft_limits=[loop.SOFT_LIMIT_RESET] * LANES,
-                   hard_limits=[loop.HARD_LIMIT_RESET] * LANES)
+        settings = LaneSettings(tuple(loop.GAIN_RESET), loop.SOFT_LIMIT_RESET, loop.HARD_LIMIT_RESET)
+        return cls(latency=LATENCY_RESET, lanes=[settings] * LANES)
+
+    def copy(self):
+        return Registers(self.latency, list(self.lanes), self.irq_enable, list(self.lane_irq_enables))
+
+    @property
+    def gains(self):
+        return [list(settings.gains) for settings in self.lanes]
+
+    @property
+    def soft_limits(self):
+        return [settings.soft_limit for settings in self.lanes]
+
+    @property
+    def hard_limits(self):
+        return [settings.hard_limit for settings in self.lanes]
 
     def write(self, address, data):
+        """Apply one write and return the lane it changed, or None for the latency."""
         if address == RELEASE_LATENCY_ADDRESS:
             self.latency = data & 0x7FF
-            return
+            return None
+        if address == IRQ_ENABLE_ADDRESS:
+            self.irq_enable = data & 0xFFFF
+            return None
         lane, offset = divmod(address - LANE_BASE, LANE_STRIDE)
-        if not 0 <= lane < LANES:
-            raise ValueError(f'no model of a write to {address:#05x}')
-        if offset < GAIN_OFFSET + 4 * GAIN_STEPS:
-            self.gains[lane][offset // 4] = data & 0xFFF
+        if address < LANE_BASE or lane >= LANES:
+            raise ModelError(f'no model of a write to {address:#05x}')
+        if offset == LANE_IRQ_ENABLE_OFFSET:
+            self.lane_irq_enables[lane] = data & 0x7
+            return lane
+        settings = self.lanes[lane]
+        if offset < GAIN_OFFSET + 4 * GAIN_STEPS and offset % 4 == 0:
+            gains = list(settings.gains)
+            gains[offset // 4] = data & 0xFFF
+            settings = LaneSettings(tuple(gains), settings.soft_limit, settings.hard_limit)
         elif offset == SOFT_LIMIT_OFFSET:
-            self.soft_limits[lane] = data & 0xFFFF
+            settings = LaneSettings(settings.gains, data & 0xFFFF, settings.hard_limit)
         elif offset == HARD_LIMIT_OFFSET:
-            self.hard_limits[lane] = data & 0xFFFF
+            settings = LaneSettings(settings.gains, settings.soft_limit, data & 0xFFFF)
         else:
-            raise ValueError(f'no model of a write to {address:#05x}')
+            raise ModelError(f'no model of a write to {address:#05x}')
+        self.lanes = self.lanes[:lane] + [settings] + self.lanes[lane + 1:]
+        return lane
 
 
 @dataclass
+class Write:
+    cycle: int                  # 0 for a setup write, made before the first offer
+    address: int
+    data: int
+
+
+def as_writes(writes):
+    result = []
+    for write in writes:
+        if isinstance(write, Write):
+            result.append(write)
+        elif len(write) == 2:
+            result.append(Write(0, *write))
+        else:
+            result.append(Write(*write))
+    return result
+
+
+class Timeline:
+    """Lane settings over time, as the attempts of one lane read them."""
+
+    def __init__(self, writes, loop):
+        self.setup = Registers.at_reset(loop)
+        timed = []
+        for write in as_writes(writes):
+            if write.cycle == 0:
+                self.setup.write(write.address, write.data)
+            else:
+                timed.append(write)
+        self.changes = []       # (cycle, lane, settings after the write)
+        current = self.setup.copy()
+        for write in sorted(timed, key=lambda item: item.cycle):
+            lane = current.write(write.address, write.data)
+            if lane is None:
+                raise ModelError('global registers are written only before the stream')
+            self.changes.append((write.cycle, lane, current.lanes[lane]))
+
+    @property
+    def latency(self):
+        return self.setup.latency
+
+    def settings(self, lane, start):
+        """Settings read by an attempt of the lane whose loop cycle 0 is in cycle start."""
+        settings = self.setup.lanes[lane]
+        for cycle, changed, after in self.changes:
+            if changed != lane:
+                continue
+            if cycle <= start <= cycle + WRITE_WINDOW:
+                raise ModelError(f'lane {lane}: attempt at {start} starts inside the window of the write at {cycle}')
+            if start > cycle + WRITE_WINDOW:
+                settings = after
+        return settings
+
+
+# RECORDS
+@dataclass
 class Attempt:
-    start: int                  # absolute cycle of loop cycle 0
+    start: int                  # cycle of loop cycle 0
     step: int
     replay_at: int = None       # loop cycle of the admitted replay
     loop_resets: list = field(default_factory=list)  # (loop cycle, refused for time)
+
+    @property
+    def end(self):
+        return self.start + (LAST_LOOP_CYCLE if self.replay_at is None else self.replay_at)
 
 
 @dataclass
@@ -98,14 +229,20 @@ class Block:
     slot: int = 0
     start_state: tuple = ()
     attempts: list = field(default_factory=list)
-    final_end: int = 0          # absolute cycle of loop cycle 546 of the final attempt
-    slot_free: int = 0
+    final_end: int = 0          # cycle of loop cycle 546 of the final attempt
     words: list = field(default_factory=list)
-    late: bool = False
 
     @property
     def margin(self):
         return self.release - self.final_end
+
+    @property
+    def late(self):
+        return self.margin <= 0
+
+    @property
+    def uncertain(self):
+        return 0 < self.margin < RELEASE_MARGIN
 
     @property
     def data(self):
@@ -119,26 +256,49 @@ class Block:
     def loop_resets(self):
         return sum(len(attempt.loop_resets) for attempt in self.attempts)
 
+    @property
+    def refusals(self):
+        return sum(1 for attempt in self.attempts for _, refused in attempt.loop_resets if refused)
+
 
 @dataclass
 class Lane:
     blocks: list
     slots_in_use_max: int
     exhausted: list             # cycles in which no slot is left for the next block
+    pending_max: int
 
     def count(self, name):
-        return min(COUNTER_MAX, sum(getattr(block, name) for block in self.blocks))
+        return saturate(sum(getattr(block, name) for block in self.blocks))
 
     @property
     def counts(self):
         return {'replays': self.count('replays'),
                 'loop_resets': self.count('loop_resets'),
-                'blocks': min(COUNTER_MAX, len(self.blocks)),
+                'blocks': saturate(len(self.blocks)),
                 'late': self.count('late')}
 
     @property
+    def status(self):
+        value = 0
+        if any(block.replays for block in self.blocks):
+            value |= STATUS_REPLAY
+        if any(block.loop_resets for block in self.blocks):
+            value |= STATUS_LOOP_RESET
+        if any(block.refusals for block in self.blocks):
+            value |= STATUS_REFUSED
+        return value
+
+    @property
     def uncertain(self):
-        return [block.index for block in self.blocks if 0 < block.margin < RELEASE_MARGIN]
+        return [block.index for block in self.blocks if block.uncertain]
+
+    @property
+    def last_end(self):
+        return max((block.final_end for block in self.blocks), default=0)
+
+    def busy(self, submod, cycle):
+        return any(block.submod == submod and block.dispatch <= cycle <= block.final_end for block in self.blocks)
 
 
 @dataclass
@@ -147,10 +307,15 @@ class Stream:
     ready: list
     lanes: list
     registers: Registers
+    timeline: Timeline = None
+
+    @property
+    def releases(self):
+        return [ready + self.registers.latency for ready in self.ready]
 
     @property
     def last_release(self):
-        return self.ready[-1] + self.registers.latency
+        return self.releases[-1]
 
     @property
     def exhausted(self):
@@ -158,25 +323,25 @@ class Stream:
 
 
 # INGEST
-def transfer_cycles(offers, ready_start=READY_START):
+def transfer_cycles(offers):
+    """Cycle in which each beat is taken.
+
+    tready is high in every even cycle. Beat i is offered from cycle offers[i],
+    or from the cycle after beat i-1 was taken if that is later.
+    """
     transfers = []
-    ready = False
-    cycle = 0
-    valid_from = offers[0] if offers else 0
-    while len(transfers) < len(offers):
-        if ready and cycle >= valid_from:
-            transfers.append(cycle)
-            if len(transfers) < len(offers):
-                valid_from = max(offers[len(transfers)], cycle + 1)
-        accept_ok = cycle >= ready_start
-        ready = not ready and accept_ok
-        cycle += 1
+    earliest = 0
+    for offer in offers:
+        cycle = max(offer, earliest)
+        cycle += cycle % READY_PERIOD
+        transfers.append(cycle)
+        earliest = cycle + 1
     return transfers
 
 
-def ready_cycles(transfers, ingest_to_write=INGEST_TO_WRITE):
+def ready_cycles(transfers):
     blocks = len(transfers) // BLOCK_SAMPLES
-    return [transfers[BLOCK_SAMPLES * k + BLOCK_SAMPLES - 1] + ingest_to_write for k in range(blocks)]
+    return [transfers[BLOCK_SAMPLES * k + BLOCK_SAMPLES - 1] + INGEST_TO_WRITE for k in range(blocks)]
 
 
 def block_samples(samples, k):
@@ -188,23 +353,26 @@ def block_samples(samples, k):
     return warm_up + list(samples[first:first + BLOCK_SAMPLES])
 
 
-# LANE SCHEDULER AND PASSES
-def run_block(block, x0, pass_samples, gains, soft_limit, hard_limit, loop):
+# PASSES
+def run_block(block, x0, pass_samples, settings_at, loop):
+    """Run the attempts of one block from its dispatch cycle and return the kept state."""
     start = block.dispatch + DISPATCH_TO_LOOP
     step = 0
-    state = x0
     words = [None] * BLOCK_WORDS
     while True:
         attempt = Attempt(start=start, step=step)
+        settings = settings_at(start)
         refusals = {}
 
         def allow_replay(m):
-            time_ok = block.release - (start + m) >= REPLAY_BUDGET
-            refusals[m] = step < GAIN_STEPS - 1 and not time_ok
-            return step < GAIN_STEPS - 1 and time_ok
+            if step == GAIN_STEPS - 1:
+                return False
+            admitted = block.release - (start + m) >= REPLAY_BUDGET
+            refusals[m] = not admitted
+            return admitted
 
-        result = loop.simulate_attempt(state, pass_samples, gains[step], soft_limit, hard_limit,
-                                       allow_replay, gain_step=step)
+        result = loop.simulate_attempt(x0, pass_samples, settings.gains[step], settings.soft_limit,
+                                       settings.hard_limit, allow_replay, gain_step=step)
         attempt.loop_resets = [(m, refusals.get(m, False)) for m, _ in result['loop_resets']]
         for w, word in result['words']:
             words[w] = word
@@ -212,24 +380,27 @@ def run_block(block, x0, pass_samples, gains, soft_limit, hard_limit, loop):
 
         if result['replay_at'] is None:
             if None in words:
-                raise RuntimeError(f'block {block.index}: final attempt left words {words.count(None)} missing')
-            block.final_end = start + LAST_LOOP_CYCLE
+                raise ModelError(f'block {block.index}: final attempt left {words.count(None)} words missing')
+            block.final_end = attempt.end
             block.words = words
             return tuple(result['end_state'])
 
         attempt.replay_at = result['replay_at']
-        if result['replay_at'] not in refusals or refusals[result['replay_at']]:
-            raise RuntimeError(f'block {block.index}: replay at {result["replay_at"]} was not admitted')
-        start = start + attempt.replay_at + ACTION_TO_LOOP
+        if refusals.get(attempt.replay_at, True):
+            raise ModelError(f'block {block.index}: replay at {attempt.replay_at} was not admitted')
+        start = attempt.end + ACTION_TO_LOOP
         step += 1
-        state = x0
 
 
-def simulate_lane(samples, ready, registers, lane, loop=None):
+# LANE SCHEDULER
+def simulate_lane(samples, ready, registers, lane, loop=None, timeline=None):
     loop = loop or load_loop()
+    if timeline is None:
+        timeline = Timeline([], loop)
+        timeline.setup = registers
     latency = registers.latency
     idle_from = [0] * SUBMODS
-    start_states = [(0,) * 7] * SUBMODS
+    start_states = [(0,) * STATE_COUNT] * SUBMODS
     previous_dispatch = -1
     blocks = []
 
@@ -241,68 +412,98 @@ def simulate_lane(samples, ready, registers, lane, loop=None):
         previous_dispatch = block.dispatch
 
         block.start_state = start_states[block.submod]
-        end_state = run_block(block, block.start_state, block_samples(samples, k),
-                              registers.gains[lane], registers.soft_limits[lane],
-                              registers.hard_limits[lane], loop)
-        start_states[block.submod] = end_state
+        start_states[block.submod] = run_block(block, block.start_state, block_samples(samples, k),
+                                               lambda start: timeline.settings(lane, start), loop)
         idle_from[block.submod] = block.final_end + 1
-        block.slot_free = block.final_end + SLOT_FREE_LATENCY
-        block.late = block.final_end + FULL_FLAG_LATENCY > block.release
         blocks.append(block)
 
     slots_max, exhausted = assign_slots(blocks)
-    return Lane(blocks=blocks, slots_in_use_max=slots_max, exhausted=exhausted)
+    return Lane(blocks=blocks, slots_in_use_max=slots_max, exhausted=exhausted,
+                pending_max=pending_depth(blocks))
+
+
+def pending_depth(blocks):
+    events = []
+    for block in blocks:
+        events.append((block.ready + READY_TO_DISPATCH, 1))
+        events.append((block.dispatch + 1, -1))
+    depth = 0
+    deepest = 0
+    for _, change in sorted(events):
+        depth += change
+        deepest = max(deepest, depth)
+    return deepest
 
 
 # SAMPLE SLOTS
-def assign_slots(blocks):
-    # The slot of block k+1 is taken in R(k)+1, also after the last block.
-    # A slot freed in cycle c can be taken again in cycle c.
+def assign_slots(blocks, free_latency=SLOT_FREE_MAX):
+    """Allocate slots as the sample buffer does, with every slot freed late.
+
+    The slot of block k+1 is taken in R(k)+1, also after the last block, and the
+    slot of block 0 at reset. A slot is counted free free_latency cycles after
+    loop cycle 546 of its block's final attempt. Returns the largest number of
+    slots in use and the cycles in which an allocation found none free.
+    """
     events = [(0, 1, 0)]
     for block in blocks:
         events.append((block.ready + 1, 1, block.index + 1))
-        events.append((block.slot_free, 0, block.index))
+        events.append((block.final_end + free_latency, 0, block.index))
     events.sort()
 
     free = list(range(SLOTS))
     owner = {}
     in_use_max = 0
     exhausted = []
-    for position, (cycle, kind, index) in enumerate(events):
+    for cycle, kind, index in events:
         if kind == 0:
             slot = owner.pop(index)
             if slot is not None:
                 free.append(slot)
                 free.sort()
-        else:
-            owner[index] = free.pop(0) if free else None
-            if owner[index] is None:
-                exhausted.append(cycle)
-            if index < len(blocks):
-                blocks[index].slot = owner[index]
-        last_of_cycle = position + 1 == len(events) or events[position + 1][0] != cycle
-        if last_of_cycle:
-            in_use_max = max(in_use_max, len(owner))
-            if not free and cycle not in exhausted:
-                exhausted.append(cycle)
+            continue
+        owner[index] = free.pop(0) if free else None
+        if owner[index] is None:
+            exhausted.append(cycle)
+        elif index < len(blocks):
+            blocks[index].slot = owner[index]
+        in_use_max = max(in_use_max, len(owner))
     return in_use_max, exhausted
+
+
+# RELEASE
+def release_outcomes(result, tx_reset=()):
+    """What the release buffer does with each block: 'sent', 'late', 'discarded' or 'cut'.
+
+    tx_reset lists the (first, last) cycles in which rel_tx_reset is seen high.
+    The gearbox drains a word every 16 cycles, so a block is still being sent in
+    the 128 cycles after T(k), and one whose window starts then is 'cut'.
+    """
+    outcomes = []
+    for block in result.blocks:
+        due = block.release
+        if any(first <= due <= last for first, last in tx_reset):
+            outcomes.append('discarded')
+        elif block.late:
+            outcomes.append('late')
+        elif any(due < first < due + 2 * BLOCK_SAMPLES for first, _ in tx_reset):
+            outcomes.append('cut')
+        else:
+            outcomes.append('sent')
+    return outcomes
 
 
 # STREAM
 def apply_writes(writes, loop):
-    registers = Registers.at_reset(loop)
-    for address, data in writes:
-        registers.write(address, data)
-    return registers
+    return Timeline(writes, loop).setup
 
 
 def simulate_stream(beats, offers, writes=(), loop=None):
     loop = loop or load_loop()
-    registers = apply_writes(writes, loop)
+    timeline = Timeline(writes, loop)
     transfers = transfer_cycles(offers)
     ready = ready_cycles(transfers)
     results = []
     for lane in range(LANES):
         samples = [beat[lane] for beat in beats]
-        results.append(simulate_lane(samples, ready, registers, lane, loop))
-    return Stream(transfers=transfers, ready=ready, lanes=results, registers=registers)
+        results.append(simulate_lane(samples, ready, timeline.setup, lane, loop, timeline))
+    return Stream(transfers=transfers, ready=ready, lanes=results, registers=timeline.setup, timeline=timeline)

@@ -1,6 +1,6 @@
 import pytest
 
-from model import system
+from model import make_cases, system
 
 # SCRIPTED LOOP
 # Stands in for the loop model so that every scheduling rule can be set up
@@ -19,21 +19,19 @@ class ScriptedLoop:
 
     def simulate_attempt(self, x0, samples, gain_code, soft_limit, hard_limit, allow_replay, gain_step):
         block = samples[system.WARM_UP_SAMPLES]
-        step = self.GAIN_RESET.index(gain_code)
-        assert step == gain_step
-        self.calls.append((block, step, tuple(x0), list(samples)))
+        self.calls.append((block, gain_step, tuple(x0), list(samples), gain_code, hard_limit))
         loop_resets = []
         ignore_through = -1
-        for n in sorted(self.hits.get((block, step), [])):
+        for n in sorted(self.hits.get((block, gain_step), [])):
             m = n + 2
             if n <= ignore_through:
                 continue
-            if n > 0 and allow_replay(m):
+            if n > 0 and gain_step < 3 and allow_replay(m):
                 return {'bits': [], 'replay_at': m, 'loop_resets': loop_resets, 'end_state': None,
-                        'words': [(w, block) for w in range(7) if 95 + 64 * w <= m]}
-            loop_resets.append((m, False))
+                        'words': [(w, block) for w in range(7) if 96 + 64 * w <= m]}
+            loop_resets.append((m, n > 0 and gain_step < 3))
             ignore_through = m
-        words = [(w, (block << 8) | (step << 4) | w) for w in range(8)]
+        words = [(w, (block << 8) | (gain_step << 4) | w) for w in range(8)]
         return {'bits': [], 'replay_at': None, 'loop_resets': loop_resets,
                 'end_state': (block + 1,) * 7, 'words': words}
 
@@ -55,45 +53,38 @@ def run_lane(blocks, hits=None, latency=1280, spacing=2):
 
 # SCHEDULE CHECKER
 def check_schedule(lane):
-    busy = {}
+    busy_until = {}
     previous = None
     for block in lane.blocks:
         assert block.dispatch >= block.ready + system.READY_TO_DISPATCH
         if previous is not None:
             assert block.dispatch > previous.dispatch, 'two dispatches in one cycle'
-        for s in range(system.SUBMODS):
-            idle = busy.get(s, -1) < block.dispatch
-            if s == block.submod:
-                assert idle, f'block {block.index} dispatched to busy sub-modulator {s}'
-                break
-            assert not idle, f'block {block.index} skipped idle sub-modulator {s}'
+        idle = [s for s in range(system.SUBMODS) if busy_until.get(s, -1) < block.dispatch]
+        assert idle and block.submod == idle[0], f'block {block.index} not on the lowest idle sub-modulator'
+        if block.dispatch > max(block.ready + system.READY_TO_DISPATCH, previous.dispatch + 1 if previous else 0):
+            assert block.dispatch - 1 in busy_until.values(), f'block {block.index} waited with a sub-modulator idle'
         first = block.attempts[0]
         assert first.start == block.dispatch + system.DISPATCH_TO_LOOP
         for before, after in zip(block.attempts, block.attempts[1:]):
             assert after.start == before.start + before.replay_at + system.ACTION_TO_LOOP
             assert after.step == before.step + 1
         assert block.final_end == block.attempts[-1].start + system.LAST_LOOP_CYCLE
-        busy[block.submod] = block.final_end
+        busy_until[block.submod] = block.final_end
         previous = block
 
 
 # INGEST
-def test_ready_alternates_from_ready_start():
-    transfers = system.transfer_cycles([0] * 6)
-    first = system.READY_START + 1
-    assert transfers == [first + 2 * i for i in range(6)]
+def test_ready_in_even_cycles():
+    assert system.transfer_cycles([0] * 6) == [0, 2, 4, 6, 8, 10]
 
 
 def test_source_holds_beat_until_taken():
-    first = system.READY_START + 1
-    offers = [first + 1, first + 2, first + 40, first + 41]
-    assert system.transfer_cycles(offers) == [first + 2, first + 4, first + 40, first + 42]
+    assert system.transfer_cycles([1, 2, 40, 41, 41]) == [2, 4, 40, 42, 44]
 
 
 def test_ready_cycle_follows_last_beat_of_block():
     transfers = system.transfer_cycles([256 + 2 * i for i in range(128)])
-    assert system.ready_cycles(transfers) == [transfers[63] + system.INGEST_TO_WRITE,
-                                              transfers[127] + system.INGEST_TO_WRITE]
+    assert system.ready_cycles(transfers) == [transfers[63] + 3, transfers[127] + 3]
 
 
 def test_warm_up_samples():
@@ -108,6 +99,7 @@ def test_dispatch_to_lowest_idle():
     lane, _ = run_lane(14)
     check_schedule(lane)
     assert [block.submod for block in lane.blocks[:7]] == [0, 1, 2, 3, 4, 0, 1]
+    assert all(block.dispatch == block.ready + 2 for block in lane.blocks)
 
 
 def test_dispatch_under_replays():
@@ -133,8 +125,7 @@ def test_checker_rejects_double_dispatch():
 
 
 def test_start_state_carried_and_saved():
-    hits = {(5, 0): [300]}
-    lane, loop = run_lane(8, hits)
+    lane, loop = run_lane(8, {(5, 0): [300]})
     submod = {block.index: block.submod for block in lane.blocks}
     assert submod[0] == submod[5]
     block5 = [call for call in loop.calls if call[0] == 5]
@@ -143,9 +134,26 @@ def test_start_state_carried_and_saved():
     assert loop.calls[0][2] == (0,) * 7
 
 
+# BUSY WINDOW
+def test_busy_through_loop_cycle_546():
+    # Every block hits in loop cycle 500 and replays while time allows, which
+    # holds a sub-modulator for up to 1,112 cycles, so later blocks wait.
+    hits = {(k, 0): [498] for k in range(16)}
+    lane, _ = run_lane(16, hits, latency=1400)
+    check_schedule(lane)
+    waited = [block for block in lane.blocks if block.dispatch > block.ready + 2]
+    assert waited
+    for block in waited:
+        holder = [other for other in lane.blocks if other.submod == block.submod and other.index < block.index][-1]
+        assert block.dispatch == holder.final_end + 1
+        assert lane.busy(block.submod, holder.final_end)
+        assert holder.final_end == holder.attempts[-1].start + 546
+    assert any(len(block.attempts) == 2 for block in lane.blocks if block.dispatch > block.ready + 2)
+
+
 # REPLAY ADMISSION
 def admission(remaining):
-    # Hit on x[298] acts in loop cycle 300 of block 3's first attempt.
+    # The hit on x[298] acts in loop cycle 300 of block 3's first attempt.
     probe, _ = run_lane(4)
     start = probe.blocks[3].dispatch + system.DISPATCH_TO_LOOP
     latency = start + 300 + remaining - probe.blocks[3].ready
@@ -157,13 +165,15 @@ def test_replay_admitted_at_608():
     block = admission(608)
     assert block.replays == 1
     assert block.attempts[1].start == block.attempts[0].start + 300 + 33
-    assert block.margin == system.RELEASE_MARGIN
+    assert block.margin == system.RELEASE_MARGIN == 29
+    assert not block.late and not block.uncertain
 
 
 def test_replay_refused_at_607():
     block = admission(607)
     assert block.replays == 0
     assert block.attempts[0].loop_resets == [(300, True)]
+    assert block.refusals == 1
 
 
 def test_no_replay_after_step_3():
@@ -181,14 +191,15 @@ def test_hit_on_start_state_resets():
     assert block.replays == 1
 
 
-# SLOTS AND RELEASE
+# SLOTS
 @pytest.mark.parametrize('latency', [700, 1024, 1280, 1400])
-def test_slots_within_bound(latency):
+def test_slots_never_above_2n(latency):
     hits = {(k, 0): [544] for k in range(40)}
     hits.update({(k, 1): [60] for k in range(0, 40, 2)})
     lane, _ = run_lane(40, hits, latency=latency)
     check_schedule(lane)
-    assert lane.slots_in_use_max <= (latency + 136) // 128
+    assert lane.slots_in_use_max <= system.SLOTS
+    assert lane.pending_max <= system.PENDING_DEPTH
     assert not lane.exhausted
     assert lane.counts['late'] == 0
 
@@ -200,29 +211,44 @@ def test_pool_exhaustion_flagged():
     assert lane.exhausted
 
 
-def test_release_order():
+# RELEASE
+def test_release_every_128_cycles():
+    hits = {(k, 0): [400] for k in range(0, 30, 4)}
+    lane, _ = run_lane(30, hits)
+    releases = [block.release for block in lane.blocks]
+    assert {b - a for a, b in zip(releases, releases[1:])} == {128}
+    assert releases[0] == lane.blocks[0].ready + 1280
+
+
+def test_release_follows_gaps():
     beats, offers = block_stream(12)
     offers = [offer + (i // 50) * 37 for i, offer in enumerate(offers)]
-    loop = ScriptedLoop()
-    stream = system.simulate_stream(beats, offers, [], loop)
+    stream = system.simulate_stream(beats, offers, [], ScriptedLoop())
     releases = [block.release for block in stream.lanes[3].blocks]
     assert releases == [ready + 1280 for ready in stream.ready]
     assert all(b - a >= 128 for a, b in zip(releases, releases[1:]))
     assert len({b - a for a, b in zip(releases, releases[1:])}) > 1
 
 
-def test_forced_late_block():
+def test_late_below_580():
     lane, _ = run_lane(6, latency=560)
     assert all(block.late for block in lane.blocks)
-    assert lane.counts['late'] == 6
-    assert lane.counts['blocks'] == 6
-    assert not lane.uncertain
+    assert lane.counts == {'replays': 0, 'loop_resets': 0, 'blocks': 6, 'late': 6}
+    lane, _ = run_lane(6, latency=600)
+    assert lane.uncertain == list(range(6))
 
 
 def test_on_time_margin():
     lane, _ = run_lane(6, latency=700)
     assert not any(block.late for block in lane.blocks)
-    assert min(block.margin for block in lane.blocks) == 700 - system.READY_TO_DISPATCH - system.DISPATCH_TO_LOOP - 546
+    assert min(block.margin for block in lane.blocks) == 700 - 2 - 32 - 546
+
+
+def test_tx_reset_discards_without_late_count():
+    lane, _ = run_lane(8)
+    due = [block.release for block in lane.blocks]
+    outcomes = system.release_outcomes(lane, [(due[2] - 5, due[3] + 10)])
+    assert outcomes == ['sent', 'cut', 'discarded', 'discarded', 'sent', 'sent', 'sent', 'sent']
 
 
 def test_final_words_come_from_final_attempt():
@@ -231,19 +257,55 @@ def test_final_words_come_from_final_attempt():
     assert block.words == [(2 << 8) | (1 << 4) | w for w in range(8)]
 
 
-def test_counts():
+# COUNTERS AND REGISTERS
+def test_counts_and_status():
     hits = {(1, 0): [100], (1, 1): [520], (3, 0): [0]}
     lane, _ = run_lane(5, hits, latency=1280)
     assert lane.counts == {'replays': 1, 'loop_resets': 2, 'blocks': 5, 'late': 0}
+    assert lane.status == system.STATUS_REPLAY | system.STATUS_LOOP_RESET | system.STATUS_REFUSED
 
 
 def test_register_writes():
-    loop = ScriptedLoop()
     registers = system.apply_writes([(0x004, 900), (0x400 + 0x80 * 3 + 0x08, 0x123),
-                                     (0x400 + 0x80 * 7 + 0x10, 0x55), (0x400 + 0x14, 0x66)], loop)
+                                     (0x400 + 0x80 * 7 + 0x10, 0x55), (0x400 + 0x14, 0x66)], ScriptedLoop())
     assert registers.latency == 900
     assert registers.gains[3] == [0x800, 0x600, 0x123, 0x300]
     assert registers.soft_limits[7] == 0x55
     assert registers.hard_limits[0] == 0x66
-    with pytest.raises(ValueError):
+    with pytest.raises(system.ModelError):
         registers.write(0x400 + 0x18, 1)
+
+
+def test_timed_write_reaches_later_attempts():
+    loop = ScriptedLoop()
+    beats, offers = block_stream(10)
+    stream = system.simulate_stream(beats, offers, [], loop)
+    starts = [block.attempts[0].start for block in stream.lanes[2].blocks]
+    write = system.Write(starts[5] + 1, system.lane_address(2, system.HARD_LIMIT_OFFSET), 0x77)
+    loop = ScriptedLoop()
+    system.simulate_stream(beats, offers, [write], loop)
+    limits = {call[0]: call[5] for call in loop.calls if call[5] == 0x77}
+    assert set(limits) == {6, 7, 8, 9}
+
+    early = system.Write(starts[5] - 10, write.address, write.data)
+    with pytest.raises(system.ModelError):
+        system.simulate_stream(beats, offers, [early], ScriptedLoop())
+
+
+# CASE FILES
+def test_hex_lines_refuse_wide_values():
+    assert make_cases.hex_lines(8, [0x5, 0xff])[1:] == ['05', 'ff']
+    with pytest.raises(make_cases.CaseError):
+        make_cases.hex_lines(8, [0x100])
+
+
+def test_compare_finds_changed_and_missing_files(tmp_path):
+    expected = tmp_path / 'expected'
+    actual = tmp_path / 'actual'
+    for folder in (expected, actual):
+        (folder / 'case').mkdir(parents=True)
+        (folder / 'case' / 'sizes.hex').write_text('1\n')
+    assert make_cases.compare(expected, actual) == []
+    (actual / 'case' / 'sizes.hex').write_text('2\n')
+    (expected / 'case' / 'beats.hex').write_text('0\n')
+    assert make_cases.compare(expected, actual) == ['case/beats.hex', 'case/sizes.hex']
