@@ -51,7 +51,11 @@ TERMS = (
 FEEDBACK = (964, 65, 2432, 592, 3073, 2084, 12160)
 
 # FIXED POINT
-STATE_WIDTHS = (18, 18, 18, 18, 18, 18, 18)
+# Widths hold the bound of every state at soft limit 0xFFFF, any gain and any
+# input, so that no register setting can wrap a state. x7, the quantizer input,
+# carries the quantization error on top of the signal, so its limit step is
+# twice that of the other states.
+STATE_WIDTHS = (18, 18, 18, 18, 18, 18, 19)
 LIMIT_SHIFTS = (0, 0, 0, 0, 0, 0, 1)
 SOFT_LIMIT_RESET = 0x8000
 HARD_LIMIT_RESET = 0xA000

@@ -1,8 +1,9 @@
 """Derivation of the seventh-order CIFB loop filter and its fixed-point tables.
 
 Running this module prints the NTF, the quantized coefficients, the integer
-tables of the loop and the state widths. The frozen result is held in
-model/dsm_loop.py, and tests/unit/test_loop_model.py checks that both agree.
+tables of the loop, the checks of the integer NTF and the state widths. The
+frozen result is held in model/dsm_loop.py, and tests/unit/test_loop_model.py
+checks that both agree.
 """
 
 import itertools
@@ -20,6 +21,10 @@ CSD_DIGITS = 3
 INPUT_FULL_SCALE_LOG2 = 18      # u = 2**18 is a full-scale sample at unity gain
 STATE_PEAK_LOG2 = 15            # dynamic-range target for the state peaks
 LIMIT_REGISTER_MAX = 0xFFFF
+SAMPLE_MIN = -(1 << 15)
+GAIN_MAX = 0xFFF
+GAIN_FRACTION = 11
+INTERPOLATION = 8
 
 PAIRS = ((1, 2), (3, 4), (5, 6))  # resonator pairs, zero-based state index
 
@@ -102,7 +107,7 @@ def synthesize_ntf():
 # CIFB REALIZATION
 
 def state_space(a, g, c=None, gc=None):
-    """A, B1 (input) and B2 (feedback) of the loop with LDI-corrected resonators.
+    """A and B2 (feedback) of the loop with LDI-corrected resonators.
 
     The first state of every pair takes -g*c*x_i and the feedback
     a_i - g*a_(i+1), which places the pair's zeros on the unit circle.
@@ -194,13 +199,17 @@ def float_peaks(A, B1, B2, amplitude, cycles=1 << 14, period=96.0):
 
 # INTEGER TABLES
 
-def integer_tables(a_digits, g_digits, exponents, q):
+def integer_tables(a_digits, g_digits, exponents, q, corrected=True):
     """Term lists and feedback constants of the integer loop.
 
     exponents[i] is the power-of-two scale of state i, q the common number of
     fraction bits. A term (source, shift, sign) adds sign * (source >>> shift)
     for shift >= 0 and sign * (source << -shift) otherwise. Source -1 is the
     interpolated input u.
+
+    corrected=False leaves out the resonator correction (the -g*c*x term and
+    the a_i - g*a_(i+1) feedback). That loop has its resonator zeros off the
+    unit circle and is kept only so that the checks can be shown to catch it.
     """
     terms = [[] for _ in range(ORDER)]
     feedback = [Fraction(0)] * ORDER
@@ -223,16 +232,39 @@ def integer_tables(a_digits, g_digits, exponents, q):
     for k, (first, second) in enumerate(PAIRS):
         negated = [(-sign, exponent) for sign, exponent in g_digits[k]]
         add(first, second, negated, exponents[first] - exponents[second])
-        add(first, first, negated, 0)
+        if corrected:
+            add(first, first, negated, 0)
 
     # feedback constants
     for i in range(ORDER):
         feedback[i] = a_value[i] * scale[i] * Fraction(2) ** q
-    for k, (first, second) in enumerate(PAIRS):
-        g_value = csd_value(g_digits[k]) * scale[first] / scale[second]
-        feedback[first] = (a_value[first] * scale[first]
-                           - g_value * a_value[second] * scale[second]) * Fraction(2) ** q
+    if corrected:
+        for k, (first, second) in enumerate(PAIRS):
+            g_value = csd_value(g_digits[k]) * scale[first] / scale[second]
+            feedback[first] = (a_value[first] * scale[first]
+                               - g_value * a_value[second] * scale[second]) * Fraction(2) ** q
     return terms, feedback
+
+
+def round_feedback(feedback):
+    return [math.floor(value + Fraction(1, 2)) for value in feedback]
+
+
+def scaled_coefficients(a_digits, g_digits, exponents):
+    """CSD digits of the scaled structure, as frozen in model/dsm_loop.py."""
+    def shifted(digits, offset):
+        return [(sign, exponent + offset) for sign, exponent in digits]
+
+    coefficients = {"b1": shifted(a_digits[0], exponents[0])}
+    for i in range(ORDER):
+        coefficients["a%d" % (i + 1)] = shifted(a_digits[i], exponents[i])
+    for i in range(1, ORDER):
+        coefficients["c%d" % i] = [(1, exponents[i] - exponents[i - 1])]
+    for k, (first, second) in enumerate(PAIRS):
+        coefficients["g%d" % (k + 1)] = shifted(g_digits[k], exponents[first] - exponents[second])
+    for k in range(len(PAIRS)):
+        coefficients["gc%d" % (k + 1)] = list(g_digits[k])
+    return coefficients
 
 
 def integer_state_space(terms, feedback):
@@ -248,6 +280,127 @@ def integer_state_space(terms, feedback):
                 A[state, source] += weight
     B2 = -np.array([float(value) for value in feedback])
     return A, B1, B2
+
+
+# INTEGER LOOP CHECKS
+# The band is sampled at bin centres, so that z = 1 (a pole of the loop
+# filter) is never evaluated.
+BAND = (np.arange(2000) + 0.5) / 2000 * np.pi / OSR
+
+
+def loop_zeros(terms):
+    """NTF zeros of the integer loop, the eigenvalues of its state matrix."""
+    A, _, _ = integer_state_space(terms, [0] * ORDER)
+    return np.linalg.eigvals(A)
+
+
+def integer_ntf(terms, feedback, output_scale, omega):
+    """NTF of the integer loop, with x7 divided by output_scale at the quantizer."""
+    A, _, B2 = integer_state_space(terms, feedback)
+    C = np.zeros(ORDER)
+    C[-1] = 1.0 / output_scale
+    return ntf_of_state_space(A, B2, C, omega)
+
+
+def inband_db(response):
+    """Mean of |NTF|^2 over the signal band, in dB."""
+    return float(10 * np.log10(np.mean(abs(response) ** 2)))
+
+
+def sine_samples(level_db, count, cycles):
+    amplitude = 10 ** (level_db / 20) * 32767
+    return [int(round(amplitude * math.sin(2 * math.pi * cycles * i / count))) for i in range(count)]
+
+
+def float_bits(A, B1, B2, samples, gain_code=1 << GAIN_FRACTION):
+    """Bits of a floating-point loop fed with the same interpolated input as the RTL."""
+    scaled = [(s * gain_code) >> GAIN_FRACTION for s in samples]
+    x = np.zeros(ORDER)
+    bits = []
+    for n in range(len(samples) * INTERPOLATION):
+        m, j = divmod(n, INTERPOLATION)
+        previous = scaled[m - 1] if m > 0 else scaled[0]
+        u = (INTERPOLATION * previous + j * (scaled[m] - previous)) / 2.0 ** INPUT_FULL_SCALE_LOG2
+        bit = 1 if x[-1] >= 0 else 0
+        bits.append(bit)
+        x = A @ x + B1 * u + B2 * (1.0 if bit else -1.0)
+    return bits
+
+
+def inband_noise_db(bits, signal_bin, guard=3):
+    """In-band noise of a bit stream, Hann window, signal and DC bins left out."""
+    v = 2.0 * np.asarray(bits, dtype=float) - 1.0
+    power = abs(np.fft.rfft(v * np.hanning(len(v)))) ** 2
+    band_end = len(v) // (2 * OSR)
+    noise = [power[b] for b in range(guard, band_end) if abs(b - signal_bin) > guard]
+    return float(10 * np.log10(sum(noise)))
+
+
+def signal_db(bits, signal_bin, guard=3):
+    v = 2.0 * np.asarray(bits, dtype=float) - 1.0
+    power = abs(np.fft.rfft(v * np.hanning(len(v)))) ** 2
+    return float(10 * np.log10(sum(power[signal_bin - guard:signal_bin + guard + 1])))
+
+
+# STATE BOUNDS
+
+def input_peak():
+    """Largest |u|: full-scale negative sample at the largest gain, times 8."""
+    scaled = (SAMPLE_MIN * GAIN_MAX) >> GAIN_FRACTION
+    return INTERPOLATION * abs(scaled)
+
+
+def state_bounds(terms, feedback, limit_shifts, soft_limit=LIMIT_REGISTER_MAX):
+    """Largest |x_i| that the clamped loop can reach, for any input and gain.
+
+    A state above its soft threshold T_i is loaded with T_i, so only a state
+    within T_i is updated, and it can pass T_i by one increment. The bound of
+    that increment takes every other source at its own bound, every shifted
+    term with one unit of rounding, and the state's own terms at |x_i| = T_i.
+    The bounds of coupled states are iterated until they settle.
+    """
+    thresholds = [soft_limit << shift for shift in limit_shifts]
+    u_peak = input_peak()
+    bounds = list(thresholds)
+    while True:
+        following = []
+        for i in range(ORDER):
+            own = 1.0
+            rounding = 0
+            others = 0.0
+            for source, shift, sign in terms[i]:
+                weight = 2.0 ** (-shift)
+                rounding += 1 if shift > 0 else 0
+                if source == i:
+                    own += sign * weight
+                elif source < 0:
+                    others += weight * u_peak
+                else:
+                    others += weight * bounds[source]
+            reach = abs(own) * thresholds[i] + others + rounding + abs(feedback[i])
+            following.append(max(thresholds[i], int(math.ceil(reach))))
+        if following == bounds:
+            return bounds
+        bounds = following
+
+
+def signed_width(bound):
+    width = 1
+    while (1 << (width - 1)) - 1 < bound:
+        width += 1
+    return width
+
+
+def peak_table(terms, feedback, limit_shifts, soft_limit, cases, count=2048, cycles=37):
+    """Simulated state peaks of the integer loop for (level dBFS, gain code) cases."""
+    from model import dsm_loop
+    rows = []
+    for level_db, gain_code in cases:
+        samples = sine_samples(level_db, count, cycles)
+        _, peaks = dsm_loop.run_stream(samples, gain_code, soft_limit, terms=tuple(map(tuple, terms)),
+                                       feedback=tuple(feedback), limit_shifts=limit_shifts)
+        rows.append((level_db, gain_code, peaks))
+    return rows
 
 
 def derive(verbose=False):
@@ -271,9 +424,25 @@ def derive(verbose=False):
     q = STATE_PEAK_LOG2 - int(math.floor(math.log2(max(scaled_peaks)))) - 1
 
     terms, feedback = integer_tables(a_digits, g_digits, exponents, q)
+    feedback_int = round_feedback(feedback)
+    output_scale = 2.0 ** (exponents[-1] + q)
+
+    # integer NTF against the ideal one
+    zero_radius = [float(abs(z)) for z in loop_zeros(terms)]
+    inband_ideal = inband_db(ntf_response(zeros, poles, BAND))
+    inband_loop = inband_db(integer_ntf(terms, feedback_int, output_scale, BAND))
+
+    from model import dsm_loop
+    bounds = state_bounds(terms, feedback_int, dsm_loop.LIMIT_SHIFTS)
+    widths = [signed_width(bound) for bound in bounds]
+
     result = dict(angles=angles, zeros=zeros, poles=poles, a=a, g=g,
                   a_digits=a_digits, g_digits=g_digits, exponents=exponents,
-                  q=q, terms=terms, feedback=feedback, float_peaks=peaks)
+                  q=q, terms=terms, feedback=feedback, feedback_int=feedback_int,
+                  output_scale=output_scale, float_peaks=peaks,
+                  coefficients=scaled_coefficients(a_digits, g_digits, exponents),
+                  zero_radius=zero_radius, inband_ideal_db=inband_ideal,
+                  inband_loop_db=inband_loop, bounds=bounds, widths=widths)
     if verbose:
         print("zero angles / band edge:", angles / (np.pi / OSR))
         print("poles:", np.round(poles, 6))
@@ -286,7 +455,45 @@ def derive(verbose=False):
         print("scale exponents:", exponents, "q:", q)
         print("scaled peaks:", scaled_peaks)
         for i, t in enumerate(terms):
-            print("x%d" % (i + 1), t, "feedback", feedback[i], float(feedback[i]))
+            print("x%d" % (i + 1), t, "feedback", feedback[i], "->", feedback_int[i])
+
+        print("integer loop zero radius:", ["%.6f" % r for r in sorted(zero_radius)])
+        print("integer loop zero angles / band edge:",
+              np.round(np.sort(np.angle(loop_zeros(terms))) / (np.pi / OSR), 4))
+        print("in-band |NTF|^2: ideal %.2f dB, integer loop %.2f dB" % (inband_ideal, inband_loop))
+
+        uncorrected_terms, uncorrected_feedback = integer_tables(a_digits, g_digits, exponents, q,
+                                                                 corrected=False)
+        uncorrected_feedback = round_feedback(uncorrected_feedback)
+        print("uncorrected loop: zero radius max %.4f, in-band |NTF|^2 %.2f dB" % (
+            max(abs(loop_zeros(uncorrected_terms))),
+            inband_db(integer_ntf(uncorrected_terms, uncorrected_feedback, output_scale, BAND))))
+
+        samples = sine_samples(-6, 2048, 37)
+        A_ideal, B2_ideal = state_space(a, g)
+        B1_ideal = np.zeros(ORDER)
+        B1_ideal[0] = a[0]
+        ideal_bits = float_bits(A_ideal, B1_ideal, B2_ideal, samples)
+        loop_bits, _ = dsm_loop.run_stream(samples, 1 << GAIN_FRACTION, terms=tuple(map(tuple, terms)),
+                                           feedback=tuple(feedback_int))
+        uncorrected_bits, _ = dsm_loop.run_stream(samples, 1 << GAIN_FRACTION,
+                                                  terms=tuple(map(tuple, uncorrected_terms)),
+                                                  feedback=tuple(uncorrected_feedback))
+        for name, bits in (("ideal", ideal_bits), ("integer loop", loop_bits), ("uncorrected", uncorrected_bits)):
+            noise = inband_noise_db(bits, 37)
+            print("simulated at -6 dBFS, %s: in-band noise %.2f dB, SQNR %.1f dB" % (
+                name, noise, signal_db(bits, 37) - noise))
+
+        print("state bounds at soft limit 0x%04X:" % LIMIT_REGISTER_MAX, bounds, "widths:", widths)
+        default_bounds = state_bounds(terms, feedback_int, dsm_loop.LIMIT_SHIFTS, dsm_loop.SOFT_LIMIT_RESET)
+        print("state bounds at soft limit 0x%04X:" % dsm_loop.SOFT_LIMIT_RESET, default_bounds)
+        cases = [(-3, 0x800), (-1, 0x800), (-0.5, 0x800), (0, 0x800), (0, 0xC00), (0, 0xFFF)]
+        for level_db, gain_code, state_peaks in peak_table(terms, feedback_int, dsm_loop.LIMIT_SHIFTS,
+                                                           None, cases):
+            print("peaks, no limit, %5.1f dBFS gain 0x%03X:" % (level_db, gain_code), state_peaks)
+        for level_db, gain_code, state_peaks in peak_table(terms, feedback_int, dsm_loop.LIMIT_SHIFTS,
+                                                           dsm_loop.SOFT_LIMIT_RESET, cases[3:]):
+            print("peaks, soft limit, %5.1f dBFS gain 0x%03X:" % (level_db, gain_code), state_peaks)
     return result
 
 

@@ -1,0 +1,340 @@
+import math
+import os
+import random
+import shutil
+import subprocess
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import pytest
+
+from model import dsm_loop
+
+ROOT = Path(__file__).absolute().parents[2]
+BUILD = ROOT / 'build' / 'dsp' / 'sub_modulator_tb'
+SOURCES = [
+    ROOT / 'rtl' / 'lane' / 'dsm_loop_pkg.sv',
+    ROOT / 'rtl' / 'common' / 'clock_gate.sv',
+    ROOT / 'rtl' / 'lane' / 'overload_control.sv',
+    ROOT / 'rtl' / 'lane' / 'sub_modulator.sv',
+    ROOT / 'tests' / 'unit' / 'sub_modulator_tb.sv',
+]
+
+PROLOGUE = 32             # loop cycle 0 of the first attempt is D + 32
+REPLAY_START = 33         # loop cycle 0 of a replay is m + 33
+WORD0_LATENCY = 28        # longest wait for word 0 that the prologue covers
+RESET_CYCLES = 3
+FIRST_FREE_CYCLE = 4      # the testbench holds reset in cycles 0 to 3
+ALWAYS = 1 << 20
+
+
+@dataclass
+class Block:
+    samples: list
+    gap: int = 0
+    allowance: int = ALWAYS
+    latency: tuple = (1, WORD0_LATENCY)
+    reset_after: int = 0
+    gains: tuple = dsm_loop.GAIN_RESET
+    soft: int = dsm_loop.SOFT_LIMIT_RESET
+    hard: int = dsm_loop.HARD_LIMIT_RESET
+    attempts: list = field(default_factory=list)
+
+    def words(self):
+        packed = []
+        for w in range(17):
+            value = 0
+            for position, sample in enumerate(self.samples[4 * w:4 * w + 4]):
+                value |= (sample & 0xFFFF) << (16 * position)
+            packed.append(value)
+        return packed
+
+
+# MODEL SIDE
+def expected_events(blocks):
+    events = []
+    state = (0,) * dsm_loop.ORDER
+    free = FIRST_FREE_CYCLE
+    for index, block in enumerate(blocks):
+        dispatch = free + block.gap
+        block.attempts = []
+        block_events = [(dispatch, 'G', str(index)), (dispatch + 1, 'B', '1')]
+        start = dispatch + PROLOGUE
+        step = 0
+        x0 = state
+        while True:
+            def allow(m, start=start):
+                return start + m - dispatch <= block.allowance
+
+            result = dsm_loop.simulate_attempt(x0, block.samples, block.gains[step], block.soft,
+                                               block.hard, allow, gain_step=step)
+            block.attempts.append((step, result))
+            end = dsm_loop.LAST_CYCLE if result['replay_at'] is None else result['replay_at']
+            block_events.append((start - 31, 'Q', '0'))
+            block_events.append((start - 30, 'Q', '1'))
+            for w in range(15):
+                if 32 * w + 16 <= end:
+                    block_events.append((start + 32 * w + 16, 'Q', str(w + 2)))
+            for w, word in result['words']:
+                cycle = start + dsm_loop.word_cycle(w) if w < dsm_loop.WORDS - 1 else start + end + 1
+                block_events.append((cycle, 'W', '%d %016x' % (w, word)))
+            for m, _ in result['loop_resets']:
+                block_events.append((start + m + 1, 'Z', ''))
+            if result['replay_at'] is not None:
+                block_events.append((start + end + 1, 'P', ''))
+                start = start + end + REPLAY_START
+                step += 1
+                continue
+            finish = start + dsm_loop.LAST_CYCLE + 1
+            block_events.append((finish, 'D', ''))
+            block_events.append((finish, 'S', ' '.join(str(value) for value in result['end_state'])))
+            block_events.append((finish, 'B', '0'))
+            state = tuple(result['end_state'])
+            free = finish
+            break
+
+        if block.reset_after:
+            reset_cycle = dispatch + block.reset_after
+            assert reset_cycle < free, 'the reset must fall inside the pass'
+            block_events = [event for event in block_events if event[0] <= reset_cycle]
+            block_events.append((reset_cycle, 'R', ''))
+            block_events.append((reset_cycle + 1, 'B', '0'))
+            state = (0,) * dsm_loop.ORDER
+            free = reset_cycle + RESET_CYCLES
+        events.extend(block_events)
+    return sorted(events)
+
+
+# SIMULATION SIDE
+def kit_cells():
+    # The kit's own model of the clock gate cell stands behind the wrapper.
+    flow_home = os.environ.get('FLOW_HOME')
+    assert flow_home, 'FLOW_HOME is not set, so the ASAP7 cell models cannot be found'
+    cells = Path(flow_home) / 'platforms' / 'asap7' / 'verilog' / 'stdcell' / 'asap7sc7p5t_SEQ_RVT_TT_220101.v'
+    assert cells.is_file(), 'missing cell models %s' % cells
+    return cells
+
+
+@pytest.fixture(scope='session')
+def simulator():
+    verilator = shutil.which('verilator')
+    assert verilator, 'verilator is not on PATH'
+    BUILD.mkdir(parents=True, exist_ok=True)
+    command = [verilator, '--binary', '--timing', '-j', '2', '--top-module', 'sub_modulator_tb',
+               '--x-assign', 'unique', '--x-initial', 'unique',
+               '-Wno-fatal', '-Wno-SPECIFYIGN', '--Mdir', str(BUILD / 'obj'), '-o', 'sub_modulator_tb',
+               str(kit_cells())] + [str(source) for source in SOURCES]
+    run = subprocess.run(command, cwd=BUILD, capture_output=True, text=True, timeout=600)
+    assert run.returncode == 0, run.stdout[-4000:] + run.stderr[-4000:]
+    binary = BUILD / 'obj' / 'sub_modulator_tb'
+    assert binary.is_file()
+    return binary
+
+
+def simulate(simulator, blocks, name, seed):
+    stimulus = BUILD / (name + '.stim')
+    trace = BUILD / (name + '.trace')
+    trace.unlink(missing_ok=True)
+    lines = [str(len(blocks))]
+    for block in blocks:
+        assert len(block.samples) == dsm_loop.SEGMENTS
+        lines.append('%d %d %d %d %d %s %x %x' % (
+            block.gap, block.allowance, block.latency[0], block.latency[1], block.reset_after,
+            ' '.join('%x' % gain for gain in block.gains), block.soft, block.hard))
+        lines.extend('%016x' % word for word in block.words())
+    stimulus.write_text('\n'.join(lines) + '\n')
+    run = subprocess.run([str(simulator), '+verilator+rand+reset+2', '+verilator+seed+%d' % seed,
+                          '+stimulus=' + str(stimulus), '+trace=' + str(trace)],
+                         cwd=BUILD, capture_output=True, text=True, timeout=120)
+    assert run.returncode == 0, run.stdout[-4000:] + run.stderr[-4000:]
+    events = []
+    ended = False
+    for line in trace.read_text().splitlines():
+        kind, cycle, *rest = line.split(' ', 2)
+        if kind == 'E':
+            ended = True
+            continue
+        events.append((int(cycle), kind, rest[0] if rest else ''))
+    assert ended, 'the simulation stopped before its end marker'
+    return sorted(events)
+
+
+def check(simulator, blocks, name, seed=1):
+    observed = simulate(simulator, blocks, name, seed)
+    expected = expected_events(blocks)
+    missing = [event for event in expected if event not in observed]
+    extra = [event for event in observed if event not in expected]
+    assert not missing and not extra, 'missing %s\nextra %s' % (missing[:8], extra[:8])
+    return blocks
+
+
+# STIMULUS
+def sine_block(rng, level_db, **settings):
+    amplitude = 10 ** (level_db / 20) * 32767
+    frequency = rng.uniform(0.01, 0.12)
+    phase = rng.uniform(0, 2 * math.pi)
+    samples = [int(round(amplitude * math.sin(2 * math.pi * frequency * i + phase))) for i in range(68)]
+    return Block(samples=samples, **settings)
+
+
+def clipped(value):
+    return max(-32768, min(32767, value))
+
+
+def steps_of(block):
+    return [step for step, _ in block.attempts]
+
+
+def replays(blocks):
+    return sum(1 for block in blocks for _, result in block.attempts if result['replay_at'] is not None)
+
+
+def loop_resets(blocks):
+    return sum(len(result['loop_resets']) for block in blocks for _, result in block.attempts)
+
+
+def hard_for_first_hit(block, state, target):
+    """Hard limit whose first hit in the first attempt is on x[target], or None."""
+    scaled = [dsm_loop.scale_sample(s, block.gains[0]) for s in block.samples]
+    soft = dsm_loop.thresholds(block.soft)
+    x = list(state)
+    levels = []
+    for n in range(dsm_loop.LOOP_CYCLES + 1):
+        levels.append(max(-(-abs(value) >> shift) - 1 for value, shift in zip(x, dsm_loop.LIMIT_SHIFTS)))
+        if n < dsm_loop.LOOP_CYCLES:
+            x = dsm_loop.update(x, dsm_loop.interpolated_input(scaled, n), dsm_loop.output_bit(x), soft)
+    hard = max(levels[:target]) + 1
+    if levels[target] >= hard and hard <= 0xFFFF:
+        return hard
+    return None
+
+
+# TESTS
+def test_random_blocks(simulator):
+    rng = random.Random(1)
+    blocks = [sine_block(rng, rng.uniform(-12, -3), gap=rng.choice([0, 0, 1, 5]),
+                         latency=(1, rng.choice([4, 16, WORD0_LATENCY]))) for _ in range(6)]
+    check(simulator, blocks, 'random')
+    assert replays(blocks) == 0
+
+
+def test_word_latency_at_limit(simulator):
+    rng = random.Random(2)
+    blocks = [sine_block(rng, -6, latency=(WORD0_LATENCY, WORD0_LATENCY)) for _ in range(2)]
+    check(simulator, blocks, 'latency')
+
+
+def test_all_gain_steps(simulator):
+    # A hard limit of 0 hits on every state that is not zero, so every
+    # attempt resets on x[0], replays on x[4], and step 3 resets the loop
+    # every four cycles.
+    rng = random.Random(3)
+    blocks = [sine_block(rng, -6),
+              sine_block(rng, -6, hard=0, latency=(1, 20)),
+              sine_block(rng, -6, gap=3)]
+    check(simulator, blocks, 'steps')
+    assert steps_of(blocks[1]) == [0, 1, 2, 3]
+    assert loop_resets(blocks[1:2]) > 100
+
+
+def test_overload_replays(simulator):
+    # Full-scale square input at gains above unity drives the states past
+    # the hard limit, and the lower gain steps settle it.
+    rng = random.Random(4)
+    blocks = []
+    for k in range(4):
+        period = rng.randint(6, 20)
+        samples = [32767 if (i // period) % 2 else -32768 for i in range(68)]
+        blocks.append(Block(samples=samples, gains=(0xFFF, 0xC00, 0x800, 0x400), soft=0x8000,
+                            hard=0x8800, gap=k % 2, latency=(1, 24)))
+    check(simulator, blocks, 'overload')
+    assert replays(blocks) >= 6
+
+
+def test_replay_refused_for_time(simulator):
+    # The second block has no time for a replay at all. The third has time
+    # for its first replay only, so a later hit is refused and resets the loop.
+    rng = random.Random(5)
+    blocks = [sine_block(rng, -6),
+              sine_block(rng, -6, hard=0x0400, allowance=0),
+              sine_block(rng, -6, hard=0x0400)]
+    expected_events(blocks)
+    blocks[2].allowance = PROLOGUE + blocks[2].attempts[0][1]['replay_at']
+    check(simulator, blocks, 'refused')
+    assert steps_of(blocks[1]) == [0]
+    assert any(refused for _, refused in blocks[1].attempts[0][1]['loop_resets'])
+    assert steps_of(blocks[2]) == [0, 1]
+    assert any(refused for _, refused in blocks[2].attempts[1][1]['loop_resets'])
+
+
+def block_with_first_hit(rng, blocks, target, **settings):
+    """A block whose first attempt first hits on x[target], after the given blocks."""
+    expected_events(blocks)
+    state = blocks[-1].attempts[-1][1]['end_state'] if blocks else (0,) * dsm_loop.ORDER
+    for _ in range(400):
+        block = sine_block(rng, -9, gains=(0xFFF, 0x600, 0x400, 0x300), **settings)
+        for i in range(60, 68):
+            block.samples[i] = clipped(block.samples[i] + rng.randint(-40000, 40000))
+        hard = hard_for_first_hit(block, state, target)
+        if hard is not None:
+            block.hard = hard
+            return block
+    pytest.fail('no block found with its first hit on x[%d]' % target)
+
+
+def test_hits_in_last_cycles(simulator):
+    # The first hit is placed on x[544], x[543] and x[542], so the action
+    # falls in loop cycles 546 to 544, after the last bit and before word 7.
+    # The last block has no time left, so its hit on x[544] resets the loop
+    # in cycle 546 and the next block starts from zero.
+    rng = random.Random(6)
+    blocks = []
+    for target, allowance in ((544, ALWAYS), (543, ALWAYS), (542, ALWAYS), (544, 0)):
+        blocks.append(block_with_first_hit(rng, blocks, target, allowance=allowance))
+    blocks.append(sine_block(rng, -6))
+    check(simulator, blocks, 'last_cycles')
+    assert [block.attempts[0][1]['replay_at'] for block in blocks[:3]] == [546, 545, 544]
+    assert blocks[3].attempts[0][1]['loop_resets'] == [(546, True)]
+    assert blocks[3].attempts[0][1]['end_state'] == (0,) * dsm_loop.ORDER
+
+
+def test_replay_beside_word_traffic(simulator):
+    # With every answer 10 cycles after its request, a replay in loop cycle
+    # 26 meets the answer for word 2, one in cycle 47 the cycle that decides
+    # the request for word 3, one in cycle 48 that request itself, and one in
+    # cycle 95 the cycle that completes word 0, which must not be sent.
+    rng = random.Random(9)
+    blocks = []
+    for target in (24, 45, 46, 93):
+        blocks.append(block_with_first_hit(rng, blocks, target, latency=(10, 10)))
+    check(simulator, blocks, 'word_traffic')
+    assert [block.attempts[0][1]['replay_at'] for block in blocks] == [26, 47, 48, 95]
+
+
+def test_soft_limit(simulator):
+    rng = random.Random(7)
+    blocks = [sine_block(rng, -1, soft=0x2800, hard=0xFFFF, gains=(0xC00, 0x800, 0x600, 0x400))
+              for _ in range(4)]
+    check(simulator, blocks, 'soft_limit')
+
+    # The clamp must have acted, so the bits differ from an unclamped loop.
+    state = (0,) * dsm_loop.ORDER
+    for block in blocks:
+        free = dsm_loop.simulate_attempt(state, block.samples, block.gains[0], 0xFFFF, 0xFFFF,
+                                         lambda m: False)
+        assert free['bits'] != block.attempts[0][1]['bits']
+        state = block.attempts[-1][1]['end_state']
+
+
+def test_reset_in_pass(simulator):
+    # Resets in the loop, in a prologue and while the loop holds its state
+    # must all leave the next block starting from zero.
+    rng = random.Random(8)
+    blocks = [sine_block(rng, -6),
+              sine_block(rng, -6, hard=0x0800, reset_after=PROLOGUE + 300, latency=(1, 20)),
+              sine_block(rng, -6, gap=2),
+              sine_block(rng, -6, reset_after=10),
+              sine_block(rng, -6),
+              sine_block(rng, -6, reset_after=PROLOGUE + dsm_loop.LOOP_CYCLES + 1),
+              sine_block(rng, -6)]
+    check(simulator, blocks, 'reset')
