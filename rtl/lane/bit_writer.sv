@@ -88,7 +88,9 @@ module bit_writer #(
   end
 
   always_ff @(posedge clk) begin
-    bits_data <= selected_data;
+    if (held_valid != '0) begin
+      bits_data <= selected_data;
+    end
   end
 
 endmodule

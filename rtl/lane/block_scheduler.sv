@@ -96,7 +96,9 @@ module block_scheduler #(
   logic [COUNT_BITS-1:0] pending_count;
   logic                  pending_empty;
   pending_block_t        incoming;
-  pending_block_t        head;
+  pending_block_t        oldest;
+  logic [3:0]            head_slot;
+  logic [3:0]            head_number;
   logic                  head_valid;
   logic [TIME_BITS-1:0]  head_remaining;
   logic [10:0]           head_remaining_clamped;
@@ -109,8 +111,10 @@ module block_scheduler #(
   // An empty queue passes the arriving block straight through
   assign pending_empty = pending_count == '0;
   assign head_valid = !pending_empty || ready_valid;
-  assign head = pending_empty ? incoming : pending[0];
-  assign head_remaining = pending_empty ? expiry_offset : pending[0].expiry - now;
+  assign oldest = pending[0];
+  assign head_slot = pending_empty ? ready_slot : oldest.slot;
+  assign head_number = pending_empty ? ready_number : oldest.number;
+  assign head_remaining = pending_empty ? expiry_offset : oldest.expiry - now;
 
   // A block that waited past its release time has no time left
   assign head_remaining_clamped = head_remaining[TIME_BITS-1] ? '0 : head_remaining[10:0];
@@ -181,8 +185,8 @@ module block_scheduler #(
         replay_allowed[index] <= 1'b0;
       end else if (dispatch[index]) begin
         dispatched[index] <= 1'b1;
-        current_slot[index] <= head.slot;
-        block_number[index] <= head.number;
+        current_slot[index] <= head_slot;
+        block_number[index] <= head_number;
         remaining[index] <= head_remaining_clamped;
         replay_allowed[index] <= head_replay_allowed;
       end else begin
@@ -196,7 +200,7 @@ module block_scheduler #(
   end
 
   // WORD REQUESTS
-  logic [SUBMODS-1:0][QUEUE_DEPTH-1:0][4:0] queued_word;
+  logic [SUBMODS-1:0][4:0]                  queue_head;
   logic [SUBMODS-1:0][1:0]                  queue_read;
   logic [SUBMODS-1:0][1:0]                  queue_write;
   logic [SUBMODS-1:0][2:0]                  queue_count;
@@ -228,18 +232,26 @@ module block_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < SUBMODS; index++) begin
+  for (genvar index = 0; index < SUBMODS; index++) begin : g_queue
+    logic [4:0] queued_word [QUEUE_DEPTH];
+
+    always_ff @(posedge clk) begin
       if (word_request[index]) begin
-        queued_word[index][queue_write[index]] <= word_index[index];
+        queued_word[queue_write[index]] <= word_index[index];
       end
     end
+
+    assign queue_head[index] = queued_word[queue_read[index]];
   end
 
   // REQUEST ARBITER
   for (genvar index = 0; index < SUBMODS; index++) begin : g_waiting
     assign waiting[index] = queue_count[index] != '0;
-    assign after_last[index] = 3'(index) > last_tag;
+    if (index == 0) begin : g_first
+      assign after_last[index] = 1'b0;
+    end else begin : g_later
+      assign after_last[index] = 3'(index) > last_tag;
+    end
   end
 
   // Round robin from the sub-modulator after the last one served
@@ -270,7 +282,7 @@ module block_scheduler #(
       smp_req_valid <= grant_valid;
       if (grant_valid) begin
         smp_req_slot <= current_slot[grant_tag];
-        smp_req_word <= queued_word[grant_tag][queue_read[grant_tag]];
+        smp_req_word <= queue_head[grant_tag];
         smp_req_tag <= grant_tag;
         last_tag <= grant_tag;
       end

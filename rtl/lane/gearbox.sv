@@ -52,7 +52,13 @@ module gearbox (
   // CLK_CORE RESET HANDSHAKE
   // The two sides run a four-phase handshake, so that neither pointer is cleared while the
   // other side still uses it. core_up stays low after a core reset until the clk_tx side
-  // has answered by dropping tx_run, which makes the handshake independent of reset length.
+  // has answered by dropping tx_run, and tx_run stays low after a clk_tx reset until the
+  // clk_core side has answered by dropping core_run.
+  // A reset must still outlast what the other side does before it sees the reset. At the
+  // start of a core reset the clk_tx side can see core_run low before core_up and raise
+  // tx_run for a clk_tx cycle, so reset must be held for 12 clk_core cycles, until that
+  // pulse has passed the synchronizer. tx_reset must be held for 2 clk_tx cycles, so that
+  // the clk_core side sees tx_run low.
   synchronizer u_tx_run_sync (
     .clk      (clk_core),
     .reset    (1'b0),
@@ -73,6 +79,8 @@ module gearbox (
   end
 
   // WRITE SIDE
+  // A core reset alone does not clear the write pointer, because the clk_tx side would read
+  // the jump as stale words. It is cleared once tx_run is seen low.
   logic write_enable;
 
   assign write_enable = write_valid && core_run;
@@ -87,13 +95,15 @@ module gearbox (
     end
   end
 
+  // The entries have no reset, so their gates are not forced on in reset. A forced load during a
+  // core reset would overwrite a word that the clk_tx side may still be taking.
   for (genvar index = 0; index < 4; index++) begin : g_entry
     logic        entry_clock;
     logic [63:0] word;
 
     clock_gate u_entry_gate (
       .clk         (clk_core),
-      .enable      ((write_enable && write_binary[1:0] == 2'(index)) || reset),
+      .enable      (write_enable && write_binary[1:0] == 2'(index)),
       .scan_enable (scan_enable),
       .gated_clk   (entry_clock)
     );
@@ -128,8 +138,9 @@ module gearbox (
   end
 
   // CLK_TX RESET HANDSHAKE
-  // tx_run rises only after the clk_core side has been seen stopped, and the read pointer
-  // is cleared only while core_run is seen low.
+  // tx_run rises only after the clk_core side has been seen stopped and the read pointer is
+  // already zero. The clear then reaches the clk_core side a clk_tx cycle ahead of tx_run,
+  // so a late-resolving pointer synchronizer cannot turn the clear into a credit.
   synchronizer u_core_up_sync (
     .clk      (clk_tx),
     .reset    (1'b0),
@@ -149,7 +160,7 @@ module gearbox (
       tx_run <= 1'b0;
       tx_active <= 1'b0;
     end else begin
-      tx_run <= core_up_seen && (tx_run || !core_run_seen);
+      tx_run <= core_up_seen && (tx_run || (!core_run_seen && read_binary == '0));
       tx_active <= tx_run && core_run_seen;
     end
   end
