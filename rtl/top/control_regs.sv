@@ -2,6 +2,7 @@
 module control_regs (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_ahead,
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -37,10 +38,10 @@ module control_regs (
   logic busy;
   logic write_taken;
   logic read_taken;
-  logic [11:0] taken_address;
+  logic [11:2] taken_address;
   logic taken_bridged;
   logic access_write;
-  logic [11:0] access_address;
+  logic [11:2] access_address;
   logic [31:0] access_wdata;
   logic local_pending;
   logic bridge_pending;
@@ -50,14 +51,17 @@ module control_regs (
   logic [31:0] local_rdata;
   logic [15:0] irq_status;
   logic [15:0] irq_enable;
+  logic [15:0] irq_enable_next;
+  logic local_write;
   logic core_status;
 
   // ACCEPT
   // Ready is raised one cycle after the valid signals are seen, so no input reaches an output
-  // in the same cycle. A write with both address and data valid goes ahead of a read.
+  // in the same cycle. A write with both address and data valid goes ahead of a read. No ready
+  // is raised for the edge at which the reset is applied, since the transfer would be lost.
   assign write_taken = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
   assign read_taken = s_axil_arready && s_axil_arvalid;
-  assign taken_address = write_taken ? s_axil_awaddr : s_axil_araddr;
+  assign taken_address = write_taken ? s_axil_awaddr[11:2] : s_axil_araddr[11:2];
   assign taken_bridged = !taken_address[11] && (taken_address[10:8] != 3'b000);
 
   always_ff @(posedge clk) begin
@@ -70,7 +74,7 @@ module control_regs (
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
       s_axil_arready <= 1'b0;
-      if (!busy) begin
+      if (!busy && !reset_ahead) begin
         if (s_axil_awvalid && s_axil_wvalid) begin
           busy <= 1'b1;
           s_axil_awready <= 1'b1;
@@ -104,7 +108,7 @@ module control_regs (
         access_address <= taken_address;
         access_wdata <= s_axil_wdata;
         local_pending <= !taken_bridged;
-        bridge_valid <= taken_bridged;
+        bridge_valid <= taken_bridged && !core_reset_status;
         bridge_pending <= taken_bridged;
         bridge_wait <= '0;
         bridge_error <= core_reset_status;
@@ -123,21 +127,23 @@ module control_regs (
   assign bridge_wdata = access_wdata;
 
   // GLOBAL REGISTERS
+  assign local_write = local_pending && access_write;
+  assign irq_enable_next = (local_write && (access_address == 10'h003)) ? access_wdata[15:0] : irq_enable;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       release_latency <= 11'd1280;
       irq_enable <= '0;
-    end else if (local_pending && access_write) begin
-      case (access_address[11:2])
-        10'h001: release_latency <= access_wdata[10:0];
-        10'h003: irq_enable <= access_wdata[15:0];
-        default: ;
-      endcase
+    end else begin
+      if (local_write && (access_address == 10'h001)) begin
+        release_latency <= access_wdata[10:0];
+      end
+      irq_enable <= irq_enable_next;
     end
   end
 
   always_comb begin
-    case (access_address[11:2])
+    case (access_address)
       10'h000: local_rdata = IDENTIFIER;
       10'h001: local_rdata = {21'd0, release_latency};
       10'h002: local_rdata = {16'd0, irq_status};
@@ -148,8 +154,9 @@ module control_regs (
   end
 
   // RESPONSES
-  // A bridged access fails when the core reset was seen from the cycle it was taken
-  // until the bridge read data is taken.
+  // A bridged access fails when the core reset was seen on any clk_cfg edge from the one that
+  // took it to the one that takes the bridge read data. No strobe is sent for an access taken
+  // during a core reset, so its write is lost even if the reset ends before the strobe.
   assign response_error = bridge_error || core_reset_status;
 
   always_ff @(posedge clk) begin
@@ -189,6 +196,8 @@ module control_regs (
   end
 
   // STATUS AND INTERRUPT
+  // irq is formed from the next register values, so that it follows IRQ_STATUS and
+  // IRQ_ENABLE in the same cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       irq_status <= '0;
@@ -197,7 +206,7 @@ module control_regs (
     end else begin
       irq_status <= irq_status_core;
       core_status <= !core_reset_status;
-      irq <= |(irq_status & irq_enable);
+      irq <= |(irq_status_core & irq_enable_next);
     end
   end
 

@@ -56,12 +56,16 @@ module dsm_top (
   output logic [17:0]  scan_out
 );
 
+  localparam int SUBMODS = 6;
+
   // Clocks and resets
   logic core_clock;
   logic cfg_clock;
   logic core_reset;
+  logic core_reset_next;
   logic core_reset_status;
   logic cfg_reset;
+  logic cfg_reset_ahead;
   logic cfg_phase;
 
   // Ingest
@@ -121,8 +125,10 @@ module dsm_top (
     .cfg_clock         (cfg_clock),
     .clk_cfg_out       (clk_cfg_out),
     .core_reset        (core_reset),
+    .core_reset_next   (core_reset_next),
     .core_reset_status (core_reset_status),
     .cfg_reset         (cfg_reset),
+    .cfg_reset_ahead   (cfg_reset_ahead),
     .cfg_phase         (cfg_phase)
   );
 
@@ -130,6 +136,7 @@ module dsm_top (
   stream_ingest u_stream_ingest (
     .clk           (core_clock),
     .reset         (core_reset),
+    .reset_next    (core_reset_next),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -142,6 +149,7 @@ module dsm_top (
   control_regs u_control_regs (
     .clk               (cfg_clock),
     .reset             (cfg_reset),
+    .reset_ahead       (cfg_reset_ahead),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
@@ -198,7 +206,9 @@ module dsm_top (
   assign scan_out[1:0] = 2'b00;
 
   // LANE 0
-  sample_buffer u_sample_buffer0 (
+  sample_buffer #(
+    .SUBMODS (SUBMODS)
+  ) u_sample_buffer0 (
     .clk             (core_clock),
     .reset           (core_reset),
     .scan_enable     (scan_en),
@@ -278,7 +288,9 @@ module dsm_top (
   );
 
   // LANE 1
-  sample_buffer u_sample_buffer1 (
+  sample_buffer #(
+    .SUBMODS (SUBMODS)
+  ) u_sample_buffer1 (
     .clk             (core_clock),
     .reset           (core_reset),
     .scan_enable     (scan_en),
@@ -358,7 +370,9 @@ module dsm_top (
   );
 
   // LANE 2
-  sample_buffer u_sample_buffer2 (
+  sample_buffer #(
+    .SUBMODS (SUBMODS)
+  ) u_sample_buffer2 (
     .clk             (core_clock),
     .reset           (core_reset),
     .scan_enable     (scan_en),
@@ -438,7 +452,9 @@ module dsm_top (
   );
 
   // LANE 3
-  sample_buffer u_sample_buffer3 (
+  sample_buffer #(
+    .SUBMODS (SUBMODS)
+  ) u_sample_buffer3 (
     .clk             (core_clock),
     .reset           (core_reset),
     .scan_enable     (scan_en),
@@ -518,7 +534,9 @@ module dsm_top (
   );
 
   // LANE 4
-  sample_buffer u_sample_buffer4 (
+  sample_buffer #(
+    .SUBMODS (SUBMODS)
+  ) u_sample_buffer4 (
     .clk             (core_clock),
     .reset           (core_reset),
     .scan_enable     (scan_en),
@@ -598,7 +616,9 @@ module dsm_top (
   );
 
   // LANE 5
-  sample_buffer u_sample_buffer5 (
+  sample_buffer #(
+    .SUBMODS (SUBMODS)
+  ) u_sample_buffer5 (
     .clk             (core_clock),
     .reset           (core_reset),
     .scan_enable     (scan_en),
@@ -678,7 +698,9 @@ module dsm_top (
   );
 
   // LANE 6
-  sample_buffer u_sample_buffer6 (
+  sample_buffer #(
+    .SUBMODS (SUBMODS)
+  ) u_sample_buffer6 (
     .clk             (core_clock),
     .reset           (core_reset),
     .scan_enable     (scan_en),
@@ -758,7 +780,9 @@ module dsm_top (
   );
 
   // LANE 7
-  sample_buffer u_sample_buffer7 (
+  sample_buffer #(
+    .SUBMODS (SUBMODS)
+  ) u_sample_buffer7 (
     .clk             (core_clock),
     .reset           (core_reset),
     .scan_enable     (scan_en),

@@ -68,7 +68,8 @@ module register_bridge (
 
   // READ DATA
   // Lane read data is valid on the port two cycles after the strobe and is registered here,
-  // so the response register loads four cycles after the strobe.
+  // so the response register loads four cycles after the strobe. That is again the edge
+  // between two clk_cfg edges, and control_regs takes the data on the clk_cfg edge after it.
   always_ff @(posedge clk) begin
     if (reset) begin
       response_delay <= '0;
@@ -94,6 +95,7 @@ module register_bridge (
   end
 
   // STATUS AND LATENCY
+  // irq_status goes to clk_cfg, so it changes only between two clk_cfg edges.
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_irq <= '0;
@@ -101,7 +103,9 @@ module register_bridge (
       blk_latency <= 11'd1280;
     end else begin
       lane_irq <= irq_level;
-      irq_status <= {late_flag, lane_irq};
+      if (cfg_phase) begin
+        irq_status <= {late_flag, lane_irq};
+      end
       blk_latency <= release_latency;
     end
   end

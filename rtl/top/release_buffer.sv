@@ -20,8 +20,12 @@ module release_buffer (
   localparam int ENTRIES = 16;
 
   // Lane port registers
-  logic credit_seen;
-  logic tx_reset_seen;
+  logic        word_valid;
+  logic [63:0] word_data;
+  logic [3:0]  word_block;
+  logic [2:0]  word_index;
+  logic        credit_seen;
+  logic        tx_reset_seen;
 
   // Schedule
   logic [10:0] cycle_count;
@@ -61,9 +65,17 @@ module release_buffer (
   // LANE PORT REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
+      word_valid <= 1'b0;
+      word_data <= '0;
+      word_block <= '0;
+      word_index <= '0;
       credit_seen <= 1'b0;
       tx_reset_seen <= 1'b0;
     end else begin
+      word_valid <= bits_valid;
+      word_data <= bits_data;
+      word_block <= bits_num;
+      word_index <= bits_word;
       credit_seen <= rel_credit;
       tx_reset_seen <= rel_tx_reset;
     end
@@ -100,7 +112,7 @@ module release_buffer (
   // in the same cycle as its word 7 is written counts as late, and the word only clears its mark.
   assign last_word_write = ram_write && (ram_address[2:0] == 3'd7);
   assign late_event = due_now && !full[due_head] && !tx_reset_seen;
-  assign send_now = release_ready[send_entry] && (credits != '0) && !bits_valid && !tx_reset_seen;
+  assign send_now = release_ready[send_entry] && (credits != '0) && !word_valid && !tx_reset_seen;
   assign skip_entry = !release_ready[send_entry] && (send_entry != due_head);
 
   always_comb begin
@@ -189,7 +201,7 @@ module release_buffer (
   end
 
   // RAM PORT REGISTERS
-  // These registers take the bit words straight from the lane port, so a write always wins.
+  // A bit word always wins the port, because the lane has no ready for it.
   always_ff @(posedge clk) begin
     if (reset) begin
       ram_enable <= 1'b0;
@@ -197,11 +209,11 @@ module release_buffer (
       ram_address <= '0;
       ram_write_data <= '0;
       ram_read <= 1'b0;
-    end else if (bits_valid) begin
+    end else if (word_valid) begin
       ram_enable <= 1'b1;
       ram_write <= 1'b1;
-      ram_address <= {bits_num, bits_word};
-      ram_write_data <= bits_data;
+      ram_address <= {word_block, word_index};
+      ram_write_data <= word_data;
       ram_read <= 1'b0;
     end else if (send_now) begin
       ram_enable <= 1'b1;
@@ -225,14 +237,17 @@ module release_buffer (
   );
 
   // RELEASED WORDS
+  // Reads in flight are dropped while rel_tx_reset is seen, so that no word sent before the
+  // reset reaches the FIFO after it and overruns the four credits reloaded then. The last
+  // word that can pass is on rel_valid two cycles after rel_tx_reset rises.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_return <= 1'b0;
       rel_valid <= 1'b0;
       rel_data <= '0;
     end else begin
-      read_return <= ram_read;
-      rel_valid <= read_return;
+      read_return <= ram_read && !tx_reset_seen;
+      rel_valid <= read_return && !tx_reset_seen;
       if (read_return) begin
         rel_data <= ram_read_data;
       end

@@ -2,6 +2,7 @@
 module stream_ingest (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_next,
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -15,9 +16,10 @@ module stream_ingest (
   logic [127:0] beat_data;
 
   // READY
-  // Ready is high at most every other cycle, so a stall raised from registered state
-  // lets at most one beat through, and the sample buffers hold it in their packing registers.
-  assign accept_ok = !reset && (&lane_accept);
+  // Ready is high at most every other cycle, so a stall raised from registered state lets
+  // at most one more beat through, and the sample buffers hold it in their packing registers.
+  // reset_next keeps ready low in the first cycle of a core reset as well.
+  assign accept_ok = !reset_next && (&lane_accept);
 
   always_ff @(posedge clk) begin
     if (reset) begin
