@@ -1,0 +1,58 @@
+# CLOCKS
+create_clock -name scan_clk -period 4000 [get_ports scan_clk]
+
+# clk_cfg_out forwards scan_clk through the clk_cfg mux in this mode.
+create_generated_clock -name clk_cfg_out -source [get_ports scan_clk] -divide_by 1 [get_ports clk_cfg_out]
+
+set_clock_uncertainty -setup 56 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Shift mode: every mux selects scan_clk and every clock gate is forced on.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ELECTRICAL
+set_max_transition 160 [current_design]
+set_max_capacitance 60 [current_design]
+set_max_fanout 20 [current_design]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so they carry twice the margin at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+# SCAN PORTS
+source /opt/signoff/sdc.tcl
+set scan_arrival [at_mean_arrival scan_clk]
+
+set_input_delay {*}$scan_arrival -max 1000 [get_ports scan_in*]
+set_input_delay {*}$scan_arrival -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_arrival -max 1000 [get_ports scan_out*]
+set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out*]
+
+# FUNCTIONAL PORTS
+# The tester holds the functional inputs during shift. They keep the same budget as the
+# scan ports so that every port stays timed.
+set functional_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb*
+    s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set functional_outputs [get_ports {s_axis_tready s_axil_awready s_axil_wready s_axil_bresp*
+    s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid irq tx*_data*}]
+set_input_delay {*}$scan_arrival -max 1000 $functional_inputs
+set_input_delay {*}$scan_arrival -min 0 $functional_inputs
+set_output_delay {*}$scan_arrival -max 1000 $functional_outputs
+set_output_delay {*}$scan_arrival -min 0 $functional_outputs
+
+# RESETS
+# The reset ports stay asynchronous in this mode and go only to their synchronizers.
+set_input_delay {*}$scan_arrival 0 [get_ports {core_rst_n cfg_rst_n tx*_rst_n}]
+set_max_delay -ignore_clock_latency 941 -from [get_ports {core_rst_n cfg_rst_n tx*_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n tx*_rst_n}]

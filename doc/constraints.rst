@@ -1,0 +1,289 @@
+Timing constraints
+==================
+
+Each level has one SDC per mode, in ps and fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``func``
+     - ``shift``
+   * - ``dsm_lane``
+     - ``constraints/dsm_lane.func.sdc``
+     - ``constraints/dsm_lane.shift.sdc``
+   * - ``dsm_top``
+     - ``constraints/dsm_top.func.sdc``
+     - ``constraints/dsm_top.shift.sdc``
+
+The files are arranged by clock and then by interface. Every exception carries
+its reason in a comment, and there is no clock group and no full false path
+between clocks. Port budgets count from the mean clock arrival at the
+registers, through ``at_mean_arrival`` from the sign-off tool's SDC helper,
+except at the SerDes, where the data is timed against the clk_tx pin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - defined on
+     - period (ps)
+     - setup / hold uncertainty (ps)
+   * - ``clk_core``
+     - func
+     - port ``clk_core`` (both levels)
+     - 941
+     - 28 / 10
+   * - ``clk_cfg``
+     - func
+     - ``u_clock_reset/u_divider_buffer/u_cell/Y``, divide-by-2 of clk_core
+     - 1882
+     - 56 / 10
+   * - ``clk_cfg_out``
+     - func
+     - port ``clk_cfg_out``, divide-by-1 of clk_cfg
+     - 1882
+     - 56 / 10
+   * - ``clk_tx0`` .. ``clk_tx7``
+     - func
+     - ports ``clk_tx0`` .. ``clk_tx7`` (``clk_tx`` in the lane)
+     - 1882
+     - 56 / 10
+   * - ``scan_clk``
+     - shift
+     - port ``scan_clk``, and at the lane also port ``clk_core``
+     - 4000
+     - 56 / 10
+
+Notes on the clocks:
+
+- clk_cfg sits on the output of the clock buffer that follows the divider flop
+  in ``clock_reset``, not on the flop's own output, because the clock tree
+  builder stops on a generated clock at a register output. Paths between
+  clk_core and clk_cfg are timed as synchronous paths of one clk_core period.
+- clk_cfg_out has its source at the clk_cfg definition pin, so its latency is
+  that of the clk_cfg root plus the mux and the output buffer. The 150 ps to
+  250 ps window of the interface note is not an SDC check. It is measured on
+  the routed top with the insertion-delay figures.
+- In shift mode the lane's ``clk_core`` port carries scan_clk, because the top
+  drives it from its own clk_core mux. The lane's clk_tx mux selects its
+  ``scan_clk`` port. Both ports therefore carry one clock, ``scan_clk``.
+- scan_clk has no setup uncertainty in the requirements, so it takes the 56 ps
+  of the 531 MHz clocks.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk_core, clk_cfg, clk_cfg_out, clk_tx*
+   * - shift
+     - 1
+     - 1
+     - scan_clk (and clk_cfg_out as its forwarded copy at the top)
+
+Both inputs are held by case analysis. In shift mode every clock mux selects
+scan_clk and every ICG is open. The chains are not stitched yet, so the
+scan-in pins of the scan flops stay on the ground net until they are (see
+the synthesis record).
+
+Margins and electrical limits
+-----------------------------
+
+- Setup uncertainty 28 ps on clk_core and 56 ps on the other clocks, hold
+  uncertainty 10 ps everywhere.
+- OCV: ``set_timing_derate`` 0.95 early and 1.05 late on cell and net delays.
+- The SRAMs (``fakeram_256x64``, ``fakeram7_128x64``) have only a typical
+  view, so their cell delays carry 0.90 early and 1.10 late at every corner.
+  Timing figures through them are estimates.
+- Maximum transition 160 ps, half of the 320 ps at which the kit's Liberty
+  tables end. Maximum capacitance 60 fF, below the 92 fF of a BUFx2.
+  Maximum fanout 20.
+- Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees
+  10 fF.
+
+Top-level ports
+---------------
+
+The budgets are those of the interface note. They are written as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - reference
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``
+     - clk_core
+     - mean arrival
+   * - ``s_axil_*``, ``irq``
+     - clk_cfg
+     - mean arrival
+   * - ``txK_data``
+     - clk_txK
+     - the clk_txK pin (setup as ``-max``, hold as a negative ``-min``)
+   * - ``core_rst_n``, ``cfg_rst_n``, ``txK_rst_n``
+     - none
+     - bounded, see below
+
+Lane ports
+----------
+
+Every lane port except the clocks, ``tx_rst_n`` and ``tx_data`` is on clk_core
+and has a register on both sides of the boundary. The top balances its own
+flops to the 595 ps insertion delay of the lane flops, and the requirements
+allow 100 ps of clk_core skew across the two levels. We split a boundary path
+as follows:
+
+- One period less the setup uncertainty leaves 941 - 28 = 913 ps from the
+  launching flop's clock to the capturing flop's clock.
+- The outside side of an input is the top flop's offset from the common mean
+  (up to 50 ps late), its clock-to-Q at SS (about 50 ps for DFFHQNx1, 65 ps
+  once it is a scan flop) and the route across the top band. With 335 ps for
+  the route this gives an input delay of 450 ps.
+- The lane keeps 913 - 450 = 463 ps for its input buffer, route and setup, of
+  which 50 ps cover its own capturing flop being early.
+- Outputs are split the same way: the lane has 463 ps from its clock to the pin,
+  clock-to-Q included, and the top has 450 ps for its route, its setup time
+  (about 10 ps at SS) and 50 ps of skew.
+- Hold: both minimum delays are 0. The lane must not change an output before
+  its own mean arrival plus the hold uncertainty, and the top must not change
+  an input before the lane's mean arrival. What skew leaves over is repaired at
+  the top, which times the lane through its Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``core_reset``, ``smp_*``, ``blk_*``, ``bits_*``, ``rel_*``, ``cfg_*``,
+       ``irq_level``
+     - clk_core, mean arrival
+     - 0 to 450
+     - 0 to 450
+   * - ``tx_data``
+     - clk_tx, pin
+     -
+     - -40 to 660
+   * - ``scan_in[0]``, ``scan_out[0]`` (func)
+     - clk_core, mean arrival
+     - 0 to 450
+     - 0 to 450
+   * - ``scan_in[1]``, ``scan_out[1]`` (func)
+     - clk_tx, mean arrival
+     - 0 to 900
+     - 0 to 900
+   * - every port but the clocks (shift)
+     - scan_clk, mean arrival
+     - 0 to 1000
+     - 0 to 1000
+
+The lane's south edge abuts the SerDes, and its ``clk_tx`` and ``tx_data``
+pins sit next to the top's ports, so the lane takes the whole SerDes budget.
+The top adds only the short wires between the pins, which are alike on the
+clock and the data.
+
+Scan ports
+----------
+
+- In func mode the chains carry nothing, but their ports keep the budget of
+  the other ports of their chain's clock, so that nothing is left untimed once
+  the chains are stitched: 450 ps on clk_core, 850 ps on clk_cfg and 900 ps
+  (half the period) on clk_tx. At the top, chain 0 and the even lane chains are
+  on clk_core, chain 1 on clk_cfg and chain 3 + 2k on clk_txK.
+- In shift mode every port, scan and functional, has 1000 ps (a quarter of
+  the scan_clk period) outside the block for the tester. The functional inputs
+  are held by the tester during shift, and the shared budget keeps every port
+  timed.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+- clk_core and clk_tx meet only in the gearbox. Paths between them in both
+  directions get ``set_max_delay -ignore_clock_latency 941`` and
+  ``set_false_path -hold``. The bound keeps the Gray pointer bits within one
+  clk_core cycle of each other, and keeps a FIFO word settled before its
+  pointer is seen on the other side.
+- Every reset port (``core_rst_n``, ``cfg_rst_n``, ``txK_rst_n`` and the lane's
+  ``tx_rst_n``) goes only to a synchronizer. It has an input delay of 0 for
+  ``check_setup``, ``set_max_delay -ignore_clock_latency 941`` from the port and
+  no hold check, in both modes. At the top the clk_tx synchronizers are inside
+  the lanes, so the bound names only the port.
+- clk_cfg and clk_core are one clock family and are timed without exceptions.
+
+In shift mode the crossings are ordinary scan_clk paths. Their hold checks
+are met by repair like any other shift path.
+
+Use in the flow
+---------------
+
+- The SDC sources ``/opt/signoff/sdc.tcl``. Before the clock tree exists,
+  ``at_mean_arrival`` gives only the clock, and once ``::clock_tree_built`` is
+  1 it adds the reference pin nearest the mean. The file is therefore read
+  again after clock tree synthesis, once. A third reading fails, because
+  OpenSTA can't replace an input delay that has a reference pin.
+- The synthesis period for ABC is the first ``-period`` of the func SDC, which
+  is clk_core's 941 ps at both levels.
+- The lane's timing views are written with ``LANE_VIEWS`` set in the
+  environment, which leaves the clock ports without a driving cell. The views
+  must not carry that cell's delay in every arc. Sign-off runs without the
+  variable, and fails the driver check when it is set.
+
+Early sign-off
+--------------
+
+We ran ``signoff run --early`` on the synthesized netlists of both levels with
+the port entries of the next section. Both levels gave SIGNOFF PARTIAL with
+sdc, constrained and exceptions passed. The lane's 12 exceptions cover 150
+endpoints and the top's 10 cover 40. Placement is judged only on a placed
+database. Scan outputs, paths into the lanes at the top, and whether the scan
+port exceptions match a path are judged only after stitching and with the
+lane's Liberty view.
+
+Sign-off port entries
+---------------------
+
+The sign-off check compares every port's delays, driver and load with a
+``[[timing.port]]`` entry. The locked limits cover only the top's functional
+ports in func mode, so the project's configurations add these entries after
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - name
+     - modes
+     - input (ns)
+     - output (ns)
+   * - ``dsm_lane``
+     - ``tx_data*``
+     - func
+     -
+     - -0.040 to 0.660, against the pin
+   * - ``dsm_lane``, ``dsm_top``
+     - ``*``
+     - func
+     - 0 to 0.450
+     - 0 to 0.450
+   * - ``dsm_lane``, ``dsm_top``
+     - ``*``
+     - shift
+     - 0 to 1.0
+     - 0 to 1.0
+
+Every entry names driver ``BUFx4_ASAP7_75t_L`` and ``load_ff = 10``.
