@@ -348,7 +348,7 @@ Sub-modulator sequence
 The loop and the overload control are in ``sub_modulator`` and
 ``overload_control``. Cycles below are counted from loop cycle 0 of the
 attempt, or from the dispatch cycle D or the action cycle m of a replay.
-The 32 cycles before loop cycle 0 are the prologue.
+The 36 cycles before loop cycle 0 are the prologue.
 
 .. list-table::
    :header-rows: 1
@@ -361,9 +361,9 @@ The 32 cycles before loop cycle 0 are the prologue.
    * - ``busy``
      - high from D + 1 to the end of loop cycle 546 of the final attempt
    * - request of words 0 and 1
-     - loop cycles -31 and -30 (D + 1 and D + 2, or m + 2 and m + 3)
+     - loop cycles -35 and -34 (D + 1 and D + 2, or m + 2 and m + 3)
    * - latest answer for word 0
-     - loop cycle -3 (D + 29, or m + 30)
+     - loop cycle -3 (D + 33, or m + 34)
    * - request of word w + 2 (w = 0 to 14)
      - loop cycle 32 w + 16, unless the attempt ended before
    * - latest answer for word w + 1 (w = 0 to 15)
@@ -376,6 +376,9 @@ The 32 cycles before loop cycle 0 are the prologue.
      - loop cycle 547 of the final attempt, the first cycle with ``busy`` low
    * - ``replay_event`` or ``loop_reset_event``
      - m + 1
+   * - ``replay_refused_event``, with ``loop_reset_event``
+     - m + 1, for a hit on x[n] with n > 0 below step 3 while
+       ``replay_allowed`` is low in m
    * - saved state loaded after a replay
      - end of m
 
@@ -390,9 +393,10 @@ Verification
 the generated package to the model, the widths to the bounds, and the
 resonator and in-band checks above. ``tests/unit/test_sub_modulator.py``
 runs ``sub_modulator`` in Verilator against ``simulate_attempt`` and
-compares every request, bit word, replay and loop-reset event, the end of
-each pass and the end state. Its cases cover random blocks, the longest
-answer time for word 0, all four gain steps, repeated loop resets at step 3,
-hits on x[0], replays refused for lack of time, first hits on x[542] to
-x[544], replays next to word requests and answers, the soft limit, and
-resets in the loop, in a prologue and while the loop holds.
+compares every request, bit word, replay, loop-reset and refused-replay
+event, the end of each pass and the end state. Its cases cover random
+blocks, word 0 answered in loop cycle -3 (and, as a check of the test, one
+cycle later, which must change the bits), all four gain steps, repeated loop
+resets at step 3, hits on x[0], replays refused for lack of time, first hits
+on x[542] to x[544], replays next to word requests and answers, the soft
+limit, and resets in the loop, in a prologue and while the loop holds.

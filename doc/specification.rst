@@ -93,9 +93,15 @@ Lane scheduler
   T(k) = R(k) + L. The lane computes it from the cycle in which it sees
   ``blk_ready_valid`` and from ``blk_latency``.
 - The first pass attempt of a block starts its loop cycle 0 in cycle
-  D + 32. In the 32 cycles before, words 0 and 1 of the slot are requested
-  for the sub-modulator, which covers the worst response latency with every
-  other sub-modulator asking at the same time.
+  D + 36. Words 0 and 1 of the slot are requested for the sub-modulator in
+  D + 1 and D + 2, and word 0 must reach it by loop cycle -3 (D + 33).
+- Word requests of the sub-modulators are granted round robin, at most one
+  a cycle and only while one of the lane's four credits is free. A request
+  granted in cycle g is on the port in g + 1, its answer reaches the
+  sub-modulator at the latest in g + 14, and its credit can be granted again
+  in g + 15. The 36 cycles are sized for six attempts asking at once with all
+  four credits free. The last word 0 is then the sixth grant, in D + 18, and
+  arrives in D + 32.
 - A sub-modulator is busy from cycle D until the end of its last attempt's
   loop cycle 546, and can be dispatched again in the cycle after it.
 
@@ -116,11 +122,18 @@ cycle n is b[n] = 1 when x7[n] >= 0. The loop updates in loop cycles 0 to 543
   limit or below its negative. H[n] is checked for n = 0 to 544 and acts in
   loop cycle n + 2, the action cycle m.
 - In the action cycle the lane decides. A replay is admitted when n > 0, the
-  gain step is below 3, and the remaining time in cycle m is at least 608
+  gain step is below 3, and the remaining time in cycle m is at least 612
   cycles. Otherwise the loop is reset: zero is loaded into every state at the
   end of cycle m, instead of the update or the hold.
 - A replay ends the attempt in cycle m. The new attempt, at the next gain
-  step, starts its loop cycle 0 in cycle m + 33.
+  step, requests words 0 and 1 in m + 2 and m + 3 and starts its loop cycle 0
+  in cycle m + 37. A replay admitted with 612 cycles left therefore ends its
+  loop cycle 546 in T(k) - 29, which keeps a margin of 29 cycles for the
+  release path.
+- The sub-modulator reports every action in cycle m + 1, as a replay or as a
+  loop reset. A loop reset that is due only to the remaining time (n > 0 and
+  gain step below 3) is also reported as a refused replay, which sets
+  ``STATUS[2]``.
 - Flags of x[m-1] and x[m] are ignored after an action, because they belong
   to the same event. A hit on x[0] always resets the loop, since restoring
   x[0] cannot clear it.
@@ -163,3 +176,94 @@ Gearbox (lane)
   Both pointers stay at zero, words arriving are dropped, and
   ``rel_tx_reset`` is high, until both sides are out of reset and each has
   seen the other out of reset.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - insertion target
+     - notes
+   * - ``clk_core``
+     - port at the north edge centre
+     - 941 ps
+     - 595 ps at lane flops
+     - through the scan mux in ``clock_reset``, then one trunk to the eight
+       lane clock pins; top flops are balanced to the same 595 ps
+   * - ``clk_cfg``
+     - divide-by-2 of clk_core
+     - 1,882 ps
+     - 420 ps
+     - defined on the clock buffer after the divider flop; the divider is
+       clocked from an early tap right after the scan mux, about 110 ps from
+       the pin
+   * - ``clk_tx`` (lane), ``clk_tx0`` .. ``clk_tx7`` (top)
+     - SerDes of each lane
+     - 1,882 ps
+     - 350 ps
+     - asynchronous to clk_core and to each other; frequency-locked to the
+       ingest rate, so the gearbox FIFO absorbs phase only
+   * - ``scan_clk``
+     - test pin
+     - 4,000 ps
+     - none
+     - shift mode only, through the scan mux of every domain
+
+Skew targets are 80 ps within each clock domain of a lane and 100 ps for
+clk_core across the top and the lanes.
+
+We count the clk_cfg crossings from the insertion targets. A clk_cfg edge
+always coincides with a clk_core edge. A path from clk_cfg to clk_core is
+launched at 420 ps and captured at 595 ps on the same edge for hold, so it
+needs about 175 ps of minimum delay less the clock-to-output time of the
+launching flop. That is about 150 ps of hold padding on each bridge bit at
+SS, which is budgeted. For setup the same path has 941 + 595 - 420 =
+1,116 ps. The worst clk_core to clk_cfg path is launched on the clk_core edge
+just before a clk_cfg edge and has 941 - 595 + 420 = 766 ps. Neither
+direction needs a multicycle path.
+
+``clk_cfg_out`` is tapped at the root of the clk_cfg tree and reaches its pin
+150 ps to 250 ps after clk_core reaches ours. The AXI4-Lite master clocks its
+flops 420 ps after our clk_core pin, so that its flops and ours see the same
+clk_cfg edge, and the 850 ps port budgets count from there.
+
+The SRAM clock pins hang on the register tree of the flops that drive them,
+tapped about 40 ps early. The typical-only SRAM view asks 50 ps of hold at
+every corner, and the SRAM inputs have more than 700 ps of setup slack.
+
+Clock gates are kit ICG cells behind the ``clock_gate`` wrapper, on each
+sub-modulator and on its saved-state registers. The test enable of every gate
+is ``scan_en``, and every enable is forced on while its domain's reset is
+asserted, so gated flops see the synchronous reset.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port, and every flop resets
+synchronously, because no kit scan flop has an asynchronous reset. The ports,
+their minimum lengths and what each resets are listed in the interface note.
+A reset of one domain alone has these effects:
+
+- ``core_rst_n`` clears the ingest, the sample and release buffers and the
+  clk_core logic of every lane. It resets neither the clk_cfg divider nor the
+  AXI4-Lite slave, so clk_cfg keeps running. An access to a clk_core
+  register that is under way ends with SLVERR, and new ones get SLVERR until
+  the core is out of reset. The clk_core side of every gearbox goes into reset, so each lane
+  holds ``rel_tx_reset`` high and sends idle until both sides of its FIFO are
+  out of reset.
+- ``cfg_rst_n`` resets the divider, the AXI4-Lite slave and the global
+  registers. The clk_cfg domain reset is formed on clk_core from the
+  synchronized ``cfg_rst_n``, and it is held for at least four clk_cfg cycles
+  after the divider runs again. The clk_core logic keeps running.
+- ``txK_rst_n`` resets the clk_tx side of lane K's gearbox. The clk_core side
+  sees it through a synchronizer and raises ``rel_tx_reset``. The release
+  buffer then discards the blocks that fall due. When ``rel_tx_reset`` falls
+  it reloads four credits and sends from the next block that falls due, so
+  the lane resumes at a block boundary on the unchanged schedule.
+
+A port whose logic is in reset accepts nothing, and the first transfer may be
+offered in the first cycle after its reset ends.

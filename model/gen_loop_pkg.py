@@ -37,8 +37,15 @@ def update_lines():
     return lines
 
 
-def int_list(values):
-    return "'{" + ', '.join(str(value) for value in values) + '}'
+def table_function(name, values):
+    # A case table in a function, since Icarus takes no array parameter, packed or unpacked.
+    lines = ['  function automatic int %s(input int index);' % name,
+             '    case (index)']
+    lines += ['      %d: return %d;' % (index, value) for index, value in enumerate(values)]
+    lines += ['      default: return 0;',
+              '    endcase',
+              '  endfunction']
+    return lines
 
 
 def render():
@@ -60,11 +67,13 @@ def render():
         '  // STATES',
         '  localparam int ORDER = %d;' % order,
         '  localparam int STATE_WIDTH_MAX = %d;' % max(dsm_loop.STATE_WIDTHS),
-        '  localparam int STATE_WIDTH [ORDER] = %s;' % int_list(dsm_loop.STATE_WIDTHS),
-        '  localparam int LIMIT_SHIFT [ORDER] = %s;' % int_list(dsm_loop.LIMIT_SHIFTS),
     ]
     for i in range(order):
         lines.append('  localparam int X%d_WIDTH = %d;' % (i + 1, dsm_loop.STATE_WIDTHS[i]))
+    lines.append('')
+    lines.extend(table_function('state_width', dsm_loop.STATE_WIDTHS))
+    lines.append('')
+    lines.extend(table_function('limit_shift', dsm_loop.LIMIT_SHIFTS))
     lines.append('')
     lines.append('  // FEEDBACK')
     for i in range(order):

@@ -285,10 +285,11 @@ def overload(loop):
     offers += steady_offers(count - len(offers), offers[-1] + pause)
     writes = all_lanes(system.HARD_LIMIT_OFFSET, 0x6000)
     case = Case('overload', writes, to_beats(lanes), offers)
+    # Loop cycle 545 is reached on fewer lanes, so it is tuned first.
     candidates = [(lane, first_part - 1) for lane in range(system.LANES)]
-    tuned, _ = tune_tail_hit(case, loop, candidates, system.LAST_LOOP_CYCLE)
+    tuned, _ = tune_tail_hit(case, loop, candidates, system.LAST_LOOP_CYCLE - 1)
     candidates = [candidate for candidate in candidates if candidate[0] != tuned]
-    tune_tail_hit(case, loop, candidates, system.LAST_LOOP_CYCLE - 1)
+    tune_tail_hit(case, loop, candidates, system.LAST_LOOP_CYCLE)
 
     # In the pause the hard limit drops below the state that several
     # sub-modulators kept, so the next block on each of them hits on x[0].
@@ -325,7 +326,7 @@ def late(loop):
     for samples in lanes[::2]:
         force(samples, rng.randrange(1, blocks), 40, 8, FULL_SCALE)
 
-    # A block needs 580 cycles from R(k) to the end of its first attempt, so at
+    # A block needs 584 cycles from R(k) to the end of its first attempt, so at
     # this latency every block is late and every replay is refused for time.
     writes = [Write(0, system.RELEASE_LATENCY_ADDRESS, 560)] + all_lanes(system.HARD_LIMIT_OFFSET, 0x6000)
     case = Case('late', writes, to_beats(lanes), steady_offers(count, first_offer(writes)))

@@ -20,10 +20,10 @@ COUNTER_MAX = 0xFFFF
 READY_PERIOD = 2            # tready is high in every even cycle while a slot is free
 INGEST_TO_WRITE = 3         # beat taken in cycle c is written to the sample RAM in c + 3
 READY_TO_DISPATCH = 2       # block k can be dispatched from R(k) + 2
-DISPATCH_TO_LOOP = 32       # first attempt loop cycle 0 in D + 32
-ACTION_TO_LOOP = 33         # replay attempt loop cycle 0 in m + 33
+DISPATCH_TO_LOOP = 36       # first attempt loop cycle 0 in D + 36
+ACTION_TO_LOOP = 37         # replay attempt loop cycle 0 in m + 37
 LAST_LOOP_CYCLE = 546       # busy through this loop cycle of the final attempt
-REPLAY_BUDGET = 608         # least remaining time T(k) - m that admits a replay
+REPLAY_BUDGET = 612         # least remaining time T(k) - m that admits a replay
 
 # The specification bounds neither the path from loop cycle 546 to the full flag
 # nor the one to the free slot. A replay admitted at the limit ends its loop cycle
@@ -35,7 +35,7 @@ SLOT_FREE_MAX = 16          # loop cycle 546 to the slot counted free, bound for
 
 # A register write started by the testbench in cycle W reaches the lane within
 # 48 cycles, and an attempt reads gains and limits at the earliest in its dispatch
-# or action cycle, 33 cycles before its loop cycle 0. No attempt of the lane may
+# or action cycle, 37 cycles before its loop cycle 0. No attempt of the lane may
 # start its loop cycle 0 from W to W + WRITE_WINDOW, so that the model knows which
 # value every attempt read.
 WRITE_WINDOW = 96

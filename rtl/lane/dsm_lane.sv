@@ -137,27 +137,29 @@ module dsm_lane #(
   logic [SUBMODS-1:0][2:0]  bit_word;
   logic [SUBMODS-1:0]       replay_event;
   logic [SUBMODS-1:0]       loop_reset_event;
+  logic [SUBMODS-1:0]       replay_refused_event;
 
   sub_modulator u_submod [SUBMODS-1:0] (
-    .clk              (clk_core),
-    .reset            (reset),
-    .scan_enable      (scan_en),
-    .dispatch         (dispatch),
-    .replay_allowed   (replay_allowed),
-    .busy             (busy),
-    .word_request     (word_request),
-    .word_index       (word_index),
-    .word_valid       (word_valid),
-    .word_data        (word_data),
-    .pass_done        (pass_done),
-    .gains            (gains),
-    .soft_limit       (soft_limit),
-    .hard_limit       (hard_limit),
-    .bit_valid        (bit_valid),
-    .bit_data         (bit_data),
-    .bit_word         (bit_word),
-    .replay_event     (replay_event),
-    .loop_reset_event (loop_reset_event)
+    .clk                  (clk_core),
+    .reset                (reset),
+    .scan_enable          (scan_en),
+    .dispatch             (dispatch),
+    .replay_allowed       (replay_allowed),
+    .busy                 (busy),
+    .word_request         (word_request),
+    .word_index           (word_index),
+    .word_valid           (word_valid),
+    .word_data            (word_data),
+    .pass_done            (pass_done),
+    .gains                (gains),
+    .soft_limit           (soft_limit),
+    .hard_limit           (hard_limit),
+    .bit_valid            (bit_valid),
+    .bit_data             (bit_data),
+    .bit_word             (bit_word),
+    .replay_event         (replay_event),
+    .loop_reset_event     (loop_reset_event),
+    .replay_refused_event (replay_refused_event)
   );
 
   // BIT WORDS
@@ -181,21 +183,21 @@ module dsm_lane #(
   lane_regs #(
     .SUBMODS (SUBMODS)
   ) u_lane_regs (
-    .clk              (clk_core),
-    .reset            (reset),
-    .cfg_valid        (cfg_valid),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
-    .cfg_rdata        (cfg_rdata),
-    .irq_level        (irq_level),
-    .gains            (gains),
-    .soft_limit       (soft_limit),
-    .hard_limit       (hard_limit),
-    .dispatch         (dispatch),
-    .replay_event     (replay_event),
-    .loop_reset_event (loop_reset_event),
-    .pass_done        (pass_done)
+    .clk                  (clk_core),
+    .reset                (reset),
+    .cfg_valid            (cfg_valid),
+    .cfg_write            (cfg_write),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .cfg_rdata            (cfg_rdata),
+    .irq_level            (irq_level),
+    .gains                (gains),
+    .soft_limit           (soft_limit),
+    .hard_limit           (hard_limit),
+    .replay_event         (replay_event),
+    .loop_reset_event     (loop_reset_event),
+    .replay_refused_event (replay_refused_event),
+    .pass_done            (pass_done)
   );
 
   // GEARBOX

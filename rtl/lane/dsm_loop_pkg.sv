@@ -14,8 +14,6 @@ package dsm_loop_pkg;
   // STATES
   localparam int ORDER = 7;
   localparam int STATE_WIDTH_MAX = 19;
-  localparam int STATE_WIDTH [ORDER] = '{18, 18, 18, 18, 18, 18, 19};
-  localparam int LIMIT_SHIFT [ORDER] = '{0, 0, 0, 0, 0, 0, 1};
   localparam int X1_WIDTH = 18;
   localparam int X2_WIDTH = 18;
   localparam int X3_WIDTH = 18;
@@ -23,6 +21,32 @@ package dsm_loop_pkg;
   localparam int X5_WIDTH = 18;
   localparam int X6_WIDTH = 18;
   localparam int X7_WIDTH = 19;
+
+  function automatic int state_width(input int index);
+    case (index)
+      0: return 18;
+      1: return 18;
+      2: return 18;
+      3: return 18;
+      4: return 18;
+      5: return 18;
+      6: return 19;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int limit_shift(input int index);
+    case (index)
+      0: return 0;
+      1: return 0;
+      2: return 0;
+      3: return 0;
+      4: return 0;
+      5: return 0;
+      6: return 1;
+      default: return 0;
+    endcase
+  endfunction
 
   // FEEDBACK
   localparam logic signed [17:0] X1_FEEDBACK = 18'sd964;

@@ -18,9 +18,9 @@ module lane_regs
   output logic [15:0]        soft_limit,
   output logic [15:0]        hard_limit,
 
-  input  logic [SUBMODS-1:0] dispatch,
   input  logic [SUBMODS-1:0] replay_event,
   input  logic [SUBMODS-1:0] loop_reset_event,
+  input  logic [SUBMODS-1:0] replay_refused_event,
   input  logic [SUBMODS-1:0] pass_done
 );
 
@@ -35,13 +35,6 @@ module lane_regs
   localparam logic [4:0] BLOCK_COUNT = 5'd8;
   localparam logic [4:0] STATUS = 5'd9;
   localparam logic [4:0] IRQ_ENABLE = 5'd10;
-
-  localparam logic [1:0] LAST_STEP = 2'(LAST_GAIN_STEP);
-
-  // The sub-modulator pulses its events in the cycle after the action cycle m. A hit on x[0]
-  // acts in loop cycle 2, which is D + 34 in a first attempt and m + 35 after a replay in m.
-  localparam int FIRST_ACTION = 35;    // dispatch to the event of a hit on x[0]
-  localparam int REPLAY_ACTION = 35;   // replay event to the event of a hit on x[0]
 
   function automatic logic [2:0] ones(input logic [SUBMODS-1:0] pulses);
     logic [2:0] total;
@@ -88,36 +81,6 @@ module lane_regs
   assign read_access = access_valid && !access_write;
   assign write_access = access_valid && access_write;
 
-  // REFUSED REPLAYS
-  // A loop reset below the last gain step is a replay refused for time, unless it acts on
-  // x[0], which always resets the loop. The step is counted from the replays of the block.
-  logic [SUBMODS-1:0][1:0] gain_step;
-  logic [SUBMODS-1:0][5:0] first_action_timer;
-  logic [SUBMODS-1:0]      refused;
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < SUBMODS; index++) begin
-      if (reset) begin
-        gain_step[index] <= '0;
-        first_action_timer[index] <= '0;
-      end else if (dispatch[index]) begin
-        gain_step[index] <= '0;
-        first_action_timer[index] <= 6'(FIRST_ACTION);
-      end else if (replay_event[index]) begin
-        if (gain_step[index] != LAST_STEP) begin
-          gain_step[index] <= gain_step[index] + 2'd1;
-        end
-        first_action_timer[index] <= 6'(REPLAY_ACTION);
-      end else if (first_action_timer[index] != '0) begin
-        first_action_timer[index] <= first_action_timer[index] - 6'd1;
-      end
-    end
-  end
-
-  for (genvar index = 0; index < SUBMODS; index++) begin : g_refused
-    assign refused[index] = loop_reset_event[index] && gain_step[index] != LAST_STEP && first_action_timer[index] != 6'd1;
-  end
-
   // EVENT REGISTERS
   logic [2:0] replays;
   logic [2:0] loop_resets;
@@ -134,7 +97,7 @@ module lane_regs
       replays <= ones(replay_event);
       loop_resets <= ones(loop_reset_event);
       blocks <= ones(pass_done);
-      refused_any <= refused != '0;
+      refused_any <= replay_refused_event != '0;
     end
   end
 

@@ -24,7 +24,8 @@ module overload_control
   output logic                                  replay,
   output logic                                  clear,
   output logic                                  replay_event,
-  output logic                                  loop_reset_event
+  output logic                                  loop_reset_event,
+  output logic                                  replay_refused_event
 );
 
   // LIMITS OF THE ATTEMPT
@@ -63,8 +64,8 @@ module overload_control
   // x >= 0 and m = -x - 1 for x < 0, the carry of m - T - 1 + sign is set
   // exactly when x > T or x < -T.
   for (genvar i = 0; i < ORDER; i++) begin : g_state
-    localparam int WIDTH = STATE_WIDTH[i];
-    localparam int SHIFT = LIMIT_SHIFT[i];
+    localparam int WIDTH = state_width(i);
+    localparam int SHIFT = limit_shift(i);
 
     logic                            sign;
     logic [STATE_WIDTH_MAX-1:0]      magnitude;
@@ -112,6 +113,7 @@ module overload_control
   logic quiet_first;
   logic quiet_second;
   logic action;
+  logic replay_wanted;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -136,7 +138,8 @@ module overload_control
   // ACTION CYCLE
   // The two flags behind an action belong to the same event and are dropped.
   assign action = hit && !quiet_first && !quiet_second;
-  assign replay = action && hit_later && gain_step != 2'(LAST_GAIN_STEP) && replay_allowed;
+  assign replay_wanted = action && hit_later && gain_step != 2'(LAST_GAIN_STEP);
+  assign replay = replay_wanted && replay_allowed;
   assign clear = action && !replay;
 
   // GAIN STEP AND EVENTS
@@ -145,6 +148,7 @@ module overload_control
       gain_step <= 2'd0;
       replay_event <= 1'b0;
       loop_reset_event <= 1'b0;
+      replay_refused_event <= 1'b0;
     end else begin
       if (block_start) begin
         gain_step <= 2'd0;
@@ -153,6 +157,7 @@ module overload_control
       end
       replay_event <= replay;
       loop_reset_event <= clear;
+      replay_refused_event <= replay_wanted && !replay_allowed;
     end
   end
 

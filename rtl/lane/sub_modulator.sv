@@ -24,18 +24,20 @@ module sub_modulator
   output logic [WORD_BITS-1:0]           bit_data,
   output logic [2:0]                     bit_word,
   output logic                           replay_event,
-  output logic                           loop_reset_event
+  output logic                           loop_reset_event,
+  output logic                           replay_refused_event
 );
 
-  localparam int PROLOGUE_CYCLES = 32;
+  localparam int PROLOGUE_CYCLES = 36;
   localparam int FIRST_WORD_CYCLE = DISCARDED_BITS + WORD_BITS - 1;           // 95
   localparam int LAST_WORD_CYCLE = DISCARDED_BITS + WORD_BITS * (WORDS - 1) - 1;  // 479
   localparam int LAST_REQUEST_CYCLE = 463;   // decides the request of word 16
 
   // SEQUENCE
-  // The counter runs through prologue cycles 0 to 31 and then loop cycles
+  // The counter runs through prologue cycles 0 to 35 and then loop cycles
   // 0 to 546. A first attempt enters the prologue at cycle 1, because its
-  // cycle 0 is the dispatch cycle itself.
+  // cycle 0 is the dispatch cycle itself, so loop cycle 0 is D + 36, or
+  // m + 37 after a replay in action cycle m.
   logic       prologue;
   logic       looping;
   logic [9:0] cycle;
@@ -193,7 +195,8 @@ module sub_modulator
   // SAMPLE SCALING
   // Sample k + 1 is picked in loop cycle 8 k, multiplied in 8 k + 1 and
   // scaled in 8 k + 2. Sample 0 is picked straight from its response in the
-  // prologue, to leave the most time for word 0 to arrive.
+  // prologue, to leave the most time for word 0 to arrive. An answer in loop
+  // cycle -3 is the last one that reaches u before loop cycle 0.
   logic [2:0]                      sample_number;    // low bits of k + 1
   logic [SAMPLE_WIDTH-1:0]         buffered_sample;
   logic                            first_sample;
@@ -364,7 +367,7 @@ module sub_modulator
   );
 
   for (genvar i = 0; i < ORDER; i++) begin : g_state
-    localparam int WIDTH = STATE_WIDTH[i];
+    localparam int WIDTH = state_width(i);
 
     logic signed [WIDTH-1:0] value;
     logic signed [WIDTH-1:0] following;
@@ -396,27 +399,28 @@ module sub_modulator
 
   // OVERLOAD CONTROL
   overload_control u_overload (
-    .clk              (clk),
-    .reset            (reset),
-    .scan_enable      (scan_enable),
-    .block_start      (block_start),
-    .attempt_start    (attempt_start),
-    .loop_first       (loop_first),
-    .checking         (checking),
-    .soft_limit       (soft_limit),
-    .hard_limit       (hard_limit),
-    .replay_allowed   (replay_allowed),
-    .state            (state),
-    .clamp_high       (clamp_high),
-    .clamp_low        (clamp_low),
-    .soft_high        (soft_high),
-    .soft_low         (soft_low),
-    .saved_state      (saved_state),
-    .gain_step        (gain_step),
-    .replay           (replay),
-    .clear            (clear),
-    .replay_event     (replay_event),
-    .loop_reset_event (loop_reset_event)
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_enable          (scan_enable),
+    .block_start          (block_start),
+    .attempt_start        (attempt_start),
+    .loop_first           (loop_first),
+    .checking             (checking),
+    .soft_limit           (soft_limit),
+    .hard_limit           (hard_limit),
+    .replay_allowed       (replay_allowed),
+    .state                (state),
+    .clamp_high           (clamp_high),
+    .clamp_low            (clamp_low),
+    .soft_high            (soft_high),
+    .soft_low             (soft_low),
+    .saved_state          (saved_state),
+    .gain_step            (gain_step),
+    .replay               (replay),
+    .clear                (clear),
+    .replay_event         (replay_event),
+    .loop_reset_event     (loop_reset_event),
+    .replay_refused_event (replay_refused_event)
   );
 
   // BIT PACKER

@@ -23,29 +23,29 @@ module lane_regs_tb;
   logic [3:0][11:0]   gains;
   logic [15:0]        soft_limit;
   logic [15:0]        hard_limit;
-  logic [SUBMODS-1:0] dispatch = '0;
   logic [SUBMODS-1:0] replay_event = '0;
   logic [SUBMODS-1:0] loop_reset_event = '0;
+  logic [SUBMODS-1:0] replay_refused_event = '0;
   logic [SUBMODS-1:0] pass_done = '0;
 
   lane_regs #(
     .SUBMODS (SUBMODS)
   ) dut (
-    .clk              (clk),
-    .reset            (reset),
-    .cfg_valid        (cfg_valid),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
-    .cfg_rdata        (cfg_rdata),
-    .irq_level        (irq_level),
-    .gains            (gains),
-    .soft_limit       (soft_limit),
-    .hard_limit       (hard_limit),
-    .dispatch         (dispatch),
-    .replay_event     (replay_event),
-    .loop_reset_event (loop_reset_event),
-    .pass_done        (pass_done)
+    .clk                  (clk),
+    .reset                (reset),
+    .cfg_valid            (cfg_valid),
+    .cfg_write            (cfg_write),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .cfg_rdata            (cfg_rdata),
+    .irq_level            (irq_level),
+    .gains                (gains),
+    .soft_limit           (soft_limit),
+    .hard_limit           (hard_limit),
+    .replay_event         (replay_event),
+    .loop_reset_event     (loop_reset_event),
+    .replay_refused_event (replay_refused_event),
+    .pass_done            (pass_done)
   );
 
   always #470 clk = !clk;
@@ -62,9 +62,9 @@ module lane_regs_tb;
     @(posedge clk);
     #1;
     cfg_valid = 1'b0;
-    dispatch = '0;
     replay_event = '0;
     loop_reset_event = '0;
+    replay_refused_event = '0;
     pass_done = '0;
   endtask
 
@@ -193,10 +193,9 @@ module lane_regs_tb;
     wait_cycles(2);
     read_check(LOOP_RESET_COUNT, 32'hFFFF);
     read_check(LOOP_RESET_COUNT, 32'h0);
-    status_check(3'b111, "counters");
+    status_check(3'b011, "counters");
 
     // STATUS AND INTERRUPT
-    // A loop reset at gain step 0 outside the x[0] window also sets the refused bit.
     write_register(IRQ_ENABLE, 32'h2);
     replay_event[1] = 1'b1;
     next_cycle();
@@ -205,6 +204,7 @@ module lane_regs_tb;
       fail("irq_level raised by a disabled status bit");
     end
     loop_reset_event[4] = 1'b1;
+    replay_refused_event[4] = 1'b1;
     next_cycle();
     wait_cycles(3);
     if (irq_level !== 1'b1) begin
@@ -235,73 +235,42 @@ module lane_regs_tb;
     write_register(IRQ_ENABLE, 32'h0);
 
     // REFUSED REPLAYS
-    // Events come in the cycle after the action cycle. A hit on x[0] of the first attempt
-    // gives its event in D + 35, and of a replay attempt 35 cycles after the replay event.
-    dispatch[3] = 1'b1;
-    next_cycle();
-    wait_cycles(34);
+    // Only the refused pulse sets STATUS[2]. It comes with the loop reset of the same action,
+    // which is counted once.
+    read_check(LOOP_RESET_COUNT, 32'h1);
     loop_reset_event[3] = 1'b1;
     next_cycle();
     wait_cycles(2);
-    status_check(3'b010, "hit on x[0] of a first attempt");
+    status_check(3'b010, "loop reset without a refusal");
 
-    dispatch[3] = 1'b1;
-    next_cycle();
-    wait_cycles(35);
     loop_reset_event[3] = 1'b1;
+    replay_refused_event[3] = 1'b1;
     next_cycle();
     wait_cycles(2);
-    status_check(3'b110, "hit on x[1] of a first attempt");
+    status_check(3'b110, "refused replay");
 
-    dispatch[5] = 1'b1;
-    next_cycle();
-    wait_cycles(200);
-    replay_event[5] = 1'b1;
-    next_cycle();
-    wait_cycles(34);
+    loop_reset_event[0] = 1'b1;
+    replay_refused_event[0] = 1'b1;
     loop_reset_event[5] = 1'b1;
+    replay_refused_event[5] = 1'b1;
     next_cycle();
     wait_cycles(2);
-    status_check(3'b011, "hit on x[0] of a replay attempt");
+    read_check(LOOP_RESET_COUNT, 32'h4);
+    status_check(3'b110, "refused replays on two sub-modulators");
 
-    dispatch[5] = 1'b1;
-    next_cycle();
-    wait_cycles(200);
-    replay_event[5] = 1'b1;
-    next_cycle();
-    wait_cycles(33);
-    loop_reset_event[5] = 1'b1;
+    // A refusal in the cycle of the clearing write sets its bit again.
+    loop_reset_event[2] = 1'b1;
+    replay_refused_event[2] = 1'b1;
     next_cycle();
     wait_cycles(2);
-    status_check(3'b111, "refused replay one cycle previous x[0] of a replay attempt");
-
-    // At the last gain step, and for the final action of a block in its successor's
-    // dispatch cycle
-    dispatch[0] = 1'b1;
-    next_cycle();
-    for (int replay = 0; replay < 3; replay++) begin
-      wait_cycles(100);
-      replay_event[0] = 1'b1;
-      next_cycle();
-    end
-    wait_cycles(100);
-    loop_reset_event[0] = 1'b1;
-    next_cycle();
-    wait_cycles(100);
-    loop_reset_event[0] = 1'b1;
-    dispatch[0] = 1'b1;
+    start_access(1'b1, STATUS, 32'h4);
+    loop_reset_event[2] = 1'b1;
+    replay_refused_event[2] = 1'b1;
     next_cycle();
     wait_cycles(2);
-    status_check(3'b011, "loop resets at the last gain step");
-
-    dispatch[0] = 1'b1;
-    next_cycle();
-    wait_cycles(100);
-    loop_reset_event[0] = 1'b1;
-    dispatch[0] = 1'b1;
-    next_cycle();
-    wait_cycles(2);
-    status_check(3'b110, "final action at gain step 0");
+    read_check(STATUS, 32'h6);
+    write_register(STATUS, 32'h7);
+    read_check(STATUS, 32'h0);
 
     $display("lane_regs_tb PASS %0d reads checked", checks);
     $finish;

@@ -36,27 +36,29 @@ module sub_modulator_tb;
   logic [2:0]       bit_word;
   logic             replay_event;
   logic             loop_reset_event;
+  logic             replay_refused_event;
 
   sub_modulator dut (
-    .clk              (clk),
-    .reset            (reset),
-    .scan_enable      (1'b0),
-    .dispatch         (dispatch),
-    .replay_allowed   (replay_allowed),
-    .busy             (busy),
-    .word_request     (word_request),
-    .word_index       (word_index),
-    .word_valid       (word_valid),
-    .word_data        (word_data),
-    .pass_done        (pass_done),
-    .gains            (gains),
-    .soft_limit       (soft_limit),
-    .hard_limit       (hard_limit),
-    .bit_valid        (bit_valid),
-    .bit_data         (bit_data),
-    .bit_word         (bit_word),
-    .replay_event     (replay_event),
-    .loop_reset_event (loop_reset_event)
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_enable          (1'b0),
+    .dispatch             (dispatch),
+    .replay_allowed       (replay_allowed),
+    .busy                 (busy),
+    .word_request         (word_request),
+    .word_index           (word_index),
+    .word_valid           (word_valid),
+    .word_data            (word_data),
+    .pass_done            (pass_done),
+    .gains                (gains),
+    .soft_limit           (soft_limit),
+    .hard_limit           (hard_limit),
+    .bit_valid            (bit_valid),
+    .bit_data             (bit_data),
+    .bit_word             (bit_word),
+    .replay_event         (replay_event),
+    .loop_reset_event     (loop_reset_event),
+    .replay_refused_event (replay_refused_event)
   );
 
   always #1 clk = ~clk;
@@ -155,6 +157,12 @@ module sub_modulator_tb;
     end
     if (loop_reset_event) begin
       $fwrite(trace, "Z %0d\n", cycle);
+    end
+    if (replay_refused_event) begin
+      $fwrite(trace, "X %0d\n", cycle);
+    end
+    if (word_valid) begin
+      $fwrite(trace, "A %0d\n", cycle);
     end
     if (pass_done) begin
       $fwrite(trace, "D %0d\n", cycle);

@@ -1,5 +1,5 @@
 // Simulation model of the two-flop synchronizer in which a changing bit can settle a cycle late.
-module synchronizer #(
+module synchronizer_settling #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (

@@ -35,6 +35,7 @@ def build(bench, sources, variant=None):
     folder = BUILD / (variant or bench)
     if folder.exists():
         shutil.rmtree(folder)
+    folder.mkdir(parents=True)
     command = ['verilator', '--binary', '--timing', '-j', str(THREADS), '--top-module', bench,
                '--x-assign', 'unique', '--x-initial', 'unique',
                '-Wno-fatal', '-Wno-SPECIFYIGN', '-Wno-TIMESCALEMOD',
@@ -58,15 +59,48 @@ def run(binary, *arguments):
 # the shortest reset ports of the interface give at the gearbox (15 and 3).
 RESET_LENGTHS = ((12, 2), (15, 3))
 
+# The gearbox instantiates synchronizer, so the settling model is put in its place by a
+# module of that name written into the build folder.
+SETTLING_SHIM = '''// Written by tests/unit/test_lane_units.py to run the gearbox with synchronizer_settling.
+module synchronizer #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
 
-@pytest.mark.parametrize('synchronizer', ['synchronizer.sv', 'synchronizer_settling.sv'])
+  synchronizer_settling #(
+    .WIDTH       (WIDTH),
+    .RESET_VALUE (RESET_VALUE)
+  ) u_settling (
+    .clk      (clk),
+    .reset    (reset),
+    .data_in  (data_in),
+    .data_out (data_out)
+  );
+
+endmodule
+'''
+
+
+def settling_sources():
+    shim = BUILD / 'settling_shim' / 'synchronizer.sv'
+    shim.parent.mkdir(parents=True, exist_ok=True)
+    shim.write_text(SETTLING_SHIM)
+    return [BENCHES / 'synchronizer_settling.sv', shim]
+
+
+@pytest.mark.parametrize('synchronizer', ['synchronizer', 'synchronizer_settling'])
 def test_gearbox_resets(synchronizer):
     sources = kit_cells() + [ROOT / 'rtl' / 'common' / 'clock_gate.sv', ROOT / 'rtl' / 'lane' / 'gearbox.sv']
-    if synchronizer == 'synchronizer.sv':
-        sources.append(ROOT / 'rtl' / 'common' / synchronizer)
+    if synchronizer == 'synchronizer':
+        sources.append(ROOT / 'rtl' / 'common' / 'synchronizer.sv')
     else:
-        sources.append(BENCHES / synchronizer)
-    binary = build('gearbox_tb', sources, variant=f'gearbox_tb_{Path(synchronizer).stem}')
+        sources += settling_sources()
+    binary = build('gearbox_tb', sources, variant=f'gearbox_tb_{synchronizer}')
     for seed in (1, 2, 3):
         for core_cycles, tx_cycles in RESET_LENGTHS:
             run(binary, '+verilator+rand+reset+2', f'+verilator+seed+{seed}',

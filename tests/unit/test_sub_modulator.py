@@ -20,9 +20,10 @@ SOURCES = [
     ROOT / 'tests' / 'unit' / 'sub_modulator_tb.sv',
 ]
 
-PROLOGUE = 32             # loop cycle 0 of the first attempt is D + 32
-REPLAY_START = 33         # loop cycle 0 of a replay is m + 33
-WORD0_LATENCY = 28        # longest wait for word 0 that the prologue covers
+PROLOGUE = 36             # loop cycle 0 of the first attempt is D + 36
+REPLAY_START = 37         # loop cycle 0 of a replay is m + 37
+FIRST_REQUEST = 35        # word 0 is asked for in loop cycle -35
+WORD0_LATENCY = 32        # longest wait for word 0, whose answer is due in loop cycle -3
 RESET_CYCLES = 3
 FIRST_FREE_CYCLE = 4      # the testbench holds reset in cycles 0 to 3
 ALWAYS = 1 << 20
@@ -70,16 +71,18 @@ def expected_events(blocks):
                                                block.hard, allow, gain_step=step)
             block.attempts.append((step, result))
             end = dsm_loop.LAST_CYCLE if result['replay_at'] is None else result['replay_at']
-            block_events.append((start - 31, 'Q', '0'))
-            block_events.append((start - 30, 'Q', '1'))
+            block_events.append((start - FIRST_REQUEST, 'Q', '0'))
+            block_events.append((start - FIRST_REQUEST + 1, 'Q', '1'))
             for w in range(15):
                 if 32 * w + 16 <= end:
                     block_events.append((start + 32 * w + 16, 'Q', str(w + 2)))
             for w, word in result['words']:
                 cycle = start + dsm_loop.word_cycle(w) if w < dsm_loop.WORDS - 1 else start + end + 1
                 block_events.append((cycle, 'W', '%d %016x' % (w, word)))
-            for m, _ in result['loop_resets']:
+            for m, refused in result['loop_resets']:
                 block_events.append((start + m + 1, 'Z', ''))
+                if refused:
+                    block_events.append((start + m + 1, 'X', ''))
             if result['replay_at'] is not None:
                 block_events.append((start + end + 1, 'P', ''))
                 start = start + end + REPLAY_START
@@ -160,12 +163,24 @@ def simulate(simulator, blocks, name, seed):
 
 
 def check(simulator, blocks, name, seed=1):
-    observed = simulate(simulator, blocks, name, seed)
+    # Answers (A) are traced for the timing checks only, so they are left out here.
+    traced = simulate(simulator, blocks, name, seed)
+    observed = [event for event in traced if event[1] != 'A']
     expected = expected_events(blocks)
     missing = [event for event in expected if event not in observed]
     extra = [event for event in observed if event not in expected]
     assert not missing and not extra, 'missing %s\nextra %s' % (missing[:8], extra[:8])
-    return blocks
+    return traced
+
+
+def first_answers(events):
+    """Loop cycle of the first answer after each dispatch."""
+    found = []
+    for dispatch, kind, _ in events:
+        if kind == 'G':
+            first = min(cycle for cycle, other, _ in events if other == 'A' and cycle > dispatch)
+            found.append(first - dispatch - PROLOGUE)
+    return found
 
 
 # STIMULUS
@@ -218,10 +233,27 @@ def test_random_blocks(simulator):
     assert replays(blocks) == 0
 
 
-def test_word_latency_at_limit(simulator):
+def test_word0_deadline(simulator):
+    # Word 0 answered in loop cycle -3 is in time. One cycle later the sample
+    # misses the first segment, which starts from the product left by the
+    # block before, so the bits of the second block must differ from the model.
     rng = random.Random(2)
     blocks = [sine_block(rng, -6, latency=(WORD0_LATENCY, WORD0_LATENCY)) for _ in range(2)]
-    check(simulator, blocks, 'latency')
+    traced = check(simulator, blocks, 'word0_in_time')
+    assert first_answers(traced) == [-3, -3]
+
+    late = [blocks[0], Block(samples=blocks[1].samples, latency=(WORD0_LATENCY + 1, WORD0_LATENCY + 1))]
+    traced = simulate(simulator, late, 'word0_late', 1)
+    expected = expected_events(late)
+    assert first_answers(traced) == [-3, -2]
+    control = [event for event in traced if event[1] in 'GQPZXBD']
+    assert control == [event for event in expected if event[1] in 'GQPZXBD']
+    second = [cycle for cycle, kind, _ in expected if kind == 'G'][1]
+    observed_words = [event for event in traced if event[1] == 'W' and event[0] > second]
+    expected_words = [event for event in expected if event[1] == 'W' and event[0] > second]
+    assert [(cycle, text.split()[0]) for cycle, _, text in observed_words] \
+        == [(cycle, text.split()[0]) for cycle, _, text in expected_words]
+    assert observed_words[0] != expected_words[0]
 
 
 def test_all_gain_steps(simulator):
@@ -260,7 +292,8 @@ def test_replay_refused_for_time(simulator):
               sine_block(rng, -6, hard=0x0400)]
     expected_events(blocks)
     blocks[2].allowance = PROLOGUE + blocks[2].attempts[0][1]['replay_at']
-    check(simulator, blocks, 'refused')
+    traced = check(simulator, blocks, 'refused')
+    assert sum(1 for event in traced if event[1] == 'X') >= 2
     assert steps_of(blocks[1]) == [0]
     assert any(refused for _, refused in blocks[1].attempts[0][1]['loop_resets'])
     assert steps_of(blocks[2]) == [0, 1]

@@ -137,7 +137,7 @@ def test_start_state_carried_and_saved():
 # BUSY WINDOW
 def test_busy_through_loop_cycle_546():
     # Every block hits in loop cycle 500 and replays while time allows, which
-    # holds a sub-modulator for up to 1,112 cycles, so later blocks wait.
+    # holds a sub-modulator for up to 1,120 cycles, so later blocks wait.
     hits = {(k, 0): [498] for k in range(16)}
     lane, _ = run_lane(16, hits, latency=1400)
     check_schedule(lane)
@@ -161,16 +161,16 @@ def admission(remaining):
     return lane.blocks[3]
 
 
-def test_replay_admitted_at_608():
-    block = admission(608)
+def test_replay_admitted_at_612():
+    block = admission(612)
     assert block.replays == 1
-    assert block.attempts[1].start == block.attempts[0].start + 300 + 33
+    assert block.attempts[1].start == block.attempts[0].start + 300 + 37
     assert block.margin == system.RELEASE_MARGIN == 29
     assert not block.late and not block.uncertain
 
 
-def test_replay_refused_at_607():
-    block = admission(607)
+def test_replay_refused_at_611():
+    block = admission(611)
     assert block.replays == 0
     assert block.attempts[0].loop_resets == [(300, True)]
     assert block.refusals == 1
@@ -230,7 +230,7 @@ def test_release_follows_gaps():
     assert len({b - a for a, b in zip(releases, releases[1:])}) > 1
 
 
-def test_late_below_580():
+def test_late_below_584():
     lane, _ = run_lane(6, latency=560)
     assert all(block.late for block in lane.blocks)
     assert lane.counts == {'replays': 0, 'loop_resets': 0, 'blocks': 6, 'late': 6}
@@ -241,7 +241,7 @@ def test_late_below_580():
 def test_on_time_margin():
     lane, _ = run_lane(6, latency=700)
     assert not any(block.late for block in lane.blocks)
-    assert min(block.margin for block in lane.blocks) == 700 - 2 - 32 - 546
+    assert min(block.margin for block in lane.blocks) == 700 - 2 - 36 - 546
 
 
 def test_tx_reset_discards_without_late_count():
