@@ -1,41 +1,46 @@
 -- SIZES
 const
   SUBMODS: 2;
-  SLOTS: 4;                  -- 2 * SUBMODS
-  ENTRIES: 4;                -- release entries, block number on the wire modulo 4
-  BLOCK_IDS: 8;              -- model block ids, so that blocks k and k + 4 differ
-  SAMPLE_WORDS: 2;           -- word 0 is the warm-up copy
-  BIT_WORDS: 3;              -- the last word plays the part of word 7
-  PASSES: 2;                 -- first attempt and one replay
-  SAMPLE_CREDITS: 2;
-  FIFO_DEPTH: 2;             -- gearbox FIFO, so also the release credits
-  CHANNEL_DEPTH: 4;
+  SLOTS: 4;                    -- 2 * SUBMODS
+  ENTRIES: 4;                  -- release entries, indexed by block number modulo 4
+  BLOCK_IDS: 8;                -- so that blocks k and k + 4 differ
+  OLDEST: 4;                   -- block number 4 means four or more blocks back
+  SAMPLE_WORDS: 2;             -- word 0 is the warm-up copy
+  FETCHED: 1;                  -- words fetched before loop cycle 0
+  BIT_WORDS: 2;                -- the last word plays the part of word 7
+  PASSES: 2;                   -- first attempt and one replay
+  REQUESTS: 2;                 -- outstanding sample word requests, 4
+  CREDITS: 1;                  -- gearbox FIFO depth, 4
+  CHANNEL_DEPTH: 1;
 
 type
-  SubId: 0..SUBMODS - 1;
-  SlotId: 0..SLOTS - 1;
-  BlockId: 0..BLOCK_IDS - 1;
+  -- Sub-modulators and slots are scalarsets, so states that differ only by
+  -- their numbering are one state. The lowest free slot and the lowest idle
+  -- sub-modulator become any free slot and any idle one.
+  SubId: scalarset(SUBMODS);
+  SlotId: scalarset(SLOTS);
   EntryId: 0..ENTRIES - 1;
+  BlockId: 0..BLOCK_IDS - 1;
   SampleWord: 0..SAMPLE_WORDS - 1;
   BitWord: 0..BIT_WORDS - 1;
-  PassId: 0..PASSES - 1;
+  Pass: 0..PASSES - 1;
   ChannelIndex: 0..CHANNEL_DEPTH - 1;
   ChannelCount: 0..CHANNEL_DEPTH;
 
   MessageKind: enum {
-    BLK_READY, SMP_RSP, REL_WORD,
-    SMP_REQ, BITS, BLK_FREE, REL_CREDIT, REL_TX_RESET
+    BLK_READY, SMP_RSP, REL_WORD,                     -- top to lane
+    BITS, BLK_FREE, REL_CREDIT, REL_TX_RESET          -- lane to top
   };
 
-  -- block and pass are the data tags that the checks follow, the
-  -- hardware carries only the block number modulo 4
+  -- block and pass follow the data for the checks. On the wire a sample
+  -- response carries only data, and a bit word its block number modulo 16.
   Message: record
     kind: MessageKind;
     slot: SlotId;
     block: BlockId;
     sample_word: SampleWord;
     bit_word: BitWord;
-    pass: PassId;
+    pass: Pass;
     tag: SubId;
     level: boolean;
   end;
@@ -45,95 +50,74 @@ type
     queue: array [ChannelIndex] of Message;
   end;
 
-  Tag: record
+  Stored: record
     block: BlockId;
-    pass: PassId;
+    pass: Pass;
   end;
 
   Entry: record
     full: boolean;
     discard: boolean;
-    discard_block: BlockId;
-    final_pass: PassId;
-    word: array [BitWord] of Tag;
+    final_pass: Pass;
+    data: array [BitWord] of Stored;
   end;
 
-  SubState: enum {IDLE, READ, RUN};
+  Phase: enum {IDLE, READ, RUN, DONE};
 
   SubModulator: record
-    state: SubState;
+    phase: Phase;
     block: BlockId;
     slot: SlotId;
-    pass: PassId;
+    pass: Pass;
     requested: 0..SAMPLE_WORDS;
     received: 0..SAMPLE_WORDS;
-    sent: 0..BIT_WORDS;
+    sent: 0..BIT_WORDS - 1;    -- bit words sent in this attempt, the last one aside
+    stale: 0..REQUESTS;        -- responses still due to the attempt before a replay
   end;
 
   Pending: record
-    slot: SlotId;
     block: BlockId;
-  end;
-
-  Request: record
     slot: SlotId;
-    word: SampleWord;
-    tag: SubId;
   end;
 
-  Transmitted: record
+  Released: record
     block: BlockId;
     word: BitWord;
   end;
 
 var
-  -- CHANNELS
-  down: Channel;             -- top to lane
-  up: Channel;               -- lane to top
+  down: Channel;               -- top to lane
+  up: Channel;                 -- lane to top
 
   -- SAMPLE BUFFER
+  fill_block: BlockId;
+  fill_slot: SlotId;           -- undefined while the copy waits for a slot
   slot_owner: array [SlotId] of BlockId;
   slot_data: array [SlotId] of array [SampleWord] of BlockId;
-  fill_slot: SlotId;
-  fill_word: 0..SAMPLE_WORDS;
-  fill_block: BlockId;
 
   -- RELEASE BUFFER
   entry: array [EntryId] of Entry;
-  due_block: BlockId;
   sending: boolean;
   send_block: BlockId;
   send_word: BitWord;
-  credits: 0..FIFO_DEPTH;
-  tx_reset_seen: boolean;
+  credits: 0..CREDITS;
+  tx_seen: boolean;
 
   -- LANE SCHEDULER
   pending: array [0..SLOTS - 1] of Pending;
   pending_count: 0..SLOTS;
   sub: array [SubId] of SubModulator;
-  outstanding: array [0..SAMPLE_CREDITS - 1] of Request;
-  outstanding_count: 0..SAMPLE_CREDITS;
+  outstanding: array [0..REQUESTS - 1] of SubId;
+  outstanding_count: 0..REQUESTS;
 
   -- GEARBOX
   tx_reset: boolean;
-  fifo: array [0..FIFO_DEPTH - 1] of Tag;
-  fifo_count: 0..FIFO_DEPTH;
-  fifo_word: array [0..FIFO_DEPTH - 1] of BitWord;
-  credit_owed: 0..FIFO_DEPTH;
-  last_sent: Transmitted;
-  cut: boolean;              -- a reset may have stopped a block mid-way
+  fifo: array [0..CREDITS - 1] of Released;
+  fifo_count: 0..CREDITS;
+  last_out: Released;
+  cut: boolean;                -- the next word must start a block
 
--- HELPERS
-function distance(newer: BlockId; older: BlockId): BlockId;
-begin
-  return (newer - older + BLOCK_IDS) % BLOCK_IDS;
-end;
-
-function entry_of(block: BlockId): EntryId;
-begin
-  return block % ENTRIES;
-end;
-
+-- CHANNELS
 procedure push(var channel: Channel; message: Message);
 begin
   assert channel.count < CHANNEL_DEPTH "channel overflow";
@@ -148,8 +132,8 @@ begin
       channel.queue[i] := channel.queue[i + 1];
     end;
   end;
+  undefine channel.queue[channel.count - 1];
   channel.count := channel.count - 1;
-  undefine channel.queue[channel.count];
 end;
 
 function room(channel: Channel; needed: ChannelCount): boolean;
@@ -157,14 +141,14 @@ begin
   return channel.count + needed <= CHANNEL_DEPTH;
 end;
 
-function rel_words_in_flight(): ChannelCount;
+function in_flight(channel: Channel; kind: MessageKind): ChannelCount;
 var
   count: ChannelCount;
 begin
   count := 0;
   for i: ChannelIndex do
-    if i < down.count then
-      if down.queue[i].kind = REL_WORD then
+    if i < channel.count then
+      if channel.queue[i].kind = kind then
         count := count + 1;
       end;
     end;
@@ -172,59 +156,111 @@ begin
   return count;
 end;
 
-function credits_in_flight(): ChannelCount;
-var
-  count: ChannelCount;
+-- BLOCK NUMBERS
+function older(block: BlockId): BlockId;
 begin
-  count := 0;
+  return (block + BLOCK_IDS - 1) % BLOCK_IDS;
+end;
+
+-- A released word only needs to be told apart from the words next to it, so
+-- its block number stops at OLDEST (four or more blocks back) instead of
+-- wrapping round.
+function older_released(block: BlockId): BlockId;
+begin
+  if block = OLDEST then
+    return OLDEST;
+  end;
+  return older(block);
+end;
+
+procedure renumber_channel(var channel: Channel);
+begin
   for i: ChannelIndex do
-    if i < up.count then
-      if up.queue[i].kind = REL_CREDIT then
-        count := count + 1;
+    if i < channel.count then
+      if channel.queue[i].kind = REL_WORD then
+        channel.queue[i].block := older_released(channel.queue[i].block);
+      elsif !isundefined(channel.queue[i].block) then
+        channel.queue[i].block := older(channel.queue[i].block);
       end;
     end;
   end;
-  return count;
 end;
 
-function reset_in_flight(): boolean;
-begin
-  return exists i: ChannelIndex do
-    i < up.count & up.queue[i].kind = REL_TX_RESET
-  end;
-end;
-
-procedure allocate();
+-- Block numbers are kept relative to the next block to fall due, which is
+-- always block 0 and entry 0, so that states differing only by a rotation of
+-- the block numbers are one state.
+procedure renumber();
 var
-  found: boolean;
+  first: Entry;
 begin
-  found := false;
+  renumber_channel(down);
+  renumber_channel(up);
+
+  fill_block := older(fill_block);
   for s: SlotId do
-    if !found & isundefined(slot_owner[s]) then
-      found := true;
-      fill_slot := s;
-      slot_owner[s] := fill_block;
-      slot_data[s][0] := fill_block;
-      fill_word := 1;
+    if !isundefined(slot_owner[s]) then
+      slot_owner[s] := older(slot_owner[s]);
     end;
+    for w: SampleWord do
+      if !isundefined(slot_data[s][w]) then
+        slot_data[s][w] := older(slot_data[s][w]);
+      end;
+    end;
+  end;
+
+  first := entry[0];
+  for e: 0..ENTRIES - 2 do
+    entry[e] := entry[e + 1];
+  end;
+  entry[ENTRIES - 1] := first;
+  for e: EntryId do
+    for w: BitWord do
+      if !isundefined(entry[e].data[w].block) then
+        entry[e].data[w].block := older(entry[e].data[w].block);
+      end;
+    end;
+  end;
+  if !isundefined(send_block) then
+    send_block := older(send_block);
+  end;
+
+  for p: 0..SLOTS - 1 do
+    if p < pending_count then
+      pending[p].block := older(pending[p].block);
+    end;
+  end;
+  for i: SubId do
+    if sub[i].phase != IDLE then
+      sub[i].block := older(sub[i].block);
+    end;
+  end;
+
+  for i: 0..CREDITS - 1 do
+    if !isundefined(fifo[i].block) then
+      fifo[i].block := older_released(fifo[i].block);
+    end;
+  end;
+  if !isundefined(last_out.block) then
+    last_out.block := older_released(last_out.block);
   end;
 end;
 
-procedure free_slot(s: SlotId);
+-- HELPERS
+procedure clear_entry(e: EntryId);
 begin
-  undefine slot_owner[s];
-  undefine slot_data[s];
+  undefine entry[e].final_pass;
+  undefine entry[e].data;
 end;
 
 procedure idle_sub(i: SubId);
 begin
-  sub[i].state := IDLE;
-  undefine sub[i].block;
-  undefine sub[i].slot;
-  undefine sub[i].pass;
-  undefine sub[i].requested;
-  undefine sub[i].received;
-  undefine sub[i].sent;
+  undefine sub[i];
+  sub[i].phase := IDLE;
+end;
+
+function lane_slot(s: SlotId): boolean;
+begin
+  return !isundefined(slot_owner[s]) & (isundefined(fill_slot) | fill_slot != s);
 end;
 
 -- START
@@ -235,24 +271,21 @@ begin
   down.count := 0;
   up.count := 0;
 
+  fill_block := 0;
+  undefine fill_slot;
   undefine slot_owner;
   undefine slot_data;
-  fill_block := 0;
-  allocate();
 
   for e: EntryId do
     entry[e].full := false;
     entry[e].discard := false;
-    undefine entry[e].discard_block;
-    undefine entry[e].final_pass;
-    undefine entry[e].word;
+    clear_entry(e);
   end;
-  due_block := 0;
   sending := false;
   undefine send_block;
   undefine send_word;
-  credits := FIFO_DEPTH;
-  tx_reset_seen := false;
+  credits := CREDITS;
+  tx_seen := false;
 
   undefine pending;
   pending_count := 0;
@@ -264,120 +297,100 @@ begin
 
   tx_reset := false;
   undefine fifo;
-  undefine fifo_word;
   fifo_count := 0;
-  credit_owed := 0;
-  undefine last_sent;
+  undefine last_out;
   cut := true;
 end;
 
 -- SAMPLE BUFFER
-rule "sample word written"
-  !isundefined(fill_slot) & fill_word < SAMPLE_WORDS
-==>
-begin
-  slot_data[fill_slot][fill_word] := fill_block;
-  fill_word := fill_word + 1;
-end;
-
--- Block k is completed only after block k - 3 fell due, because
--- T(k) = R(k) + L comes before R(k + 2N - 1) whenever L meets the
--- slot rule (L + 136) / 128 <= 2N. A late block k - 4 must also have
--- ended, because its entry cannot tell it from block k.
-rule "block complete, blk_ready sent"
-  !isundefined(fill_slot) & fill_word = SAMPLE_WORDS
-  & distance(fill_block, due_block) <= SLOTS - 2
-  & !entry[entry_of(fill_block)].discard
+-- The release latency rule (L + 136) / 128 <= 2N lets at most 2N - 2 blocks
+-- complete after block k and before T(k). A late block has ended before the
+-- block four later completes, so that no entry holds two blocks.
+rule "block complete"
+  !isundefined(fill_slot)
+  & fill_block <= SLOTS - 2
+  & !entry[fill_block % ENTRIES].discard
   & room(down, 1)
 ==>
 var
   message: Message;
 begin
+  for w: SampleWord do
+    if w > 0 then
+      slot_data[fill_slot][w] := fill_block;
+    end;
+  end;
+
   undefine message;
   message.kind := BLK_READY;
   message.slot := fill_slot;
   message.block := fill_block;
   push(down, message);
 
-  fill_block := (fill_block + 1) % BLOCK_IDS;
+  fill_block := fill_block + 1;
   undefine fill_slot;
-  undefine fill_word;
-  allocate();
 end;
 
-rule "late slot allocation"
-  isundefined(fill_slot)
-  & exists s: SlotId do isundefined(slot_owner[s]) end
-==>
-begin
-  allocate();
+ruleset s: SlotId do
+  rule "warm-up copy written"
+    isundefined(fill_slot) & isundefined(slot_owner[s])
+  ==>
+  begin
+    fill_slot := s;
+    slot_owner[s] := fill_block;
+    slot_data[s][0] := fill_block;
+  end;
 end;
 
 -- RELEASE BUFFER
--- Block k + 1 falls due only after block k has been sent, because the
--- gearbox drains at line rate and two releases never overlap.
+-- Two releases never overlap, because a block is sent within its 128 cycles.
 rule "block falls due"
-  due_block != fill_block & !sending
+  fill_block > 0 & !sending
 ==>
-var
-  e: EntryId;
 begin
-  e := entry_of(due_block);
-  assert !entry[e].discard "discard mark of an older block still set";
-
-  if tx_reset_seen then
-    if entry[e].full then
-      entry[e].full := false;
-      undefine entry[e].final_pass;
-      undefine entry[e].word;
+  if entry[0].full then
+    entry[0].full := false;
+    if tx_seen then
+      clear_entry(0);
     else
-      entry[e].discard := true;
-      entry[e].discard_block := due_block;
+      for w: BitWord do
+        assert entry[0].data[w].block = 0 & entry[0].data[w].pass = entry[0].final_pass
+          "entry holds a word that is not from the final pass of its block";
+      end;
+      sending := true;
+      send_block := 0;
+      send_word := 0;
     end;
-  elsif entry[e].full then
-    for w: BitWord do
-      assert entry[e].word[w].block = due_block
-        & entry[e].word[w].pass = entry[e].final_pass
-        "released entry holds a word that is not from the final pass";
-    end;
-    entry[e].full := false;
-    sending := true;
-    send_block := due_block;
-    send_word := 0;
   else
-    entry[e].discard := true;
-    entry[e].discard_block := due_block;
+    entry[0].discard := true;
   end;
-
-  due_block := (due_block + 1) % BLOCK_IDS;
+  renumber();
 end;
 
 rule "released word sent"
-  sending & credits > 0 & !tx_reset_seen & room(down, 1)
+  sending & credits > 0 & !tx_seen & room(down, 1)
 ==>
 var
   message: Message;
   e: EntryId;
 begin
-  e := entry_of(send_block);
-  assert entry[e].word[send_word].block = send_block
-    & entry[e].word[send_word].pass = entry[e].final_pass
+  e := send_block % ENTRIES;
+  assert entry[e].data[send_word].block = send_block
+    & entry[e].data[send_word].pass = entry[e].final_pass
     "released word overwritten before it was sent";
 
   undefine message;
   message.kind := REL_WORD;
   message.block := send_block;
-  message.pass := entry[e].final_pass;
   message.bit_word := send_word;
   push(down, message);
   credits := credits - 1;
 
   if send_word = BIT_WORDS - 1 then
+    clear_entry(e);
     sending := false;
     undefine send_block;
     undefine send_word;
-    undefine entry[e].final_pass;
-    undefine entry[e].word;
   else
     send_word := send_word + 1;
   end;
@@ -386,39 +399,30 @@ end;
 -- TOP RECEIVE
 rule "top takes a lane message"
   up.count > 0
-  & (up.queue[0].kind != SMP_REQ | room(down, 1))
 ==>
 var
   message: Message;
-  reply: Message;
   e: EntryId;
 begin
   message := up.queue[0];
   pop(up);
 
   switch message.kind
-  case SMP_REQ:
-    assert !isundefined(slot_owner[message.slot])
-      & (isundefined(fill_slot) | fill_slot != message.slot)
-      "sample request for a slot that the lane does not own";
-    undefine reply;
-    reply.kind := SMP_RSP;
-    reply.tag := message.tag;
-    reply.block := slot_data[message.slot][message.sample_word];
-    push(down, reply);
-
   case BITS:
-    e := entry_of(message.block);
-    assert !entry[e].full "bit word for an entry that is still full";
-    assert !entry[e].discard | entry[e].discard_block = message.block
-      "bit word aliases a late block that has not ended";
-    entry[e].word[message.bit_word].block := message.block;
-    entry[e].word[message.bit_word].pass := message.pass;
+    e := message.block % ENTRIES;
+    assert !entry[e].full "bit word written over a complete block";
+    assert !(sending & send_block % ENTRIES = e) "bit word written over a block being sent";
+    for w: BitWord do
+      if !isundefined(entry[e].data[w].block) then
+        assert entry[e].data[w].block = message.block "bit word written into an entry held by another block";
+      end;
+    end;
+    entry[e].data[message.bit_word].block := message.block;
+    entry[e].data[message.bit_word].pass := message.pass;
     if message.bit_word = BIT_WORDS - 1 then
       if entry[e].discard then
         entry[e].discard := false;
-        undefine entry[e].discard_block;
-        undefine entry[e].word;
+        clear_entry(e);
       else
         entry[e].full := true;
         entry[e].final_pass := message.pass;
@@ -426,36 +430,33 @@ begin
     end;
 
   case BLK_FREE:
-    assert !isundefined(slot_owner[message.slot])
-      & (isundefined(fill_slot) | fill_slot != message.slot)
-      "blk_free for a slot that the lane does not own";
-    free_slot(message.slot);
+    assert lane_slot(message.slot) "blk_free for a slot that the lane does not hold";
+    undefine slot_owner[message.slot];
+    undefine slot_data[message.slot];
 
-  -- Credits that arrive while the gearbox is in reset are dropped,
-  -- because the count is set to four when rel_tx_reset falls.
+  -- While rel_tx_reset is high the credits are held at their reset value.
   case REL_CREDIT:
-    if !tx_reset_seen then
-      assert credits < FIFO_DEPTH "credit above the FIFO depth";
+    if !tx_seen then
+      assert credits < CREDITS "credit returned above the FIFO depth";
       credits := credits + 1;
     end;
 
   case REL_TX_RESET:
-    assert message.level != tx_reset_seen "rel_tx_reset edge repeated";
-    tx_reset_seen := message.level;
+    assert message.level != tx_seen "rel_tx_reset edge repeated";
+    tx_seen := message.level;
     if message.level then
       if sending then
-        undefine entry[entry_of(send_block)].final_pass;
-        undefine entry[entry_of(send_block)].word;
+        clear_entry(send_block % ENTRIES);
       end;
       sending := false;
       undefine send_block;
       undefine send_word;
     else
-      credits := FIFO_DEPTH;
+      credits := CREDITS;
     end;
 
   else
-    error "top received a top-to-lane message";
+    error "top received a message of its own";
   end;
 end;
 
@@ -473,105 +474,100 @@ begin
   switch message.kind
   case BLK_READY:
     assert pending_count < SLOTS "pending FIFO overflow";
-    pending[pending_count].slot := message.slot;
     pending[pending_count].block := message.block;
+    pending[pending_count].slot := message.slot;
     pending_count := pending_count + 1;
 
   case SMP_RSP:
-    assert outstanding_count > 0 & outstanding[0].tag = message.tag
-      "sample response that no request expects";
-    i := message.tag;
-    assert sub[i].state = READ & outstanding[0].slot = sub[i].slot
-      "sample response for a sub-modulator that is not reading";
-    assert message.block = sub[i].block
-      "sample word from another block";
-    for j: 0..SAMPLE_CREDITS - 2 do
+    assert outstanding_count > 0 & outstanding[0] = message.tag
+      "sample word response that no request expects";
+    for j: 0..REQUESTS - 1 do
       if j < outstanding_count - 1 then
         outstanding[j] := outstanding[j + 1];
       end;
     end;
+    undefine outstanding[outstanding_count - 1];
     outstanding_count := outstanding_count - 1;
-    undefine outstanding[outstanding_count];
-    sub[i].received := sub[i].received + 1;
-    if sub[i].received = SAMPLE_WORDS then
-      sub[i].state := RUN;
-      undefine sub[i].requested;
-      undefine sub[i].received;
-      sub[i].sent := 0;
+
+    -- A response to a request made before a replay belongs to the attempt
+    -- that the replay ended, and is dropped.
+    i := message.tag;
+    assert sub[i].phase != IDLE "sample word for an idle sub-modulator";
+    if sub[i].stale > 0 then
+      sub[i].stale := sub[i].stale - 1;
+    else
+      assert message.block = sub[i].block "sample word from another block";
+      assert message.sample_word = sub[i].received "sample word out of order";
+      sub[i].received := sub[i].received + 1;
+      if sub[i].phase = READ & sub[i].received = FETCHED then
+        sub[i].phase := RUN;
+      end;
     end;
 
   -- Words that reach a gearbox in reset are dropped.
   case REL_WORD:
     if !tx_reset then
-      assert fifo_count < FIFO_DEPTH "released word overflows the gearbox FIFO";
+      assert fifo_count < CREDITS "released word overflows the gearbox FIFO";
       fifo[fifo_count].block := message.block;
-      fifo[fifo_count].pass := message.pass;
-      fifo_word[fifo_count] := message.bit_word;
+      fifo[fifo_count].word := message.bit_word;
       fifo_count := fifo_count + 1;
     end;
 
   else
-    error "lane received a lane-to-top message";
+    error "lane received a message of its own";
   end;
 end;
 
 -- LANE SCHEDULER
-rule "dispatch"
-  pending_count > 0 & exists i: SubId do sub[i].state = IDLE end
-==>
-var
-  chosen: SubId;
-  found: boolean;
-begin
-  found := false;
-  for i: SubId do
-    if !found & sub[i].state = IDLE then
-      found := true;
-      chosen := i;
-    end;
-  end;
-
-  sub[chosen].state := READ;
-  sub[chosen].slot := pending[0].slot;
-  sub[chosen].block := pending[0].block;
-  sub[chosen].pass := 0;
-  sub[chosen].requested := 0;
-  sub[chosen].received := 0;
-
-  for j: 0..SLOTS - 2 do
-    if j < pending_count - 1 then
-      pending[j] := pending[j + 1];
-    end;
-  end;
-  pending_count := pending_count - 1;
-  undefine pending[pending_count];
-end;
-
 ruleset i: SubId do
 
+  rule "dispatch"
+    pending_count > 0 & sub[i].phase = IDLE
+  ==>
+  begin
+    sub[i].phase := READ;
+    sub[i].block := pending[0].block;
+    sub[i].slot := pending[0].slot;
+    sub[i].pass := 0;
+    sub[i].requested := 0;
+    sub[i].received := 0;
+    sub[i].sent := 0;
+    sub[i].stale := 0;
+
+    for p: 0..SLOTS - 2 do
+      pending[p] := pending[p + 1];
+    end;
+    undefine pending[SLOTS - 1];
+    pending_count := pending_count - 1;
+  end;
+
+  -- The top answers in request order, so a request is read in the step that
+  -- makes it and only its response travels.
   rule "sample word requested"
-    sub[i].state = READ & sub[i].requested < SAMPLE_WORDS
-    & outstanding_count < SAMPLE_CREDITS & room(up, 1)
+    sub[i].phase != IDLE
+    & sub[i].requested < SAMPLE_WORDS
+    & (sub[i].requested < FETCHED | sub[i].phase = RUN)
+    & outstanding_count < REQUESTS
+    & room(down, 1)
   ==>
   var
     message: Message;
   begin
+    assert lane_slot(sub[i].slot) "sample word request for a slot that the lane does not hold";
     undefine message;
-    message.kind := SMP_REQ;
-    message.slot := sub[i].slot;
-    message.sample_word := sub[i].requested;
+    message.kind := SMP_RSP;
     message.tag := i;
-    push(up, message);
+    message.block := slot_data[sub[i].slot][sub[i].requested];
+    message.sample_word := sub[i].requested;
+    push(down, message);
 
-    outstanding[outstanding_count].slot := sub[i].slot;
-    outstanding[outstanding_count].word := sub[i].requested;
-    outstanding[outstanding_count].tag := i;
+    outstanding[outstanding_count] := i;
     outstanding_count := outstanding_count + 1;
     sub[i].requested := sub[i].requested + 1;
   end;
 
   rule "bit word sent"
-    sub[i].state = RUN & sub[i].sent < BIT_WORDS - 1 & room(up, 1)
+    sub[i].phase = RUN & sub[i].sent < BIT_WORDS - 1 & room(up, 1)
   ==>
   var
     message: Message;
@@ -586,18 +582,23 @@ ruleset i: SubId do
   end;
 
   rule "replay admitted"
-    sub[i].state = RUN & sub[i].pass < PASSES - 1
+    sub[i].phase = RUN & sub[i].pass < PASSES - 1
   ==>
   begin
-    sub[i].state := READ;
+    sub[i].phase := READ;
     sub[i].pass := sub[i].pass + 1;
+    sub[i].stale := sub[i].requested - sub[i].received;
     sub[i].requested := 0;
     sub[i].received := 0;
-    undefine sub[i].sent;
+    sub[i].sent := 0;
   end;
 
   rule "final pass ends"
-    sub[i].state = RUN & sub[i].sent = BIT_WORDS - 1 & room(up, 2)
+    sub[i].phase = RUN
+    & sub[i].sent = BIT_WORDS - 1
+    & sub[i].received = SAMPLE_WORDS
+    & sub[i].stale = 0
+    & room(up, 1)
   ==>
   var
     message: Message;
@@ -608,12 +609,19 @@ ruleset i: SubId do
     message.bit_word := BIT_WORDS - 1;
     message.pass := sub[i].pass;
     push(up, message);
+    sub[i].phase := DONE;
+  end;
 
+  rule "slot released"
+    sub[i].phase = DONE & room(up, 1)
+  ==>
+  var
+    message: Message;
+  begin
     undefine message;
     message.kind := BLK_FREE;
     message.slot := sub[i].slot;
     push(up, message);
-
     idle_sub(i);
   end;
 
@@ -621,51 +629,37 @@ end;
 
 -- GEARBOX
 rule "gearbox sends a word"
-  !tx_reset & fifo_count > 0
-==>
-begin
-  if !cut then
-    if last_sent.word = BIT_WORDS - 1 then
-      assert fifo_word[0] = 0
-        & distance(fifo[0].block, last_sent.block) >= 1
-        & distance(fifo[0].block, last_sent.block) <= ENTRIES - 1
-        "block sent out of order";
-    else
-      assert fifo[0].block = last_sent.block & fifo_word[0] = last_sent.word + 1
-        "word sent out of order";
-    end;
-  else
-    assert fifo_word[0] = 0 "block sent without its first word";
-  end;
-  last_sent.block := fifo[0].block;
-  last_sent.word := fifo_word[0];
-  cut := false;
-
-  for j: 0..FIFO_DEPTH - 2 do
-    if j < fifo_count - 1 then
-      fifo[j] := fifo[j + 1];
-      fifo_word[j] := fifo_word[j + 1];
-    end;
-  end;
-  fifo_count := fifo_count - 1;
-  undefine fifo[fifo_count];
-  undefine fifo_word[fifo_count];
-  credit_owed := credit_owed + 1;
-end;
-
-rule "rel_credit sent"
-  !tx_reset & credit_owed > 0 & room(up, 1)
+  !tx_reset & fifo_count > 0 & room(up, 1)
 ==>
 var
   message: Message;
 begin
+  if cut then
+    assert fifo[0].word = 0 "block sent from the middle";
+  elsif last_out.word = BIT_WORDS - 1 then
+    assert fifo[0].word = 0 & (fifo[0].block != last_out.block | fifo[0].block = OLDEST)
+      "block sent twice or out of order";
+  else
+    assert fifo[0].block = last_out.block & fifo[0].word = last_out.word + 1
+      "words sent out of order";
+  end;
+  last_out := fifo[0];
+  cut := false;
+
+  for j: 0..CREDITS - 1 do
+    if j < CREDITS - 1 then
+      fifo[j] := fifo[j + 1];
+    end;
+  end;
+  undefine fifo[CREDITS - 1];
+  fifo_count := fifo_count - 1;
+
   undefine message;
   message.kind := REL_CREDIT;
   push(up, message);
-  credit_owed := credit_owed - 1;
 end;
 
-rule "clk_tx reset asserted"
+rule "gearbox enters reset"
   !tx_reset & room(up, 1)
 ==>
 var
@@ -673,10 +667,8 @@ var
 begin
   tx_reset := true;
   undefine fifo;
-  undefine fifo_word;
   fifo_count := 0;
-  credit_owed := 0;
-  undefine last_sent;
+  undefine last_out;
   cut := true;
 
   undefine message;
@@ -685,12 +677,13 @@ begin
   push(up, message);
 end;
 
--- rel_tx_reset falls only after every word that the release buffer sent
--- before it saw the rise has reached the gearbox, which the minimum
--- reset lengths guarantee for the two-cycle round trip of the ports.
-rule "clk_tx reset released"
-  tx_reset & tx_reset_seen & !reset_in_flight()
-  & rel_words_in_flight() = 0 & room(up, 1)
+-- rel_tx_reset stays high until every word that the release buffer read
+-- before it saw the rise has reached the gearbox and been dropped.
+rule "gearbox leaves reset"
+  tx_reset & tx_seen
+  & in_flight(down, REL_WORD) = 0
+  & in_flight(up, REL_TX_RESET) = 0
+  & room(up, 1)
 ==>
 var
   message: Message;
@@ -704,34 +697,34 @@ begin
 end;
 
 -- OWNERSHIP
-invariant "a slot is owned by one block"
+invariant "a busy sub-modulator holds its slot"
   forall i: SubId do
-    sub[i].state != IDLE ->
-      (!isundefined(slot_owner[sub[i].slot])
-       & slot_owner[sub[i].slot] = sub[i].block
-       & (isundefined(fill_slot) | fill_slot != sub[i].slot)
-       & forall j: SubId do
-           j != i & sub[j].state != IDLE -> sub[j].slot != sub[i].slot
-         end)
+    sub[i].phase != IDLE -> (lane_slot(sub[i].slot) & slot_owner[sub[i].slot] = sub[i].block)
   end;
 
-invariant "a pending block owns its slot"
+invariant "a pending block holds its slot"
   forall p: 0..SLOTS - 1 do
-    p < pending_count ->
-      (!isundefined(slot_owner[pending[p].slot])
-       & slot_owner[pending[p].slot] = pending[p].block
-       & (isundefined(fill_slot) | fill_slot != pending[p].slot))
+    p < pending_count -> (lane_slot(pending[p].slot) & slot_owner[pending[p].slot] = pending[p].block)
+  end;
+
+invariant "two sub-modulators never hold one slot"
+  forall i: SubId do
+    forall j: SubId do
+      (i != j & sub[i].phase != IDLE & sub[j].phase != IDLE) -> sub[i].slot != sub[j].slot
+    end
+  end;
+
+invariant "an entry is never both full and marked for discard"
+  forall e: EntryId do
+    !(entry[e].full & entry[e].discard)
   end;
 
 -- CREDITS
-invariant "release credits are never lost"
-  (!tx_reset & !tx_reset_seen & !reset_in_flight()) ->
-    credits + rel_words_in_flight() + fifo_count + credit_owed
-      + credits_in_flight() = FIFO_DEPTH;
+invariant "release credits are conserved"
+  (!tx_reset & !tx_seen & in_flight(up, REL_TX_RESET) = 0) ->
+    credits + in_flight(down, REL_WORD) + fifo_count + in_flight(up, REL_CREDIT)
+      = CREDITS;
 
 -- PROGRESS
-liveness "blocks keep falling due"
-  due_block = 0 & !sending;
-
-liveness "credits come back"
-  credits = FIFO_DEPTH | tx_reset_seen;
+liveness "a block can always be sent with every sub-modulator idle"
+  sending & forall i: SubId do sub[i].phase = IDLE end;

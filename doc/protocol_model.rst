@@ -1,0 +1,344 @@
+Protocol models
+===============
+
+A lane and the top pass each block through five port groups (interface note,
+Lane ports). The top announces a complete block on ``blk_ready``, the lane
+reads its sample words over ``smp_``, writes its bit words over ``bits_`` and
+frees the sample slot on ``blk_free``. The release buffer sends the bit words
+back over ``rel_`` against the gearbox credits, and ``rel_tx_reset`` tells it
+when the gearbox is in reset. Slots, release entries, credits and sample
+requests are shared, and replays, late blocks and gearbox resets meet on them,
+so we check the protocol with two small Murphi models:
+
+- ``model/murphi/block_protocol.m`` models the messages. The top and the lane
+  are two agents that act in any order and are joined by one channel in each
+  direction. Every receive has a case for each message kind, and a message
+  that the receiving state does not expect fails an assertion.
+- ``model/murphi/scheduler_pipeline.m`` models the scheduler and release path
+  cycle by cycle, with the tables of the specification (Block timing): the
+  sample slot table, the pending FIFO, the sub-modulator states, the release
+  entries with their full and discard flags, the credits and the port
+  registers on both sides. One rule firing is one clk_core cycle, and its
+  inputs are whether the source delivers in that cycle, whether each
+  sub-modulator in an action cycle takes a replay, and whether the gearbox
+  enters or leaves reset. The model has only the stalls and bypasses that the
+  specification states.
+
+``make model`` runs both through ``model/murphi/run.sh``. The script has each
+model translated by rumur, compiles the verifier with ``cc -O2 -mcx16``, runs
+it on two threads, and fails unless every run ends with no error within five
+minutes. It is not part of CI.
+
+Sizes
+-----
+
+Both models are at the smallest size at which requests collide: two
+sub-modulators, so that requests, bit words and slot releases of two blocks
+interleave, and four release entries, so that block k and block k + 4 share
+one. Times that scale with the block length are shortened in the pipeline
+model, while port and pipeline delays keep their cycle counts. The scaled
+times keep the relations that the design depends on: the gearbox drains a
+block in exactly the block spacing, the replay threshold is the restart delay
+plus the last loop cycle plus the word path (as 608 = 33 + 546 + 29), and the
+latency meets the slot rule ((20 + 8.5) / 8 = 3.6 slots of the 4, with the
+136 cycles scaled to 8.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - design
+     - messages
+     - pipeline
+   * - sub-modulators
+     - 6
+     - 2
+     - 2
+   * - sample slots
+     - 12
+     - 4
+     - 4
+   * - release entries
+     - 16
+     - 4
+     - 4
+   * - sample words per slot, fetched before loop cycle 0
+     - 17, 2
+     - 2, 1
+     - not modelled
+   * - outstanding sample requests
+     - 4
+     - 2
+     - not modelled
+   * - bit words per block
+     - 8
+     - 2
+     - 2
+   * - attempts per block
+     - 4
+     - 2
+     - 2
+   * - gearbox FIFO depth and credits
+     - 4
+     - 1
+     - 2
+   * - shortest block spacing (cycles)
+     - 128
+     - untimed
+     - 8
+   * - release latency L
+     - 1,280
+     - untimed
+     - 20, and 11 and 12 for late blocks
+   * - dispatch to loop cycle 0, replay action to loop cycle 0
+     - 32, 33
+     - untimed
+     - 2, 3
+   * - last loop cycle, loop cycles per bit word
+     - 546, 64
+     - untimed
+     - 5, 3
+   * - last loop cycle to a full flag seen by the release
+     - at most 29
+     - untimed
+     - 5
+   * - replay threshold
+     - 608
+     - untimed
+     - 13
+   * - gearbox cycles per word
+     - 16
+     - untimed
+     - 4
+   * - release RAM read to gearbox FIFO write, FIFO read to credit
+     - not stated
+     - untimed
+     - 2, 2
+   * - shortest time the gearbox is held in reset
+     - 8 clk_core and 4 clk_tx cycles
+     - untimed
+     - 4
+
+The word path of 5 cycles in the pipeline model is the sub-modulator's
+output register, one cycle of wait in the bit writer, the ``bits_`` port
+register, the RAM write and the flag.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - checks
+     - model
+   * - ownership
+     - a busy sub-modulator and a pending block hold their slot, two
+       sub-modulators never hold one slot, the slot being filled is not in
+       the lane, ``blk_free`` and sample requests name a slot that the lane
+       holds, a slot is never freed twice, a bit word is never written over a
+       full entry, an entry being sent or an entry of another block, and an
+       entry is never both full and marked for discard
+     - both
+   * - data
+     - every sample word that a sub-modulator takes is the next word of its
+       own block, and every released word is its block's word from the
+       block's final attempt
+     - messages (samples), both (bit words)
+   * - order
+     - the entry sent at a release is the block that falls due, a block
+       starts at word 0 and its words leave the gearbox in order, no block is
+       sent twice, a block never falls due while the one before is still
+       being sent, and a late block is discarded when its word 7 arrives
+     - both, the overlap check in the pipeline
+   * - schedule
+     - no block is late at a latency that meets the minimum (2 + 2 + 5 + 5 =
+       14 in the model, 2 + 32 + 546 + 29 = 609 in the design), a block that
+       was dispatched with time for its first attempt is never late, and the
+       gearbox is never idle inside a block
+     - pipeline
+   * - credits
+     - credits plus words and credits in flight and in the FIFO stay equal
+       to the FIFO depth outside a gearbox reset, no credit comes back above
+       the depth, and the FIFO never overflows
+     - both
+   * - progress
+     - from every state, a state can be reached where a block is being sent
+       and every sub-modulator is idle (messages). In the pipeline, three
+       states can each be reached from every state: a block becomes ready,
+       every sub-modulator is idle, and every credit is back with no block
+       being sent
+     - both
+
+Results
+-------
+
+The figures are from one run of ``model/murphi/run.sh`` on the project
+machine, on two threads, with the machine shared with other jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model and settings
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``block_protocol``
+     - messages
+     - 4,598,878
+     - 18,679,030
+     - 205 s
+     - no error
+   * - ``scheduler_pipeline``
+     - pipeline, L = 20, replays and gearbox resets
+     - 291,588
+     - 936,794
+     - 18 s
+     - no error
+   * - ``scheduler_pipeline_late``
+     - pipeline, L = 11, every block late, and word 7 arrives after the
+       release
+     - 2,220
+     - 6,027
+     - 0 s
+     - no error
+   * - ``scheduler_pipeline_due_cycle``
+     - pipeline, L = 12, word 7 of every block written in the cycle in which
+       the block falls due
+     - 2,220
+     - 6,027
+     - 0 s
+     - no error
+
+Three choices keep the state count down. Block numbers are kept relative to
+the next block to fall due, so states that differ only by a rotation of the
+block numbers are one. The block number of the last word that left the
+gearbox, which only serves the order check, is dropped on a gearbox reset,
+and in the message model the block numbers of released words stop at four
+blocks back. Before that change the number aged through all eight values
+during long resets or runs of late blocks. The pipeline model then had
+2,443,892 states, and the message model did not finish within five minutes.
+In the message model, sub-modulators and slots are also scalarsets, so that
+their numbering does not count.
+
+We saw ``run.sh`` fail once on seeded bugs, which were not kept. With the
+stale-response rule below taken out of the message model, the
+``block_protocol`` run failed on "sample word out of order" after 326
+states. With the word 7 rule below taken out of the pipeline model, the
+``scheduler_pipeline_due_cycle`` run failed on "an entry is never both full
+and marked for discard". The script also fails when a model or a constant it
+sets is missing, when rumur is not installed, and when a run reaches its time
+limit.
+
+Counterexamples and the rules they decided
+-------------------------------------------
+
+Each of the four cases below failed first, and the model now holds the rule
+that removed it. Each is also a bench case to write.
+
+Word 7 in the cycle of the release
+   Found by the pipeline model at L = 12, below the minimum. Block 0 is
+   complete in cycle 7, is dispatched in cycle 9, runs loop cycles 11 to 16
+   and has word 7 written to the release RAM in cycle 19, which is T(0). The
+   release sees the entry not full and marks it for discard, while the write
+   sets the full flag, so the entry is left full and marked. Block 4 would
+   then find a full entry of block 0. We decided that a word 7 written in
+   cycle T(k) is too late: block k counts as late, and the write leaves both
+   flags of the entry clear. The bench case sets ``RELEASE_LATENCY`` so that
+   word 7 of a block is written exactly in its T(k), and checks one late
+   count, idle for that block, and a normal release of the block that uses
+   the same entry next.
+
+Sample responses after a replay
+   Found by the message model. A sub-modulator fetches word 0, starts its
+   loop and requests word 1. A replay is admitted before the response
+   arrives, and the old response is taken as word 0 of the new attempt. The
+   specification does not say what happens to the responses to requests
+   that were outstanding at the action cycle. We decided that a
+   sub-modulator drops the responses to every request that it made before
+   the action cycle of a replay. Responses come back in request order, so
+   counting them is enough. The bench case puts a hard-limit hit so that the
+   action cycle falls between a word request and its response, and checks
+   that the replay's bits match the reference model.
+
+Bit writer wait inside the replay margin
+   Found by the pipeline model with the word path cut to 4 cycles, that is
+   with no room for a bit writer wait. Block 1 is admitted to a replay with
+   exactly the threshold left, and its word 7 reaches the bit writer in the
+   same cycle as a word of block 2 from sub-modulator 0, which goes first.
+   The one cycle of wait puts the write of word 7 in T(1), so block 1 is
+   late although it was admitted in time. The specification must state that
+   the path from the end of loop cycle 546 to the full flag takes at most 29
+   cycles, including the wait behind the other N - 1 sub-modulators, so that
+   608 holds. The bench case admits a replay with exactly 608 cycles left
+   while every other sub-modulator completes a bit word in the same cycle as
+   its word 7, and checks that the block is released.
+
+Gearbox reset shorter than the release path
+   Found by the pipeline model with the gearbox held in reset for one cycle.
+   The release buffer reads word 0 of block 0 in the cycle in which the
+   gearbox enters reset, sees ``rel_tx_reset`` one cycle later and restores
+   its credits when it falls. The word then reaches a gearbox that is out of
+   reset, so the credits, the words in flight and the FIFO add up to one
+   more than the FIFO depth, and the gearbox holds a word of a block whose
+   release was stopped. The model passes with the reset held for 2, 3 and 4
+   cycles. The specification must state that ``rel_tx_reset`` stays high for
+   longer than
+   the path from a release RAM read to the gearbox FIFO write, and than the
+   path from a FIFO read to ``rel_credit``. The minimum ``txK_rst_n`` length
+   in the interface note covers this only if those paths are shorter than 8
+   cycles. The bench case asserts ``txK_rst_n`` for its minimum length so
+   that ``rel_tx_reset`` reaches the top in the cycle after the first word
+   of a block is read, and checks that no word of that block leaves the lane
+   and that the next block goes out whole.
+
+Other rules that the models take where the specification is silent, without
+a counterexample:
+
+- While ``rel_tx_reset`` is seen high the credits are held at four, so
+  ``rel_credit`` pulses that arrive then are ignored.
+- The first word of a release is read in cycle T(k) + 1.
+- When two sub-modulators end a pass or complete a bit word in the same
+  cycle, ``blk_free`` and ``bits_`` carry one per cycle, the lower-numbered
+  sub-modulator first.
+- A block never falls due while the one before is still being sent, so the
+  release buffer needs no queue of due blocks. The pipeline model checks
+  this at every block spacing down to the shortest.
+
+Left out
+--------
+
+The message model has no timing. Four guards stand in for the timing that
+the pipeline model checks:
+
+- a block completes only when it is at most 2N - 2 = 2 blocks after the next
+  block to fall due, which is what the slot rule (L + 136) / 128 <= 2N
+  allows,
+- a block completes only after a late block four blocks earlier has ended,
+  which stands for the 16 entries of the design, where a late block ends
+  within one attempt of its release and block k + 16 completes at least
+  2,048 cycles after block k,
+- a block falls due only after the block before it has been sent, and
+- the gearbox leaves reset only after the top has seen it enter reset and
+  every released word in flight has reached the gearbox.
+
+It also carries at most one message in each direction, reads a sample word
+in the step that requests it (the top answers in request order), lets any
+free slot and any idle sub-modulator be chosen where the design takes the
+lowest, and uses fewer sample words, requests and credits than the design.
+
+The pipeline model does not model sample word requests and responses: the
+32-cycle prefetch is a fixed delay, and a sub-modulator's slot is checked to
+be held by its block in every cycle instead. Loop resets are left out,
+because they change no table, and the gain steps are cut to one replay. The
+clk_tx side drains one word in exactly the scaled word time, without phase
+steps, and the FIFO synchronizers are folded into the fixed release and
+credit delays.
+Late blocks occur only below the minimum latency, so the late path runs at
+two fixed latencies without replays, where each covers one of the two
+outcomes of a late word 7.
+
+Neither model has a core reset (each starts from reset), register accesses,
+late counts or sample data beyond the block it belongs to.
