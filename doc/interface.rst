@@ -181,7 +181,7 @@ Global registers (clk_cfg domain)
    * - ``0x004``
      - ``RELEASE_LATENCY``
      - RW
-     - 1280
+     - 1024
      - ``[10:0]`` release latency L in clk_core cycles
    * - ``0x008``
      - ``IRQ_STATUS``
@@ -203,7 +203,8 @@ Global registers (clk_cfg domain)
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 ``RELEASE_LATENCY`` must only be changed while no stream is running (after a
 core reset and before the first beat), because every block in flight is timed
-with it. L must satisfy ``(L + 136) / 128 <= 2 * SUBMODS`` and L >= 700.
+with it. L must satisfy ``(L + 136) / 128 <= 2 * SUBMODS`` and L >= 700, which
+at ``SUBMODS`` = 5 allows 700 to 1,144.
 
 Top clk_core registers
 ----------------------
@@ -455,8 +456,10 @@ lane logic acts on it in cycle c+1.
 Rules at the lane ports:
 
 - The lane keeps at most four sample word requests outstanding. A request
-  is outstanding from the cycle it is driven until its response is seen. The
-  top answers every request within 12 cycles, in request order.
+  is outstanding from the cycle it is driven until its response is seen.
+- The top answers a request that is on the port in cycle c in cycle c + 7 at
+  the latest, and in request order. The lane's word deadlines are sized for
+  this bound (specification, Word request service).
 - ``blk_ready_valid`` pulses once per block, in block order. ``blk_free_valid``
   pulses once per block, but blocks can end out of order.
 - Bit words of one block can arrive in any order and can be sent again by a
@@ -464,3 +467,23 @@ Rules at the lane ports:
 - The release buffer starts with four credits. It sends a word only while it
   holds a credit, and gets one back with each ``rel_credit`` pulse. When
   ``rel_tx_reset`` falls it sets its credits to four again.
+
+The sample buffer meets the answer bound by construction. A request that is
+on the port in cycle c is registered, queued in c + 1 and read from the RAM
+in c + 2, and its answer is on the port three cycles after the read, so an
+unhindered answer comes in c + 5. Only RAM writes delay a read, because
+writes win the single port:
+
+- A word write comes at most once in eight cycles, since a beat is taken at
+  most every other cycle and a word holds four samples.
+- The write of word 16 is followed by at most one warm-up copy. A copy that
+  has to wait for a slot stalls the ingest, so the next word write is again
+  at least eight cycles after it.
+- Writes therefore take at most two cycles in any eight. Requests come at
+  most one a cycle, so a queue builds only in write cycles, and a request
+  is outstanding for at least six cycles, so the four credits leave at least
+  two cycles without a request in every six, in which that queue drains.
+
+A request thus waits at most two cycles for its read. The answer bench of
+``tests/unit/test_sample_requests.py`` reaches the seven cycles and checks
+that no answer takes longer.

@@ -51,7 +51,17 @@ are discarded.
      - 1,280
      - 1,536
 
-The lane parameter ``SUBMODS`` (N) is 6.
+The lane parameter ``SUBMODS`` (N) is 5. It is the value whose lane cell
+count lies nearest the lane estimate of 27,000 cells (the architecture, Data
+flow and rates). The first synthesis of ``dsm_lane`` (the synthesis stage of
+the flow with ``flow/dsm_lane/config.mk`` and N set through
+``VERILOG_TOP_PARAMS``) counted 52,144 cells at N = 5, 61,807 at N = 6 and
+72,010 at N = 7.
+
+At N = 5 the default release latency is 1,024. A first attempt dispatched in
+R(k)+2 acts on a hit on x[n] in cycle R(k) + 40 + n, so it can replay only
+when n is at most 372. Hits later in a pass reset the loop and are reported
+as refused replays.
 
 Block timing
 ------------
@@ -95,15 +105,53 @@ Lane scheduler
 - The first pass attempt of a block starts its loop cycle 0 in cycle
   D + 36. Words 0 and 1 of the slot are requested for the sub-modulator in
   D + 1 and D + 2, and word 0 must reach it by loop cycle -3 (D + 33).
-- Word requests of the sub-modulators are granted round robin, at most one
-  a cycle and only while one of the lane's four credits is free. A request
-  granted in cycle g is on the port in g + 1, its answer reaches the
-  sub-modulator at the latest in g + 14, and its credit can be granted again
-  in g + 15. The 36 cycles are sized for six attempts asking at once with all
-  four credits free. The last word 0 is then the sixth grant, in D + 18, and
-  arrives in D + 32.
+- The word requests of each sub-modulator wait in a queue of their own, in
+  order. The queue heads are granted round robin, at most one a cycle and
+  only while one of the lane's four credits is free. A request granted in
+  cycle g is on the port in g + 1, its answer reaches the sub-modulator at
+  the latest in g + 9, and its credit can be granted again in g + 10.
+- A request for word 0 starts an attempt, so the requests still queued for
+  the same sub-modulator belong to the attempt before. They are dropped from
+  the queue one a cycle, each with an answer from the lane itself, which the
+  sub-modulator discards like any stale answer. A drop waits for a cycle in
+  which no answer from the top reaches the same sub-modulator, and it takes
+  no credit.
 - A sub-modulator is busy from cycle D until the end of its last attempt's
   loop cycle 546, and can be dispatched again in the cycle after it.
+
+Word request service
+~~~~~~~~~~~~~~~~~~~~
+
+The 36 cycles from dispatch to loop cycle 0 are sized from the worst case
+of the request service. Let W be the first cycle in which word 0 is at the
+head of its queue. W is D + 2, or D + 3 when one request of the attempt
+before is dropped first. For a replay in action cycle m it is m + 3 or
+m + 4.
+
+- While word 0 waits, a grant is made in every cycle in which a credit is
+  free, and round robin gives each of the four other sub-modulators at most
+  one grant before word 0. Word 0 is therefore at the latest the fifth grant
+  from W.
+- In the worst case all four credits were granted in W - 4 to W - 1. They
+  can be granted again in W + 6 to W + 9, so the fifth grant comes by
+  W + 16, and word 0 reaches the sub-modulator by W + 25.
+- That is D + 28 (m + 29 for a replay), five cycles before loop cycle -3.
+  Each cycle of answer latency moves it by three cycles, so the deadline
+  would still hold with answers in eight cycles.
+
+The same count holds for every request once it is at the head of its
+queue:
+
+- Word 1 is at the head in the cycle after word 0 is granted and arrives by
+  D + 45 (m + 46), well before loop cycle 24, in which it is first used.
+- A sub-modulator asks for word w + 2 in loop cycle 32w + 16 and uses it
+  from loop cycle 32w + 56. Its earlier requests have been answered by then,
+  so the word is at the head in 32w + 17 and arrives by 32w + 42.
+
+A loop word is thus answered within 26 cycles of being asked, and the loop
+words of an attempt are 32 cycles apart, the first one 50 cycles after word
+1. At most one request of the attempt before is therefore outstanding when
+an attempt starts, and it is either in flight or the one drop counted above.
 
 Pass attempt
 ~~~~~~~~~~~~

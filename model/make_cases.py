@@ -250,7 +250,7 @@ def workload(loop):
 
     # A multi-carrier signal at -13 dBFS with a peak in about one block in eight,
     # and the hard limit set below the peaks, gives replays at a rate well inside
-    # the spare capacity of 0.41 per block.
+    # the spare capacity of 0.18 per block.
     lanes = peaky_lanes(count, 7000, 8, rng)
     writes = all_lanes(system.HARD_LIMIT_OFFSET, 0x6000)
     case = Case('workload', writes, to_beats(lanes), steady_offers(count))
@@ -304,7 +304,7 @@ def overload(loop):
     for lane, result in enumerate(stream.lanes):
         replayed = {block for block, _, _ in events(result, 'replay')}
         pairs = [k for k in replayed if k + system.SUBMODS in replayed]
-        require(pairs, f'overload lane {lane} has no replays on blocks k and k+6')
+        require(pairs, f'overload lane {lane} has no replays on blocks k and k+{system.SUBMODS}')
         require(replaying_at_once(result) >= 3, f'overload lane {lane} runs fewer than three replays at once')
         require(result.counts['late'] == 0, f'overload lane {lane} has a late block')
         require(result.status & system.STATUS_REFUSED, f'overload lane {lane} has no replay refused for time')
@@ -405,7 +405,7 @@ def resets(loop):
             ('resets', 24, [lane_write(1, system.GAIN_OFFSET, 0x780),
                             lane_write(6, system.GAIN_OFFSET, 0x740)]
              + all_lanes(system.HARD_LIMIT_OFFSET, 0x6000)),
-            ('resets_after', 12, [Write(0, system.RELEASE_LATENCY_ADDRESS, 1152),
+            ('resets_after', 12, [Write(0, system.RELEASE_LATENCY_ADDRESS, 1088),
                                   lane_write(2, system.GAIN_OFFSET, 0x7C0),
                                   lane_write(5, system.GAIN_OFFSET + 4, 0x580)]
              + all_lanes(system.HARD_LIMIT_OFFSET, 0x6000))):

@@ -1,6 +1,6 @@
 // Dispatches ready blocks to idle sub-modulators and serves their sample word requests.
 module block_scheduler #(
-  parameter int SUBMODS = 6
+  parameter int SUBMODS = 5
 ) (
   input  logic                    clk,
   input  logic                    reset,
@@ -200,37 +200,29 @@ module block_scheduler #(
   end
 
   // WORD REQUESTS
-  logic [SUBMODS-1:0][4:0]                  queue_head;
-  logic [SUBMODS-1:0][1:0]                  queue_read;
-  logic [SUBMODS-1:0][1:0]                  queue_write;
-  logic [SUBMODS-1:0][2:0]                  queue_count;
-  logic [SUBMODS-1:0]                       waiting;
-  logic [SUBMODS-1:0]                       after_last;
-  logic [SUBMODS-1:0]                       waiting_after_last;
-  logic [SUBMODS-1:0]                       candidates;
-  logic [SUBMODS-1:0]                       grant;
-  logic                                     grant_valid;
-  logic [2:0]                               grant_tag;
-  logic [2:0]                               last_tag;
-  logic [2:0]                               credits;
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < SUBMODS; index++) begin
-      if (reset) begin
-        queue_read[index] <= '0;
-        queue_write[index] <= '0;
-        queue_count[index] <= '0;
-      end else begin
-        if (word_request[index]) begin
-          queue_write[index] <= queue_write[index] + 1'b1;
-        end
-        if (grant[index]) begin
-          queue_read[index] <= queue_read[index] + 1'b1;
-        end
-        queue_count[index] <= queue_count[index] + 3'(word_request[index]) - 3'(grant[index]);
-      end
-    end
-  end
+  // A request for word 0 starts an attempt, so the requests still queued for the same
+  // sub-modulator belong to the attempt before. They are marked stale and dropped from
+  // the queue with a local answer, without a credit, so that word 0 is at the head
+  // within a cycle. The sub-modulator discards that answer like any stale one.
+  logic [SUBMODS-1:0][4:0]             queue_head;
+  logic [SUBMODS-1:0][1:0]             queue_read;
+  logic [SUBMODS-1:0][1:0]             queue_write;
+  logic [SUBMODS-1:0][2:0]             queue_count;
+  logic [SUBMODS-1:0][QUEUE_DEPTH-1:0] queue_stale;
+  logic [SUBMODS-1:0]                  head_stale;
+  logic [SUBMODS-1:0]                  attempt_request;
+  logic [SUBMODS-1:0]                  answered;
+  logic [SUBMODS-1:0]                  drop;
+  logic [SUBMODS-1:0]                  queue_pop;
+  logic [SUBMODS-1:0]                  waiting;
+  logic [SUBMODS-1:0]                  after_last;
+  logic [SUBMODS-1:0]                  waiting_after_last;
+  logic [SUBMODS-1:0]                  candidates;
+  logic [SUBMODS-1:0]                  grant;
+  logic                                grant_valid;
+  logic [2:0]                          grant_tag;
+  logic [2:0]                          last_tag;
+  logic [2:0]                          credits;
 
   for (genvar index = 0; index < SUBMODS; index++) begin : g_queue
     logic [4:0] queued_word [QUEUE_DEPTH];
@@ -242,11 +234,51 @@ module block_scheduler #(
     end
 
     assign queue_head[index] = queued_word[queue_read[index]];
+    assign head_stale[index] = queue_stale[index][queue_read[index]];
+    assign attempt_request[index] = word_request[index] && word_index[index] == '0;
+    assign answered[index] = response_valid && response_tag == 3'(index);
+
+    // A drop waits for a cycle without a real answer, since the sub-modulator takes one a cycle
+    assign drop[index] = queue_count[index] != '0 && head_stale[index] && !answered[index];
+    assign queue_pop[index] = grant[index] || drop[index];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < SUBMODS; index++) begin
+      if (reset) begin
+        queue_read[index] <= '0;
+        queue_write[index] <= '0;
+        queue_count[index] <= '0;
+      end else begin
+        if (word_request[index]) begin
+          queue_write[index] <= queue_write[index] + 1'b1;
+        end
+        if (queue_pop[index]) begin
+          queue_read[index] <= queue_read[index] + 1'b1;
+        end
+        queue_count[index] <= queue_count[index] + 3'(word_request[index]) - 3'(queue_pop[index]);
+      end
+    end
+  end
+
+  // Free entries may be marked as well, because a write clears the mark.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < SUBMODS; index++) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (reset) begin
+          queue_stale[index][entry] <= 1'b0;
+        end else if (word_request[index] && queue_write[index] == 2'(entry)) begin
+          queue_stale[index][entry] <= 1'b0;
+        end else if (attempt_request[index]) begin
+          queue_stale[index][entry] <= 1'b1;
+        end
+      end
+    end
   end
 
   // REQUEST ARBITER
   for (genvar index = 0; index < SUBMODS; index++) begin : g_waiting
-    assign waiting[index] = queue_count[index] != '0;
+    assign waiting[index] = queue_count[index] != '0 && !head_stale[index];
     if (index == 0) begin : g_first
       assign after_last[index] = 1'b0;
     end else begin : g_later
@@ -291,10 +323,7 @@ module block_scheduler #(
   end
 
   // RESPONSE ROUTING
-  for (genvar index = 0; index < SUBMODS; index++) begin : g_response
-    assign word_valid[index] = response_valid && response_tag == 3'(index);
-  end
-
+  assign word_valid = answered | drop;
   assign word_data = response_data;
 
   // SLOT RELEASE

@@ -1,6 +1,6 @@
 // One modulator lane: block scheduler, sub-modulators, bit writer, registers and gearbox.
 module dsm_lane #(
-  parameter int SUBMODS = 6
+  parameter int SUBMODS = 5
 ) (
   input  logic        clk_core,
   input  logic        core_reset,

@@ -43,7 +43,6 @@ module sub_modulator
   logic [9:0] cycle;
   logic       block_start;
   logic       replay;
-  logic       clear;
 
   assign block_start = dispatch && !busy;
 
@@ -83,7 +82,6 @@ module sub_modulator
   logic packing;
   logic segment_end;
   logic interpolating;
-  logic sample_select;
   logic word_done;
   logic pass_end;
 
@@ -95,7 +93,6 @@ module sub_modulator
   assign segment_end = (prologue && cycle == 10'(PROLOGUE_CYCLES - 1))
                     || (looping && cycle[2:0] == 3'd7 && cycle < 10'(LOOP_CYCLES - INTERPOLATION));
   assign interpolating = looping && cycle[2:0] != 3'd7 && cycle < 10'(LOOP_CYCLES);
-  assign sample_select = looping && cycle[2:0] == 3'd0 && cycle < 10'(LOOP_CYCLES - INTERPOLATION);
   assign word_done = looping && cycle[5:0] == 6'd31
                   && cycle >= 10'(FIRST_WORD_CYCLE) && cycle <= 10'(LAST_WORD_CYCLE);
   assign pass_end = looping && cycle == 10'(LAST_CYCLE);
@@ -193,211 +190,134 @@ module sub_modulator
   end
 
   // SAMPLE SCALING
-  // Sample k + 1 is picked in loop cycle 8 k, multiplied in 8 k + 1 and
-  // scaled in 8 k + 2. Sample 0 is picked straight from its response in the
-  // prologue, to leave the most time for word 0 to arrive. An answer in loop
-  // cycle -3 is the last one that reaches u before loop cycle 0.
-  logic [2:0]                      sample_number;    // low bits of k + 1
-  logic [SAMPLE_WIDTH-1:0]         buffered_sample;
-  logic                            first_sample;
-  logic                            sample_load;
-  logic                            sample_valid;
-  logic signed [SAMPLE_WIDTH-1:0]  sample;
-  logic signed [6:0]               gain_high;
-  logic signed [6:0]               gain_low;
-  logic signed [22:0]              partial_high;
-  logic signed [22:0]              partial_low;
-  logic                            partial_valid;
-  logic signed [27:0]              product;
-  logic signed [SCALED_WIDTH-1:0]  scaled;
-  logic signed [SCALED_WIDTH-1:0]  scaled_current;   // p[m - 1]
-  logic signed [SCALED_WIDTH-1:0]  scaled_next;      // p[m]
+  // Sample k + 1 is picked from the buffer and multiplied by the four 3-bit
+  // slices of the gain in loop cycle 8 k, and the partial products are
+  // summed and scaled in 8 k + 1. Sample 0 is held from its response and
+  // multiplied in the cycle after. Its sum goes straight into u at the end
+  // of the prologue, so an answer in loop cycle -3 is the last one in time.
+  localparam int SLICE_WIDTH = 3;
+  localparam int SLICES = GAIN_WIDTH / SLICE_WIDTH;
+  localparam int PARTIAL_WIDTH = SAMPLE_WIDTH + SLICE_WIDTH;
+  localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + GAIN_WIDTH;
 
-  assign sample_number = cycle[5:3] + 3'd1;
-  assign buffered_sample = word_buffer[sample_number[2]][16 * sample_number[1:0] +: 16];
+  logic                                 pick_ahead;
+  logic [2:0]                           number_ahead;     // low bits of k + 1
+  logic [7:0]                           pick;             // one-hot buffer entry and position
+  logic [SAMPLE_WIDTH-1:0]              buffered_sample;
+  logic                                 first_sample;
+  logic                                 first_ready;
+  logic [SAMPLE_WIDTH-1:0]              first_word;
+  logic                                 sample_load;
+  logic signed [SAMPLE_WIDTH-1:0]       sample;
+  logic                                 partial_valid;
+  logic [SLICES-1:0][PARTIAL_WIDTH-1:0] partial;
+  logic signed [PRODUCT_WIDTH-1:0]      product;
+  logic signed [SCALED_WIDTH-1:0]       product_scaled;
+  logic signed [SCALED_WIDTH-1:0]       scaled;           // p[m]
+  logic signed [SCALED_WIDTH-1:0]       scaled_current;   // p[m - 1]
+
+  // The pick is decoded in the last cycle of the segment before, so that
+  // no counter decode sits in front of the multipliers.
+  assign pick_ahead = (prologue && cycle == 10'(PROLOGUE_CYCLES - 1))
+                   || (looping && cycle[2:0] == 3'd7 && cycle < 10'(LOOP_CYCLES - 2 * INTERPOLATION));
+  assign number_ahead = prologue ? 3'd1 : cycle[5:3] + 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (reset || replay || !pick_ahead) begin
+      pick <= '0;
+    end else begin
+      pick <= 8'b1 << number_ahead;
+    end
+  end
+
+  always_comb begin
+    buffered_sample = '0;
+    for (int position = 0; position < 8; position++) begin
+      buffered_sample |= word_buffer[position / 4][16 * (position % 4) +: 16] & {16{pick[position]}};
+    end
+  end
+
   assign first_sample = prologue && word_taken && received == '0;
-  assign sample_load = sample_select || first_sample;
-  assign gain_high = {1'b0, gain[11:6]};
-  assign gain_low = {1'b0, gain[5:0]};
+
+  always_ff @(posedge clk) begin
+    if (first_sample) begin
+      first_word <= word_data[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sample_valid <= 1'b0;
+      first_ready <= 1'b0;
       partial_valid <= 1'b0;
     end else begin
-      sample_valid <= sample_load;
-      partial_valid <= sample_valid;
+      first_ready <= first_sample;
+      partial_valid <= sample_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_load) begin
-      sample <= prologue ? word_data[15:0] : buffered_sample;
-    end
-  end
+  // Nothing is picked in the prologue, so sample 0 can simply be ORed in.
+  assign sample_load = pick != '0 || first_ready;
+  assign sample = buffered_sample | (first_word & {SAMPLE_WIDTH{prologue}});
 
   logic product_clock;
 
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (sample_valid || reset),
+    .enable      (sample_load || reset),
     .scan_enable (scan_enable),
     .gated_clk   (product_clock)
   );
 
-  always_ff @(posedge product_clock) begin
-    partial_high <= sample * gain_high;
-    partial_low <= sample * gain_low;
+  for (genvar j = 0; j < SLICES; j++) begin : g_slice
+    logic signed [SLICE_WIDTH:0] gain_slice;
+
+    assign gain_slice = {1'b0, gain[SLICE_WIDTH * j +: SLICE_WIDTH]};
+
+    always_ff @(posedge product_clock) begin
+      partial[j] <= PARTIAL_WIDTH'(sample * gain_slice);
+    end
   end
 
-  assign product = (28'(partial_high) <<< 6) + 28'(partial_low);
-  assign scaled = SCALED_WIDTH'(product >>> GAIN_FRACTION);
+  assign product = PRODUCT_WIDTH'(signed'(partial[0]))
+                 + (PRODUCT_WIDTH'(signed'(partial[1])) <<< SLICE_WIDTH)
+                 + (PRODUCT_WIDTH'(signed'(partial[2])) <<< 2 * SLICE_WIDTH)
+                 + (PRODUCT_WIDTH'(signed'(partial[3])) <<< 3 * SLICE_WIDTH);
+  assign product_scaled = SCALED_WIDTH'(product >>> GAIN_FRACTION);
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      scaled <= product_scaled;
+    end
+  end
 
   // INTERPOLATOR
   // u[n] = 8 p[m - 1] + j (p[m] - p[m - 1]) is built by adding the slope
-  // once per loop cycle. The prologue ends with p[0] taken straight from the
-  // partial products, so that p[-1] = p[0] and the slope of segment 0 is zero.
+  // once per loop cycle. The prologue ends with p[-1] = p[0], so the slope
+  // of segment 0 is zero.
   logic signed [INPUT_WIDTH-1:0]  u;
   logic signed [SCALED_WIDTH:0]   slope;
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      scaled_next <= scaled;
-    end
     if (segment_end) begin
-      scaled_current <= prologue ? scaled : scaled_next;
+      scaled_current <= prologue ? product_scaled : scaled;
     end
   end
 
   always_ff @(posedge clk) begin
     if (segment_end && prologue) begin
-      u <= {scaled, 3'b000};
+      u <= {product_scaled, 3'b000};
       slope <= '0;
     end else if (segment_end) begin
       u <= {scaled_current, 3'b000};
-      slope <= (SCALED_WIDTH + 1)'(scaled_next) - (SCALED_WIDTH + 1)'(scaled_current);
+      slope <= (SCALED_WIDTH + 1)'(scaled) - (SCALED_WIDTH + 1)'(scaled_current);
     end else if (interpolating) begin
       u <= u + INPUT_WIDTH'(slope);
     end
   end
 
   // LOOP FILTER
-  logic [ORDER-1:0][STATE_WIDTH_MAX-1:0] state;
-  logic [ORDER-1:0][STATE_WIDTH_MAX-1:0] sum;
-  logic [ORDER-1:0][STATE_WIDTH_MAX-1:0] soft_high;
-  logic [ORDER-1:0][STATE_WIDTH_MAX-1:0] soft_low;
-  logic [ORDER-1:0][STATE_WIDTH_MAX-1:0] saved_state;
-  logic [ORDER-1:0]                      clamp_high;
-  logic [ORDER-1:0]                      clamp_low;
+  logic quantizer_bit;
 
-  logic signed [X1_WIDTH-1:0] x1;
-  logic signed [X2_WIDTH-1:0] x2;
-  logic signed [X3_WIDTH-1:0] x3;
-  logic signed [X4_WIDTH-1:0] x4;
-  logic signed [X5_WIDTH-1:0] x5;
-  logic signed [X6_WIDTH-1:0] x6;
-  logic signed [X7_WIDTH-1:0] x7;
-
-  assign x1 = state[0][X1_WIDTH-1:0];
-  assign x2 = state[1][X2_WIDTH-1:0];
-  assign x3 = state[2][X3_WIDTH-1:0];
-  assign x4 = state[3][X4_WIDTH-1:0];
-  assign x5 = state[4][X5_WIDTH-1:0];
-  assign x6 = state[5][X6_WIDTH-1:0];
-  assign x7 = state[6][X7_WIDTH-1:0];
-
-  // Quantizer and feedback select
-  logic                       quantizer_bit;
-  logic signed [X1_WIDTH-1:0] x1_feedback;
-  logic signed [X2_WIDTH-1:0] x2_feedback;
-  logic signed [X3_WIDTH-1:0] x3_feedback;
-  logic signed [X4_WIDTH-1:0] x4_feedback;
-  logic signed [X5_WIDTH-1:0] x5_feedback;
-  logic signed [X6_WIDTH-1:0] x6_feedback;
-  logic signed [X7_WIDTH-1:0] x7_feedback;
-
-  assign quantizer_bit = !x7[X7_WIDTH-1];
-  assign x1_feedback = quantizer_bit ? -X1_FEEDBACK : X1_FEEDBACK;
-  assign x2_feedback = quantizer_bit ? -X2_FEEDBACK : X2_FEEDBACK;
-  assign x3_feedback = quantizer_bit ? -X3_FEEDBACK : X3_FEEDBACK;
-  assign x4_feedback = quantizer_bit ? -X4_FEEDBACK : X4_FEEDBACK;
-  assign x5_feedback = quantizer_bit ? -X5_FEEDBACK : X5_FEEDBACK;
-  assign x6_feedback = quantizer_bit ? -X6_FEEDBACK : X6_FEEDBACK;
-  assign x7_feedback = quantizer_bit ? -X7_FEEDBACK : X7_FEEDBACK;
-
-  // State updates
-  logic signed [X1_WIDTH-1:0] x1_sum;
-  logic signed [X2_WIDTH-1:0] x2_sum;
-  logic signed [X3_WIDTH-1:0] x3_sum;
-  logic signed [X4_WIDTH-1:0] x4_sum;
-  logic signed [X5_WIDTH-1:0] x5_sum;
-  logic signed [X6_WIDTH-1:0] x6_sum;
-  logic signed [X7_WIDTH-1:0] x7_sum;
-
-  assign x1_sum = x1 + X1_WIDTH'(u >>> 8) - X1_WIDTH'(u >>> 12) + X1_WIDTH'(u >>> 16) + x1_feedback;
-  assign x2_sum = x2 + (x1 >>> 3) - (x3 >>> 3) + (x3 >>> 6) + (x3 >>> 7)
-                - (x2 >>> 6) + (x2 >>> 9) + (x2 >>> 10) + x2_feedback;
-  assign x3_sum = x3 + (x2 >>> 3) + x3_feedback;
-  assign x4_sum = x4 + (x3 >>> 2) - (x5 >>> 2) - (x5 >>> 4) + (x5 >>> 7)
-                - (x4 >>> 5) - (x4 >>> 7) + (x4 >>> 10) + x4_feedback;
-  assign x5_sum = x5 + (x4 >>> 3) + x5_feedback;
-  assign x6_sum = x6 + (x5 >>> 2) - X6_WIDTH'(x7 >>> 4) - X6_WIDTH'(x7 >>> 5) + X6_WIDTH'(x7 >>> 9)
-                - (x6 >>> 4) - (x6 >>> 5) + (x6 >>> 9) + x6_feedback;
-  assign x7_sum = x7 + x6 + x7_feedback;
-
-  assign sum[0] = STATE_WIDTH_MAX'(x1_sum);
-  assign sum[1] = STATE_WIDTH_MAX'(x2_sum);
-  assign sum[2] = STATE_WIDTH_MAX'(x3_sum);
-  assign sum[3] = STATE_WIDTH_MAX'(x4_sum);
-  assign sum[4] = STATE_WIDTH_MAX'(x5_sum);
-  assign sum[5] = STATE_WIDTH_MAX'(x6_sum);
-  assign sum[6] = STATE_WIDTH_MAX'(x7_sum);
-
-  // State registers
-  // The gate runs the loop in its update cycles and in an action cycle. A
-  // replay loads the saved state at the end of its action cycle, a loop
-  // reset loads zero.
-  logic loop_clock;
-
-  clock_gate u_loop_gate (
-    .clk         (clk),
-    .enable      (updating || replay || clear || reset),
-    .scan_enable (scan_enable),
-    .gated_clk   (loop_clock)
-  );
-
-  for (genvar i = 0; i < ORDER; i++) begin : g_state
-    localparam int WIDTH = state_width(i);
-
-    logic signed [WIDTH-1:0] value;
-    logic signed [WIDTH-1:0] following;
-
-    always_comb begin
-      if (clear) begin
-        following = '0;
-      end else if (replay) begin
-        following = saved_state[i][WIDTH-1:0];
-      end else if (clamp_high[i]) begin
-        following = soft_high[i][WIDTH-1:0];
-      end else if (clamp_low[i]) begin
-        following = soft_low[i][WIDTH-1:0];
-      end else begin
-        following = sum[i][WIDTH-1:0];
-      end
-    end
-
-    always_ff @(posedge loop_clock) begin
-      if (reset) begin
-        value <= '0;
-      end else begin
-        value <= following;
-      end
-    end
-
-    assign state[i] = STATE_WIDTH_MAX'(value);
-  end
-
-  // OVERLOAD CONTROL
   overload_control u_overload (
     .clk                  (clk),
     .reset                (reset),
@@ -405,19 +325,15 @@ module sub_modulator
     .block_start          (block_start),
     .attempt_start        (attempt_start),
     .loop_first           (loop_first),
+    .updating             (updating),
     .checking             (checking),
     .soft_limit           (soft_limit),
     .hard_limit           (hard_limit),
     .replay_allowed       (replay_allowed),
-    .state                (state),
-    .clamp_high           (clamp_high),
-    .clamp_low            (clamp_low),
-    .soft_high            (soft_high),
-    .soft_low             (soft_low),
-    .saved_state          (saved_state),
+    .u                    (u),
+    .quantizer_bit        (quantizer_bit),
     .gain_step            (gain_step),
     .replay               (replay),
-    .clear                (clear),
     .replay_event         (replay_event),
     .loop_reset_event     (loop_reset_event),
     .replay_refused_event (replay_refused_event)

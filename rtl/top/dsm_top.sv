@@ -56,7 +56,7 @@ module dsm_top (
   output logic [17:0]  scan_out
 );
 
-  localparam int SUBMODS = 6;
+  localparam int SUBMODS = 5;
 
   // Clocks and resets
   logic core_clock;

@@ -1,6 +1,6 @@
 // Sample slots of one lane, with warm-up copies and word requests from the lane.
 module sample_buffer #(
-  parameter int SUBMODS = 6
+  parameter int SUBMODS = 5
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -124,6 +124,8 @@ module sample_buffer #(
 
   // PORT ARBITRATION
   // Word writes cannot meet the copy, since the next word needs four more beats.
+  // Writes take the port in at most two cycles of any eight, so a read waits at
+  // most two cycles, which the lane's seven-cycle answer bound relies on.
   assign word_complete = sample_valid && (sample_index == 2'd3);
   assign copy_due = last_word_write || copy_waiting;
   assign copy_now = copy_due && any_free && !word_complete;

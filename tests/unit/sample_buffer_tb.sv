@@ -1,10 +1,10 @@
 // Directed test of stream_ingest and sample_buffer: slots, warm-up copy, stall and word requests.
 module sample_buffer_tb;
 
-  localparam int SLOTS = 12;
+  localparam int SLOTS = 10;
   localparam int BLOCKS = 30;
   localparam int INGEST_TO_WRITE = 3;        // R(k) after the transfer of the block's last beat
-  localparam int ANSWER_LIMIT = 12;
+  localparam int ANSWER_LIMIT = 7;           // request on the port to its answer
   localparam int REQUEST_DELAY = 10;         // blk_ready to the first request
   localparam int HOLD_CYCLES = 200;          // last response to blk_free
   localparam int HELD_FROM = 8;              // blocks 8 to 19 keep their slots until HELD_UNTIL
@@ -223,7 +223,7 @@ module sample_buffer_tb;
       end
     end
     if (outstanding_cycle.size() != 0) begin
-      check(cycle - outstanding_cycle[0] <= ANSWER_LIMIT, "request not answered within 12 cycles");
+      check(cycle - outstanding_cycle[0] <= ANSWER_LIMIT, $sformatf("request not answered within %0d cycles", ANSWER_LIMIT));
     end
 
     // REQUESTS

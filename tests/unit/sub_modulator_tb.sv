@@ -168,7 +168,7 @@ module sub_modulator_tb;
       $fwrite(trace, "D %0d\n", cycle);
       $fwrite(trace, "S %0d", cycle);
       for (int i = 0; i < 7; i++) begin
-        $fwrite(trace, " %0d", $signed(dut.state[i]));
+        $fwrite(trace, " %0d", $signed(dut.u_overload.state[i]));
       end
       $fwrite(trace, "\n");
     end

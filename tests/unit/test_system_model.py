@@ -42,7 +42,7 @@ def block_stream(blocks, spacing=2):
     return beats, offers
 
 
-def run_lane(blocks, hits=None, latency=1280, spacing=2):
+def run_lane(blocks, hits=None, latency=system.LATENCY_RESET, spacing=2):
     loop = ScriptedLoop(hits)
     beats, offers = block_stream(blocks, spacing)
     registers = system.apply_writes([(system.RELEASE_LATENCY_ADDRESS, latency)], loop)
@@ -103,7 +103,7 @@ def test_dispatch_to_lowest_idle():
 
 
 def test_dispatch_under_replays():
-    hits = {(k, 0): [530] for k in range(2, 20)}
+    hits = {(k, 0): [330] for k in range(2, 20)}
     hits.update({(k, 1): [40] for k in range(2, 20, 3)})
     lane, _ = run_lane(24, hits)
     check_schedule(lane)
@@ -136,10 +136,10 @@ def test_start_state_carried_and_saved():
 
 # BUSY WINDOW
 def test_busy_through_loop_cycle_546():
-    # Every block hits in loop cycle 500 and replays while time allows, which
-    # holds a sub-modulator for up to 1,120 cycles, so later blocks wait.
-    hits = {(k, 0): [498] for k in range(16)}
-    lane, _ = run_lane(16, hits, latency=1400)
+    # Every block hits in loop cycle 300 and replays while time allows, which
+    # holds a sub-modulator for up to 920 cycles, so later blocks wait.
+    hits = {(k, 0): [298] for k in range(16)}
+    lane, _ = run_lane(16, hits, latency=1144)
     check_schedule(lane)
     waited = [block for block in lane.blocks if block.dispatch > block.ready + 2]
     assert waited
@@ -192,7 +192,7 @@ def test_hit_on_start_state_resets():
 
 
 # SLOTS
-@pytest.mark.parametrize('latency', [700, 1024, 1280, 1400])
+@pytest.mark.parametrize('latency', [700, 900, 1024, 1144])
 def test_slots_never_above_2n(latency):
     hits = {(k, 0): [544] for k in range(40)}
     hits.update({(k, 1): [60] for k in range(0, 40, 2)})
@@ -217,7 +217,7 @@ def test_release_every_128_cycles():
     lane, _ = run_lane(30, hits)
     releases = [block.release for block in lane.blocks]
     assert {b - a for a, b in zip(releases, releases[1:])} == {128}
-    assert releases[0] == lane.blocks[0].ready + 1280
+    assert releases[0] == lane.blocks[0].ready + system.LATENCY_RESET
 
 
 def test_release_follows_gaps():
@@ -225,7 +225,7 @@ def test_release_follows_gaps():
     offers = [offer + (i // 50) * 37 for i, offer in enumerate(offers)]
     stream = system.simulate_stream(beats, offers, [], ScriptedLoop())
     releases = [block.release for block in stream.lanes[3].blocks]
-    assert releases == [ready + 1280 for ready in stream.ready]
+    assert releases == [ready + system.LATENCY_RESET for ready in stream.ready]
     assert all(b - a >= 128 for a, b in zip(releases, releases[1:]))
     assert len({b - a for a, b in zip(releases, releases[1:])}) > 1
 
@@ -252,7 +252,7 @@ def test_tx_reset_discards_without_late_count():
 
 
 def test_final_words_come_from_final_attempt():
-    lane, _ = run_lane(4, {(2, 0): [400]})
+    lane, _ = run_lane(4, {(2, 0): [300]})
     block = lane.blocks[2]
     assert block.words == [(2 << 8) | (1 << 4) | w for w in range(8)]
 
@@ -260,7 +260,7 @@ def test_final_words_come_from_final_attempt():
 # COUNTERS AND REGISTERS
 def test_counts_and_status():
     hits = {(1, 0): [100], (1, 1): [520], (3, 0): [0]}
-    lane, _ = run_lane(5, hits, latency=1280)
+    lane, _ = run_lane(5, hits)
     assert lane.counts == {'replays': 1, 'loop_resets': 2, 'blocks': 5, 'late': 0}
     assert lane.status == system.STATUS_REPLAY | system.STATUS_LOOP_RESET | system.STATUS_REFUSED
 
