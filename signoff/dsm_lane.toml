@@ -7,6 +7,13 @@ synth = "build/dsm_lane/synth/1_synth.v"
 odb = "build/dsm_lane/final.odb"
 gds = "build/dsm_lane/final.gds"
 
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dsm_lane.func.sdc"]

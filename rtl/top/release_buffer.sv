@@ -27,6 +27,12 @@ module release_buffer (
   logic        credit_seen;
   logic        tx_reset_seen;
 
+  // Bit word held back by a first-word read
+  logic        held_valid;
+  logic [63:0] held_data;
+  logic [3:0]  held_block;
+  logic [2:0]  held_index;
+
   // Schedule
   logic [10:0] cycle_count;
   logic [10:0] due_time [ENTRIES];
@@ -112,7 +118,11 @@ module release_buffer (
   // in the same cycle as its word 7 is written counts as late, and the word only clears its mark.
   assign last_word_write = ram_write && (ram_address[2:0] == 3'd7);
   assign late_event = due_now && !full[due_head] && !tx_reset_seen;
-  assign send_now = release_ready[send_entry] && (credits != '0) && !word_valid && !tx_reset_seen;
+  // The first word of a block wins the RAM port over a bit word, because the gearbox FIFO is
+  // nearly empty at a block boundary and a read one cycle late sends an idle byte and slips
+  // every later block. The bit word waits one cycle in the hold register.
+  assign send_now = release_ready[send_entry] && (credits != '0) && !tx_reset_seen && !held_valid
+                 && (!word_valid || (send_word == 3'd0));
   assign skip_entry = !release_ready[send_entry] && (send_entry != due_head);
 
   always_comb begin
@@ -200,8 +210,29 @@ module release_buffer (
     end
   end
 
+  // HOLD REGISTER
+  // Bit words keep passing through the hold register until a cycle without one, since the
+  // lane has no ready for them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else if (held_valid) begin
+      held_valid <= word_valid;
+    end else begin
+      held_valid <= word_valid && send_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && (held_valid || send_now)) begin
+      held_data <= word_data;
+      held_block <= word_block;
+      held_index <= word_index;
+    end
+  end
+
   // RAM PORT REGISTERS
-  // A bit word always wins the port, because the lane has no ready for it.
+  // Bit words win the port, apart from the first word of a block.
   always_ff @(posedge clk) begin
     if (reset) begin
       ram_enable <= 1'b0;
@@ -209,17 +240,23 @@ module release_buffer (
       ram_address <= '0;
       ram_write_data <= '0;
       ram_read <= 1'b0;
-    end else if (word_valid) begin
+    end else if (held_valid) begin
       ram_enable <= 1'b1;
       ram_write <= 1'b1;
-      ram_address <= {word_block, word_index};
-      ram_write_data <= word_data;
+      ram_address <= {held_block, held_index};
+      ram_write_data <= held_data;
       ram_read <= 1'b0;
     end else if (send_now) begin
       ram_enable <= 1'b1;
       ram_write <= 1'b0;
       ram_address <= {send_entry, send_word};
       ram_read <= 1'b1;
+    end else if (word_valid) begin
+      ram_enable <= 1'b1;
+      ram_write <= 1'b1;
+      ram_address <= {word_block, word_index};
+      ram_write_data <= word_data;
+      ram_read <= 1'b0;
     end else begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;

@@ -1,0 +1,377 @@
+Verification
+============
+
+The top-level testbench ``tb/dsm_top_tb.sv`` drives ``dsm_top`` through its
+ports only and checks it against the reference model. Every stream comes from
+a case folder in ``tests/cases``, written by ``model/make_cases.py`` and
+described in the test case note. The bench offers the beats at the cycles of
+the folder, makes its register writes, and compares the eight SerDes streams
+bit for bit with the model's released blocks. The same bench tests the
+hardened lane where it stands (``designs/dsm_lane.json`` names
+``dut.u_lane0``), so all eight copies are exercised in every run.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - part
+     - what it does
+   * - clocks
+     - clk_core at ``+period_ns`` (0.941 ns). Each clk_txK runs at exactly
+       twice that period, frequency-locked, with its own random phase.
+       scan_clk is held at 0, with ``scan_mode`` and ``scan_en`` at 0.
+   * - stream source
+     - Offers beat i from cycle ``offers[i]`` and holds it until taken.
+       Cycle 0 is the first cycle after a core reset with
+       ``s_axis_tready`` high, as the test case note defines it.
+   * - AXI4-Lite master
+     - One access at a time, clocked from ``clk_cfg_out``, with a random
+       ``s_axil_wstrb`` and a ready that comes zero to two clk_cfg cycles
+       after the response is valid. A cfg reset ends the access under way
+       without a response.
+   * - SerDes monitors
+     - Record every byte of ``txK_data`` with its clk_core cycle. The stream
+       is matched against the expected blocks when the run ends.
+   * - ``tb/axi_lite_checker.sv``
+     - Protocol checks at the AXI4-Lite port.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+- Every beat is taken in the cycle that ``transfers.hex`` gives.
+- ``s_axis_tready`` is high in exactly the even cycles of a stream up to its
+  stop cycle, and never in two cycles in a row.
+- Each block k that the model sends appears on ``txK_data`` as its 64 bytes,
+  in order, starting between T(k) and T(k) + 32. Within one stream of a lane
+  the delay from T(k) moves by at most one clk_core cycle (three in ``gaps``,
+  whose phase steps move it), so a stream that slips by an idle byte fails.
+- Every other byte is the idle byte 0x55, so a late block is replaced by
+  idle for its whole slot.
+- At the stop cycle ``IRQ_STATUS``, ``STATUS``, ``REPLAY_COUNT``,
+  ``LOOP_RESET_COUNT``, ``BLOCK_COUNT`` and ``LATE_COUNT`` of every lane equal
+  the model's. ``irq`` is compared with ``IRQ_STATUS & IRQ_ENABLE`` at every
+  read of ``IRQ_STATUS``, once with the late flags enabled.
+- AXI4-Lite: AWVALID, WVALID and ARVALID stay high with stable payloads
+  until accepted, BVALID and RVALID stay high with stable responses until
+  taken, no response comes without an accepted request, and the slave never
+  accepts a second transaction before answering the first.
+- A watchdog ends the run 8,000 cycles after the stop cycle of its stream
+  (20,000 in the reset and register runs).
+
+Bench bounds
+~~~~~~~~~~~~
+
+The documents leave some latencies at the ports open. The bench holds the
+design to these bounds, which are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - bound
+     - value
+     - measured
+   * - first byte of block k on the pins after T(k)
+     - 0 to 32 cycles
+     - 12 to 15
+   * - spread of that delay within one stream at a fixed clk_tx phase
+     - 1 cycle
+     - 0, or 2 after a slip
+   * - edges of a low reset port before its logic accepts nothing and
+       ``txK_data`` is idle
+     - 4
+     -
+   * - cycles after ``txK_rst_n`` rises from which every due block is sent
+     - 64
+     -
+   * - cycles from ``core_rst_n`` rising to a beat offered at once being taken
+     - 16
+     - 4
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - run
+     - case folders
+     - what it adds to the checks above
+   * - ``workload``
+     - ``workload``
+     - Sustained stream with a beat every two cycles. Prints
+       ``FIGURE tx_bits_per_cycle``: for each lane, the bits of blocks 4 to
+       39 that reached the pins intact, over the clk_core cycles from the
+       first byte of block 4 to the last byte of block 39. The lowest lane's
+       rate is the figure. The window is also printed in nanoseconds for the
+       power run.
+   * - ``overload``
+     - ``overload``
+     - Replays on every sub-modulator at once, on blocks k and k+N, first
+       actions in loop cycles 545 and 546, refusals for time, timed writes
+       of ``HARD_LIMIT`` in a source pause and hits on x[0].
+   * - ``soft_limit``
+     - ``soft_limit``
+     - Bit-exact blocks with the soft clamp active on every lane.
+   * - ``gaps``
+     - ``gaps``
+     - Source gaps, backpressure and a 2,000-cycle pause. Every clk_tx takes
+       three phase steps of 200 to 1,800 ps that add up to zero.
+   * - ``late``
+     - ``late``
+     - Every block late: idle on every lane, eight late blocks counted, the
+       late flags and ``irq``.
+   * - ``registers``
+     - ``registers``
+     - Reset value of every register, write and read back of every RW
+       register with all ones and a random pattern, writes to RO registers
+       and to twelve unlisted addresses ignored. Under a long core reset,
+       lane registers and ``LATE_COUNT`` answer SLVERR with data 0 and lose
+       their writes, while global registers answer OKAY. During the stream
+       the clear-on-read counters are read at random points, and their sums
+       must reach the model's totals. After the stop cycle the accesses of
+       ``accesses.hex`` are made, each counter is read twice and ``STATUS``
+       is cleared one bit at a time.
+   * - ``reset_tx``
+     - ``resets``
+     - Lane L takes a clk_tx reset of the minimum length at
+       T(k) + L + 8r - 1 for k = 3, 7, 11, 15 (r = 0 to 3), so the 32 resets
+       fall in every clk_core cycle of the first words' transfer through the
+       gearbox FIFO. Lane 5 holds one for 400 cycles, and lane 2 takes a fifth
+       from a random start. The lane must send idle from the fifth clk_tx
+       edge of the reset to the fourth edge after it, and then every block
+       due 64 cycles after the reset at its T(k). The other lanes and the
+       counters are untouched.
+   * - ``reset_cfg``
+     - ``resets``
+     - Three cfg resets of the minimum length: one with a read under way,
+       two from random starts. Each is followed by an access in the first
+       clk_cfg cycle. The stream is checked whole, ``RELEASE_LATENCY`` and
+       ``IRQ_ENABLE`` return to their reset values, and lane registers keep
+       theirs. The bench offers on every AXI4-Lite channel during each reset
+       and checks that no ready is given.
+   * - ``reset_core``
+     - ``resets``, then ``resets_after``
+     - A core reset of the minimum length in mid-traffic, a long one, and
+       twelve of the minimum length with a read of ``GAIN0`` offered between
+       5 cycles after and 7 cycles before the fall of the reset. Each read
+       must be answered, with SLVERR and data 0 when it was taken 5 or more
+       edges into the reset, and with SLVERR or the true value before.
+       After each reset a beat and a read are offered in the first cycle.
+       Then ``resets_after`` runs from a new cycle 0 and is checked whole.
+   * - ``reset_all``
+     - ``resets``, then ``late``
+     - Every reset port at once in mid-traffic, each released at its own
+       minimum length (16 clk_core cycles for core and cfg, 4 clk_tx cycles
+       for clk_tx), with a read under way. Two more from random starts, one
+       with every port released together. Then ``late`` runs from a new
+       cycle 0.
+   * - ``reset_core`` ``+seed=2``, ``reset_all`` ``+seed=3``
+     - as above
+     - The same with other clk_tx phases and reset starts.
+
+During a core reset the bench keeps ``s_axis_tvalid`` high, and fails a
+beat taken 4 or more edges into the reset. A reset that cuts a stream frees
+the blocks of the cut stream and the bytes around each clk_tx reset from the
+stream check (from 140 cycles before the reset to 64 after it for clk_tx, to
+the next cycle 0 for a core reset).
+
+Review cases
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - case
+     - runs
+     - how it is shown
+   * - R1
+     - ``overload``
+     - Replays at the end of passes on every lane leave no block late, every
+       block bit-exact at its T(k), and tready high in every even cycle, so
+       no slot pool runs full.
+   * - R2
+     - ``overload``
+     - Blocks k and k+N are both replayed, and the bits of every later block
+       depend on the sub-modulator that the model's dispatch chose.
+   * - R3
+     - ``late``, ``gaps``
+     - Late blocks go out as idle and are counted, and the stream keeps its
+       schedule through irregular releases and clk_tx phase steps.
+   * - R4
+     - ``reset_tx``, ``reset_core``, ``reset_all``
+     - clk_tx resets in every cycle of a FIFO transfer, and held for 400
+       cycles, with the lane resuming at a block boundary. Core resets and
+       all resets together in mid-traffic, followed by a bit-exact stream.
+   * - R5
+     - ``reset_cfg``, ``reset_all``
+     - The AXI4-Lite port answers from the first clk_cfg cycle after each
+       cfg reset, including resets released together with the core reset.
+       The four-state part of this case is outside the bench.
+   * - R6
+     - ``reset_core``, ``reset_all``
+     - Core resets in mid-pass, then a stream whose every block is
+       bit-exact from its first word.
+   * - R7
+     - ``soft_limit``
+     - Bit-exact blocks with the clamp active in every lane.
+   * - R9
+     - ``overload``
+     - Blocks whose first action falls in loop cycles 545 and 546.
+   * - R10
+     - ``registers``
+     - Clear-on-read counters read during the stream sum to the model's
+       totals, and each returns its count and then 0.
+   * - S2
+     - ``reset_core``, ``reset_all``
+     - Reads across core resets are answered, with SLVERR once the reset has
+       reached the logic, and the port keeps working.
+   * - S3
+     - ``reset_tx``
+     - Four or five resets of each lane, each followed by the next due block
+       at its T(k), with ``LATE_COUNT`` unchanged.
+
+R8, R11 to R13, S1 and S4 are covered by synthesis, layout, timing and
+model runs, not by the bench.
+
+Results
+-------
+
+The figures below come from
+``signoff run signoff/dsm_top.toml --only design,bench`` on the RTL at five
+sub-modulators (L = 1024). Design passed 14 of 14 items and bench 21 of 24.
+All twelve runs took 14.7 s of simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk_core cycles
+     - seconds
+     - blocks compared
+     - result
+   * - ``workload``
+     - 7,479
+     - 1.4
+     - 320
+     - fail, slip on lane 1
+   * - ``overload``
+     - 8,169
+     - 1.6
+     - 288
+     - fail, slip on lane 6
+   * - ``soft_limit``
+     - 4,411
+     - 0.8
+     - 128
+     - pass
+   * - ``gaps``
+     - 8,205
+     - 1.5
+     - 192
+     - pass
+   * - ``late``
+     - 2,953
+     - 0.5
+     - 0 (all late)
+     - pass
+   * - ``registers``
+     - 13,451
+     - 2.4
+     - 96
+     - fail, slips on lanes 3 and 6
+   * - ``reset_tx``
+     - 5,493
+     - 1.0
+     - 155
+     - pass
+   * - ``reset_cfg``
+     - 5,492
+     - 1.0
+     - 192
+     - pass
+   * - ``reset_core``
+     - 6,771
+     - 1.3
+     - 112
+     - pass
+   * - ``reset_all``
+     - 5,070
+     - 0.9
+     - 16
+     - pass
+
+The seeded runs of ``reset_core`` and ``reset_all`` passed as well. Every
+block matched the model bit for bit. The three failures are one fault of
+the release path. In the workload run the first byte of each block of lane 1
+reached the pins at T(k) + 12 up to block 24, and at T(k) + 14 from block 25
+on. A trace of the lane ports in that run showed a bit-word write on the
+release RAM port in cycle T(25), so word 0 of the block left the release
+buffer one cycle later than for the blocks before, and the gearbox, which has
+no margin at a block boundary, sent one idle byte.
+Each later block then goes out one clk_tx cycle late. The same run printed
+``FIGURE tx_bits_per_cycle 3.9983``, from lane 1 (36 blocks in 4,610 cycles),
+while the other seven lanes delivered 4.0000.
+
+Coverage and mutants were run before the slip bound was set to one cycle,
+on the RTL at six sub-modulators, where all twelve runs passed and
+``workload`` gave 4.0000. ``--only coverage`` reached 100% of the lines (940)
+and 99.4% of the branches (359 of 361). The two branches left are the
+saturation of the lane counters and of ``LATE_COUNT`` at 0xFFFF.
+``--only mutants`` caught 25 of 30 mutants over all modules at the top (18 of
+20 in control logic), and 21 of 30 at the lane (17 of 20). The survivors are:
+
+- expiry and write-select faults of pending FIFO entries past the second,
+  since no case queues more than two blocks,
+- the soft clamp of x3 on the sixth sub-modulator, which runs only under
+  replays, where no case sets a soft limit that x3 reaches,
+- changes that no port shows: clock-gate enables, a scan-mode pin, the phase
+  of the clk_cfg divider, and the cycle at which held read data is taken.
+
+How to run
+----------
+
+``make bench-top`` and ``make bench-lane`` run the design and bench checks
+of each level. One run of a built bench can be repeated from the project
+root with the command in ``bench/run.NAME.log.cmd`` under the sign-off
+output folder. The bench takes these plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - a run of the table above, or the name of any case folder to run it
+       alone
+   * - ``+seed=N``
+     - clk_tx phases, reset starts and AXI4-Lite ready delays
+   * - ``+cases=DIR``
+     - case folders elsewhere than ``tests/cases``
+   * - ``+trace_lane=K``
+     - print every byte of lane K with its cycle and reset
+   * - ``+period_ns=P``
+     - clk_core period, added by sign-off
+
+What is not checked
+-------------------
+
+- The scan mode and the scan chains. No run toggles ``scan_clk``.
+- Metastability, clock skew and any clk_tx frequency offset. The simulation
+  has no delays, and clk_tx is locked to clk_core apart from the phase steps
+  of ``gaps``.
+- Core resets at every cycle of a FIFO transfer. Only the clk_tx resets are
+  swept, and the core resets fall at random points.
+- A lane pending FIFO deeper than two blocks, since no case backs the
+  scheduler up further, and a change of ``SOFT_LIMIT`` or the gains in
+  mid-stream.
+- A write and a read offered in the same cycle, since the master makes one
+  access at a time, and writes to the clear-on-read registers.
+- Counter saturation at 0xFFFF, and a change of ``RELEASE_LATENCY`` under a
+  running stream.
+- The lane port rules of the interface note, which the bench cannot see.
