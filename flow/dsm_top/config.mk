@@ -24,9 +24,14 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # database once the lane's views have been written.
 export SYNTH_BLACKBOXES = dsm_lane
 LANE_VIEWS = $(PROJECT_ROOT)/build/dsm_lane/views
+# With the views in place the lane comes from its Liberty cell, which has no parameter,
+# so the lane RTL is left out and Yosys-slang takes the cell as an extern module.
 ifneq ($(wildcard $(LANE_VIEWS)/dsm_lane.lef),)
 export ADDITIONAL_LEFS += $(LANE_VIEWS)/dsm_lane.lef
 export ADDITIONAL_LIBS += $(LANE_VIEWS)/dsm_lane_ss.lib
+export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES =
 endif
 
 # SYNTHESIS

@@ -1,0 +1,316 @@
+Floorplan and power plan
+========================
+
+The lane is hardened once and placed eight times in one row along the south
+edge of ``dsm_top``. Each lane abuts its SerDes at the die's south edge, and
+the top band above the row holds the sixteen SRAMs, the lanes' buffer logic,
+the ingest registers and the control block. The die is a rectangle of about
+2.5:1 (the requirements, Interfaces and floorplan). All sizes below are in um
+and follow from the synthesized lane and the settings at the head of
+``flow/flow.mk``. Figures name the run in ``runs/`` that produced them.
+
+.. list-table:: Floorplan settings
+   :header-rows: 1
+
+   * - setting
+     - value
+     - use
+   * - ``LANE_UTILIZATION``
+     - 0.62
+     - lane cell area over lane core area, for die cost
+   * - ``LANE_MARGIN``
+     - 1.08
+     - lane core inset on every side (4 rows, 20 sites)
+   * - ``LANE_CHANNEL``
+     - 9.936
+     - channel between neighbouring lanes (at most 10)
+   * - ``TOP_BAND``
+     - 55.08
+     - height of the top band above the lanes
+   * - ``DIE_ASPECT``
+     - 2.5
+     - die width over die height
+   * - ``MACRO_HALO``
+     - 2.0
+     - rows and cells stay this far from every macro
+
+Lane outline
+------------
+
+The outline is computed by ``flow/scripts/floorplan_lane.tcl`` from the
+synthesized netlist, so it follows the RTL. Flops are counted at the area of
+their scan twin (``DFFHQNx1`` at 0.2916 um2 becomes ``SDFHx1`` at 0.3645 um2),
+because the scan stage swaps them after the floorplan. The core must hold that
+area at 62%, and the lane's shape is chosen so that the die of eight lanes
+comes out at the aspect ratio:
+
+* core area = cell area / 0.62
+* (W - 2 m) (H - 2 m) = core area, with the margin m = 1.08
+* 8 W + 7 C = 2.5 (H + B), with the channel C and the band B
+
+The script solves these for the lane width W and then rounds W up to 0.432 um,
+a whole number of sites (0.054) and of M5 tracks (0.048), so that a lane's pins
+stay on the top's tracks wherever it is placed. H is rounded up to two rows
+(0.54).
+
+In run ``lane_place_04`` the synthesized lane was 6,418 um2 with 5,388 flops
+counted as scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan estimate
+     - lane_place_04
+   * - lane cell area (um2)
+     - 4,300
+     - 6,418
+   * - lane outline (um)
+     - 51 x 135
+     - 63.072 x 174.960
+   * - lane core (um)
+     -
+     - 60.912 x 172.800
+   * - utilization at the floorplan
+     - 62%
+     - 61.0%
+   * - utilization after placement
+     -
+     - 61.6%
+
+The lane's cell area is half again the plan's estimate, because synthesis
+gives 47,429 cells where the plan counted 27,000. The outline follows, so
+every figure of the top below moves with it.
+
+Inside the lane the sub-modulators are left to the placer. The top interface
+pins sit on the north edge and the SerDes pins on the south edge, so the
+placer puts the port registers at the north, the gearbox at the south and the
+sub-modulators between them.
+
+Lane pins
+---------
+
+Pins are placed by ``place_pins`` on M5, two tracks apart (0.096 um), in
+regions of the edge that are found by port name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span of the lane width
+     - ports
+     - pins
+   * - north
+     - 10% to 40%
+     - ``smp_*``, ``blk_*``
+     - 106
+   * - north
+     - 40% to 60%
+     - ``clk_core``, ``core_reset``, ``cfg_*``, ``irq_level``, ``scan_*``
+     - 81
+   * - north
+     - 60% to 90%
+     - ``bits_*``, ``rel_*``
+     - 139
+   * - south
+     - 40% to 60%
+     - ``clk_tx``, ``tx_rst_n``, ``tx_data[7:0]``
+     - 10
+
+Request and block handshakes face the sample RAM side of the top's logic
+channel, and bit words and released words face the release RAM side. At 63.072
+um the widest region (30%) has 197 slots for 139 pins. A port that matches no
+group stops the floorplan.
+
+Lane power grid
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, VDD and VSS 0.072 apart
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps, the lane's supply pins
+     - 0.288
+     - 5.4
+
+The lane routes signals on M2 to M6 and carries nothing above M6 (the
+requirements, Interfaces and floorplan). Its M6 straps are its supply pins,
+and the top lands its M7 straps on them.
+
+Top die
+-------
+
+``flow/scripts/floorplan_top.tcl`` reads the lane's abstract and sets (run
+``top_place_02``):
+
+* die width = 8 W + 7 C = 8 x 63.072 + 7 x 9.936 = 574.128
+* die height = H + B = 174.960 + 55.08 = 230.040
+* aspect = 2.496
+
+The core is the die, so that every lane's south edge lies on the die's south
+edge. Lane k is placed at x = k (W + C), y = 0, unmirrored. Rows are kept only
+in the band, and the channels between lanes carry a placement blockage, so top
+logic never sits between the lanes and no rail ends on the south edge.
+
+The band is made of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - height
+   * - gap above the lanes, for the lane pins and one halo
+     - 4.32
+   * - sample RAM (fakeram_256x64)
+     - 42.00
+   * - rows above the SRAMs for the ingest registers, one halo included
+     - 8.76
+   * - band
+     - 55.08
+
+SRAM placement
+--------------
+
+Each lane's two SRAMs stand side by side directly above it, found by master
+name and by the ``u_sample_bufferK`` or ``u_release_bufferK`` in their instance
+name. Both macros have their pins on the west edge (M4), so the sample RAM,
+the western one of the pair, is mirrored (``MY``) and the release RAM stays
+``R0``. Their pin edges then face a 12.96 um logic channel between them, which
+holds the lane's sample and release buffers. A pair is 16.72 + 12.96 + 16.72 =
+46.40 wide and is centred on its lane. Lane 0's pair moves east by one channel
+width, which leaves a strip of 18.3 um at the west end of the band for the
+control block, next to its pins. The release RAM (21.6 tall) leaves 20.4 um
+above it for more buffer logic.
+
+Top pins
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - placement
+   * - north
+     - ``s_axis_tdata[16k+15:16k]``
+     - above lane k's column
+   * - north
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``clk_core``
+     - within 3 um of the centre
+   * - west
+     - ``s_axil_*``, ``irq``, ``clk_cfg_out``, ``core_rst_n``, ``cfg_rst_n``,
+       ``scan_*``
+     - the band's part of the edge
+   * - south
+     - ``clk_txK``, ``txK_rst_n``, ``txK_data[7:0]``
+     - exactly under lane K's own pin, same layer and size
+
+A south pin and the lane pin under it have the same shape, so the top net is
+their overlap and needs no wire. The SerDes ports are therefore not buffered
+at the top.
+
+Top power grid
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+     - reaches
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - band cells
+   * - M5, M6
+     - straps as in the lane
+     - 0.12, 0.288
+     - 5.4
+     - band cells; M5 also the SRAMs' M4 supply bars
+   * - M7
+     - vertical straps over the whole die
+     - 0.544
+     - 10.8
+     - the lanes' M6 pins, and M6 in the band
+   * - M8
+     - horizontal mesh
+     - 1.6
+     - 21.6
+     -
+   * - M9
+     - vertical mesh, the top's supply pins
+     - 1.6
+     - 21.6
+     - bumps
+
+M8 and M9 carry power only. The V6 cut arrays (M6 to M7, in the core grid and
+in the lanes' macro grid) are given a cut pitch of 0.078 um and the V8 arrays
+(M8 to M9) 0.114 um, because pdngen's default arrays break the deck's via
+spacing. pdngen also makes pins of every strap that ends on the die edge,
+since core and die coincide, so the script keeps only the M9 pins.
+
+IR-drop budget
+--------------
+
+The requirements allow 2% of static drop per rail (Targets). Drops of the two
+levels add, so the budget is shared as 0.5% inside a lane and 1.5% at the top,
+and the locked limits hold each level to its share. The top's share covers the
+M9 to M7 path down to the lane pins and the band's own grid, with the SRAMs
+counted at 3.5 mW (256x64) and 2.5 mW (128x64). The lane's share covers M6 down
+to the rails. No drop has been measured yet. An attempt with
+``analyze_power_grid`` on the placed lane crashed in the power calculation
+while the unstitched scan inputs were set aside (see ``runs/lane_place_02``).
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed database and the flow settings to
+this plan. CI runs it on the placed lane. It fails when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - lane
+     - top
+   * - utilization
+     - 62%, 2 points below to 5 points above, because placement adds port,
+       repair and tie cells to an outline sized at exactly 62%
+     -
+   * - outline
+     - core inset by the margin, die of eight lanes within 0.03 of 2.5:1
+     - 8 lanes and 7 channels wide, lane and band high, within 0.03 of 2.5:1
+   * - keep-outs and halos
+     - every cell inside the core
+     - no cell below the band or within 2 um of a macro
+   * - pin sides
+     - as in the lane pin table, on the M5 tracks
+     - as in the top pin table, south pins exactly under the lane pins
+   * - macro orientation
+     -
+     - lanes ``R0`` at their slots, sample RAMs ``MY`` and release RAMs ``R0``
+       with pins facing each other, above their own lane
+   * - chains
+     - scan flops only, every SE on ``scan_en``. The chains are not stitched
+       yet, so their order is not checked, and the script fails on a
+       stitched database until it traces chains
+     - the same
+   * - routing layers
+     - signal pins up to M6, supply straps and pins up to M6, and
+       ``place.tcl`` routing to M6
+     - signal pins up to M7, supply pins on M9

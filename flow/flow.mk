@@ -1,0 +1,129 @@
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-views
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# Stage targets are phony. stage.sh reruns a stage only when the content of its inputs
+# has changed, and leaves its log under logs/ in the level's build folder.
+STAGE := bash flow/scripts/stage.sh
+STAGE_SCRIPTS := flow/scripts/stage.sh
+
+# FLOORPLAN SETTINGS
+# Read by the floorplan scripts and by scripts/check_floorplan.py.
+export LANE_UTILIZATION := 0.62
+export LANE_MARGIN := 1.08
+export LANE_CHANNEL := 9.936
+export TOP_BAND := 55.08
+export DIE_ASPECT := 2.5
+export MACRO_HALO := 2.0
+export THREADS
+
+# LANE
+LANE_BUILD ?= $(BUILD)/dsm_lane
+LANE_CONFIG ?= flow/dsm_lane/config.mk
+LANE_FUNC_SDC ?= constraints/dsm_lane.func.sdc
+LANE_SYNTH ?= bash flow/scripts/synth.sh dsm_lane
+LANE_RTL = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
+
+LANE_SYNTH_NETLIST := $(LANE_BUILD)/synth/1_synth.v
+LANE_FLOORPLAN_ODB := $(LANE_BUILD)/2_floorplan.odb
+LANE_SCAN_ODB := $(LANE_BUILD)/3_scan.odb
+LANE_PDN_ODB := $(LANE_BUILD)/4_pdn.odb
+LANE_PLACED_ODB := $(LANE_BUILD)/5_place.odb
+LANE_VIEW_ODB ?= $(LANE_PLACED_ODB)
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_LEF := $(LANE_VIEWS)/dsm_lane.lef
+LANE_LIBS := $(LANE_VIEWS)/dsm_lane_ss.lib $(LANE_VIEWS)/dsm_lane_tt.lib $(LANE_VIEWS)/dsm_lane_ff.lib
+
+lane-synth:
+	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/1_synth.log -o $(LANE_SYNTH_NETLIST) \
+	    -i "$(LANE_RTL) $(LANE_CONFIG) $(LANE_FUNC_SDC) flow/scripts/synth.sh $(STAGE_SCRIPTS)" -- \
+	    $(LANE_SYNTH)
+
+lane-floorplan: lane-synth
+	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/2_floorplan.log -o $(LANE_FLOORPLAN_ODB) \
+	    -i "$(LANE_SYNTH_NETLIST) flow/scripts/floorplan_lane.tcl $(STAGE_SCRIPTS)" -- \
+	    env NETLIST=$(LANE_SYNTH_NETLIST) OUTPUT_DB=$(LANE_FLOORPLAN_ODB) \
+	    $(OPENROAD) flow/scripts/floorplan_lane.tcl
+
+lane-scan: lane-floorplan
+	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/3_scan.log -o $(LANE_SCAN_ODB) \
+	    -i "$(LANE_FLOORPLAN_ODB) flow/scripts/scan.tcl flow/scripts/scan_swap.tcl $(STAGE_SCRIPTS)" -- \
+	    env INPUT_DB=$(LANE_FLOORPLAN_ODB) OUTPUT_DB=$(LANE_SCAN_ODB) \
+	    SCAN_EXCLUDED_FILE=$(LANE_BUILD)/3_scan.excluded.txt \
+	    $(OPENROAD) flow/scripts/scan.tcl
+
+lane-pdn: lane-scan
+	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/4_pdn.log -o $(LANE_PDN_ODB) \
+	    -i "$(LANE_SCAN_ODB) flow/scripts/pdn_lane.tcl $(STAGE_SCRIPTS)" -- \
+	    env INPUT_DB=$(LANE_SCAN_ODB) OUTPUT_DB=$(LANE_PDN_ODB) \
+	    $(OPENROAD) flow/scripts/pdn_lane.tcl
+
+lane-place: lane-pdn
+	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/5_place.log -o $(LANE_PLACED_ODB) \
+	    -i "$(LANE_PDN_ODB) $(LANE_FUNC_SDC) flow/scripts/place.tcl flow/scripts/report.tcl \
+	    $(STAGE_SCRIPTS)" -- \
+	    env DESIGN=dsm_lane INPUT_DB=$(LANE_PDN_ODB) OUTPUT_DB=$(LANE_PLACED_ODB) \
+	    SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
+	    $(OPENROAD) flow/scripts/place.tcl
+
+# Views are written one corner a session, since with several corners loaded every view
+# would get the slow clock-to-output.
+lane-views: lane-place
+	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/views.log -o $(LANE_LEF) \
+	    $(foreach lib,$(LANE_LIBS),-o $(lib)) \
+	    -i "$(LANE_VIEW_ODB) $(LANE_FUNC_SDC) flow/scripts/views.tcl $(STAGE_SCRIPTS)" -- \
+	    bash -c 'for corner in ss tt ff; do \
+	        env CORNER=$$corner INPUT_DB=$(LANE_VIEW_ODB) SDC=$(LANE_FUNC_SDC) VIEWS=$(LANE_VIEWS) \
+	        $(OPENROAD) flow/scripts/views.tcl || exit 1; done'
+
+# TOP
+TOP_BUILD ?= $(BUILD)/dsm_top
+TOP_CONFIG ?= flow/dsm_top/config.mk
+TOP_FUNC_SDC ?= constraints/dsm_top.func.sdc
+TOP_SYNTH ?= bash flow/scripts/synth.sh dsm_top
+TOP_RTL = $(sort $(wildcard rtl/*/*.sv))
+TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+
+TOP_SYNTH_NETLIST := $(TOP_BUILD)/synth/1_synth.v
+TOP_FLOORPLAN_ODB := $(TOP_BUILD)/2_floorplan.odb
+TOP_SCAN_ODB := $(TOP_BUILD)/3_scan.odb
+TOP_PDN_ODB := $(TOP_BUILD)/4_pdn.odb
+TOP_PLACED_ODB := $(TOP_BUILD)/5_place.odb
+
+top-synth:
+	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/1_synth.log -o $(TOP_SYNTH_NETLIST) \
+	    -i "$(TOP_RTL) $(TOP_CONFIG) $(TOP_FUNC_SDC) flow/scripts/synth.sh $(STAGE_SCRIPTS)" -- \
+	    $(TOP_SYNTH)
+
+top-floorplan: top-synth lane-views
+	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/2_floorplan.log -o $(TOP_FLOORPLAN_ODB) \
+	    -i "$(TOP_SYNTH_NETLIST) $(LANE_LEF) flow/scripts/floorplan_top.tcl $(STAGE_SCRIPTS)" -- \
+	    env NETLIST=$(TOP_SYNTH_NETLIST) OUTPUT_DB=$(TOP_FLOORPLAN_ODB) \
+	    MACRO_LEFS="$(TOP_MACRO_LEFS) $(LANE_LEF)" \
+	    $(OPENROAD) flow/scripts/floorplan_top.tcl
+
+top-scan: top-floorplan
+	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/3_scan.log -o $(TOP_SCAN_ODB) \
+	    -i "$(TOP_FLOORPLAN_ODB) flow/scripts/scan.tcl flow/scripts/scan_swap.tcl $(STAGE_SCRIPTS)" -- \
+	    env INPUT_DB=$(TOP_FLOORPLAN_ODB) OUTPUT_DB=$(TOP_SCAN_ODB) \
+	    SCAN_EXCLUDED_FILE=$(TOP_BUILD)/3_scan.excluded.txt \
+	    $(OPENROAD) flow/scripts/scan.tcl
+
+top-pdn: top-scan
+	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/4_pdn.log -o $(TOP_PDN_ODB) \
+	    -i "$(TOP_SCAN_ODB) flow/scripts/pdn_top.tcl $(STAGE_SCRIPTS)" -- \
+	    env INPUT_DB=$(TOP_SCAN_ODB) OUTPUT_DB=$(TOP_PDN_ODB) \
+	    $(OPENROAD) flow/scripts/pdn_top.tcl
+
+top-place: top-pdn
+	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/5_place.log -o $(TOP_PLACED_ODB) \
+	    -i "$(TOP_PDN_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/place.tcl flow/scripts/report.tcl \
+	    $(STAGE_SCRIPTS)" -- \
+	    env DESIGN=dsm_top INPUT_DB=$(TOP_PDN_ODB) OUTPUT_DB=$(TOP_PLACED_ODB) \
+	    SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
+	    MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
+	    $(OPENROAD) flow/scripts/place.tcl

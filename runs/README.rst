@@ -1,0 +1,78 @@
+Runs
+====
+
+One row for each run that decided something. ``lane_place_03`` is recorded with
+``lane_place_04``. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, in ps, with ideal
+clocks until a clock tree exists. Hold before the tree is shown but not
+judged. Synthesis runs are recorded in ``synthesis.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS clk_core
+     - TNS clk_core
+     - hold WNS
+     - overflow
+     - DRC count
+     - die area (um2)
+   * - ``lane_place_01``
+     - dsm_lane
+     - placement, reports only
+     - -139.1
+     - -12,593
+     - -10.1
+     - not routed
+     - not run
+     - 68.688 x 192.780 = 13,242
+   * - ``lane_place_02``
+     - dsm_lane
+     - placement
+     - -86.8
+     - -1,348
+     - -10.0
+     - not routed
+     - not run
+     - 69.120 x 194.400 = 13,437
+   * - ``lane_place_03``
+     - dsm_lane
+     - placement
+     - -14.0
+     - -89.4
+     - -10.0
+     - not routed
+     - not run
+     - 63.936 x 177.660 = 11,359
+   * - ``lane_place_04``
+     - dsm_lane
+     - placement
+     - -2.6
+     - -8.6
+     - -10.1
+     - not routed
+     - not run
+     - 63.072 x 174.960 = 11,035
+   * - ``top_place_01``
+     - dsm_top
+     - placement
+     - -29.2
+     - -1,364
+     - 14.9
+     - not routed
+     - not run
+     - 622.512 x 249.480 = 155,304
+   * - ``top_place_02``
+     - dsm_top
+     - placement
+     - -2.1
+     - -5.3
+     - 15.0
+     - not routed
+     - not run
+     - 574.128 x 230.040 = 132,072
+
+The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
+the clock tree and routing start near closure.

@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+import os
+import re
+import sys
+
+# odb is only importable under 'openroad -python', so the script starts itself again there.
+try:
+    import odb
+except ImportError:
+    if os.environ.get("CHECK_FLOORPLAN_UNDER_OPENROAD"):
+        sys.exit("check_floorplan: odb cannot be imported, even under openroad -python")
+    os.environ["CHECK_FLOORPLAN_UNDER_OPENROAD"] = "1"
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_init", __file__] + sys.argv[1:])
+
+import tomllib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# TARGETS
+# The outline is sized at exactly the target from the synthesized area with scan flops.
+# Placement adds port, repair and tie cells, so the placed lane may lie up to 5 points above
+# the target and, where synthesis overestimated, 2 points below it.
+UTILIZATION_BELOW = 0.02
+UTILIZATION_ABOVE = 0.05
+ASPECT_TOLERANCE = 0.03
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
+LANE_SOUTH_PORTS = re.compile(r"^(clk_tx|tx_rst_n|tx_data\[\d\])$")
+TOP_WEST_PORTS = re.compile(r"^(s_axil_\w+(\[\d+\])?|irq|clk_cfg_out|core_rst_n|cfg_rst_n|scan_\w+(\[\d+\])?)$")
+TOP_SOUTH_PORTS = re.compile(r"^(clk_tx\d|tx\d_rst_n|tx\d_data\[\d\])$")
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.passes = 0
+
+    def rule(self, ok, text):
+        if ok:
+            self.passes += 1
+        else:
+            self.failures.append(text)
+            print(f"FAIL {text}")
+        return ok
+
+    def note(self, text):
+        print(f"note: {text}")
+
+
+def read_settings():
+    settings = {}
+    with open(os.path.join(ROOT, "flow", "flow.mk")) as makefile:
+        for line in makefile:
+            match = re.match(r"^export (\w+) := (\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    needed = ["LANE_UTILIZATION", "LANE_MARGIN", "LANE_CHANNEL", "TOP_BAND", "DIE_ASPECT", "MACRO_HALO"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        sys.exit(f"check_floorplan: flow/flow.mk does not set {' '.join(missing)}")
+    return {name: float(settings[name]) for name in needed}
+
+
+def read_limits(design):
+    path = os.path.join(ROOT, "signoff", f"{design}.limits.toml")
+    with open(path, "rb") as limits:
+        routing = tomllib.load(limits).get("routing", {})
+    if "top_layer" not in routing or "top_supply_layer" not in routing:
+        sys.exit(f"check_floorplan: {path} has no [routing] top_layer and top_supply_layer")
+    return routing["top_layer"], routing["top_supply_layer"]
+
+
+def flow_routing_layer(design):
+    """Top signal layer that place.tcl gives the level."""
+    with open(os.path.join(ROOT, "flow", "scripts", "place.tcl")) as script:
+        text = script.read()
+    branch = r'if \{\$design eq "dsm_lane"\} \{\s*set_routing_layers -signal M\d-(M\d)'
+    if design == "dsm_top":
+        branch = r'\} else \{\s*set_routing_layers -signal M\d-(M\d)'
+    match = re.search(branch, text)
+    if not match:
+        sys.exit(f"check_floorplan: no set_routing_layers for {design} found in place.tcl")
+    return match.group(1)
+
+
+def layer_number(name):
+    match = re.match(r"^M(\d)$", name)
+    if not match:
+        sys.exit(f"check_floorplan: unexpected layer {name}")
+    return int(match.group(1))
+
+
+def microns(value, block):
+    return value / block.getDbUnitsPerMicron()
+
+
+def pin_boxes(bterm):
+    return [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+
+
+def edge_of(box, die):
+    if box.yMax() == die.yMax():
+        return "north"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.xMax() == die.xMax():
+        return "east"
+    return "inside"
+
+
+def inside(box, outer):
+    return (box.xMin() >= outer.xMin() and box.yMin() >= outer.yMin()
+            and box.xMax() <= outer.xMax() and box.yMax() <= outer.yMax())
+
+
+def cell_area(block, instances):
+    total = 0.0
+    for inst in instances:
+        master = inst.getMaster()
+        total += microns(master.getWidth(), block) * microns(master.getHeight(), block)
+    return total
+
+
+# COMMON RULES
+
+def check_signal_pins(check, block, top_layer):
+    die = block.getDieArea()
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = pin_boxes(bterm)
+        if not check.rule(len(boxes) > 0, f"port {bterm.getName()} has no pin shape"):
+            continue
+        for box in boxes:
+            layer = box.getTechLayer().getName()
+            check.rule(layer_number(layer) <= layer_number(top_layer),
+                       f"port {bterm.getName()} is on {layer}, above {top_layer}")
+            check.rule(edge_of(box, die) != "inside", f"port {bterm.getName()} is not on the die edge")
+            if layer == "M5":
+                centre = (box.xMin() + box.xMax()) / 2
+                units = block.getDbUnitsPerMicron()
+                off_track = (centre - M5_OFFSET * units) % (M5_PITCH * units)
+                check.rule(abs(off_track) < 1, f"port {bterm.getName()} is off the M5 tracks")
+
+
+def check_supply(check, block, supply_layer):
+    for name in ("VDD", "VSS"):
+        bterm = block.findBTerm(name)
+        if not check.rule(bterm is not None, f"no {name} supply port"):
+            continue
+        layers = {box.getTechLayer().getName() for box in pin_boxes(bterm)}
+        check.rule(layers == {supply_layer}, f"{name} pins are on {sorted(layers)}, not {supply_layer}")
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                layer = wire.getTechLayer()
+                if not wire.isVia() and layer.getType() == "ROUTING":
+                    check.rule(layer_number(layer.getName()) <= layer_number(supply_layer),
+                               f"{net.getName()} has a strap on {layer.getName()}, above {supply_layer}")
+
+
+def check_scan(check, block):
+    masters = [inst.getMaster().getName() for inst in block.getInsts()]
+    scan = sum(1 for name in masters if name.startswith("SDFH"))
+    plain = [name for name in masters if re.match(r"^(DFF|DHL|DLL)", name)]
+    check.rule(scan > 0, "no scan flops (SDFH) in the database")
+    check.rule(not plain, f"{len(plain)} flops without scan remain, for example {plain[:3]}")
+    scan_en = block.findNet("scan_en")
+    stitched = 0
+    if check.rule(scan_en is not None, "no scan_en net"):
+        for inst in block.getInsts():
+            if not inst.getMaster().getName().startswith(("SDFH", "ICG")):
+                continue
+            enable = inst.findITerm("SE")
+            net = enable.getNet() if enable else None
+            check.rule(net is not None and net.getName() == "scan_en",
+                       f"{inst.getName()} has SE off scan_en")
+            if inst.getMaster().getName().startswith("SDFH"):
+                scan_input = inst.findITerm("SI").getNet()
+                if scan_input is not None and scan_input.getSigType() != "GROUND":
+                    stitched += 1
+    print(f"scan flops {scan}, of them with SI on a chain {stitched}")
+    if stitched == 0:
+        check.note("the chains are not stitched yet, so their order and length are not checked")
+    else:
+        check.rule(False, "chains are stitched, and this script does not trace them yet")
+
+
+# LANE
+
+def check_lane(check, block, settings):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    units = block.getDbUnitsPerMicron()
+    width = microns(die.dx(), block)
+    height = microns(die.dy(), block)
+
+    # OUTLINE
+    margin = round(settings["LANE_MARGIN"] * units)
+    insets = [core.xMin() - die.xMin(), core.yMin() - die.yMin(),
+              die.xMax() - core.xMax(), die.yMax() - core.yMax()]
+    check.rule(all(inset == margin for inset in insets),
+               f"core insets {[microns(i, block) for i in insets]} um, not the {settings['LANE_MARGIN']} um margin")
+    die_width = 8 * width + 7 * settings["LANE_CHANNEL"]
+    die_height = height + settings["TOP_BAND"]
+    aspect = die_width / die_height
+    print(f"lane {width:.3f} x {height:.3f} um, die of eight {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.3f}")
+    check.rule(abs(aspect - settings["DIE_ASPECT"]) <= ASPECT_TOLERANCE,
+               f"the lane gives a die aspect of {aspect:.3f}, not {settings['DIE_ASPECT']}")
+
+    # UTILIZATION
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    core_area = microns(core.dx(), block) * microns(core.dy(), block)
+    utilization = cell_area(block, cells) / core_area
+    target = settings["LANE_UTILIZATION"]
+    print(f"utilization {utilization:.4f}, target {target} (-{UTILIZATION_BELOW} +{UTILIZATION_ABOVE})")
+    check.rule(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
+               f"utilization {utilization:.4f} is off the target {target}")
+    check.rule(target == 0.62, f"the flow sizes the lane for {target}, not 0.62")
+
+    # KEEP-OUTS
+    outside = [inst.getName() for inst in cells if not inside(inst.getBBox(), core)]
+    check.rule(not outside, f"{len(outside)} cells lie outside the core, for example {outside[:3]}")
+    unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
+    check.rule(not unplaced, f"{len(unplaced)} cells are not placed")
+
+    # PINS
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        expected = "south" if LANE_SOUTH_PORTS.match(bterm.getName()) else "north"
+        for box in pin_boxes(bterm):
+            side = edge_of(box, die)
+            check.rule(side == expected, f"port {bterm.getName()} is on the {side} edge, not {expected}")
+
+
+# TOP
+
+def check_top(check, block, settings):
+    die = block.getDieArea()
+    units = block.getDbUnitsPerMicron()
+    halo = round(settings["MACRO_HALO"] * units)
+    insts = list(block.getInsts())
+    lanes = {inst.getName(): inst for inst in insts if inst.getMaster().getName() == "dsm_lane"}
+
+    # OUTLINE AND LANES
+    check.rule(sorted(lanes) == [f"u_lane{k}" for k in range(8)], f"lane instances are {sorted(lanes)}")
+    if len(lanes) != 8:
+        return
+    lane_master = lanes["u_lane0"].getMaster()
+    lane_width = lane_master.getWidth()
+    lane_height = lane_master.getHeight()
+    channel = round(settings["LANE_CHANNEL"] * units)
+    check.rule(die.dx() == 8 * lane_width + 7 * channel, "die width is not 8 lanes and 7 channels")
+    check.rule(die.dy() == lane_height + round(settings["TOP_BAND"] * units),
+               "die height is not the lane and the top band")
+    aspect = die.dx() / die.dy()
+    print(f"die {microns(die.dx(), block):.3f} x {microns(die.dy(), block):.3f} um, aspect {aspect:.3f}")
+    check.rule(abs(aspect - settings["DIE_ASPECT"]) <= ASPECT_TOLERANCE, f"die aspect {aspect:.3f}")
+    for index in range(8):
+        lane = lanes[f"u_lane{index}"]
+        x, y = lane.getLocation()
+        check.rule((x, y) == (index * (lane_width + channel), 0), f"u_lane{index} is at {x, y}")
+        check.rule(lane.getOrient() == "R0", f"u_lane{index} is {lane.getOrient()}")
+        check.rule(lane.isFixed(), f"u_lane{index} is not fixed")
+
+    # SRAMS
+    pairs = {}
+    for inst in insts:
+        master = inst.getMaster().getName()
+        if master not in ("fakeram_256x64", "fakeram7_128x64"):
+            continue
+        match = re.match(r"^u_(sample|release)_buffer(\d)/", inst.getName())
+        if not check.rule(match is not None, f"SRAM {inst.getName()} belongs to no lane"):
+            continue
+        pairs.setdefault(int(match.group(2)), {})[match.group(1)] = inst
+    check.rule(sorted(pairs) == list(range(8)), f"SRAM pairs for lanes {sorted(pairs)}")
+    for index, pair in sorted(pairs.items()):
+        if not check.rule(set(pair) == {"sample", "release"}, f"lane {index} SRAMs {sorted(pair)}"):
+            continue
+        sample, release = pair["sample"].getBBox(), pair["release"].getBBox()
+        check.rule(pair["sample"].getOrient() == "MY", f"lane {index} sample RAM is {pair['sample'].getOrient()}")
+        check.rule(pair["release"].getOrient() == "R0", f"lane {index} release RAM is {pair['release'].getOrient()}")
+        check.rule(sample.xMax() < release.xMin(), f"lane {index} sample RAM is not west of its release RAM")
+        check.rule(min(sample.yMin(), release.yMin()) >= lane_height + halo,
+                   f"lane {index} SRAMs are not in the band above the lane halo")
+        lane = lanes[f"u_lane{index}"].getBBox()
+        check.rule(sample.xMin() < lane.xMax() + channel and release.xMax() > lane.xMin(),
+                   f"lane {index} SRAMs are not above lane {index}")
+        for kind, inst, towards in (("sample", pair["sample"], "east"), ("release", pair["release"], "west")):
+            clock = inst.findITerm("clk").getBBox()
+            box = inst.getBBox()
+            faces = clock.xMax() == box.xMax() if towards == "east" else clock.xMin() == box.xMin()
+            check.rule(faces, f"lane {index} {kind} RAM pins do not face the channel ({towards})")
+
+    # KEEP-OUTS
+    band_bottom = lane_height
+    macros = [inst.getBBox() for inst in insts if inst.getMaster().isBlock()]
+    cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+    low = [inst.getName() for inst in cells if inst.getBBox().yMin() < band_bottom]
+    check.rule(not low, f"{len(low)} cells lie below the band, for example {low[:3]}")
+    near = []
+    for inst in cells:
+        box = inst.getBBox()
+        for macro in macros:
+            if (box.xMax() > macro.xMin() - halo and box.xMin() < macro.xMax() + halo
+                    and box.yMax() > macro.yMin() - halo and box.yMin() < macro.yMax() + halo):
+                near.append(inst.getName())
+                break
+    check.rule(not near, f"{len(near)} cells lie in a macro halo, for example {near[:3]}")
+    unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
+    check.rule(not unplaced, f"{len(unplaced)} cells are not placed")
+
+    # PINS
+    centre = die.dx() / 2
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = pin_boxes(bterm)
+        if not boxes:
+            continue
+        box = boxes[0]
+        side = edge_of(box, die)
+        middle = (box.xMin() + box.xMax()) / 2
+        data = re.match(r"^s_axis_tdata\[(\d+)\]$", name)
+        if data:
+            lane = lanes[f"u_lane{int(data.group(1)) // 16}"].getBBox()
+            check.rule(side == "north" and lane.xMin() <= middle <= lane.xMax(),
+                       f"{name} is not on the north edge above its lane")
+        elif name in ("s_axis_tvalid", "s_axis_tready", "clk_core"):
+            check.rule(side == "north" and abs(middle - centre) <= 10 * units,
+                       f"{name} is not at the north centre")
+        elif TOP_WEST_PORTS.match(name):
+            check.rule(side == "west" and box.yMin() >= band_bottom, f"{name} is not on the west edge of the band")
+        elif TOP_SOUTH_PORTS.match(name):
+            net = bterm.getNet()
+            lane_pins = [iterm for iterm in net.getITerms() if iterm.getInst().getName() in lanes]
+            under = any(iterm.getBBox().xMin() == box.xMin() and iterm.getBBox().xMax() == box.xMax()
+                        for iterm in lane_pins)
+            check.rule(side == "south" and under, f"{name} is not directly under its lane pin")
+        else:
+            check.rule(False, f"port {name} has no planned edge")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: check_floorplan.py PLACED.odb (a placed dsm_lane or dsm_top)")
+    path = sys.argv[1]
+    if not os.path.isfile(path):
+        sys.exit(f"check_floorplan: no database {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    block = chip.getBlock() if chip else None
+    if block is None:
+        sys.exit(f"check_floorplan: {path} holds no design")
+    design = block.getName()
+    if design not in ("dsm_lane", "dsm_top"):
+        sys.exit(f"check_floorplan: unexpected design {design}")
+
+    settings = read_settings()
+    top_layer, supply_layer = read_limits(design)
+    check = Check()
+    flow_layer = flow_routing_layer(design)
+    check.rule(flow_layer == top_layer, f"place.tcl routes {design} up to {flow_layer}, not {top_layer}")
+    check_signal_pins(check, block, top_layer)
+    check_supply(check, block, supply_layer)
+    if design == "dsm_lane":
+        check_lane(check, block, settings)
+    else:
+        check_top(check, block, settings)
+    check_scan(check, block)
+
+    print(f"{design}: {check.passes} rules passed, {len(check.failures)} failed")
+    sys.exit(1 if check.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
