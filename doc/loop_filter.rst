@@ -386,6 +386,89 @@ Answers that are still due when a replay starts belong to the old attempt
 and are dropped, since answers come back in request order. At most four
 requests of one sub-modulator are outstanding, two of them old.
 
+Pipeline
+--------
+
+The loop update, from x[n] in the state registers to x[n+1] at their
+inputs, takes one cycle by design and cannot be pipelined without changing
+the bits. Everything that feeds it is pipelined instead, so that the loop
+is the longest path of the sub-modulator.
+
+The loop sits in ``overload_control`` together with its clamp, hard-limit
+check and saved state, and ``sub_modulator`` keeps the sequence, the sample
+path and the bit packer. Synthesis maps each module on its own and
+recovers area on every path that is shorter than the longest one of the
+module. Beside the multipliers, even the three-term x3 and x5 adders came
+out as deep as the nine-term ones. In trial placements of the sub-modulator
+alone, moving the loop into its own module gained about 70 ps on the loop
+paths.
+
+Inside the loop:
+
+- every update is one carry-save tree and one carry-propagate adder, with
+  four compressor levels for the nine terms of x2, x4 and x6, three for x1
+  and one for x3, x5 and x7,
+- the soft-clamp compare runs beside the adders, and the sum meets the
+  clamp, replay and loop-reset choice in the last gate before the register,
+- each state selects its feedback constant with its own copy of the
+  quantizer bit. The seven copies are loaded with x7 and carry the keep
+  attribute, so that synthesis does not merge them back into one register.
+
+The sample path runs in three register stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - step
+   * - 8k - 1
+     - buffer entry and position of sample k + 1 decoded into a one-hot pick
+   * - 8k
+     - sample picked and multiplied by the four 3-bit slices of the gain
+       (four partial products)
+   * - 8k + 1
+     - partial products summed and scaled, p[k + 1] registered
+   * - 8k + 7
+     - end of segment k: u, the slope and p[k] loaded
+
+Sample 0 is held in its own register when word 0 arrives, multiplied in
+the next cycle and summed in the cycle after, straight into u and p[-1] at
+the end of the prologue. Word 0 answered in loop cycle -3 is therefore
+still in time, and every event at the ports keeps its cycle.
+
+We compared two runs of the lane's placement stage (``make lane-place``,
+SS, ideal clocks, ``SUBMODS`` = 5), built from the same RTL apart from
+``sub_modulator`` and ``overload_control``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - clk_core setup WNS / TNS
+     - -14.0 ps / -89.4 ps
+     - -2.6 ps / -8.6 ps
+   * - failing endpoints
+     - 28
+     - 4
+   * - worst slack into the multiplier registers
+     - -14.0 ps
+     - +71.2 ps
+   * - worst slack into the loop registers
+     - -11.6 ps
+     - -2.6 ps
+   * - cells after synthesis
+     - 51,903
+     - 47,429
+   * - flip-flops after synthesis
+     - 5,143
+     - 5,388
+
+The remaining failures are loop paths within 3 ps of the limit: the x7
+update into the quantizer copies, and one copy's buffer tree into x5.
+
 Verification
 ------------
 

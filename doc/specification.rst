@@ -77,6 +77,11 @@ Sample buffer (top)
   ``[15:0]``. A slot holds 17 words: word 0 holds the warm-up samples -4 to -1
   and word w (1 to 16) holds samples 4(w-1) to 4(w-1)+3 of the block.
 - Slot s occupies sample RAM words ``17 s`` to ``17 s + 16``.
+- The ingest raises ``s_axis_tready`` in every other cycle while it can
+  take a beat, and never in two cycles in a row. After a core reset it is
+  first high in the fourth cycle after ``core_rst_n`` is seen high. The beat
+  taken in cycle c is written to the sample RAM in cycle c + 3, so R(k) is
+  three cycles after the transfer of beat 64k + 63.
 - R(k) is the cycle in which the sample RAM write of word 16 of block k
   happens. In cycle R(k)+1 the sample buffer allocates the slot for block
   k+1 (the lowest free slot) and writes word 16 of block k again as word 0 of
@@ -192,6 +197,15 @@ cycle n is b[n] = 1 when x7[n] >= 0. The loop updates in loop cycles 0 to 543
   becomes idle.
 - The sub-modulator keeps x[544], or zero after a loop reset in loop cycles
   544 to 546, as the start state of its next block.
+- An attempt takes its gains and limits at the end of its dispatch cycle D,
+  or at the end of m + 1 for a replay. A register write therefore acts from
+  the next attempt that starts after it reaches the lane.
+- Words 0 to 6 leave the sub-modulator in loop cycle 96 + 64w, word 7 and
+  the pass end in loop cycle 547 of the final attempt, which is the first
+  cycle in which the sub-modulator is idle.
+- After a replay the sub-modulator drops the answers to every request that
+  it made before the action cycle, so an old loop word can never be taken as
+  word 0 of the new attempt.
 
 Release (top)
 ~~~~~~~~~~~~~
@@ -211,6 +225,19 @@ Release (top)
   flag cleared, or marked for discard if incomplete, without a late count),
   and a block being sent stops. When ``rel_tx_reset`` falls, the credits are
   set to four and sending starts again with the next block that falls due.
+- A block is in time when its word 7 is on the ``bits_`` port by cycle
+  T(k) - 3. A word 7 whose RAM write falls in cycle T(k) itself is too late:
+  the block counts as late and both its full and discard flags end clear.
+- From loop cycle 546 of the final attempt to the full flag takes at most 29
+  cycles, including the wait in ``bit_writer`` behind the other
+  sub-modulators. When several sub-modulators finish a word in one cycle,
+  ``bit_writer`` sends them one per cycle, lowest number first, and
+  ``blk_free_valid`` likewise.
+- The first word of a released block is on ``rel_valid`` in cycle T(k) + 4.
+- ``rel_tx_reset`` stays high for at least 3 clk_core cycles once raised,
+  which is longer than the path from a release RAM read to the FIFO and from
+  a FIFO read to its credit. Credit pulses that arrive while it is high are
+  ignored.
 
 Gearbox (lane)
 ~~~~~~~~~~~~~~
