@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second set of cases was raised later from
 the same two documents. Every case below was worked through on the plan, and
-the plan was fixed before the RTL was written. The last column names the
+the fix went into the specification and the design. The last column names the
 bench run, model or flow run that shows the case. Cycle figures are clk_core
-cycles at six sub-modulators.
+cycles at six sub-modulators, the plan's value when the cases were raised; the
+design has five (see the specification, Data flow and rates).
 
 Plan review
 -----------
@@ -59,14 +60,14 @@ Plan review
      - serious
      - The clk_cfg domain reset is formed on clk_core and held four clk_cfg
        cycles after the divider runs.
-     - bench ``reset_cfg``, ``reset_all``; four-state simulation
+     - bench ``reset_cfg``, ``reset_all``; four-state simulation (not run yet)
    * - R6
      - Gated registers miss the synchronous reset, so a sub-modulator
        stopped mid-pass keeps its word index.
      - serious
      - Every clock-gate enable is forced on while its domain's reset is
        asserted.
-     - bench ``reset_core``; four-state simulation
+     - bench ``reset_core``; four-state simulation (not run yet)
    * - R7
      - A model that clamps the new sum disagrees with an RTL that decides
        on the registered state, and the state can wrap.
@@ -159,4 +160,6 @@ Second review
      - ``clk_cfg_out`` is tapped at the root of the clk_cfg tree, its arrival
        at the pin is constrained, and the interface note gives the 420 ps at
        which the master's flops must be clocked.
-     - func constraints of the top (forwarded clock)
+     - ``clk_cfg_out`` is a generated clock on its port in the top's func
+       constraints; the 150 ps to 250 ps window is to be measured on the
+       routed top (not run yet)
