@@ -345,8 +345,10 @@ each of four blocks two or three times, and two of them reach step 3 (the
 Sub-modulator sequence
 ----------------------
 
-The loop and the overload control are in ``sub_modulator`` and
-``overload_control``. Cycles below are counted from loop cycle 0 of the
+``sub_modulator`` holds the sequencing, the sample path and the bit packer.
+The one-cycle loop sits in ``overload_control`` beside the clamp, the
+hard-limit check and the saved state, so that synthesis maps the loop on its
+own (see Pipeline). Cycles below are counted from loop cycle 0 of the
 attempt, or from the dispatch cycle D or the action cycle m of a replay.
 The 36 cycles before loop cycle 0 are the prologue.
 
