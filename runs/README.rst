@@ -73,6 +73,15 @@ judged. Synthesis runs are recorded in ``synthesis.rst``.
      - not routed
      - not run
      - 574.128 x 230.040 = 132,072
+   * - ``top_place_03``
+     - dsm_top
+     - placement, rebuilt from commit 46c2538
+     - -2.3
+     - -12.1
+     - 14.7
+     - not routed
+     - not run
+     - 574.128 x 230.040 = 132,072
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

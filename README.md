@@ -7,7 +7,7 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as two levels: `dsm_lane`, hardened
 once and placed eight times, and `dsm_top`, which holds the lanes, the 16 SRAMs,
 the AXI4-Stream ingest and the AXI4-Lite control port.
 
-![placed top](runs/img/top_place_02.png)
+![placed top](runs/img/top_place_03.png)
 
 The design is not signed off. It has reached placement at both levels (the
 trial netlist). Clock trees, routing, GDS and the full sign-off run are the
@@ -23,10 +23,10 @@ next stage.
 | lane cells | at most 54,000 (estimate 27,000) | 47,429 synthesized, 49,110 placed | `lane_place_04` |
 | top cells of its own | at most 30,000 (estimate 15,000) | 35,602 synthesized (not met) | `runs/synthesis.rst`, 9ca25e7 |
 | lane placed WNS, clk_core, SS, 5% OCV | no worse than -47 ps at placement | -2.6 ps (TNS -8.6 ps) | `lane_place_04` |
-| top placed WNS, clk_core | no worse than -47 ps at placement | -2.1 ps, estimate (older top netlist, placed-lane views) | `top_place_02` |
+| top placed WNS, clk_core | no worse than -47 ps at placement | -2.3 ps (TNS -12.1 ps), estimate on placed-lane views | `top_place_03`, 46c2538 |
 | lane utilization | 62% | 61.6% after placement | `lane_place_04` |
-| die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 230.040 um (2.496:1) | `top_place_02` |
-| channels between lanes | at most 10 um | 9.936 um | `top_place_02` |
+| die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 230.040 um (2.496:1) | `top_place_03` |
+| channels between lanes | at most 10 um | 9.936 um | `top_place_03` |
 | SLVT share | at most 32% of cells | 0% (SLVT not used) | `runs/synthesis.rst` |
 | setup and hold at SS, TT, FF, both modes, with parasitics | met | not run (no clock tree or routing yet) | |
 | skew, insertion delay, hold-buffer area, IR drop, DRC, LVS | as in the requirements | not run | |
@@ -47,7 +47,7 @@ Open (figures above, bench rows in `tb/pending`):
 - Mutants below the bar at both levels.
 - The top's own cell count, 35,602 against the ceiling of 30,000; the release buffers hold 21,426 of them.
 - Scan chains are swapped but not stitched; the unstitched SI pins are tied to the ground net, which the router will not connect, and `scan_en` has about 5,400 (lane) and 7,400 (top) slew violations until it is buffered.
-- `core_reset` and `blk_latency` cross the top band unregistered; the top's last three failing endpoints at placement are on the reset.
+- `core_reset` and `blk_latency` cross the top band unregistered; the top's 11 failing endpoints at placement (`top_place_03`, -2.3 ps) are on `blk_latency`, and a registered copy per lane column is the fix.
 - Clock trees, routing, GDS, hand-off views and the whole `signoff run` at both levels; the four-state simulation, scan shift simulation and flat timing scripts.
 - The lane views used by the top come from the placed lane with ideal clocks, and the SRAMs have typical-only views, so top slack figures are estimates.
 
