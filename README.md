@@ -19,7 +19,7 @@ next stage.
 |---|---|---|---|
 | throughput, lowest lane (bench `workload`) | at least 4.0 bits per cycle | 4.0000 | `signoff run signoff/dsm_top.toml --only design,bench`, 73200f3 |
 | bench, bit-exact against the model | every run passes, 12 runs under 40 s | 12 of 12 pass, about 15 s of simulation | same run, 73200f3 |
-| mutants | 26 of 30, and 14 of 20 in control | top 25 of 30, lane 21 of 30 (not met) | bench runs on 897ca4b, before the N = 5 change |
+| mutants | 26 of 30, and 14 of 20 in control | top 25 of 30 with the control draw met (not met); lane 21 of 30 | top: `signoff run --only design,bench,mutants` on 7993b82; lane: 897ca4b, before the N = 5 change |
 | lane cells | at most 54,000 (estimate 27,000) | 47,429 synthesized, 49,110 placed | `lane_place_04` |
 | top cells of its own | at most 30,000 (estimate 15,000) | 35,602 synthesized (not met) | `runs/synthesis.rst`, 9ca25e7 |
 | lane placed WNS, clk_core, SS, 5% OCV | no worse than -47 ps at placement | -2.6 ps (TNS -8.6 ps) | `lane_place_04` |
@@ -69,8 +69,8 @@ Open (figures above, bench rows in `tb/pending`):
 
 The test command is `make check` (CI calls it through `.ci/run`, which first
 installs the Python packages of `requirements.txt` into `build/venv`). It runs
-the unit tests, the case check, `signoff run --only lock,design,bench` at both
-levels, the lane's flow through placement, the floorplan check, and
+the unit tests, the case check, `signoff run --only lock,design,bench,mutants`
+at both levels, the lane's flow through placement, the floorplan check, and
 `signoff run --early` at both levels. `make lane-place` and `make top-place`
 build the placed databases under `build/`, each stage redoing itself when the
 content of its inputs changes. `make model` runs the Murphi models (outside
