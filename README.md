@@ -19,7 +19,7 @@ next stage.
 |---|---|---|---|
 | throughput, lowest lane (bench `workload`) | at least 4.0 bits per cycle | 4.0000 | `signoff run signoff/dsm_top.toml --only design,bench`, 73200f3 |
 | bench, bit-exact against the model | every run passes, 12 runs under 40 s | 12 of 12 pass, about 15 s of simulation | same run, 73200f3 |
-| mutants | 26 of 30, and 14 of 20 in control | top 25 of 30 with the control draw met (not met); lane 21 of 30 | top: `signoff run --only design,bench,mutants` on 7993b82; lane: 897ca4b, before the N = 5 change |
+| mutants | 26 of 30, and 14 of 20 in control | top 25 of 30, lane 24 of 30, control draw met at both (not met) | `make check` (`--only lock,design,bench,mutants`), 7b71b2e |
 | lane cells | at most 54,000 (estimate 27,000) | 47,429 synthesized, 49,110 placed | `lane_place_04` |
 | top cells of its own | at most 30,000 (estimate 15,000) | 35,602 synthesized (not met) | `runs/synthesis.rst`, 9ca25e7 |
 | lane placed WNS, clk_core, SS, 5% OCV | no worse than -47 ps at placement | -2.6 ps (TNS -8.6 ps) | `lane_place_04` |
