@@ -9,7 +9,11 @@ set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_tx}]
 # MODE
 # Functional mode: the clk_tx mux passes clk_tx and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free (FLOW_SCAN_EN_FREE), so that its net is buffered and the
+# shift paths into SI pins get hold repair on the functional clock trees.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ELECTRICAL
 set_max_transition 160 [current_design]
@@ -77,3 +81,9 @@ set_input_delay {*}$tx_arrival -max 900 [get_ports {scan_in[1]}]
 set_input_delay {*}$tx_arrival -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$tx_arrival -max 900 [get_ports {scan_out[1]}]
 set_output_delay {*}$tx_arrival -min 0 [get_ports {scan_out[1]}]
+
+# In the flow scan_en is free, so it takes the budget of the other clk_core inputs.
+if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
+    set_input_delay {*}$core_arrival -max 450 [get_ports scan_en]
+    set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+}

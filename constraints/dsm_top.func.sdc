@@ -21,7 +21,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # MODE
 # Functional mode: every mux passes its functional clock and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free (FLOW_SCAN_EN_FREE), so that its net is buffered and the
+# shift paths into SI pins get hold repair on the functional clock trees.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ELECTRICAL
 set_max_transition 160 [current_design]
@@ -108,4 +112,12 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set_input_delay {*}$tx_arrival -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$tx_arrival -max 900 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$tx_arrival -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# In the flow scan_en is free, and it arrives with the clock edge. It changes only between
+# shift and capture, so the full period is its own budget, and the shift SDC times it at
+# scan_clk.
+if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
+    set_input_delay {*}$core_arrival -max 0 [get_ports scan_en]
+    set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 }

@@ -31,7 +31,7 @@ if [ ! -f "$config" ]; then
 fi
 variables="TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES
     DONT_USE_CELLS TAP_CELL_NAME PLACE_SITE MAKE_TRACKS SET_RC_TCL PLATFORM_DIR TIEHI_CELL_AND_PORT
-    TIELO_CELL_AND_PORT"
+    TIELO_CELL_AND_PORT FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE RCX_RULES"
 settings=$(make -s --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$(realpath "$config")" \
     $(for variable in $variables; do echo "print-$variable"; done))
 for variable in $variables; do

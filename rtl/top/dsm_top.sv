@@ -85,6 +85,7 @@ module dsm_top (
   logic [7:0][3:0]  blk_ready_slot;
   logic [7:0][3:0]  blk_ready_num;
   logic [10:0]      blk_latency;
+  logic [7:0][10:0] lane_latency;     // one copy per lane column
   logic [7:0]       blk_free_valid;
   logic [7:0][3:0]  blk_free_slot;
   logic [7:0]       bits_valid;
@@ -205,6 +206,25 @@ module dsm_top (
   // Chains 0 and 1 are stitched after placement.
   assign scan_out[1:0] = 2'b00;
 
+  // LATENCY COPIES
+  // blk_latency crosses the whole top band, so each lane column takes a registered copy.
+  // The register is static while streams run, so the extra cycle changes nothing, and
+  // (* keep *) stops synthesis from merging the equal registers.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_latency
+    logic [10:0] held;
+
+    (* keep *)
+    always_ff @(posedge core_clock) begin
+      if (core_reset) begin
+        held <= 11'd1024;
+      end else begin
+        held <= blk_latency;
+      end
+    end
+
+    assign lane_latency[lane] = held;
+  end
+
   // LANE 0
   sample_buffer #(
     .SUBMODS (SUBMODS)
@@ -232,7 +252,7 @@ module dsm_top (
   release_buffer u_release_buffer0 (
     .clk          (core_clock),
     .reset        (core_reset),
-    .latency      (blk_latency),
+    .latency      (lane_latency[0]),
     .block_ready  (blk_ready_valid[0]),
     .bits_valid   (bits_valid[0]),
     .bits_data    (bits_data[0]),
@@ -260,7 +280,7 @@ module dsm_top (
     .blk_ready_valid (blk_ready_valid[0]),
     .blk_ready_slot  (blk_ready_slot[0]),
     .blk_ready_num   (blk_ready_num[0]),
-    .blk_latency     (blk_latency),
+    .blk_latency     (lane_latency[0]),
     .blk_free_valid  (blk_free_valid[0]),
     .blk_free_slot   (blk_free_slot[0]),
     .bits_valid      (bits_valid[0]),
@@ -314,7 +334,7 @@ module dsm_top (
   release_buffer u_release_buffer1 (
     .clk          (core_clock),
     .reset        (core_reset),
-    .latency      (blk_latency),
+    .latency      (lane_latency[1]),
     .block_ready  (blk_ready_valid[1]),
     .bits_valid   (bits_valid[1]),
     .bits_data    (bits_data[1]),
@@ -342,7 +362,7 @@ module dsm_top (
     .blk_ready_valid (blk_ready_valid[1]),
     .blk_ready_slot  (blk_ready_slot[1]),
     .blk_ready_num   (blk_ready_num[1]),
-    .blk_latency     (blk_latency),
+    .blk_latency     (lane_latency[1]),
     .blk_free_valid  (blk_free_valid[1]),
     .blk_free_slot   (blk_free_slot[1]),
     .bits_valid      (bits_valid[1]),
@@ -396,7 +416,7 @@ module dsm_top (
   release_buffer u_release_buffer2 (
     .clk          (core_clock),
     .reset        (core_reset),
-    .latency      (blk_latency),
+    .latency      (lane_latency[2]),
     .block_ready  (blk_ready_valid[2]),
     .bits_valid   (bits_valid[2]),
     .bits_data    (bits_data[2]),
@@ -424,7 +444,7 @@ module dsm_top (
     .blk_ready_valid (blk_ready_valid[2]),
     .blk_ready_slot  (blk_ready_slot[2]),
     .blk_ready_num   (blk_ready_num[2]),
-    .blk_latency     (blk_latency),
+    .blk_latency     (lane_latency[2]),
     .blk_free_valid  (blk_free_valid[2]),
     .blk_free_slot   (blk_free_slot[2]),
     .bits_valid      (bits_valid[2]),
@@ -478,7 +498,7 @@ module dsm_top (
   release_buffer u_release_buffer3 (
     .clk          (core_clock),
     .reset        (core_reset),
-    .latency      (blk_latency),
+    .latency      (lane_latency[3]),
     .block_ready  (blk_ready_valid[3]),
     .bits_valid   (bits_valid[3]),
     .bits_data    (bits_data[3]),
@@ -506,7 +526,7 @@ module dsm_top (
     .blk_ready_valid (blk_ready_valid[3]),
     .blk_ready_slot  (blk_ready_slot[3]),
     .blk_ready_num   (blk_ready_num[3]),
-    .blk_latency     (blk_latency),
+    .blk_latency     (lane_latency[3]),
     .blk_free_valid  (blk_free_valid[3]),
     .blk_free_slot   (blk_free_slot[3]),
     .bits_valid      (bits_valid[3]),
@@ -560,7 +580,7 @@ module dsm_top (
   release_buffer u_release_buffer4 (
     .clk          (core_clock),
     .reset        (core_reset),
-    .latency      (blk_latency),
+    .latency      (lane_latency[4]),
     .block_ready  (blk_ready_valid[4]),
     .bits_valid   (bits_valid[4]),
     .bits_data    (bits_data[4]),
@@ -588,7 +608,7 @@ module dsm_top (
     .blk_ready_valid (blk_ready_valid[4]),
     .blk_ready_slot  (blk_ready_slot[4]),
     .blk_ready_num   (blk_ready_num[4]),
-    .blk_latency     (blk_latency),
+    .blk_latency     (lane_latency[4]),
     .blk_free_valid  (blk_free_valid[4]),
     .blk_free_slot   (blk_free_slot[4]),
     .bits_valid      (bits_valid[4]),
@@ -642,7 +662,7 @@ module dsm_top (
   release_buffer u_release_buffer5 (
     .clk          (core_clock),
     .reset        (core_reset),
-    .latency      (blk_latency),
+    .latency      (lane_latency[5]),
     .block_ready  (blk_ready_valid[5]),
     .bits_valid   (bits_valid[5]),
     .bits_data    (bits_data[5]),
@@ -670,7 +690,7 @@ module dsm_top (
     .blk_ready_valid (blk_ready_valid[5]),
     .blk_ready_slot  (blk_ready_slot[5]),
     .blk_ready_num   (blk_ready_num[5]),
-    .blk_latency     (blk_latency),
+    .blk_latency     (lane_latency[5]),
     .blk_free_valid  (blk_free_valid[5]),
     .blk_free_slot   (blk_free_slot[5]),
     .bits_valid      (bits_valid[5]),
@@ -724,7 +744,7 @@ module dsm_top (
   release_buffer u_release_buffer6 (
     .clk          (core_clock),
     .reset        (core_reset),
-    .latency      (blk_latency),
+    .latency      (lane_latency[6]),
     .block_ready  (blk_ready_valid[6]),
     .bits_valid   (bits_valid[6]),
     .bits_data    (bits_data[6]),
@@ -752,7 +772,7 @@ module dsm_top (
     .blk_ready_valid (blk_ready_valid[6]),
     .blk_ready_slot  (blk_ready_slot[6]),
     .blk_ready_num   (blk_ready_num[6]),
-    .blk_latency     (blk_latency),
+    .blk_latency     (lane_latency[6]),
     .blk_free_valid  (blk_free_valid[6]),
     .blk_free_slot   (blk_free_slot[6]),
     .bits_valid      (bits_valid[6]),
@@ -806,7 +826,7 @@ module dsm_top (
   release_buffer u_release_buffer7 (
     .clk          (core_clock),
     .reset        (core_reset),
-    .latency      (blk_latency),
+    .latency      (lane_latency[7]),
     .block_ready  (blk_ready_valid[7]),
     .bits_valid   (bits_valid[7]),
     .bits_data    (bits_data[7]),
@@ -834,7 +854,7 @@ module dsm_top (
     .blk_ready_valid (blk_ready_valid[7]),
     .blk_ready_slot  (blk_ready_slot[7]),
     .blk_ready_num   (blk_ready_num[7]),
-    .blk_latency     (blk_latency),
+    .blk_latency     (lane_latency[7]),
     .blk_free_valid  (blk_free_valid[7]),
     .blk_free_slot   (blk_free_slot[7]),
     .bits_valid      (bits_valid[7]),

@@ -1,0 +1,84 @@
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+set design $::env(DESIGN)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# LIBRARIES
+define_corners slow fast
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(MACRO_LIBS)] {
+  read_liberty -corner fast $lib
+}
+if {$design eq "dsm_top"} {
+  read_liberty -corner slow $::env(LANE_VIEWS)/dsm_lane_ss.lib
+  read_liberty -corner fast $::env(LANE_VIEWS)/dsm_lane_ff.lib
+}
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+if {$design eq "dsm_lane"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set top_layer M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set top_layer M7
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $reports 8_eco.before.spef]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set stage 8_eco.before
+source [file join [file dirname [info script]] report.tcl]
+
+# REPAIR
+# Cells keep their place unless repair changes them. Nets that touch a new, resized or moved
+# cell lose their wires and are routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -setup_margin 2
+repair_timing -hold -hold_margin 3
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(OUTPUT_DB)
