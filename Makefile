@@ -20,10 +20,10 @@ cases-check:
 
 # FUNCTION
 bench-top:
-	signoff run signoff/dsm_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/dsm_top
+	signoff run signoff/dsm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/dsm_top
 
 bench-lane:
-	signoff run signoff/dsm_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/dsm_lane
+	signoff run signoff/dsm_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/dsm_lane
 
 # EARLY SIGN-OFF
 early-lane: lane-place

@@ -34,7 +34,7 @@
     {"port": "clk_tx5", "period_ns": 1.882, "target_ns": 1.882},
     {"port": "clk_tx6", "period_ns": 1.882, "target_ns": 1.882},
     {"port": "clk_tx7", "period_ns": 1.882, "target_ns": 1.882},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 4.0}
+    {"port": "scan_clk", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "more_resets": [
@@ -66,7 +66,7 @@
       "+test=reset_core",
       "+test=reset_all",
       "+test=reset_core +seed=2",
-      "+test=reset_all +seed=3"
+      "+test=reset_all +seed=3 +scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,7 +17,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
     {"port": "clk_tx", "period_ns": 1.882, "target_ns": 1.882},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 4.0}
+    {"port": "scan_clk", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "core_reset", "active": "high", "sync": true},
   "more_resets": [
@@ -55,7 +55,7 @@
       "+test=reset_core",
       "+test=reset_all",
       "+test=reset_core +seed=2",
-      "+test=reset_all +seed=3"
+      "+test=reset_all +seed=3 +scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -136,6 +136,9 @@ clk_cfg tree and reaches the pin between 150 ps and 250 ps after clk_core, so
 the master adds 170 ps to 270 ps of its own insertion. Inputs and outputs
 have budgets of 850 ps against that 420 ps arrival.
 
+While ``cfg_rst_n`` holds the divider, ``clk_cfg_out`` stays low. It is low
+from the 12th clk_core edge of the reset at the latest.
+
 Responses:
 
 .. list-table::
@@ -363,6 +366,9 @@ Scan chains
 In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and every flop is
 clocked by ``scan_clk`` through its domain's clock mux. In the ``func`` mode
 both are 0.
+With ``scan_mode`` at 1 and every reset port low, every ``txK_data`` sends
+0x55 from the 8th ``scan_clk`` edge, because each lane's clk_tx registers are
+then reset on scan_clk.
 
 Lane ports
 ----------
@@ -391,7 +397,8 @@ lane logic acts on it in cycle c+1.
        ``smp_req_tag[2:0]``
      - out
      - sample word request: slot, word index 0 to 16, and the number of the
-       requesting sub-modulator
+       requesting sub-modulator. Slot, word and tag hold their value while
+       ``smp_req_valid`` is low.
    * - smp
      - ``smp_rsp_valid``, ``smp_rsp_data[63:0]``, ``smp_rsp_tag[2:0]``
      - in

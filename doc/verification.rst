@@ -22,7 +22,8 @@ Bench structure
    * - clocks
      - clk_core at ``+period_ns`` (0.941 ns). Each clk_txK runs at exactly
        twice that period, frequency-locked, with its own random phase.
-       scan_clk is held at 0, with ``scan_mode`` and ``scan_en`` at 0.
+       scan_clk, ``scan_mode`` and ``scan_en`` stay at 0, except in the
+       scan step that ``+scan`` adds.
    * - stream source
      - Offers beat i from cycle ``offers[i]`` and holds it until taken.
        Cycle 0 is the first cycle after a core reset with
@@ -90,6 +91,13 @@ design to these bounds, which are its own.
    * - cycles from ``core_rst_n`` rising to a beat offered at once being taken
      - 16
      - 4
+   * - clk_core edges of a cfg reset after which ``clk_cfg_out`` stays low
+     - 12
+     -
+   * - scan_clk edges in scan mode, with every reset port low, after which
+       every lane sends 0x55
+     - 8
+     -
 
 Runs
 ----
@@ -170,9 +178,12 @@ Runs
        for clk_tx), with a read under way. Two more from random starts, one
        with every port released together. Then ``late`` runs from a new
        cycle 0.
-   * - ``reset_core`` ``+seed=2``, ``reset_all`` ``+seed=3``
+   * - ``reset_core`` ``+seed=2``, ``reset_all`` ``+seed=3 +scan``
      - as above
-     - The same with other clk_tx phases and reset starts.
+     - The same with other clk_tx phases and reset starts. ``+scan`` then
+       stops the functional clocks low, sets ``scan_mode``, asserts every
+       reset port and runs 16 scan_clk edges at 4 ns, entered with every
+       lane in mid-block.
 
 During a core reset the bench keeps ``s_axis_tvalid`` high, and fails a
 beat taken 4 or more edges into the reset. A reset that cuts a stream frees
@@ -242,96 +253,65 @@ model runs, not by the bench.
 Results
 -------
 
-The figures below come from
-``signoff run signoff/dsm_top.toml --only design,bench`` on the RTL at five
-sub-modulators (L = 1024). Design passed 14 of 14 items and bench 21 of 24.
-All twelve runs took 14.7 s of simulation together.
+The figures below come from ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants`` at both levels, on the RTL with the
+per-column ``blk_latency`` copies (commit following 0b05e5a). Every run of
+both benches passed, and the workload run printed
+``FIGURE tx_bits_per_cycle 4.0000`` (window 1,873 ns to 6,209 ns).
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - clk_core cycles
-     - seconds
-     - blocks compared
-     - result
-   * - ``workload``
-     - 7,479
-     - 1.4
-     - 320
-     - fail, slip on lane 1
-   * - ``overload``
-     - 8,169
-     - 1.6
-     - 288
-     - fail, slip on lane 6
-   * - ``soft_limit``
-     - 4,411
-     - 0.8
-     - 128
-     - pass
-   * - ``gaps``
-     - 8,205
-     - 1.5
-     - 192
-     - pass
-   * - ``late``
-     - 2,953
-     - 0.5
-     - 0 (all late)
-     - pass
-   * - ``registers``
-     - 13,451
-     - 2.4
-     - 96
-     - fail, slips on lanes 3 and 6
-   * - ``reset_tx``
-     - 5,493
-     - 1.0
-     - 155
-     - pass
-   * - ``reset_cfg``
-     - 5,492
-     - 1.0
-     - 192
-     - pass
-   * - ``reset_core``
-     - 6,771
-     - 1.3
-     - 112
-     - pass
-   * - ``reset_all``
-     - 5,070
-     - 0.9
-     - 16
-     - pass
+   * - level
+     - lines
+     - branches
+     - mutants caught (bar 26 of 30)
+     - control mutants (bar 14 of 20)
+   * - ``dsm_top``
+     - 100% (1,023)
+     - 99.4% (361 of 363)
+     - 26 of 30
+     - 19 of 20
+   * - ``dsm_lane``
+     - 100% (550)
+     - 99.5% (191 of 192)
+     - 27 of 30, 24 of 30 by the top bench alone
+     - 17 of 20
 
-The seeded runs of ``reset_core`` and ``reset_all`` passed as well. Every
-block matched the model bit for bit. The three failures are one fault of
-the release path. In the workload run the first byte of each block of lane 1
-reached the pins at T(k) + 12 up to block 24, and at T(k) + 14 from block 25
-on. A trace of the lane ports in that run showed a bit-word write on the
-release RAM port in cycle T(25), so word 0 of the block left the release
-buffer one cycle later than for the blocks before, and the gearbox, which has
-no margin at a block boundary, sent one idle byte.
-Each later block then goes out one clk_tx cycle late. The same run printed
-``FIGURE tx_bits_per_cycle 3.9983``, from lane 1 (36 blocks in 4,610 cycles),
-while the other seven lanes delivered 4.0000.
+The branches left are the saturation of the lane counters and of
+``LATE_COUNT`` at 0xFFFF. The lane meets the mutant bar only with its extra
+bench, which does not count at a release. The survivors are:
 
-Coverage and mutants were run before the slip bound was set to one cycle,
-on the RTL at six sub-modulators, where all twelve runs passed and
-``workload`` gave 4.0000. ``--only coverage`` reached 100% of the lines (940)
-and 99.4% of the branches (359 of 361). The two branches left are the
-saturation of the lane counters and of ``LATE_COUNT`` at 0xFFFF.
-``--only mutants`` caught 25 of 30 mutants over all modules at the top (18 of
-20 in control logic), and 21 of 30 at the lane (17 of 20). The survivors are:
+- at the top, a FIFO shift in lane 3 that needs a replay decision at exactly
+  612 cycles left, a pending FIFO entry that cannot fill without running out
+  of sample slots, an adder sum bit that nothing reads (its proof did not
+  finish), the reset value of one ``blk_latency`` copy, which lasts only
+  through the reset, and the capture point of held read data, which a
+  simulation without delays cannot see,
+- in the lane, a read-pointer synchronizer bit inverted at both ends, an
+  interpolator step in loop cycle 543 that is never used, and the
+  round-robin order of the request arbiter, which stays within the deadline
+  slack and shows at no port,
+- among the lane control mutants, a remaining-time counter compared only
+  below 4, a change that needs a ``SOFT_LIMIT`` write in mid-attempt, and
+  one more that no run reaches.
 
-- expiry and write-select faults of pending FIFO entries past the second,
-  since no case queues more than two blocks,
-- the soft clamp of x3 on the sixth sub-modulator, which runs only under
-  replays, where no case sets a soft limit that x3 reaches,
-- changes that no port shows: clock-gate enables, a scan-mode pin, the phase
-  of the clk_cfg divider, and the cycle at which held read data is taken.
+Lane bench
+----------
+
+``tb/dsm_lane_tb.sv`` drives ``dsm_lane`` at its own ports and runs as an
+extra bench of the lane's sign-off configuration (``+test=queues`` with two
+seeds). It answers word requests in 5 to 7 cycles, in order, with
+L = 2047 and ``blk_ready_valid`` pulses in consecutive cycles, which the
+lane ports allow and the top never produces. Two bursts keep four blocks
+pending while sub-modulators free up, and fill the pending FIFO with 15
+blocks, the last five at full scale with the hard limit at 0x6000. The bench
+checks that each new pass takes a pending block, that word 7 and the slot
+free come exactly once per block, that no more than four requests are
+outstanding, that no replay is refused for time while every block has at
+least 612 cycles left, and that the request fields hold while
+``smp_req_valid`` is low. An extra bench counts for coverage and mutants
+but not at a release.
 
 How to run
 ----------
@@ -361,15 +341,18 @@ output folder. The bench takes these plusargs:
 What is not checked
 -------------------
 
-- The scan mode and the scan chains. No run toggles ``scan_clk``.
+- The scan chains. The scan step checks only the clock muxes and the reset
+  path in scan mode, and the chains are checked by the scan shift
+  simulation on the netlists.
 - Metastability, clock skew and any clk_tx frequency offset. The simulation
   has no delays, and clk_tx is locked to clk_core apart from the phase steps
   of ``gaps``.
 - Core resets at every cycle of a FIFO transfer. Only the clk_tx resets are
   swept, and the core resets fall at random points.
-- A lane pending FIFO deeper than two blocks, since no case backs the
-  scheduler up further, and a change of ``SOFT_LIMIT`` or the gains in
-  mid-stream.
+- A change of ``SOFT_LIMIT`` or the gains in mid-stream. A lane pending
+  FIFO deeper than two blocks is reached only by the lane bench below, since
+  the top cannot back the scheduler up that far without running out of
+  sample slots.
 - A write and a read offered in the same cycle, since the master makes one
   access at a time, and writes to the clear-on-read registers.
 - Counter saturation at 0xFFFF, and a change of ``RELEASE_LATENCY`` under a

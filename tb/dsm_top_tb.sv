@@ -44,8 +44,14 @@ module dsm_top_tb;
   localparam int RESUME_CYCLES = 64;        // every block due this long after txK_rst_n rises is sent
   localparam int FIRST_BEAT_CYCLES = 16;    // a beat offered as core_rst_n rises is taken within this
   localparam int CUT_CYCLES = 140;          // a reset may cut the block that started this long before it
+  localparam int CFG_CLOCK_STOP = 12;       // clk_core edges of a low cfg_rst_n before clk_cfg_out stands low
+  localparam int SCAN_RESET_REACH = 8;      // scan_clk edges of low reset ports before every lane is idle
   localparam int AXI_TIMEOUT = 256;         // clk_cfg edges for one handshake
   localparam int WINDOW_FIRST_BLOCK = 4;    // throughput window, to the last block
+
+  // SCAN CLOCK
+  localparam int SCAN_HALF_PS = 2000;       // 250 MHz
+  localparam int SCAN_EDGES = 16;
 
   // STORAGE SIZES
   localparam int MAX_WRITES = 256;
@@ -65,12 +71,15 @@ module dsm_top_tb;
   int    period_ps;
   int    core_high_ps;
   int    tx_half_ps;
+  bit    scan_entry;       // +scan takes the first reset of reset_all in scan mode
 
   // CLOCKS
   logic             clk_core = 1'b0;
   logic             clk_tx [LANES];   // unpacked, because every lane has its own process
   logic             scan_clk = 1'b0;
+  logic             scan_mode = 1'b0;
   bit               clocks_on = 1'b0;
+  bit               clocks_held = 1'b0;  // clk_core and every clk_tx stop low, as for a scan test
   int               tx_phase_ps [LANES];
   int               tx_step_ps [LANES];  // phase step still to apply, spread over low phases
 
@@ -78,6 +87,7 @@ module dsm_top_tb;
     wait (clocks_on);
     forever begin
       #((period_ps - core_high_ps) / 1000.0);
+      wait (!clocks_held);
       clk_core = 1'b1;
       #(core_high_ps / 1000.0);
       clk_core = 1'b0;
@@ -91,6 +101,7 @@ module dsm_top_tb;
       wait (clocks_on);
       #(tx_phase_ps[lane] / 1000.0);
       forever begin
+        wait (!clocks_held);
         clk_tx[lane] = 1'b1;
         #(tx_half_ps / 1000.0);
         clk_tx[lane] = 1'b0;
@@ -186,7 +197,7 @@ module dsm_top_tb;
     .tx6_data       (tx_data[6]),
     .tx7_data       (tx_data[7]),
     .scan_clk       (scan_clk),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
     .scan_in        (18'd0),
     .scan_out       (scan_out)
@@ -632,6 +643,18 @@ module dsm_top_tb;
     end
   end
 
+  // CLK_CFG STOP
+  // A cfg reset stops the clk_cfg divider. The stopped clock must stand low,
+  // so that its first edge after the reset is a rising one for the master.
+  int cfg_low_edges = 0;
+
+  always @(posedge clk_core) begin
+    cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
+    if (monitor_on && !scan_mode && cfg_low_edges >= CFG_CLOCK_STOP && clk_cfg_out) begin
+      fail($sformatf("clk_cfg_out is high %0d clk_core edges into a cfg reset", cfg_low_edges));
+    end
+  end
+
   // AXI4-LITE MASTER
   // One access at a time, clocked from clk_cfg_out. A cfg reset ends the
   // access under way without a response, as it resets the master too. The
@@ -975,6 +998,63 @@ module dsm_top_tb;
     set_tx_resets(1'b1);
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
+  endtask
+
+  // Every reset port at once in scan mode. The functional clocks stop low,
+  // scan_clk clocks every domain, and each lane must send the idle byte
+  // before scan_mode falls. The ports are then released at their minimum
+  // lengths on the functional clocks.
+  task automatic scan_mode_resets();
+    real start_ns;
+    clocks_held = 1'b1;
+    #(3 * period_ps / 1000.0);
+    scan_mode = 1'b1;
+    assert_core_reset();
+    assert_cfg_reset();
+    set_tx_resets(1'b0);
+    reset_offer = 1'b1;
+    for (int edge_count = 1; edge_count <= SCAN_EDGES; edge_count++) begin
+      #(SCAN_HALF_PS / 1000.0);
+      scan_clk = 1'b1;
+      #(SCAN_HALF_PS / 1000.0);
+      scan_clk = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (edge_count >= SCAN_RESET_REACH && tx_data[lane] != IDLE_BYTE) begin
+          fail($sformatf("lane %0d sends 0x%02h %0d scan_clk edges into a reset in scan mode",
+                         lane, tx_data[lane], edge_count));
+        end
+      end
+    end
+    #(SCAN_HALF_PS / 1000.0);
+    scan_mode = 1'b0;
+    clocks_held = 1'b0;
+
+    start_ns = time_ns();
+    #(8 * period_ps / 1000.0);
+    set_tx_resets(1'b1);
+    #(start_ns + 16 * period_ps / 1000.0 - time_ns());
+    reset_offer = 1'b0;
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+  endtask
+
+  // Waits for a clk_core cycle in which every lane sends a byte other than
+  // idle, so that a lane whose clk_tx side misses scan_clk keeps that byte.
+  task automatic wait_every_lane_sending();
+    bit sending;
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(posedge clk_core);
+      sending = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tx_data[lane] == IDLE_BYTE) begin
+          sending = 1'b0;
+        end
+      end
+      if (sending) begin
+        return;
+      end
+    end
+    fail("no cycle in which every lane sends a block byte");
   endtask
 
   // FIRST ACCESSES AFTER A RESET
@@ -1674,7 +1754,12 @@ module dsm_top_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       excuses[lane] = open_excuse(lane, now - CUT_CYCLES);
     end
-    pulse_all_resets(1'b0, 1'b0);
+    if (scan_entry) begin
+      wait_every_lane_sending();
+      scan_mode_resets();
+    end else begin
+      pulse_all_resets(1'b0, 1'b0);
+    end
     fork
       first_accesses_after_core_reset("all resets together");
       expect_read(ID_ADDRESS, ID_VALUE, "first ID read after all resets");
@@ -1735,6 +1820,7 @@ module dsm_top_tb;
     if (!$value$plusargs("trace_lane=%d", trace_lane)) begin
       trace_lane = -1;
     end
+    scan_entry = $test$plusargs("scan");
     void'($urandom(seed));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     core_high_ps = period_ps / 2;
