@@ -45,3 +45,53 @@ model:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# OWN CHECKS
+# The project's checks of what signoff does not measure, on the routed databases and on
+# the netlists and parasitics of the last whole signoff run of each level.
+OWN := $(BUILD)/own
+OPENROAD_CHECK := openroad -exit -no_init -threads $(THREADS)
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: own-checks fourstate scanshift-lane scanshift-top targets-lane targets-top hold-lane hold-top flat-timing
+
+own-checks: fourstate scanshift-lane scanshift-top targets-lane targets-top hold-lane hold-top flat-timing
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+scanshift-lane:
+	bash tests/scanshift/run.sh dsm_lane $(LANE_BUILD)/final.v $(LANE_BUILD)/5_1_stitch.chains
+
+scanshift-top:
+	bash tests/scanshift/run.sh dsm_top $(TOP_BUILD)/final.v $(TOP_BUILD)/5_1_stitch.chains
+
+targets-lane:
+	@mkdir -p $(OWN)
+	env LEVEL=dsm_lane INPUT_DB=$(LANE_FINAL_ODB) SDC=$(LANE_FUNC_SDC) SPEF=$(LANE_SPEF) \
+	    OUT=$(OWN)/targets_dsm_lane.txt $(OPENROAD_CHECK) scripts/check_targets.tcl
+
+targets-top: targets-lane
+	env LEVEL=dsm_top INPUT_DB=$(TOP_FINAL_ODB) SDC=$(TOP_FUNC_SDC) SPEF=$(TOP_BUILD)/final.spef \
+	    LANE_LIB=$(LANE_VIEWS)/dsm_lane_ss.lib LANE_REPORT=$(OWN)/targets_dsm_lane.txt \
+	    OUT=$(OWN)/targets_dsm_top.txt $(OPENROAD_CHECK) scripts/check_targets.tcl
+
+hold-lane:
+	@mkdir -p $(OWN)
+	env LEVEL=dsm_lane INPUT_DB=$(LANE_FINAL_ODB) SDC=$(LANE_FUNC_SDC) SPEF=$(LANE_SPEF) \
+	    OUT=$(OWN)/hold_dsm_lane.rst $(OPENROAD_CHECK) scripts/hold_table.tcl
+
+hold-top:
+	@mkdir -p $(OWN)
+	env LEVEL=dsm_top INPUT_DB=$(TOP_FINAL_ODB) SDC=$(TOP_FUNC_SDC) SPEF=$(TOP_BUILD)/final.spef \
+	    LANE_LIB=$(LANE_VIEWS)/dsm_lane_ss.lib OUT=$(OWN)/hold_dsm_top.rst \
+	    $(OPENROAD_CHECK) scripts/hold_table.tcl
+
+flat-timing:
+	@mkdir -p $(OWN)
+	env TOP_NETLIST=$(SIGNOFF_OUT)/dsm_top/layout/final.v LANE_NETLIST=$(SIGNOFF_OUT)/dsm_lane/layout/final.v \
+	    TOP_PARASITICS=$(SIGNOFF_OUT)/dsm_top/parasitics LANE_PARASITICS=$(SIGNOFF_OUT)/dsm_lane/parasitics \
+	    OUT=$(OWN)/flat_timing.txt THREADS=2 sta -no_init -exit scripts/flat_timing.tcl
+
+signoff:
+	bash scripts/signoff.sh

@@ -346,6 +346,13 @@ during a core reset, and the AXI4-Lite channels give no ready during a cfg
 reset. The first access may be offered in the first cycle after the reset
 port rises.
 
+At power-up the AXI4-Lite outputs and ``irq`` are undefined while
+``cfg_rst_n`` is low, because the slave's registers are reset on clk_cfg and
+the divider gives no edge until the reset has been released. They are
+defined from the first rising edge of ``clk_cfg_out`` after ``cfg_rst_n``
+rises. The master is reset by the same ``cfg_rst_n`` and must ignore them
+until then. Through every later cfg reset they stay defined.
+
 Scan chains
 -----------
 
