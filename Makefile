@@ -26,14 +26,14 @@ bench-lane:
 	signoff run signoff/dsm_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/dsm_lane
 
 # EARLY SIGN-OFF
-early-lane: lane-place
-	signoff run signoff/dsm_lane.toml --early $(LANE_PLACED_ODB) --out $(BUILD)/signoff-ci/dsm_lane.early
+early-lane: lane-stitch
+	signoff run signoff/dsm_lane.toml --early $(LANE_STITCH_ODB) --out $(BUILD)/signoff-ci/dsm_lane.early
 
 early-top: top-synth
 	signoff run signoff/dsm_top.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff-ci/dsm_top.early
 
-floorplan-check: lane-place
-	$(PYTHON) scripts/check_floorplan.py $(LANE_PLACED_ODB)
+floorplan-check: lane-stitch
+	$(PYTHON) scripts/check_floorplan.py $(LANE_STITCH_ODB)
 
 # CI
 check:

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-steps=(test-model cases-check bench-top bench-lane lane-place floorplan-check early-lane top-synth early-top)
+steps=(test-model cases-check bench-top bench-lane lane-stitch floorplan-check early-lane top-synth early-top)
 passed=0
 failed=0
 failures=()

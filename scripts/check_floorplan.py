@@ -163,31 +163,110 @@ def check_supply(check, block, supply_layer):
                                f"{net.getName()} has a strap on {layer.getName()}, above {supply_layer}")
 
 
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def upstream(net, through):
+    """Follows a net back through the buffers whose master matches 'through'."""
+    for _ in range(64):
+        if net is None:
+            return None
+        if any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return net
+        driver = driver_of(net)
+        if driver is None:
+            return net
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if not through(master):
+            return net
+        source = inst.findITerm("CLK" if master.startswith("ICG") else "A")
+        net = source.getNet() if source else None
+    return None
+
+
+def clock_root(inst):
+    net = upstream(inst.findITerm("CLK").getNet(), lambda master: master.startswith(("BUF", "HB", "INV", "ICG")))
+    if net is None:
+        return None
+    ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    if ports:
+        return ports[0]
+    driver = driver_of(net)
+    return driver.getInst().getName() if driver else None
+
+
 def check_scan(check, block):
     masters = [inst.getMaster().getName() for inst in block.getInsts()]
     scan = sum(1 for name in masters if name.startswith("SDFH"))
     plain = [name for name in masters if re.match(r"^(DFF|DHL|DLL)", name)]
     check.rule(scan > 0, "no scan flops (SDFH) in the database")
     check.rule(not plain, f"{len(plain)} flops without scan remain, for example {plain[:3]}")
-    scan_en = block.findNet("scan_en")
-    stitched = 0
-    if check.rule(scan_en is not None, "no scan_en net"):
-        for inst in block.getInsts():
-            if not inst.getMaster().getName().startswith(("SDFH", "ICG")):
-                continue
-            enable = inst.findITerm("SE")
-            net = enable.getNet() if enable else None
-            check.rule(net is not None and net.getName() == "scan_en",
-                       f"{inst.getName()} has SE off scan_en")
-            if inst.getMaster().getName().startswith("SDFH"):
-                scan_input = inst.findITerm("SI").getNet()
-                if scan_input is not None and scan_input.getSigType() != "GROUND":
-                    stitched += 1
-    print(f"scan flops {scan}, of them with SI on a chain {stitched}")
-    if stitched == 0:
-        check.note("the chains are not stitched yet, so their order and length are not checked")
-    else:
-        check.rule(False, "chains are stitched, and this script does not trace them yet")
+
+    # Every SE pin reaches the scan_en port, through buffers only.
+    is_buffer = lambda master: master.startswith(("BUF", "HB"))
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith(("SDFH", "ICG")):
+            continue
+        enable = inst.findITerm("SE")
+        net = upstream(enable.getNet(), is_buffer) if enable else None
+        ports = [bterm.getName() for bterm in net.getBTerms()] if net else []
+        check.rule("scan_en" in ports, f"{inst.getName()} has SE off scan_en")
+
+    # CHAINS
+    # Each scan_out is traced back through SI pins and buffers to its scan_in. A chain holds
+    # the registers of one clock root and no synchronizer first stage, and together the
+    # chains hold every scan flop that is not a first stage.
+    on_chain = set()
+    chains = 0
+    for bterm in block.getBTerms():
+        match = re.match(r"^scan_out\[(\d+)\]$", bterm.getName())
+        if not match:
+            continue
+        index = match.group(1)
+        net = bterm.getNet()
+        driver = driver_of(upstream(net, is_buffer)) if net else None
+        if driver is None or not driver.getInst().getMaster().getName().startswith("SDFH"):
+            if block.getName() == "dsm_lane" or index in ("0", "1"):
+                check.rule(False, f"scan_out[{index}] is not driven by a scan flop")
+            continue
+        chains += 1
+        length = 0
+        roots = set()
+        inst = driver.getInst()
+        head = None
+        while inst is not None and length <= scan:
+            length += 1
+            on_chain.add(inst.getName())
+            roots.add(clock_root(inst))
+            check.rule("first_stage" not in inst.getName(),
+                       f"chain {index} holds the synchronizer first stage {inst.getName()}")
+            source = upstream(inst.findITerm("SI").getNet(), is_buffer)
+            if source is None:
+                break
+            ports = [port.getName() for port in source.getBTerms() if port.getIoType() == "INPUT"]
+            if ports:
+                head = ports[0]
+                break
+            previous = driver_of(source)
+            if previous is None or not previous.getInst().getMaster().getName().startswith("SDFH") \
+                    or previous.getMTerm().getName() != "QN":
+                break
+            inst = previous.getInst()
+        check.rule(head == f"scan_in[{index}]", f"chain {index} starts at {head}, not scan_in[{index}]")
+        check.rule(len(roots) == 1 and None not in roots,
+                   f"chain {index} mixes clock roots {sorted(str(root) for root in roots)}")
+        print(f"chain {index}: {length} registers from {head}, clock root {sorted(str(root) for root in roots)}")
+    check.rule(chains > 0, "no stitched chain found")
+    missing = [inst.getName() for inst in block.getInsts()
+               if inst.getMaster().getName().startswith("SDFH")
+               and inst.getName() not in on_chain and "first_stage" not in inst.getName()]
+    check.rule(not missing, f"{len(missing)} scan flops on no chain, for example {missing[:3]}")
+    print(f"scan flops {scan}, on {chains} chains {len(on_chain)}")
 
 
 # LANE
