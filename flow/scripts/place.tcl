@@ -49,7 +49,7 @@ foreach line [split $setup_messages \n] {
   if {![string match " *" $line]} {
     set section $line
     lappend gaps $line
-  } elseif {[string match "*unconstrained endpoints*" $section] \
+  } elseif {[string match "*unconstrained endpoint*" $section] \
               && ([string match "scan_out*" [string trim $line]]
                   || [lsearch -exact $clock_ports [string trim $line]] >= 0)} {
     continue
@@ -57,7 +57,7 @@ foreach line [split $setup_messages \n] {
     lappend gaps "$section [string trim $line]"
   }
 }
-set unconstrained_header [lsearch -all -inline -glob $gaps "*There are * unconstrained endpoints."]
+set unconstrained_header [lsearch -all -inline -regexp $gaps {There (are|is) \d+ unconstrained endpoints?\.}]
 if {[llength $gaps] > [llength $unconstrained_header]} {
   utl::error FLW 21 "check_setup found constraint gaps:\n[join $gaps \n]"
 }
