@@ -105,7 +105,7 @@ lane-eco: lane-route
 	    -i "$(LANE_ROUTE_ODB) $(LANE_FUNC_SDC) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    env DESIGN=dsm_lane INPUT_DB=$(LANE_ROUTE_ODB) OUTPUT_DB=$(LANE_ECO_ODB) \
-	    SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= FLOW_SCAN_EN_FREE=1 \
+	    SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
 	    $(OPENROAD) flow/scripts/eco.tcl
 
 lane-final: lane-eco
@@ -217,7 +217,7 @@ top-eco: top-route
 	    -i "$(TOP_ROUTE_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    env DESIGN=dsm_top INPUT_DB=$(TOP_ROUTE_ODB) OUTPUT_DB=$(TOP_ECO_ODB) \
-	    SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports FLOW_SCAN_EN_FREE=1 \
+	    SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
 	    MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	    $(OPENROAD) flow/scripts/eco.tcl
 

@@ -28,6 +28,51 @@ lef = "build/dsm_lane/views/dsm_lane.lef"
 gds = "build/dsm_lane/final.gds"
 lib = { slow = "build/dsm_lane/views/dsm_lane_ss.lib", typical = "build/dsm_lane/views/dsm_lane_tt.lib", fast = "build/dsm_lane/views/dsm_lane_ff.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose low bits are both zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb"]
+reason = "registers are 32-bit and word aligned, and every write writes the whole word, so the byte address bits and the write strobes are ignored as the interface note states"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset port is asynchronous and is synchronized on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clock_reset.u_cfg_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the cfg reset port is asynchronous and is synchronized on clk_core, where the clk_cfg domain reset is formed"
+
+[[crossing]]
+scheme = "other"
+from = ["tx*_rst_n"]
+to = ["u_lane*.tx_rst_n"]
+reason = "each SerDes reset goes straight to its lane, which synchronizes it on clk_tx; the lane's own run checks that synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.cfg_rdata"]
+to = ["u_register_bridge.lane_rdata"]
+reason = "the upper 16 bits of a lane's read data are tied to zero inside the lane, so its view gives them no clock"
+
+# POWER
+# The SRAMs' own power is counted as the specification gives it for IR analysis. The supply
+# enters over the top's M9 straps, which are its block pins.
+[power]
+macro_mw.fakeram_256x64 = 3.5
+macro_mw.fakeram7_128x64 = 2.5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -45,6 +45,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# DIVIDER TAP
+# The clk_cfg divider leaves the tree builder's sinks too. It is clocked straight from the
+# clk_core mux output, ahead of the whole clk_core tree, so that clk_cfg reaches its registers
+# near 420 ps and not after the clk_core insertion.
+set early_taps {}
+foreach inst [$block getInsts] {
+  if {[string match "u_clock_reset/divider*" [$inst getName]]} {
+    set pin [$inst findITerm CLK]
+    lappend early_taps $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+
 # CLOCK TREE
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers \
@@ -88,12 +101,25 @@ foreach {inst net} $sram_clocks {
   puts "[$inst getName] clock tapped on [$tap getName], ahead of [$best getName]"
 }
 
+foreach {inst net} $early_taps {
+  [$inst findITerm CLK] connect $net
+  puts "[$inst getName] clocked from [$net getName], the root of the tree"
+}
+
 # CONSTRAINTS AGAIN
 # With the tree built, the SDC is read again so that the port budgets count from the mean
 # register arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# scan_mode is held by case analysis in both modes, so repair would leave its net unbuffered,
+# and at the top it runs across the whole die. It is freed here as a static input, so that
+# this stage's repair buffers it.
+if {$design eq "dsm_top"} {
+  unset_case_analysis [get_ports scan_mode]
+  set_input_delay 0 -clock clk_core [get_ports scan_mode]
+}
 
 # PLACEMENT OF THE TREE
 detailed_placement
@@ -104,7 +130,7 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -setup_margin 5
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -43,9 +43,21 @@ read_spef -corner fast $spef
 set stage 8_eco.before
 source [file join [file dirname [info script]] report.tcl]
 
+# NOTHING TO REPAIR
+# This stage reads the SDC as sign-off does, with scan_en held, so the flow-only paths from
+# scan_en do not count. A database with no setup or hold miss passes unchanged.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "ECO: nothing to repair"
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+
 # REPAIR
-# Cells keep their place unless repair changes them. Nets that touch a new, resized or moved
-# cell lose their wires and are routed again.
+# Existing cells are locked, so that only new and resized cells move. Nets that touch a new,
+# resized or moved cell lose their wires and are routed again.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -54,7 +66,18 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp -setup_margin 2
 repair_timing -hold -hold_margin 3
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
