@@ -95,9 +95,21 @@ Modes
      - scan_clk (and clk_cfg_out as its forwarded copy at the top)
 
 Both inputs are held by case analysis. In shift mode every clock mux selects
-scan_clk and every ICG is open. The chains are not stitched yet, so the
-scan-in pins of the scan flops stay on the ground net until they are (see
-the synthesis record).
+scan_clk and every ICG is open. The chains are stitched after placement,
+one chain per clock root, in the order that ``flow/scripts/stitch.tcl``
+writes beside the database.
+
+The flow itself reads the func SDC with ``FLOW_SCAN_EN_FREE`` set. The SDC
+then leaves ``scan_en`` free and gives it an input delay, so that placement
+buffers its net (5,428 loads in a lane) and the clock-tree and routing stages
+repair hold on the SI paths of the chains on the functional trees. The
+shift SDC times those paths at scan_clk in sign-off. The lane gives
+``scan_en`` the 450 ps of its other clk_core inputs and the top 0 ps, because
+a 450 ps budget turned the enable into the lane's worst flow path (-34 ps at
+the tree stage) while it only changes between shift and capture. At the top
+the tree stage also frees ``scan_mode``, held in both modes, for its repair,
+because its net crosses the whole die. The ECO stage reads the SDC as
+sign-off does.
 
 Margins and electrical limits
 -----------------------------

@@ -264,6 +264,30 @@ in the lanes' macro grid) are given a cut pitch of 0.078 um and the V8 arrays
 spacing. pdngen also makes pins of every strap that ends on the die edge,
 since core and die coincide, so the script keeps only the M9 pins.
 
+Clock trees
+-----------
+
+The trees are built by ``flow/scripts/cts.tcl`` after the chains are
+stitched, with the clock wires estimated on M5, whose resistance is about a
+third of the platform's default. The root buffer is BUFx12f and the tree uses
+BUFx4, BUFx8 and BUFx12f in LVT, with sinks clustered by 20 within 30 um.
+Three parts of the plan are placed by hand around the builder:
+
+- The clk_cfg divider and its stop flop are taken off the sinks and clocked
+  from the clk_core mux output, the root of the tree, so that clk_cfg does
+  not start after the whole clk_core insertion (design review R11).
+- Each SRAM clock pin is taken off the sinks, because the builder would put
+  the SRAMs on a macro tree of their own, and is then tapped at the input of
+  the leaf buffer that clocks the nearest register of its own controller. The
+  pin is then one buffer stage ahead of that register (R12).
+- The SDC is read again once the tree is built, so that the port budgets
+  count from the mean register arrival, and repair runs on propagated clocks.
+
+Not built yet: a designed clk_core trunk from the north-centre pin to the
+eight lane clock pins, the balancing of the top's registers to the lanes'
+595 ps, and the insertion targets for clk_tx (350 ps) and clk_cfg (420 ps).
+The run records give the insertion and skew that the stock builder reached.
+
 IR-drop budget
 --------------
 
@@ -280,7 +304,8 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` holds a placed database and the flow settings to
-this plan. CI runs it on the placed lane. It fails when it cannot run.
+this plan, and traces every scan chain from ``scan_out`` back to ``scan_in``.
+CI runs it on the stitched lane. It fails when it cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +331,9 @@ this plan. CI runs it on the placed lane. It fails when it cannot run.
      - lanes ``R0`` at their slots, sample RAMs ``MY`` and release RAMs ``R0``
        with pins facing each other, above their own lane
    * - chains
-     - scan flops only, every SE on ``scan_en``. The chains are not stitched
-       yet, so their order is not checked, and the script fails on a
-       stitched database until it traces chains
+     - scan flops only, every SE reaching ``scan_en`` through buffers, each
+       chain from its ``scan_in`` to its ``scan_out`` on one clock root, no
+       synchronizer first stage on a chain, and every other scan flop on one
      - the same
    * - routing layers
      - signal pins up to M6, supply straps and pins up to M6, and
