@@ -104,9 +104,10 @@ lane-eco: lane-route
 	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_eco.log -o $(LANE_ECO_ODB) \
 	    -i "$(LANE_ROUTE_ODB) $(LANE_FUNC_SDC) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
-	    env DESIGN=dsm_lane INPUT_DB=$(LANE_ROUTE_ODB) OUTPUT_DB=$(LANE_ECO_ODB) \
-	    SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
-	    $(OPENROAD) flow/scripts/eco.tcl
+	    bash -c 'for phase in check repair; do [ -f $(LANE_ECO_ODB) ] && break; \
+	        env ECO_PHASE=$$phase DESIGN=dsm_lane INPUT_DB=$(LANE_ROUTE_ODB) OUTPUT_DB=$(LANE_ECO_ODB) \
+	        SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
+	        $(OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
 lane-final: lane-eco
 	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_final.log -o $(LANE_FINAL_ODB) \
@@ -216,10 +217,11 @@ top-eco: top-route
 	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_eco.log -o $(TOP_ECO_ODB) \
 	    -i "$(TOP_ROUTE_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
-	    env DESIGN=dsm_top INPUT_DB=$(TOP_ROUTE_ODB) OUTPUT_DB=$(TOP_ECO_ODB) \
-	    SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
-	    MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
-	    $(OPENROAD) flow/scripts/eco.tcl
+	    bash -c 'for phase in check repair; do [ -f $(TOP_ECO_ODB) ] && break; \
+	        env ECO_PHASE=$$phase DESIGN=dsm_top INPUT_DB=$(TOP_ROUTE_ODB) OUTPUT_DB=$(TOP_ECO_ODB) \
+	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
+	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
+	        $(OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
 top-final: top-eco
 	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_final.log -o $(TOP_FINAL_ODB) \

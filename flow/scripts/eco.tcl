@@ -32,26 +32,32 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The stage runs in two sessions, because extract_parasitics drops the router's patches from
+# the database it runs on. The check session extracts and judges, and the repair session,
+# only where one is needed, reads the database afresh with that SPEF. The kit has one set of
+# extraction rules, which serves both corners.
 set spef [file join $reports 8_eco.before.spef]
-write_spef $spef
+if {$::env(ECO_PHASE) eq "check"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-
-set stage 8_eco.before
-source [file join [file dirname [info script]] report.tcl]
 
 # NOTHING TO REPAIR
 # This stage reads the SDC as sign-off does, with scan_en held, so the flow-only paths from
 # scan_en do not count. A database with no setup or hold miss passes unchanged.
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "ECO: nothing to repair"
-  write_db $::env(OUTPUT_DB)
+if {$::env(ECO_PHASE) eq "check"} {
+  set stage 8_eco.before
+  source [file join [file dirname [info script]] report.tcl]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
+  if {$setup_slack >= 0 && $hold_slack >= 0} {
+    puts "ECO: nothing to repair"
+    file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  }
   exit
 }
 

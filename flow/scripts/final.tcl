@@ -2,6 +2,23 @@ set_thread_count $::env(THREADS)
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 
+# SUPPLY PINS
+# Cells added after the power grid (tree, repair and fill) get their supply pins tied here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose > 0} {
+  utl::error FLW 60 "$loose supply pins are on no net"
+}
+
 # DATABASE AND LAYOUT
 write_db $::env(OUTPUT_DB)
 write_def $::env(DEF)
