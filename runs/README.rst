@@ -5,7 +5,10 @@ One row for each run that decided something. ``lane_place_03`` is recorded with
 ``lane_place_04``. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, in ps, with ideal
 clocks until a clock tree exists. Hold before the tree is shown but not
-judged. Synthesis runs are recorded in ``synthesis.rst``.
+judged. From routing on, slack is the worst over both modes at SS for setup
+and over SS, TT and FF for hold, as sign-off reports it, and the DRC count is
+that of sign-off's deck and router check. Synthesis runs are recorded in
+``synthesis.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +84,42 @@ judged. Synthesis runs are recorded in ``synthesis.rst``.
      - 14.7
      - not routed
      - not run
+     - 574.128 x 230.040 = 132,072
+   * - ``lane_route_01``
+     - dsm_lane
+     - detailed route and extraction (database lost, see record)
+     - +8.1 func at sign-off view; -2.1 flow-only
+     - 0.0
+     - +1.0
+     - 0
+     - 0 router markers
+     - 63.072 x 174.960 = 11,035
+   * - ``lane_route_02`` / ``lane_signoff_01``
+     - dsm_lane
+     - GDS, whole sign-off run (grid, routing, DRC, LVS failed on flow faults)
+     - +8.1
+     - 0.0
+     - -96.5 shift, +2.1 func FF
+     - 0
+     - about 16,000 routing markers, 16,144 front-end DRC markers
+     - 63.072 x 174.960 = 11,035
+   * - ``lane_signoff_02``
+     - dsm_lane
+     - GDS, whole sign-off run, recorded in ``signoff.csv``
+     - +8.1
+     - 0.0
+     - -96.5 shift, +2.1 func FF
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 63.072 x 174.960 = 11,035
+   * - ``top_route_01``
+     - dsm_top
+     - detailed route on the lane's clock-tree views
+     - -206.1 (-152.1 clk_cfg), global route, flow view
+     - -715.2
+     - -114.9 clk_cfg, global route
+     - 0
+     - 1 router marker
      - 574.128 x 230.040 = 132,072
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that

@@ -7,74 +7,96 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as two levels: `dsm_lane`, hardened
 once and placed eight times, and `dsm_top`, which holds the lanes, the 16 SRAMs,
 the AXI4-Stream ingest and the AXI4-Lite control port.
 
-![placed top](runs/img/top_place_03.png)
+![routed lane](runs/img/lane_route_02.png)
 
-The design is not signed off. It has reached placement at both levels (the
-trial netlist). Clock trees, routing, GDS and the full sign-off run are the
-next stage.
+The design is not signed off. Both levels have been taken through clock
+trees, routing and GDS (the first full pass). The lane has had two whole
+`signoff run`s, and its functional timing, LVS, power and IR drop pass; the
+misses are listed below and in `signoff/pending`. The RTL is frozen
+(see below).
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput, lowest lane (bench `workload`) | at least 4.0 bits per cycle | 4.0000 | `signoff run signoff/dsm_top.toml --only design,bench`, 73200f3 |
-| bench, bit-exact against the model | every run passes, 12 runs under 40 s | 12 of 12 pass, about 15 s of simulation | same run, 73200f3 |
-| mutants | 26 of 30, and 14 of 20 in control | top 25 of 30, lane 24 of 30, control draw met at both (not met) | `make check` (`--only lock,design,bench,mutants`), 7b71b2e |
-| lane cells | at most 54,000 (estimate 27,000) | 47,429 synthesized, 49,110 placed | `lane_place_04` |
-| top cells of its own | at most 30,000 (estimate 15,000) | 35,602 synthesized (not met) | `runs/synthesis.rst`, 9ca25e7 |
-| lane placed WNS, clk_core, SS, 5% OCV | no worse than -47 ps at placement | -2.6 ps (TNS -8.6 ps) | `lane_place_04` |
-| top placed WNS, clk_core | no worse than -47 ps at placement | -2.3 ps (TNS -12.1 ps), estimate on placed-lane views | `top_place_03`, 46c2538 |
-| lane utilization | 62% | 61.6% after placement | `lane_place_04` |
-| die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 230.040 um (2.496:1) | `top_place_03` |
+| throughput, lowest lane (bench `workload`) | at least 4.0 bits per cycle | 4.0000 | `lane_signoff_02`, e7fc513 |
+| bench, bit-exact against the model | every run passes, 12 runs under 40 s | 12 of 12, and 2 runs of the lane bench | `lane_signoff_02` |
+| coverage | 90% of lines and branches | lines 100%, branches 99.4% (top) and 99.5% (lane) | `signoff run --only coverage`, 530c4bc |
+| mutants | 26 of 30, and 14 of 20 in control | top 26 and 19, lane 27 and 17 (24 of 30 without the lane bench) | `signoff run --only mutants`, 530c4bc |
+| lane cells | at most 54,000 | 47,429 synthesized, 52,524 placed and routed | `lane_signoff_02` |
+| top cells of its own | at most 30,000 | 35,602 synthesized (not met) | `runs/synthesis.rst`, 9ca25e7 |
+| lane setup, func, SS with 5% OCV and extracted parasitics | met | +8.1 ps | `lane_signoff_02` |
+| lane hold, func, SS / TT / FF | met | +15.1 / +7.9 / +2.1 ps | `lane_signoff_02` |
+| lane hold, shift | met | -96.5 ps at SS on the SI pins of synchronizer first stages (not met) | `lane_signoff_02` |
+| lane utilization | 62% | 66.9% after routing (not met) | `lane_signoff_02` |
+| lane clk_tx insertion | 350 ps | 180 ps inside the lane (not met) | `scripts/check_targets.tcl`, `lane_route_02` |
+| lane clk_core insertion | 595 ps at lane flops from the top pin | 242 ps inside the lane; the top part is not measured yet | same |
+| skew within a lane | at most 80 ps per domain | clk_core 39 ps, clk_tx 4 ps | same |
+| lane hold buffers | under 8% of cell area, scan-only under 2% | 3.57%, scan-only 2.60% (not met) | `scripts/hold_table.tcl`, `lane_route_02` |
+| lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.26% (1.79 mV) | `lane_signoff_01` |
+| lane power, workload | reported | 13.8 mW | `lane_signoff_01` |
+| SLVT share | at most 32% of cells | 0% (SLVT not used) | `scripts/check_targets.tcl` |
+| top timing, IR, DRC, LVS | as in the requirements | routed; the whole run is not finished (see `runs/top_route_01.rst`) | |
+| die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 230.040 um (2.496:1); 593.1 x 236.8 um at 62% lane utilization | `top_place_03`, closing figures below |
 | channels between lanes | at most 10 um | 9.936 um | `top_place_03` |
-| SLVT share | at most 32% of cells | 0% (SLVT not used) | `runs/synthesis.rst` |
-| setup and hold at SS, TT, FF, both modes, with parasitics | met | not run (no clock tree or routing yet) | |
-| skew, insertion delay, hold-buffer area, IR drop, DRC, LVS | as in the requirements | not run | |
 
 ## Closed and open
 
-Closed in this stage:
+Closed:
 
-- Specification, interface note and review table (R1 to R13, S1 to S4) in `doc/`.
-- Reference model bit-exact to the RTL, with the NTF zeros on the unit circle (`doc/loop_filter.rst`).
-- Murphi models of the lane/top messages and of the scheduler/release pipeline, all runs clean (`doc/protocol_model.rst`).
-- Full RTL of both levels with `SUBMODS` = 5, chosen from the first synthesis (`runs/synthesis.rst`).
-- Self-checking top-level testbench, 12 runs, bit-exact on all eight SerDes streams.
-- Constraints of both modes at both levels, and both levels placed on the designed floorplan within the placement aim.
+- Specification, interface note and review table in `doc/`, reference model, Murphi models of the protocol and of the scheduler pipeline.
+- Full RTL of both levels, frozen at commit 0b05e5a (see RTL freeze).
+- Self-checking top bench and lane bench, coverage and mutants at both levels.
+- Scan chains stitched by location, one per clock root, traced by the floorplan check and shifted in simulation.
+- Clock trees, routing, ECO check, fill, GDS and the lane's views (LEF, Liberty at SS, TT and FF each written in its own session, netlist, SPEF, SDC) from the Makefile.
 
-Open (figures above, bench rows in `tb/pending`):
+Open (each with its figure in `signoff/pending`):
 
-- Mutants below the bar at both levels.
-- The top's own cell count, 35,602 against the ceiling of 30,000; the release buffers hold 21,426 of them.
-- Scan chains are swapped but not stitched; the unstitched SI pins are tied to the ground net, which the router will not connect, and `scan_en` has about 5,400 (lane) and 7,400 (top) slew violations until it is buffered.
-- `core_reset` and `blk_latency` cross the top band unregistered; the top's 11 failing endpoints at placement (`top_place_03`, -2.3 ps) are on `blk_latency`, and a registered copy per lane column is the fix.
-- Clock trees, routing, GDS, hand-off views and the whole `signoff run` at both levels; the four-state simulation, scan shift simulation and flat timing scripts.
-- The lane views used by the top come from the placed lane with ideal clocks, and the SRAMs have typical-only views, so top slack figures are estimates.
+- Lane: shift-mode hold on the SI pins of the synchronizer first stages, which `stitch.tcl` ties to their own D input; `tx_rst_n` has no input buffer; utilization 66.9% against 62%; clk_tx insertion; scan-only hold buffers.
+- Top: the clock tree is the stock builder's. clk_core reaches 119 to 1,265 ps and the divided clk_cfg about 470 to 790 ps, so the tree stage inserted 10,248 hold buffers and the clk_core to clk_cfg paths miss setup. The designed trunk to the eight lane pins and the balancing to 595 ps are the next work.
+- The top's own cell count, 35,602 against the ceiling of 30,000.
+- CI takes about 43 minutes against the 20-minute aim.
+
+## RTL freeze
+
+The RTL is frozen at commit 0b05e5a, the last RTL change (registered copies of
+`blk_latency` per lane column). From here an RTL change needs a reason from a
+report, a review or a failing test, and is recorded in `runs/`.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels (`common/` wrappers, `lane/`, `top/`) |
-| `tb/` | top-level testbench, AXI4-Lite checker, SRAM model, bench pending rows |
+| `tb/` | top and lane testbenches, AXI4-Lite checker, SRAM model |
 | `model/` | Python reference model (loop, system, case generator) and Murphi protocol models |
-| `tests/` | unit tests (`unit/`) and generated bench cases (`cases/`) |
+| `tests/` | unit tests, generated bench cases, the four-state reset simulation and the scan shift simulation |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `signoff/` | sign-off configurations and the specification's limits |
+| `scripts/` | CI driver, floorplan check, target and hold-buffer checks, flat timing, `make signoff` driver |
+| `signoff/` | sign-off configurations, the specification's limits, and the pending list |
 | `doc/` | specification, interface, loop filter, constraints, floorplan, verification, review |
-| `runs/` | run table and run records with layout pictures |
+| `runs/` | run table, run records with layout pictures, and `signoff.csv` |
 
 ## Building and checking
 
 The test command is `make check` (CI calls it through `.ci/run`, which first
 installs the Python packages of `requirements.txt` into `build/venv`). It runs
-the unit tests, the case check, `signoff run --only lock,design,bench,mutants`
-at both levels, the lane's flow through placement, the floorplan check, and
-`signoff run --early` at both levels. `make lane-place` and `make top-place`
-build the placed databases under `build/`, each stage redoing itself when the
-content of its inputs changes. `make model` runs the Murphi models (outside
-CI; it needs the Debian package `rumur`).
+the unit tests, the case check, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the lane's flow through
+placement and chain stitching, the floorplan and chain check, and `signoff
+run --early` at both levels.
+
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on the lane and
+then on the top, and then the project's own checks (`make own-checks`): the
+four-state reset simulation (`tests/fourstate`), the scan shift simulation of
+every chain (`tests/scanshift`), the insertion, skew, utilization, channel
+and SLVT targets (`scripts/check_targets.tcl`), the hold-buffer table
+(`scripts/hold_table.tcl`) and flat timing across both levels
+(`scripts/flat_timing.tcl`). It takes several hours. Each flow stage redoes
+itself when the content of its inputs, the thread count included, changes,
+so the flow stages are always run with `THREADS=8`. `make model` runs the
+Murphi models (outside CI; it needs the Debian package `rumur`).
 
 Tools used, as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
