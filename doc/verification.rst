@@ -313,6 +313,35 @@ least 612 cycles left, and that the request fields hold while
 ``smp_req_valid`` is low. An extra bench counts for coverage and mutants
 but not at a release.
 
+Own checks outside the bench
+----------------------------
+
+Two simulations of the project's own cover what the bench cannot see. Both
+fail when a tool, file or expected line is missing, and each was seen to fail
+on a broken copy of the design.
+
+- ``tests/fourstate/run.sh`` simulates the top RTL in Icarus from an all-X
+  start, in three reset orders (all together, core first, cfg first), each
+  followed by a mid-stream pulse of one reset, and checks that no control
+  output is X or Z once its domain's reset has acted: ``s_axis_tready``, the
+  AXI4-Lite ready, valid and response outputs, ``irq``, ``scan_out``,
+  ``clk_cfg_out`` and every ``txK_data``. It covers review items R5 and R6.
+  Icarus cannot read one two-index packed write of ``block_scheduler``, so
+  the script first turns that file into plain Verilog with Yosys, and it
+  holds a clock gate shut while its enable is X, because the kit's ICG model
+  would pass an X clock. On the frozen RTL: ``FOURSTATE PASS``, 13 output
+  groups in each order, in 38 s. A copy without the reset term of one
+  clock-gate enable failed with ``irq`` unknown from cycle 199.
+- ``tests/scanshift/run.sh`` shifts a pseudo-random pattern through every
+  chain of a level's netlist in Icarus, with the kit's cell models, in shift
+  mode at the scan_clk period, and checks each ``scan_out`` against the
+  pattern delayed by the chain's length with the inversion of its SDFH
+  stages. On the routed lane netlist (``lane_route_02``): chain 0 (5,297
+  registers) and chain 1 (81) pass. A copy with one SI moved past a register
+  failed on that chain. With a pattern of length + 8 the longest chain has
+  only 9 bits compared, so the check proves length and continuity more than
+  it exercises each register.
+
 How to run
 ----------
 
