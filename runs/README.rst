@@ -112,6 +112,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 (DRC, LVS and routing pass)
      - 63.072 x 174.960 = 11,035
+   * - ``lane_signoff_03``
+     - dsm_lane
+     - GDS, whole sign-off run: SIGNOFF OPEN (slack and electrical on the pending list)
+     - +8.1
+     - 0.0
+     - -96.5 shift, +2.1 func FF
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 63.072 x 174.960 = 11,035
    * - ``top_route_01``
      - dsm_top
      - detailed route on the lane's clock-tree views

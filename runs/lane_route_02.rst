@@ -15,8 +15,8 @@ pass, 0 at the end. The ECO check then read the SDC as sign-off does:
 .. image:: img/lane_route_02.png
    :width: 180
 
-Two whole sign-off runs
------------------------
+Three whole sign-off runs
+-------------------------
 
 ``lane_signoff_01`` ran ``signoff run signoff/dsm_lane.toml`` on the first
 final database. It failed grid, routing, DRC and LVS on three faults of the
@@ -89,6 +89,15 @@ another mux branch, and the flow never repairs that hold, because the func
 SDC cuts the crossing's hold. A constant on those SI pins is the fix.
 ``tx_rst_n`` was never given an input buffer, because no slew repair needed
 one.
+
+``lane_signoff_03`` ran the same database again once ``signoff/pending`` listed
+those three items, and compared its figures with the recorded ones:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN dsm_lane (not signed off): 25 passed; open: slack, electrical;
+      not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Own checks on this database
 ---------------------------

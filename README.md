@@ -10,31 +10,33 @@ the AXI4-Stream ingest and the AXI4-Lite control port.
 ![routed lane](runs/img/lane_route_02.png)
 
 The design is not signed off. Both levels have been taken through clock
-trees, routing and GDS (the first full pass). The lane has had two whole
-`signoff run`s, and its functional timing, LVS, power and IR drop pass; the
-misses are listed below and in `signoff/pending`. The RTL is frozen
-(see below).
+trees, routing and GDS (the first full pass). The lane's last whole
+`signoff run` ends in SIGNOFF OPEN: 25 checks pass, among them functional
+timing at every corner, DRC, LVS, power and IR drop, and the two that fail
+(shift-mode hold and one port buffer) are listed in `signoff/pending`. The
+top is routed, and its whole run is the next step. The RTL is frozen (see
+below).
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput, lowest lane (bench `workload`) | at least 4.0 bits per cycle | 4.0000 | `lane_signoff_02`, e7fc513 |
-| bench, bit-exact against the model | every run passes, 12 runs under 40 s | 12 of 12, and 2 runs of the lane bench | `lane_signoff_02` |
+| throughput, lowest lane (bench `workload`) | at least 4.0 bits per cycle | 4.0000 | `lane_signoff_03`, e7fc513 |
+| bench, bit-exact against the model | every run passes, 12 runs under 40 s | 12 of 12, and 2 runs of the lane bench | `lane_signoff_03` |
 | coverage | 90% of lines and branches | lines 100%, branches 99.4% (top) and 99.5% (lane) | `signoff run --only coverage`, 530c4bc |
 | mutants | 26 of 30, and 14 of 20 in control | top 26 and 19, lane 27 and 17 (24 of 30 without the lane bench) | `signoff run --only mutants`, 530c4bc |
-| lane cells | at most 54,000 | 47,429 synthesized, 52,524 placed and routed | `lane_signoff_02` |
+| lane cells | at most 54,000 | 47,429 synthesized, 52,524 placed and routed | `lane_signoff_03` |
 | top cells of its own | at most 30,000 | 35,602 synthesized (not met) | `runs/synthesis.rst`, 9ca25e7 |
-| lane setup, func, SS with 5% OCV and extracted parasitics | met | +8.1 ps | `lane_signoff_02` |
-| lane hold, func, SS / TT / FF | met | +15.1 / +7.9 / +2.1 ps | `lane_signoff_02` |
-| lane hold, shift | met | -96.5 ps at SS on the SI pins of synchronizer first stages (not met) | `lane_signoff_02` |
-| lane utilization | 62% | 66.9% after routing (not met) | `lane_signoff_02` |
+| lane setup, func, SS with 5% OCV and extracted parasitics | met | +8.1 ps | `lane_signoff_03` |
+| lane hold, func, SS / TT / FF | met | +15.1 / +7.9 / +2.1 ps | `lane_signoff_03` |
+| lane hold, shift | met | -96.5 ps at SS on the SI pins of synchronizer first stages (not met) | `lane_signoff_03` |
+| lane utilization | 62% | 66.9% after routing (not met) | `lane_signoff_03` |
 | lane clk_tx insertion | 350 ps | 180 ps inside the lane (not met) | `scripts/check_targets.tcl`, `lane_route_02` |
 | lane clk_core insertion | 595 ps at lane flops from the top pin | 242 ps inside the lane; the top part is not measured yet | same |
 | skew within a lane | at most 80 ps per domain | clk_core 39 ps, clk_tx 4 ps | same |
 | lane hold buffers | under 8% of cell area, scan-only under 2% | 3.57%, scan-only 2.60% (not met) | `scripts/hold_table.tcl`, `lane_route_02` |
-| lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.26% (1.79 mV) | `lane_signoff_01` |
-| lane power, workload | reported | 13.8 mW | `lane_signoff_01` |
+| lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.26% (1.79 mV) | `lane_signoff_03` |
+| lane power, workload | reported | 13.8 mW | `lane_signoff_03` |
 | SLVT share | at most 32% of cells | 0% (SLVT not used) | `scripts/check_targets.tcl` |
 | top timing, IR, DRC, LVS | as in the requirements | routed; the whole run is not finished (see `runs/top_route_01.rst`) | |
 | die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 230.040 um (2.496:1); 593.1 x 236.8 um at 62% lane utilization | `top_place_03`, closing figures below |
