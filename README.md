@@ -26,7 +26,7 @@ below).
 | coverage | 90% of lines and branches | lines 100%, branches 99.4% (top) and 99.5% (lane) | `signoff run --only coverage`, 530c4bc |
 | mutants | 26 of 30, and 14 of 20 in control | top 26 and 19, lane 27 and 17 (24 of 30 without the lane bench) | `signoff run --only mutants`, 530c4bc |
 | lane cells | at most 54,000 | 47,429 synthesized, 52,524 placed and routed | `lane_signoff_03` |
-| top cells of its own | at most 30,000 | 35,602 synthesized (not met) | `runs/synthesis.rst`, 9ca25e7 |
+| top cells of its own | at most 30,000 (twice the estimate) | 33,554 logic cells, 37,567 with buffers (not met; signoff's size bar of 45,000 passes) | `signoff run --only size`, f1269e3 |
 | lane setup, func, SS with 5% OCV and extracted parasitics | met | +8.1 ps | `lane_signoff_03` |
 | lane hold, func, SS / TT / FF | met | +15.1 / +7.9 / +2.1 ps | `lane_signoff_03` |
 | lane hold, shift | met | -96.5 ps at SS on the SI pins of synchronizer first stages (not met) | `lane_signoff_03` |
@@ -56,7 +56,7 @@ Open (each with its figure in `signoff/pending`):
 
 - Lane: shift-mode hold on the SI pins of the synchronizer first stages, which `stitch.tcl` ties to their own D input; `tx_rst_n` has no input buffer; utilization 66.9% against 62%; clk_tx insertion; scan-only hold buffers.
 - Top: the clock tree is the stock builder's. clk_core reaches 119 to 1,265 ps and the divided clk_cfg about 470 to 790 ps, so the tree stage inserted 10,248 hold buffers and the clk_core to clk_cfg paths miss setup. The designed trunk to the eight lane pins and the balancing to 595 ps are the next work.
-- The top's own cell count, 35,602 against the ceiling of 30,000.
+- The top's own cell count, 33,554 logic cells against the ceiling of 30,000, before the tree's hold buffers.
 - CI takes about 43 minutes against the 20-minute aim.
 
 ## RTL freeze
