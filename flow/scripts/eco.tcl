@@ -72,17 +72,20 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp -setup_margin 2
 repair_timing -hold -hold_margin 3
+# Only cells that were merely PLACED are locked and set back, so that the fixed macros keep
+# their status.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 set touched [dict create]
 foreach inst [$block getInsts] {
