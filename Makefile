@@ -71,7 +71,7 @@ targets-lane:
 	env LEVEL=dsm_lane INPUT_DB=$(LANE_FINAL_ODB) SDC=$(LANE_FUNC_SDC) SPEF=$(LANE_SPEF) \
 	    OUT=$(OWN)/targets_dsm_lane.txt $(OPENROAD_CHECK) scripts/check_targets.tcl
 
-targets-top: targets-lane
+targets-top:
 	env LEVEL=dsm_top INPUT_DB=$(TOP_FINAL_ODB) SDC=$(TOP_FUNC_SDC) SPEF=$(TOP_BUILD)/final.spef \
 	    LANE_LIB=$(LANE_VIEWS)/dsm_lane_ss.lib LANE_REPORT=$(OWN)/targets_dsm_lane.txt \
 	    OUT=$(OWN)/targets_dsm_top.txt $(OPENROAD_CHECK) scripts/check_targets.tcl

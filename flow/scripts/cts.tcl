@@ -37,10 +37,19 @@ set block [ord::get_db_block]
 # The SRAM clock pins leave the tree builder's sinks, which would put them on a macro tree of
 # their own, and join the register tree afterwards.
 set sram_clocks {}
+set sram_peers [dict create]
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
     set pin [$inst findITerm clk]
-    lappend sram_clocks $inst [$pin getNet]
+    set net [$pin getNet]
+    set peers {}
+    foreach iterm [$net getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend peers [$iterm getInst]
+      }
+    }
+    dict set sram_peers [$inst getName] $peers
+    lappend sram_clocks $inst $net
     $pin disconnect
   }
 }
@@ -67,16 +76,14 @@ set_propagated_clock [all_clocks]
 
 # Each SRAM clock pin is tapped at the input of the leaf buffer that clocks the nearest
 # register of its own controller, about one buffer stage ahead of that register, because the
-# typical-only view asks 50 ps of hold at every corner.
+# typical-only view asks 50 ps of hold at every corner. The register must have shared the
+# SRAM's clock net before the tree, never a gated branch of it.
 foreach {inst net} $sram_clocks {
   set controller [file dirname [file dirname [$inst getName]]]
   lassign [$inst getLocation] sram_x sram_y
   set best ""
   set best_distance 1e12
-  foreach candidate [$block getInsts] {
-    if {![string match SDFH* [[$candidate getMaster] getName]]} {
-      continue
-    }
+  foreach candidate [dict get $sram_peers [$inst getName]] {
     if {![string match "$controller/*" [$candidate getName]]} {
       continue
     }
