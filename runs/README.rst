@@ -130,6 +130,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 1 router marker
      - 574.128 x 230.040 = 132,072
+   * - ``top_signoff_01``
+     - dsm_top
+     - GDS of the routed database before the ECO, whole sign-off run (fails)
+     - -191.3
+     - -415.2 (6 endpoints)
+     - -38.4 func FF
+     - 0
+     - 4 shorts, 1 spacing marker (router check)
+     - 574.128 x 230.040 = 132,072
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

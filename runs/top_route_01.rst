@@ -87,10 +87,134 @@ Detailed routing started from 10,817 violations and ended with 1 after its
 last pass. The stage took 6,643 s on six threads, and the routed wire length
 is 359,217 um with 470,180 vias. ``check_antennas`` found no violation.
 
-Not done in this run
---------------------
+ECO and final stage
+-------------------
+
+The ECO check, with the sign-off SDC and the routed lane's views, read:
+
+::
+
+    ECO: worst setup slack -200.6 ps, worst hold slack -38.4 ps
+
+The repair resized 187 cells, added 822 hold buffers and left setup
+unrepaired (RSZ-0062). 1,753 nets were routed again, from 1,960 violations to
+1 in 45 minutes. The stage then stopped at its last placement check:
+
+::
+
+    [WARNING DPL-0011] Padding check failed (8).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The loop that locks unchanged cells around detailed placement had also set
+the eight fixed lane macros to PLACED. It now locks only placed cells. There
+was no time to repeat the ECO, so ``final.tcl`` and ``gds.sh`` were run by
+hand on the routed database before the ECO (``7_route.odb``). The top's
+``final.odb`` is therefore not what ``make top-final`` builds, and the
+figures below are those of the routed database without the ECO.
+
+.. image:: img/top_route_01.png
+   :width: 600
+
+First whole sign-off run (top_signoff_01)
+-----------------------------------------
+
+``signoff run signoff/dsm_top.toml`` on that database. Passed: lock, size
+(33,554 logic cells, at most 45,000), placement, design, structure, bench,
+crossings, grid, coverage, corners, exceptions and sdc. Failed:
+
+::
+
+    FAIL  equiv   fail macros: 7 of 2816 macro inputs differ from the synthesised netlist:
+                  u_sample_buffer7.u_sample_ram.u_macro/clk, u_sample_buffer6.u_sample_ram.u_macro/clk, ...
+    FAIL  gatesim fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL [cycle 6904]
+                  workload lane 0 STATUS: 0x424 reads 0x00000000, expected 0x00000007
+    ERROR power   the workload test=workload fails on the final netlist
+    FAIL  slack   fail setup/func/SS: -0.19131 ns, scan_in[16] to u_lane7/scan_in[0]
+                  fail hold/func/SS: -0.031737 ns, u_lane0/blk_free_slot[0] to u_sample_buffer0/free_slot[0]
+                  fail hold/func/FF: -0.038434 ns, u_lane2/bits_data[25] to u_release_buffer2/word_data[25]
+    FAIL  clocks  fail slew/func/TT: 271.98 ps (at most 60), u_clock_reset/divider$_SDFF_PP0_/CLK
+                  fail port_skew/shift/SS/scan_clk: 0.79439 ns (at most 0.2)
+    FAIL  routing fail shorts: 4 shorts: VSS to s_axis_tdata[18] on M5 at 135.240 229.980 um, ...
+    FAIL  macros  fail lef/dsm_lane: 10 differences from the LEF that the layout was made with
+    FAIL  parasitics  80 of 52142 loaded nets have no or partial parasitics: clk_tx0, clk_tx1, ...
+    FAIL  constrained fail input_delay/shift: 8 inputs have no set_input_delay: clk_tx0, ...
+
+Causes, as far as they were read:
+
+- equiv, gatesim, power and IR are one fault of ``cts.tcl``. The SRAM clock
+  tap took the nearest register of the controller, which for seven sample
+  buffers was behind the response clock gate, so the RAM was clocked on the
+  gated branch. The fix is committed, and a tree built with it taps all
+  eight sample RAMs on clk_core leaf nets.
+- The divider's early tap hangs two flops on the mux output net, with no
+  buffer, and its clock pin slew is 362 ps at SS.
+- The 80 nets without parasitics are the SerDes nets (``clk_txK``,
+  ``txK_rst_n``, ``txK_data``), whose lane pins lie exactly on the top's
+  ports, so the router drew no wire.
+- The four shorts are north data pins on M5 touching the end of a VSS strap
+  at the die edge.
+- The lane LEF differs because the top was floorplanned with the abstract of
+  the lane's clock-tree database, and sign-off reads the routed lane's.
+- The shift SDC of the top gives ``clk_txK`` neither a clock nor an input
+  delay.
+- The clk_core tree spreads the top's registers over 192 to 741 ps, so the
+  port registers of every mode lie far from their mean and the lane boundary
+  paths miss hold.
+
+Own checks on this database:
+
+::
+
+    clk_core insertion, top registers (ps)   192 / 651 / 741                                   reported
+    clk_core at the lane pins (ps)           353 / 373 / 411                                   reported
+    clk_core insertion, lane flops (ps)      573 / 615 / 671                mean 595 +- 60     PASS
+    clk_core skew, top and lanes (ps)        549                            <= 100             FAIL
+    clk_cfg insertion (ps)                   557 / 561 / 563                mean 420 +- 42     FAIL
+    clk_txK insertion, lane flops (ps)       210 / 212 / 214                mean 350 +- 35     FAIL
+    SRAM clock pins (ps)                     603 / 642 / 690                                   reported
+    channels between lanes (um)              9.936 to 9.936                 <= 10.0            PASS
+
+.. list-table:: Hold buffers of dsm_top (``scripts/hold_table.tcl``)
+   :header-rows: 1
+
+   * - group
+     - buffers
+     - area (um2)
+     - share of cell area
+     - limit
+   * - clock crossings
+     - 780
+     - 58.2
+     - 0.84%
+     -
+   * - macro inputs
+     - 2,149
+     - 156.7
+     - 2.27%
+     -
+   * - scan inputs
+     - 2,077
+     - 151.4
+     - 2.19%
+     - under 2%
+   * - other paths
+     - 6,200
+     - 452.0
+     - 6.54%
+     -
+   * - total
+     - 11,206
+     - 818.3
+     - 11.84%
+     - under 10%
+
+Before the next run
+-------------------
 
 The first start of this route stage was ended 30 minutes in, together with
 a lane route that had been started with the wrong thread count, and the stage
-was started again. The ECO check, the final stage and the top's whole
-sign-off run follow in the next record.
+was started again. The next top run starts from the floorplan with the routed
+lane's views, the SRAM tap fix and the ECO fix. It also needs a buffered early
+tap for the divider, a wire between each SerDes port and its lane pin, the
+north pins clear of the supply straps, clocks or input delays for
+``clk_txK`` in the shift SDC, and above all a designed clk_core trunk.

@@ -7,15 +7,16 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as two levels: `dsm_lane`, hardened
 once and placed eight times, and `dsm_top`, which holds the lanes, the 16 SRAMs,
 the AXI4-Stream ingest and the AXI4-Lite control port.
 
-![routed lane](runs/img/lane_route_02.png)
+![routed top](runs/img/top_route_01.png)
 
 The design is not signed off. Both levels have been taken through clock
 trees, routing and GDS (the first full pass). The lane's last whole
 `signoff run` ends in SIGNOFF OPEN: 25 checks pass, among them functional
 timing at every corner, DRC, LVS, power and IR drop, and the two that fail
 (shift-mode hold and one port buffer) are listed in `signoff/pending`. The
-top is routed, and its whole run is the next step. The RTL is frozen (see
-below).
+top is routed and has had one whole run (`top_signoff_01`), on its routed
+database before the ECO, which its stock clock tree and a fault of the SRAM
+clock tap leave far from passing. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -38,7 +39,13 @@ below).
 | lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.26% (1.79 mV) | `lane_signoff_03` |
 | lane power, workload | reported | 13.8 mW | `lane_signoff_03` |
 | SLVT share | at most 32% of cells | 0% (SLVT not used) | `scripts/check_targets.tcl` |
-| top timing, IR, DRC, LVS | as in the requirements | routed; the whole run is not finished (see `runs/top_route_01.rst`) | |
+| top setup / hold, func, with parasitics | met | -191.3 ps at SS (scan_in into lane 7) / -38.4 ps at FF (not met) | `top_signoff_01`, 9663527 |
+| top gate-level bench, equivalence | pass | 12 of 24 and 5 of 6 (seven SRAM clocks on a gated branch; fix committed, not rebuilt) | `top_signoff_01` |
+| clk_core insertion at lane flops | 595 ps | 615 ps mean (573 to 671) | `scripts/check_targets.tcl`, `top_route_01` |
+| clk_core skew, top and lanes | at most 100 ps | 549 ps (not met) | same |
+| clk_cfg / clk_tx insertion | 420 / 350 ps | 561 / 212 ps (not met) | same |
+| top hold buffers | under 10% of cell area, scan-only under 2% | 11.84%, scan-only 2.19% (not met) | `scripts/hold_table.tcl`, `top_route_01` |
+| top IR drop, power | at most 1.5% | not measured (the workload fails on the final netlist) | `top_signoff_01` |
 | die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 230.040 um (2.496:1); 593.1 x 236.8 um at 62% lane utilization | `top_place_03`, closing figures below |
 | channels between lanes | at most 10 um | 9.936 um | `top_place_03` |
 
@@ -55,7 +62,8 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - Lane: shift-mode hold on the SI pins of the synchronizer first stages, which `stitch.tcl` ties to their own D input; `tx_rst_n` has no input buffer; utilization 66.9% against 62%; clk_tx insertion; scan-only hold buffers.
-- Top: the clock tree is the stock builder's. clk_core reaches 119 to 1,265 ps and the divided clk_cfg about 470 to 790 ps, so the tree stage inserted 10,248 hold buffers and the clk_core to clk_cfg paths miss setup. The designed trunk to the eight lane pins and the balancing to 595 ps are the next work.
+- Top: the clock tree is the stock builder's. The top's registers spread from 192 to 741 ps and clk_cfg sits at 561 ps, so the tree stage inserted 10,248 hold buffers and the clk_core to clk_cfg paths miss setup. The designed trunk to the eight lane pins and the balancing to 595 ps are the next work, with the fixes listed at the end of `runs/top_route_01.rst` (SRAM clock tap, buffered divider tap, SerDes pin wires, north pins clear of the straps, clk_tx in the shift SDC).
+- Flat timing across both levels has not been run on a consistent pair of whole runs.
 - The top's own cell count, 33,554 logic cells against the ceiling of 30,000, before the tree's hold buffers.
 - CI takes about 43 minutes against the 20-minute aim.
 
