@@ -161,6 +161,15 @@ Causes, as far as they were read:
   port registers of every mode lie far from their mean and the lane boundary
   paths miss hold.
 
+Also failed: LVS on the same three shorts (the other six items pass), and
+rtl (3 of 108 outputs, 1,824 of 7,842 registers' next states and the 7 SRAM
+clocks differ from the RTL). The register differences were not traced, while
+equiv found the final netlist equal to the synthesized one for every
+register. The scan shift simulation passed chain 1 and all sixteen lane
+chains, and read chain 0 (7,815 registers) as 7,810. That simulation has no
+delays and the routed netlist has its clock tree, so a race around the
+divider on the root net is possible, and was not confirmed.
+
 Own checks on this database:
 
 ::
