@@ -132,10 +132,10 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 574.128 x 230.040 = 132,072
    * - ``top_signoff_01``
      - dsm_top
-     - GDS of the routed database before the ECO, whole sign-off run (fails)
+     - GDS of the routed database before the ECO, whole sign-off run (SIGNOFF FAIL)
      - -191.3
      - -415.2 (6 endpoints)
-     - -38.4 func FF
+     - -621.7 shift SS, -38.4 func FF
      - 0
      - 4 shorts, 1 spacing marker (router check)
      - 574.128 x 230.040 = 132,072

@@ -161,6 +161,41 @@ Causes, as far as they were read:
   port registers of every mode lie far from their mean and the lane boundary
   paths miss hold.
 
+The run ended:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2305 s
+            note: the deck ran on 279 of the die's 1392 windows; --seed draws others
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL dsm_top (not signed off): 15 passed; failed: gatesim, equiv, rtl, macros, routing,
+      power, ir, lvs, parasitics, slack, clocks, electrical, constrained, record; open: levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup slack (ps)
+     - hold slack (ps)
+   * - func, SS
+     - -191.3
+     - -31.7
+   * - func, TT
+     - -42.6
+     - -27.3
+   * - func, FF
+     - +40.1
+     - -38.4
+   * - shift, SS
+     - -173.8
+     - -621.7
+   * - shift, TT
+     - +127.3
+     - -466.4
+   * - shift, FF
+     - +294.6
+     - -379.5
+
 Also failed: LVS on the same three shorts (the other six items pass), and
 rtl (3 of 108 outputs, 1,824 of 7,842 registers' next states and the 7 SRAM
 clocks differ from the RTL). The register differences were not traced, while

@@ -39,13 +39,14 @@ clock tap leave far from passing. The RTL is frozen (see below).
 | lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.26% (1.79 mV) | `lane_signoff_03` |
 | lane power, workload | reported | 13.8 mW | `lane_signoff_03` |
 | SLVT share | at most 32% of cells | 0% (SLVT not used) | `scripts/check_targets.tcl` |
-| top setup / hold, func, with parasitics | met | -191.3 ps at SS (scan_in into lane 7) / -38.4 ps at FF (not met) | `top_signoff_01`, 9663527 |
+| top setup / hold, with parasitics | met | func -191.3 ps at SS (scan_in into lane 7) / -38.4 ps at FF; shift -173.8 / -621.7 ps at SS (not met) | `top_signoff_01`, 9663527 |
 | top gate-level bench, equivalence | pass | 12 of 24 and 5 of 6 (seven SRAM clocks on a gated branch; fix committed, not rebuilt) | `top_signoff_01` |
 | clk_core insertion at lane flops | 595 ps | 615 ps mean (573 to 671) | `scripts/check_targets.tcl`, `top_route_01` |
 | clk_core skew, top and lanes | at most 100 ps | 549 ps (not met) | same |
 | clk_cfg / clk_tx insertion | 420 / 350 ps | 561 / 212 ps (not met) | same |
 | top hold buffers | under 10% of cell area, scan-only under 2% | 11.84%, scan-only 2.19% (not met) | `scripts/hold_table.tcl`, `top_route_01` |
 | top IR drop, power | at most 1.5% | not measured (the workload fails on the final netlist) | `top_signoff_01` |
+| top DRC, LVS | no error | DRC passes (279 of 1,392 windows); LVS 6 of 7, three pins shorted to VSS (not met) | `top_signoff_01` |
 | die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 230.040 um (2.496:1); 593.1 x 236.8 um at 62% lane utilization | `top_place_03`, closing figures below |
 | channels between lanes | at most 10 um | 9.936 um | `top_place_03` |
 
