@@ -252,6 +252,29 @@ Own checks on this database:
      - 11.84%
      - under 10%
 
+Flat timing
+-----------
+
+``make flat-timing`` on the netlists and parasitics of ``top_signoff_01`` and
+``lane_signoff_03``, the eight lanes read with ``read_spef -path``:
+
+::
+
+    mode   corner check  slack (ps)  worst path
+    func   SS     setup      -216.0  scan_in[16] -> u_lane7/u_block_scheduler/ready_slot[1]$_DFF_P_/SI
+    func   SS     hold       -525.4  u_lane2/u_gearbox/tx_run$_SDFF_PP0_/QN -> u_lane2/u_gearbox/u_tx_run_sync/first_stage$_SDFF_PP0_/SI
+    func   FF     setup        13.6  scan_in[16] -> u_lane7/u_block_scheduler/ready_slot[1]$_DFF_P_/SI
+    func   FF     hold       -299.6  u_lane7/u_gearbox/tx_run$_SDFF_PP0_/QN -> u_lane7/u_gearbox/u_tx_run_sync/first_stage$_SDFF_PP0_/SI
+    shift  SS     setup      -229.1  tx0_rst_n -> u_lane0/u_tx_reset_sync/first_stage$_SDFF_PP0_/D
+    shift  SS     hold       -793.3  u_lane0/u_gearbox/tx_run$_SDFF_PP0_/QN -> u_lane0/u_gearbox/u_tx_run_sync/first_stage$_SDFF_PP0_/SI
+    FLAT_TIMING FAIL
+
+The hold misses run from a lane's clk_tx register to the SI pin of a
+clk_core synchronizer first stage inside the lane. The lane's own SDC cuts
+that crossing's hold, but the top SDC carries no exception onto the lane
+instances, so flat timing times it. Flat timing needs the lanes' crossing
+exceptions, and the SI pins need the constant listed for the lane.
+
 Before the next run
 -------------------
 

@@ -64,7 +64,7 @@ Open (each with its figure in `signoff/pending`):
 
 - Lane: shift-mode hold on the SI pins of the synchronizer first stages, which `stitch.tcl` ties to their own D input; `tx_rst_n` has no input buffer; utilization 66.9% against 62%; clk_tx insertion; scan-only hold buffers.
 - Top: the clock tree is the stock builder's. The top's registers spread from 192 to 741 ps and clk_cfg sits at 561 ps, so the tree stage inserted 10,248 hold buffers and the clk_core to clk_cfg paths miss setup. The designed trunk to the eight lane pins and the balancing to 595 ps are the next work, with the fixes listed at the end of `runs/top_route_01.rst` (SRAM clock tap, buffered divider tap, SerDes pin wires, north pins clear of the straps, clk_tx in the shift SDC).
-- Flat timing across both levels has not been run on a consistent pair of whole runs.
+- Flat timing (`make flat-timing` on `top_signoff_01` and `lane_signoff_03`) fails: func setup -216 ps at SS and hold down to -793 ps in shift, mostly on lane-internal crossings whose exceptions the top SDC does not carry onto the lane instances.
 - The top's own cell count, 33,554 logic cells against the ceiling of 30,000, before the tree's hold buffers.
 - CI takes about 43 minutes against the 20-minute aim.
 
