@@ -88,29 +88,31 @@ set_max_delay -ignore_clock_latency 941 -from [get_ports tx*_rst_n]
 set_false_path -hold -from [get_ports tx*_rst_n]
 
 # SCAN PORTS
-# In this mode the chains carry nothing, but their ports keep budgets on the clock of their
-# chain: chain 0 and the even lane chains on clk_core, chain 1 on clk_cfg, the odd lane
-# chains on their lane's clk_tx.
+# In this mode the chains carry nothing and the tester holds scan_in static, so the scan ports
+# keep budgets of 100 ps on the clock of their chain: chain 0 and the even lane chains on
+# clk_core, chain 1 on clk_cfg, the odd lane chains on their lane's clk_tx. The far lanes'
+# chain ports lie over 500 um from the west edge, which a 450 ps budget would not reach in one
+# clk_core cycle.
 set core_heads [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[10]
     scan_in[12] scan_in[14] scan_in[16]}]
 set core_tails [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[10]
     scan_out[12] scan_out[14] scan_out[16]}]
-set_input_delay {*}$core_arrival -max 450 $core_heads
+set_input_delay {*}$core_arrival -max 100 $core_heads
 set_input_delay {*}$core_arrival -min 0 $core_heads
-set_output_delay {*}$core_arrival -max 450 $core_tails
+set_output_delay {*}$core_arrival -max 100 $core_tails
 set_output_delay {*}$core_arrival -min 0 $core_tails
 
-set_input_delay {*}$cfg_arrival -max 850 [get_ports {scan_in[1]}]
+set_input_delay {*}$cfg_arrival -max 100 [get_ports {scan_in[1]}]
 set_input_delay {*}$cfg_arrival -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$cfg_arrival -max 850 [get_ports {scan_out[1]}]
+set_output_delay {*}$cfg_arrival -max 100 [get_ports {scan_out[1]}]
 set_output_delay {*}$cfg_arrival -min 0 [get_ports {scan_out[1]}]
 
 for {set lane 0} {$lane < 8} {incr lane} {
     set chain [expr {3 + 2 * $lane}]
     set tx_arrival [at_mean_arrival clk_tx$lane]
-    set_input_delay {*}$tx_arrival -max 900 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$tx_arrival -max 100 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$tx_arrival -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$tx_arrival -max 900 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$tx_arrival -max 100 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$tx_arrival -min 0 [get_ports "scan_out\[$chain\]"]
 }
 

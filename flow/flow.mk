@@ -19,8 +19,10 @@ export MACRO_HALO := 2.0
 LANE_LIFT := 1.08
 
 # CLOCK TREE SETTINGS
-# Mean clk_tx arrival inside the lane, 350 ps less the top's port wire.
-LANE_CLK_TX_ARRIVAL := 320
+# Mean clk_tx arrival inside the lane, as the clock tree stage measures it. The routed lane
+# reads about 75 ps lower than this estimate, which counts the SDC's port driver and the late
+# derate, and the top's port wire adds about 30 ps, so 395 gives the plan's 350 ps.
+LANE_CLK_TX_ARRIVAL := 395
 # Registers that the top's clock tree stage clocks ahead of the tree, and scan leaves out.
 TOP_EARLY_TAPS := u_clock_reset/divider*
 export THREADS

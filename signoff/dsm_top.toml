@@ -86,6 +86,18 @@ modes = ["shift"]
 period_ns = 1.882
 uncertainty_ns = [0.010, 0.056]
 
+# In this mode scan_en is held low, so the chains carry nothing and the tester holds the scan
+# inputs static. The ports keep a 100 ps budget, which keeps them timed without asking a
+# reach that the mode never uses. Lane 7's chain head lies over 500 um from the west edge,
+# which no 450 ps budget reaches in one clk_core cycle.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

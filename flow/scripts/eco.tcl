@@ -56,9 +56,14 @@ if {$::env(ECO_PHASE) eq "check"} {
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
+  # Slew and load count as misses within the repair's 10% margin too.
+  set slew_room [sta::max_slew_check_slack_limit]
+  set load_room [sta::max_capacitance_check_slack_limit]
   puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance misses" \
     $setup_slack $hold_slack $slews $loads]
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $loads == 0} {
+  puts [format "ECO: least slew room %.1f%%, least capacitance room %.1f%% of the limit" \
+    [expr {100 * $slew_room}] [expr {100 * $load_room}]]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_room >= 0.1 && $load_room >= 0.1} {
     puts "ECO: nothing to repair"
     file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
   }
@@ -74,9 +79,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-# Extracted wires can leave a port a fraction of a picosecond over its slew limit, so the
-# margin is 5%.
-repair_design -slew_margin 5 -cap_margin 5
+# Sign-off's extraction reads slews up to 6% above this stage's (cfg_rdata[14] of the lane,
+# 160.2 against 151 ps), so slew and capacitance are repaired with a 10% margin.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -setup_margin 2
 repair_timing -hold -hold_margin 3
 # Only cells that were merely PLACED are locked and set back, so that the fixed macros keep
