@@ -1,7 +1,13 @@
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-stitch lane-cts lane-route lane-eco lane-final lane-views
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-stitch top-cts top-route top-eco top-final
 
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# THREAD COUNTS
+# Placement, repair and routing repeat exactly only at one thread count, so each level pins
+# its own. The top's six threads run beside the lane's eight on a 15-core machine.
+LANE_THREADS := 8
+TOP_THREADS := 6
+LANE_OPENROAD := openroad -exit -no_init -threads $(LANE_THREADS)
+TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)
 
 # Stage targets are phony. stage.sh reruns a stage only when the content of its inputs
 # has changed, and leaves its log under logs/ in the level's build folder.
@@ -52,92 +58,92 @@ LANE_LEF := $(LANE_VIEWS)/dsm_lane.lef
 LANE_LIBS := $(LANE_VIEWS)/dsm_lane_ss.lib $(LANE_VIEWS)/dsm_lane_tt.lib $(LANE_VIEWS)/dsm_lane_ff.lib
 
 lane-synth:
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/1_synth.log -o $(LANE_SYNTH_NETLIST) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/1_synth.log -o $(LANE_SYNTH_NETLIST) \
 	    -i "$(LANE_RTL) $(LANE_CONFIG) $(LANE_FUNC_SDC) flow/scripts/synth.sh $(STAGE_SCRIPTS)" -- \
 	    $(LANE_SYNTH)
 
 lane-floorplan: lane-synth
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/2_floorplan.log -o $(LANE_FLOORPLAN_ODB) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/2_floorplan.log -o $(LANE_FLOORPLAN_ODB) \
 	    -i "$(LANE_SYNTH_NETLIST) flow/scripts/floorplan_lane.tcl $(STAGE_SCRIPTS)" -- \
 	    env NETLIST=$(LANE_SYNTH_NETLIST) OUTPUT_DB=$(LANE_FLOORPLAN_ODB) \
-	    $(OPENROAD) flow/scripts/floorplan_lane.tcl
+	    $(LANE_OPENROAD) flow/scripts/floorplan_lane.tcl
 
 lane-scan: lane-floorplan
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/3_scan.log -o $(LANE_SCAN_ODB) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/3_scan.log -o $(LANE_SCAN_ODB) \
 	    -i "$(LANE_FLOORPLAN_ODB) flow/scripts/scan.tcl flow/scripts/scan_swap.tcl $(STAGE_SCRIPTS)" -- \
 	    env INPUT_DB=$(LANE_FLOORPLAN_ODB) OUTPUT_DB=$(LANE_SCAN_ODB) \
 	    SCAN_EXCLUDED_FILE=$(LANE_BUILD)/3_scan.excluded.txt \
-	    $(OPENROAD) flow/scripts/scan.tcl
+	    $(LANE_OPENROAD) flow/scripts/scan.tcl
 
 lane-pdn: lane-scan
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/4_pdn.log -o $(LANE_PDN_ODB) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/4_pdn.log -o $(LANE_PDN_ODB) \
 	    -i "$(LANE_SCAN_ODB) flow/scripts/pdn_lane.tcl $(STAGE_SCRIPTS)" -- \
 	    env INPUT_DB=$(LANE_SCAN_ODB) OUTPUT_DB=$(LANE_PDN_ODB) \
-	    $(OPENROAD) flow/scripts/pdn_lane.tcl
+	    $(LANE_OPENROAD) flow/scripts/pdn_lane.tcl
 
 lane-place: lane-pdn
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/5_place.log -o $(LANE_PLACED_ODB) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/5_place.log -o $(LANE_PLACED_ODB) \
 	    -i "$(LANE_PDN_ODB) $(LANE_FUNC_SDC) flow/scripts/place.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    env DESIGN=dsm_lane INPUT_DB=$(LANE_PDN_ODB) OUTPUT_DB=$(LANE_PLACED_ODB) \
 	    SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= FLOW_SCAN_EN_FREE=1 \
-	    $(OPENROAD) flow/scripts/place.tcl
+	    $(LANE_OPENROAD) flow/scripts/place.tcl
 
 lane-stitch: lane-place
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/5_1_stitch.log -o $(LANE_STITCH_ODB) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/5_1_stitch.log -o $(LANE_STITCH_ODB) \
 	    -o $(LANE_BUILD)/5_1_stitch.v -o $(LANE_BUILD)/5_1_stitch.chains \
 	    -i "$(LANE_PLACED_ODB) flow/scripts/stitch.tcl $(STAGE_SCRIPTS)" -- \
 	    env INPUT_DB=$(LANE_PLACED_ODB) OUTPUT_DB=$(LANE_STITCH_ODB) NETLIST=$(LANE_BUILD)/5_1_stitch.v \
 	    CHAINS_FILE=$(LANE_BUILD)/5_1_stitch.chains SCAN_ROOTS="clk_core=0 u_tx_mux/u_select=1" \
-	    $(OPENROAD) flow/scripts/stitch.tcl
+	    $(LANE_OPENROAD) flow/scripts/stitch.tcl
 
 lane-cts: lane-stitch
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/6_cts.log -o $(LANE_CTS_ODB) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/6_cts.log -o $(LANE_CTS_ODB) \
 	    -i "$(LANE_STITCH_ODB) $(LANE_FUNC_SDC) flow/scripts/cts.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    env DESIGN=dsm_lane INPUT_DB=$(LANE_STITCH_ODB) OUTPUT_DB=$(LANE_CTS_ODB) \
 	    SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= FLOW_SCAN_EN_FREE=1 \
 	    LANE_CLK_TX_ARRIVAL=$(LANE_CLK_TX_ARRIVAL) \
-	    $(OPENROAD) flow/scripts/cts.tcl
+	    $(LANE_OPENROAD) flow/scripts/cts.tcl
 
 lane-route: lane-cts
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/7_route.log -o $(LANE_ROUTE_ODB) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/7_route.log -o $(LANE_ROUTE_ODB) \
 	    -i "$(LANE_CTS_ODB) $(LANE_FUNC_SDC) flow/scripts/route.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    env DESIGN=dsm_lane INPUT_DB=$(LANE_CTS_ODB) OUTPUT_DB=$(LANE_ROUTE_ODB) \
 	    SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= FLOW_SCAN_EN_FREE=1 \
-	    $(OPENROAD) flow/scripts/route.tcl
+	    $(LANE_OPENROAD) flow/scripts/route.tcl
 
 # The ECO stage repairs what remains on the routed database with extracted parasitics, and
 # reroutes only the nets that it touched.
 lane-eco: lane-route
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_eco.log -o $(LANE_ECO_ODB) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_eco.log -o $(LANE_ECO_ODB) \
 	    -i "$(LANE_ROUTE_ODB) $(LANE_FUNC_SDC) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    bash -c 'for phase in check repair; do [ -f $(LANE_ECO_ODB) ] && break; \
 	        env ECO_PHASE=$$phase DESIGN=dsm_lane INPUT_DB=$(LANE_ROUTE_ODB) OUTPUT_DB=$(LANE_ECO_ODB) \
 	        SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
-	        $(OPENROAD) flow/scripts/eco.tcl || exit 1; done'
+	        $(LANE_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
 lane-final: lane-eco
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_final.log -o $(LANE_FINAL_ODB) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_final.log -o $(LANE_FINAL_ODB) \
 	    -o $(LANE_BUILD)/final.def -o $(LANE_BUILD)/final.v -o $(LANE_BUILD)/final.spef \
 	    -o $(LANE_BUILD)/final.gds \
 	    -i "$(LANE_ECO_ODB) flow/scripts/final.tcl flow/scripts/gds.sh $(STAGE_SCRIPTS)" -- \
 	    bash -c 'env INPUT_DB=$(LANE_ECO_ODB) OUTPUT_DB=$(LANE_FINAL_ODB) DEF=$(LANE_BUILD)/final.def \
 	        NETLIST=$(LANE_BUILD)/final.v SPEF=$(LANE_BUILD)/final.spef \
-	        $(OPENROAD) flow/scripts/final.tcl && \
+	        $(LANE_OPENROAD) flow/scripts/final.tcl && \
 	        bash flow/scripts/gds.sh dsm_lane $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds "" ""'
 
 # Views are written one corner a session, since with several corners loaded every view
 # would get the slow clock-to-output.
 lane-views: $(if $(filter $(LANE_PLACED_ODB),$(LANE_VIEW_ODB)),lane-place,lane-final)
-	@$(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/views.log -o $(LANE_LEF) \
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/views.log -o $(LANE_LEF) \
 	    $(foreach lib,$(LANE_LIBS),-o $(lib)) \
 	    -i "$(LANE_VIEW_ODB) $(LANE_VIEW_SPEF) $(LANE_FUNC_SDC) flow/scripts/views.tcl $(STAGE_SCRIPTS)" -- \
 	    bash -c 'for corner in ss tt ff; do \
 	        env CORNER=$$corner INPUT_DB=$(LANE_VIEW_ODB) SPEF=$(LANE_VIEW_SPEF) SDC=$(LANE_FUNC_SDC) VIEWS=$(LANE_VIEWS) \
-	        $(OPENROAD) flow/scripts/views.tcl || exit 1; done'
+	        $(LANE_OPENROAD) flow/scripts/views.tcl || exit 1; done'
 
 # TOP
 TOP_BUILD ?= $(BUILD)/dsm_top
@@ -157,38 +163,38 @@ TOP_PDN_ODB := $(TOP_BUILD)/4_pdn.odb
 TOP_PLACED_ODB := $(TOP_BUILD)/5_place.odb
 
 top-synth:
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/1_synth.log -o $(TOP_SYNTH_NETLIST) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/1_synth.log -o $(TOP_SYNTH_NETLIST) \
 	    -i "$(TOP_RTL) $(TOP_CONFIG) $(TOP_FUNC_SDC) flow/scripts/synth.sh $(STAGE_SCRIPTS)" -- \
 	    $(TOP_SYNTH)
 
 top-floorplan: top-synth lane-views
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/2_floorplan.log -o $(TOP_FLOORPLAN_ODB) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/2_floorplan.log -o $(TOP_FLOORPLAN_ODB) \
 	    -i "$(TOP_SYNTH_NETLIST) $(LANE_LEF) flow/scripts/floorplan_top.tcl $(STAGE_SCRIPTS)" -- \
 	    env NETLIST=$(TOP_SYNTH_NETLIST) OUTPUT_DB=$(TOP_FLOORPLAN_ODB) \
 	    MACRO_LEFS="$(TOP_MACRO_LEFS) $(LANE_LEF)" LANE_LIFT=$(LANE_LIFT) \
-	    $(OPENROAD) flow/scripts/floorplan_top.tcl
+	    $(TOP_OPENROAD) flow/scripts/floorplan_top.tcl
 
 top-scan: top-floorplan
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/3_scan.log -o $(TOP_SCAN_ODB) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/3_scan.log -o $(TOP_SCAN_ODB) \
 	    -i "$(TOP_FLOORPLAN_ODB) flow/scripts/scan.tcl flow/scripts/scan_swap.tcl $(STAGE_SCRIPTS)" -- \
 	    env INPUT_DB=$(TOP_FLOORPLAN_ODB) OUTPUT_DB=$(TOP_SCAN_ODB) \
 	    SCAN_EXCLUDED_FILE=$(TOP_BUILD)/3_scan.excluded.txt \
-	    $(OPENROAD) flow/scripts/scan.tcl
+	    $(TOP_OPENROAD) flow/scripts/scan.tcl
 
 top-pdn: top-scan
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/4_pdn.log -o $(TOP_PDN_ODB) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/4_pdn.log -o $(TOP_PDN_ODB) \
 	    -i "$(TOP_SCAN_ODB) flow/scripts/pdn_top.tcl $(STAGE_SCRIPTS)" -- \
 	    env INPUT_DB=$(TOP_SCAN_ODB) OUTPUT_DB=$(TOP_PDN_ODB) LANE_LIFT=$(LANE_LIFT) \
-	    $(OPENROAD) flow/scripts/pdn_top.tcl
+	    $(TOP_OPENROAD) flow/scripts/pdn_top.tcl
 
 top-place: top-pdn
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/5_place.log -o $(TOP_PLACED_ODB) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/5_place.log -o $(TOP_PLACED_ODB) \
 	    -i "$(TOP_PDN_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/place.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    env DESIGN=dsm_top INPUT_DB=$(TOP_PDN_ODB) OUTPUT_DB=$(TOP_PLACED_ODB) \
 	    SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports FLOW_SCAN_EN_FREE=1 \
 	    MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
-	    $(OPENROAD) flow/scripts/place.tcl
+	    $(TOP_OPENROAD) flow/scripts/place.tcl
 
 TOP_STITCH_ODB := $(TOP_BUILD)/5_1_stitch.odb
 TOP_CTS_ODB := $(TOP_BUILD)/6_cts.odb
@@ -197,52 +203,52 @@ TOP_ECO_ODB := $(TOP_BUILD)/8_eco.odb
 TOP_FINAL_ODB := $(TOP_BUILD)/final.odb
 
 top-stitch: top-place
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/5_1_stitch.log -o $(TOP_STITCH_ODB) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/5_1_stitch.log -o $(TOP_STITCH_ODB) \
 	    -o $(TOP_BUILD)/5_1_stitch.v -o $(TOP_BUILD)/5_1_stitch.chains \
 	    -i "$(TOP_PLACED_ODB) flow/scripts/stitch.tcl $(STAGE_SCRIPTS)" -- \
 	    env INPUT_DB=$(TOP_PLACED_ODB) OUTPUT_DB=$(TOP_STITCH_ODB) NETLIST=$(TOP_BUILD)/5_1_stitch.v \
 	    CHAINS_FILE=$(TOP_BUILD)/5_1_stitch.chains \
 	    SCAN_ROOTS="u_clock_reset/u_core_mux/u_select=0 u_clock_reset/u_cfg_mux/u_select=1" \
 	    EARLY_TAPS='$(TOP_EARLY_TAPS)' \
-	    $(OPENROAD) flow/scripts/stitch.tcl
+	    $(TOP_OPENROAD) flow/scripts/stitch.tcl
 
 top-cts: top-stitch
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/6_cts.log -o $(TOP_CTS_ODB) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/6_cts.log -o $(TOP_CTS_ODB) \
 	    -i "$(TOP_STITCH_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/cts.tcl flow/scripts/clock_top.tcl \
 	    flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    env DESIGN=dsm_top INPUT_DB=$(TOP_STITCH_ODB) OUTPUT_DB=$(TOP_CTS_ODB) EARLY_TAPS='$(TOP_EARLY_TAPS)' \
 	    SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports FLOW_SCAN_EN_FREE=1 \
 	    MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
-	    $(OPENROAD) flow/scripts/cts.tcl
+	    $(TOP_OPENROAD) flow/scripts/cts.tcl
 
 top-route: top-cts
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/7_route.log -o $(TOP_ROUTE_ODB) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/7_route.log -o $(TOP_ROUTE_ODB) \
 	    -i "$(TOP_CTS_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/route.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    env DESIGN=dsm_top INPUT_DB=$(TOP_CTS_ODB) OUTPUT_DB=$(TOP_ROUTE_ODB) \
 	    SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports FLOW_SCAN_EN_FREE=1 \
 	    MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
-	    $(OPENROAD) flow/scripts/route.tcl
+	    $(TOP_OPENROAD) flow/scripts/route.tcl
 
 top-eco: top-route
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_eco.log -o $(TOP_ECO_ODB) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_eco.log -o $(TOP_ECO_ODB) \
 	    -i "$(TOP_ROUTE_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    bash -c 'for phase in check repair; do [ -f $(TOP_ECO_ODB) ] && break; \
 	        env ECO_PHASE=$$phase DESIGN=dsm_top INPUT_DB=$(TOP_ROUTE_ODB) OUTPUT_DB=$(TOP_ECO_ODB) \
 	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
-	        $(OPENROAD) flow/scripts/eco.tcl || exit 1; done'
+	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
 top-final: top-eco
-	@$(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_final.log -o $(TOP_FINAL_ODB) \
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_final.log -o $(TOP_FINAL_ODB) \
 	    -o $(TOP_BUILD)/final.def -o $(TOP_BUILD)/final.v -o $(TOP_BUILD)/final.spef \
 	    -o $(TOP_BUILD)/final.gds \
 	    -i "$(TOP_ECO_ODB) $(LANE_BUILD)/final.gds flow/scripts/final.tcl flow/scripts/gds.sh \
 	    $(STAGE_SCRIPTS)" -- \
 	    bash -c 'env INPUT_DB=$(TOP_ECO_ODB) OUTPUT_DB=$(TOP_FINAL_ODB) DEF=$(TOP_BUILD)/final.def \
 	        NETLIST=$(TOP_BUILD)/final.v SPEF=$(TOP_BUILD)/final.spef \
-	        $(OPENROAD) flow/scripts/final.tcl && \
+	        $(TOP_OPENROAD) flow/scripts/final.tcl && \
 	        bash flow/scripts/gds.sh dsm_top $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
 	        "$(LANE_BUILD)/final.gds" "$(TOP_MACRO_LEFS) $(LANE_LEF)"'

@@ -5,9 +5,9 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 
 steps=(
-    "lane-layout|make --no-print-directory lane-final lane-views THREADS=$threads"
+    "lane-layout|make --no-print-directory lane-final lane-views"
     "lane-signoff|signoff run signoff/dsm_lane.toml"
-    "top-layout|make --no-print-directory top-final THREADS=$threads"
+    "top-layout|make --no-print-directory top-final"
     "top-signoff|signoff run signoff/dsm_top.toml"
     "own-checks|make -k --no-print-directory own-checks THREADS=$threads"
 )
