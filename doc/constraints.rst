@@ -212,11 +212,15 @@ clock and the data.
 Scan ports
 ----------
 
-- In func mode the chains carry nothing, but their ports keep the budget of
-  the other ports of their chain's clock, so that nothing is left untimed once
-  the chains are stitched: 450 ps on clk_core, 850 ps on clk_cfg and 900 ps
-  (half the period) on clk_tx. At the top, chain 0 and the even lane chains are
-  on clk_core, chain 1 on clk_cfg and chain 3 + 2k on clk_txK.
+- In func mode the chains carry nothing. The lane's scan ports keep the
+  budget of the other ports of their chain's clock, so that nothing is left
+  untimed once the chains are stitched: 450 ps on clk_core and 900 ps (half
+  the period) on clk_tx.
+- At the top, chain 0 and the even lane chains are on clk_core, chain 1 on
+  clk_cfg and chain 3 + 2k on clk_txK, and every scan port has 100 ps in func
+  mode. The tester holds the scan inputs static in this mode, and lane 7's
+  chain head lies over 500 um from the west pins, where a 450 ps budget left
+  -178 ps at global route (``top_route_02``).
 - In shift mode every port, scan and functional, has 1000 ps (a quarter of
   the scan_clk period) outside the block for the tester. The functional inputs
   are held by the tester during shift, and the shared budget keeps every port
@@ -270,9 +274,9 @@ Sign-off port entries
 ---------------------
 
 The sign-off check compares every port's delays, driver and load with a
-``[[timing.port]]`` entry. The locked limits cover only the top's functional
-ports in func mode, so the project's configurations add these entries after
-them:
+``[[timing.port]]`` entry, and the first entry that matches a port binds it.
+The locked limits cover only the top's functional ports in func mode, so the
+project's configurations add these entries after them:
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +291,11 @@ them:
      - func
      -
      - -0.040 to 0.660, against the pin
+   * - ``dsm_top``
+     - ``scan_*``
+     - func
+     - 0 to 0.1
+     - 0 to 0.1
    * - ``dsm_lane``, ``dsm_top``
      - ``*``
      - func
