@@ -154,12 +154,9 @@ proc check_targets {} {
       if {![dict exists $arrivals $clock]} {
         error "no register on $clock"
       }
+      # Insertion counts from the top's port, so the lane reports its part and the top judges.
       set values [spread [dict get $arrivals $clock]]
-      if {$clock eq "clk_tx"} {
-        insertion_row "$clock insertion (ps)" $clock [lindex $values 1] $values
-      } else {
-        row "$clock insertion (ps)" [format_spread $values] "lane part of 595" reported
-      }
+      row "$clock insertion (ps)" [format_spread $values] "lane part of [dict get $::insertion_targets $clock]" reported
       set skew [expr {[lindex $values 2] - [lindex $values 0]}]
       row "$clock skew (ps)" [format "%.0f" $skew] "<= $::lane_skew_limit" \
         [judge [expr {$skew <= $::lane_skew_limit}]]
