@@ -157,6 +157,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - not routed
      - not run
      - 574.128 x 231.120 = 132,692
+   * - ``lane_route_04`` / ``lane_signoff_05``, ``lane_signoff_06``
+     - dsm_lane
+     - rebuilt from the stitched lane to GDS, two whole sign-off runs: SIGNOFF PASS (``lane_signoff_06``)
+     - +10.6
+     - 0.0
+     - +4.1 func and shift FF
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 63.072 x 174.960 = 11,035
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

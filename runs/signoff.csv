@@ -2,16 +2,16 @@ name,figure,value
 dsm_lane,bench_tx_bits_per_cycle,4
 dsm_lane,bench_window_end_ns,6209.29
 dsm_lane,bench_window_start_ns,1873.16
-dsm_lane,cell_area_um2,6986.14
+dsm_lane,cell_area_um2,6990.34
 dsm_lane,core_area_um2,10525.6
 dsm_lane,die_area_um2,11035.1
-dsm_lane,excepted_endpoints,172
+dsm_lane,excepted_endpoints,150
 dsm_lane,exceptions,12
-dsm_lane,hold_slack_ns,-0.096543
+dsm_lane,hold_slack_ns,0.004086
 dsm_lane,max_delays_ns,0.941
 dsm_lane,period_ns,0.941
-dsm_lane,power_mw,13.8265
-dsm_lane,setup_slack_ns,0.00805
+dsm_lane,power_mw,13.8389
+dsm_lane,setup_slack_ns,0.010646
 dsm_lane,synth_cells,47429
-dsm_lane,timed_endpoints,21870
-dsm_lane,wire_length_um,216342
+dsm_lane,timed_endpoints,21850
+dsm_lane,wire_length_um,216622

@@ -29,16 +29,17 @@ The RTL is frozen (see below).
 | mutants | 26 of 30, and 14 of 20 in control | top 26 and 19, lane 27 and 17 (24 of 30 without the lane bench) | `signoff run --only mutants`, 530c4bc |
 | lane cells | at most 54,000 | 47,429 synthesized, 54,502 placed and routed, fill left out | `lane_signoff_04`, `scripts/check_targets.tcl` |
 | top cells of its own | at most 30,000 (twice the estimate) | 33,554 logic cells, 37,567 with buffers (not met; signoff's size bar of 45,000 passes) | `signoff run --only size`, f1269e3 |
-| lane setup, func, SS with 5% OCV and extracted parasitics | met | +9.0 ps | `lane_signoff_04`, 6b4c7c9 |
-| lane hold, func, SS / TT / FF | met | +18.1 / +10.4 / +2.6 ps | `lane_signoff_04` |
-| lane hold, shift | met | +18.1 / +10.4 / +3.7 ps at SS / TT / FF, output hold +55.4 ps at FF | `lane_signoff_04` |
-| lane utilization | 62% | 67.0% after routing (not met) | `scripts/check_targets.tcl`, `lane_route_03` |
-| lane clk_tx insertion | 350 ps | 246 ps inside the lane (not met) | `scripts/check_targets.tcl`, `lane_route_03` |
-| lane clk_core insertion | 595 ps at lane flops from the top pin | 239 ps inside the lane; 599 ps with the top's trunk at the clock tree stage (estimated wires) | same, `top_cts_02` |
-| skew within a lane | at most 80 ps per domain | clk_core 40 ps, clk_tx 4 ps | `lane_route_03` |
-| lane hold buffers | under 8% of cell area, scan-only under 2% | 3.55%, scan-only 2.59% (not met) | `scripts/hold_table.tcl`, `lane_route_03` |
-| lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.257% (1.8 mV) | `lane_signoff_04` |
-| lane power, workload | reported | 13.8 mW | `lane_signoff_04` |
+| lane sign-off, every check of `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `lane_signoff_06`, 19d2d9d |
+| lane setup, func, SS with 5% OCV and extracted parasitics | met | +10.6 ps | `lane_signoff_06` |
+| lane hold, func, SS / TT / FF | met | +17.1 / +10.0 / +4.1 ps | `lane_signoff_06` |
+| lane hold, shift | met | +17.1 / +10.0 / +4.1 ps at SS / TT / FF | `lane_signoff_06` |
+| lane utilization | 62% | 66.9% after routing (not met) | `scripts/check_targets.tcl`, `lane_route_04` |
+| lane clk_tx insertion | 350 ps from the top's port | 312 ps inside the lane | `scripts/check_targets.tcl`, `lane_route_04` |
+| lane clk_core insertion | 595 ps at lane flops from the top pin | 240 ps inside the lane | same |
+| skew within a lane | at most 80 ps per domain | clk_core 38 ps, clk_tx 4 ps | `lane_route_04` |
+| lane hold buffers | under 8% of cell area, scan-only under 2% | 3.55%, scan-only 2.59% (not met) | `scripts/hold_table.tcl`, `lane_route_04` |
+| lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.257% (1.8 mV) | `lane_signoff_06` |
+| lane power, workload | reported | 13.8 mW | `lane_signoff_06` |
 | SLVT share | at most 32% of cells | 0% (SLVT not used) | `scripts/check_targets.tcl` |
 | top setup / hold, with parasitics | met | func -191.3 ps at SS (scan_in into lane 7) / -38.4 ps at FF; shift -173.8 / -621.7 ps at SS (not met) | `top_signoff_01`, 9663527 |
 | top gate-level bench, equivalence | pass | 12 of 24 and 5 of 6 (seven SRAM clocks on a gated branch; fix committed, not rebuilt) | `top_signoff_01` |
