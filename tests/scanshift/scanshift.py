@@ -88,9 +88,12 @@ def read_shift_sdc(path):
         line = line.split('#', 1)[0].strip()
         if line.startswith('create_clock'):
             match = re.search(r'\[get_ports\s+\{?([^}\]]*)\}?\]', line)
-            if not match or '-name scan_clk' not in line:
-                raise ShiftError(f'{path}: clock other than scan_clk, or not on ports: {line}')
-            clocked.update(match.group(1).split())
+            if not match:
+                raise ShiftError(f'{path}: clock not on ports: {line}')
+            # Other clocks of the mode (the SerDes clocks) are held still, so every chain
+            # must shift on scan_clk alone.
+            if '-name scan_clk' in line:
+                clocked.update(match.group(1).split())
         elif line.startswith('set_case_analysis'):
             match = re.match(r'set_case_analysis\s+([01])\s+\[get_ports\s+\{?([^}\]]*)\}?\]', line)
             if not match:
