@@ -157,6 +157,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - not routed
      - not run
      - 574.128 x 231.120 = 132,692
+   * - ``top_route_02`` / ``top_signoff_02``
+     - dsm_top
+     - detailed route of ``top_cts_02``, GDS of the routed database before the ECO, whole sign-off run (DRC unfinished, no verdict)
+     - -7.4 func; -208.2 at the shift output ``scan_out[17]``
+     - -11.4 (3 endpoints)
+     - -91.4 shift SS, -34.4 func FF
+     - 0
+     - 0 router violations; routing and LVS pass
+     - 574.128 x 231.120 = 132,692
    * - ``lane_route_04`` / ``lane_signoff_05``, ``lane_signoff_06``
      - dsm_lane
      - rebuilt from the stitched lane to GDS, two whole sign-off runs: SIGNOFF PASS (``lane_signoff_06``)

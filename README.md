@@ -7,17 +7,16 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as two levels: `dsm_lane`, hardened
 once and placed eight times, and `dsm_top`, which holds the lanes, the 16 SRAMs,
 the AXI4-Stream ingest and the AXI4-Lite control port.
 
-![routed top](runs/img/top_route_01.png)
+![routed top](runs/img/top_route_02.png)
 
-The design is not signed off. Both levels have been taken through clock
-trees, routing and GDS (the first full pass). The lane's last whole
-`signoff run` (`lane_signoff_04`) meets setup and hold in both modes at every
-corner and passes DRC, LVS, power and IR drop; it ends in SIGNOFF FAIL on one
-output's slew, 0.2 ps over its limit, and on the recorded figures, both in
-`signoff/pending`. The top has had one whole run (`top_signoff_01`) on its
-first routed database, far from passing, and has since been rebuilt up to its
-clock tree with the designed clk_core trunk (`top_cts_02`), not yet routed.
-The RTL is frozen (see below).
+The design is not signed off. The lane is: its last whole `signoff run`
+(`lane_signoff_06`) gives SIGNOFF PASS in both modes at every corner. The
+top has been rebuilt with the designed clk_core trunk and routed
+(`top_route_02`), and a whole run on its routed database (`top_signoff_02`)
+passes equivalence, the gate-level bench, power, routing and LVS but
+misses slack by up to 208 ps, slew on the far scan ports and the SRAM clock
+nets, and IR drop by 0.04 points, all in `signoff/pending`. Its ECO stage had
+not finished when that run was made. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -41,15 +40,15 @@ The RTL is frozen (see below).
 | lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.257% (1.8 mV) | `lane_signoff_06` |
 | lane power, workload | reported | 13.8 mW | `lane_signoff_06` |
 | SLVT share | at most 32% of cells | 0% (SLVT not used) | `scripts/check_targets.tcl` |
-| top setup / hold, with parasitics | met | func -191.3 ps at SS (scan_in into lane 7) / -38.4 ps at FF; shift -173.8 / -621.7 ps at SS (not met) | `top_signoff_01`, 9663527 |
-| top gate-level bench, equivalence | pass | 12 of 24 and 5 of 6 (seven SRAM clocks on a gated branch; fix committed, not rebuilt) | `top_signoff_01` |
-| clk_core insertion at lane flops | 595 ps | 615 ps mean (573 to 671) | `scripts/check_targets.tcl`, `top_route_01` |
-| clk_core skew, top and lanes | at most 100 ps | 549 ps (not met) | same |
-| clk_cfg / clk_tx insertion | 420 / 350 ps | 561 / 212 ps (not met) | same |
-| top hold buffers | under 10% of cell area, scan-only under 2% | 11.84%, scan-only 2.19% (not met) | `scripts/hold_table.tcl`, `top_route_01` |
-| top IR drop, power | at most 1.5% | not measured (the workload fails on the final netlist) | `top_signoff_01` |
-| top DRC, LVS | no error | DRC passes (279 of 1,392 windows); LVS 6 of 7, three pins shorted to VSS (not met) | `top_signoff_01` |
-| die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 230.040 um (2.496:1); 593.1 x 236.8 um at 62% lane utilization | `top_place_03`, closing figures below |
+| top setup / hold, with parasitics | met | func -7.4 ps at SS / -34.4 ps at FF; shift output setup -208.2 ps and hold -91.4 ps at SS (not met) | `top_signoff_02`, 19d2d9d |
+| top gate-level bench, equivalence, RTL comparison | pass | pass | `top_signoff_02` |
+| clk_core insertion at lane flops | 595 ps | 567 ps mean (536 to 593) | `scripts/check_targets.tcl`, `top_route_02` |
+| clk_core skew, top and lanes | at most 100 ps | 386 ps, top registers 211 to 596 ps (not met) | same |
+| clk_cfg / clk_tx insertion | 420 / 350 ps | 540 ps (not met) / 341 ps at the lane flops | same |
+| top hold buffers | under 10% of cell area, scan-only under 2% | 12.07%, scan-only 2.11% (not met) | `scripts/hold_table.tcl`, `top_route_02` |
+| top IR drop, power | at most 1.5% | VDD 1.535%, VSS 1.501% (not met); SRAM power counted as specified, so an estimate | `top_signoff_02` |
+| top DRC, LVS | no error | LVS passes; DRC had not finished when the run was recorded (it passed on 279 of 1,392 windows in `top_signoff_01`) | `top_signoff_02` |
+| die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 231.120 um (2.484:1); 593.1 x 236.8 um at 62% lane utilization | `top_cts_02` |
 | channels between lanes | at most 10 um | 9.936 um | `top_place_03` |
 
 ## Closed and open
@@ -61,14 +60,17 @@ Closed:
 - Self-checking top bench and lane bench, coverage and mutants at both levels.
 - Scan chains stitched by location, one per clock root, traced by the floorplan check and shifted in simulation.
 - Clock trees, routing, ECO check, fill, GDS and the lane's views (LEF, Liberty at SS, TT and FF each written in its own session, netlist, SPEF, SDC) from the Makefile.
+- The lane, signed off (`lane_signoff_06`, SIGNOFF PASS).
+- The top's designed clk_core trunk to the eight lane pins, SRAM clock taps on their controllers' registers, SerDes wires and north pins clear of the straps; equivalence, gate-level bench, power, routing and LVS pass at the top (`top_signoff_02`).
 
 Open (each with its figure in `signoff/pending`):
 
-- Lane: shift-mode hold on the SI pins of the synchronizer first stages, which `stitch.tcl` ties to their own D input; `tx_rst_n` has no input buffer; utilization 66.9% against 62%; clk_tx insertion; scan-only hold buffers.
-- Top: the clock tree is the stock builder's. The top's registers spread from 192 to 741 ps and clk_cfg sits at 561 ps, so the tree stage inserted 10,248 hold buffers and the clk_core to clk_cfg paths miss setup. The designed trunk to the eight lane pins and the balancing to 595 ps are the next work, with the fixes listed at the end of `runs/top_route_01.rst` (SRAM clock tap, buffered divider tap, SerDes pin wires, north pins clear of the straps, clk_tx in the shift SDC).
-- Flat timing (`make flat-timing` on `top_signoff_01` and `lane_signoff_03`) fails: func setup -216 ps at SS and hold down to -793 ps in shift, mostly on lane-internal crossings whose exceptions the top SDC does not carry onto the lane instances.
+- Lane: utilization 66.9% against 62% (the outline for 62% is not built) and scan-only hold buffers at 2.59% against 2%.
+- Top: the ECO and a whole sign-off run on the ECO's database. On the routed database the top misses func setup by 7.4 ps, hold by up to 34.4 ps at FF, shift output setup at `scan_out[17]` by 208 ps and shift hold on its data inputs by up to 91 ps. Slew misses sit on the far lanes' scan ports and on the SRAM clock nets, which hang on long level-5 tree nets; the fix is a buffer beside each SRAM clock pin. IR drop is 1.535% against 1.5%.
+- Top clocks: clk_core skew 386 ps against 100 (top registers from 211 to 596 ps), clk_cfg 540 ps against 420, hold buffers 12.07% against 10%. The flow's two-corner timing over-pads the paths into clk_cfg (`runs/top_route_02.rst`).
+- Flat timing across both levels, last run on `top_signoff_01` and `lane_signoff_03`.
 - The top's own cell count, 33,554 logic cells against the ceiling of 30,000, before the tree's hold buffers.
-- CI takes about 43 minutes against the 20-minute aim.
+- CI takes about 40 to 75 minutes against the 20-minute aim.
 
 ## RTL freeze
 
