@@ -159,12 +159,12 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 574.128 x 231.120 = 132,692
    * - ``top_route_02`` / ``top_signoff_02``
      - dsm_top
-     - detailed route of ``top_cts_02``, GDS of the routed database before the ECO, whole sign-off run (DRC unfinished, no verdict)
+     - detailed route of ``top_cts_02``, GDS of the routed database before the ECO, whole sign-off run: SIGNOFF FAIL on stale pending rows only, then open on slack, electrical, IR and record
      - -7.4 func; -208.2 at the shift output ``scan_out[17]``
      - -11.4 (3 endpoints)
      - -91.4 shift SS, -34.4 func FF
      - 0
-     - 0 router violations; routing and LVS pass
+     - 0 (DRC, LVS and routing pass)
      - 574.128 x 231.120 = 132,692
    * - ``lane_route_04`` / ``lane_signoff_05``, ``lane_signoff_06``
      - dsm_lane

@@ -197,8 +197,18 @@ Causes left, for the next run:
 - The top's registers spread from 211 to 596 ps, against the lane flops'
   536 to 593 ps.
 
-The DRC check, the run's last long check, had not finished when this record
-was written, so the run has no verdict here.
+DRC passed on the 279 of 1,392 windows that the deck draws, and power is
+224.65 mW with each lane at its own run's 13.84 mW and the SRAMs as the
+specification counts them. The run ended
+
+::
+
+    SIGNOFF FAIL dsm_top (not signed off): 16 passed; failed: gatesim, equiv, rtl, macros, routing, power, lvs, parasitics, clocks, constrained; open: ir, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+where every check under "failed" fails only on its stale pending row. With
+those rows removed, as committed, the misses left are the four open
+checks, record among them because ``runs/signoff.csv`` has no top row until a
+run on the ECO's database is made with ``--record``.
 
 The ECO stage on this database (``make top-final``) found in its check
 ``ECO: worst setup slack -7.4 ps, worst hold slack -34.4 ps, 121 slew and 3

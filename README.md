@@ -13,7 +13,7 @@ The design is not signed off. The lane is: its last whole `signoff run`
 (`lane_signoff_06`) gives SIGNOFF PASS in both modes at every corner. The
 top has been rebuilt with the designed clk_core trunk and routed
 (`top_route_02`), and a whole run on its routed database (`top_signoff_02`)
-passes equivalence, the gate-level bench, power, routing and LVS but
+passes equivalence, the gate-level bench, power, routing, DRC and LVS but
 misses slack by up to 208 ps, slew on the far scan ports and the SRAM clock
 nets, and IR drop by 0.04 points, all in `signoff/pending`. Its ECO stage had
 not finished when that run was made. The RTL is frozen (see below).
@@ -46,8 +46,8 @@ not finished when that run was made. The RTL is frozen (see below).
 | clk_core skew, top and lanes | at most 100 ps | 386 ps, top registers 211 to 596 ps (not met) | same |
 | clk_cfg / clk_tx insertion | 420 / 350 ps | 540 ps (not met) / 341 ps at the lane flops | same |
 | top hold buffers | under 10% of cell area, scan-only under 2% | 12.07%, scan-only 2.11% (not met) | `scripts/hold_table.tcl`, `top_route_02` |
-| top IR drop, power | at most 1.5% | VDD 1.535%, VSS 1.501% (not met); SRAM power counted as specified, so an estimate | `top_signoff_02` |
-| top DRC, LVS | no error | LVS passes; DRC had not finished when the run was recorded (it passed on 279 of 1,392 windows in `top_signoff_01`) | `top_signoff_02` |
+| top IR drop, power | at most 1.5% | VDD 1.535%, VSS 1.501% (not met), 224.65 mW; SRAM power counted as specified, so an estimate | `top_signoff_02` |
+| top DRC, LVS | no error | both pass (DRC on 279 of 1,392 windows) | `top_signoff_02` |
 | die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 231.120 um (2.484:1); 593.1 x 236.8 um at 62% lane utilization | `top_cts_02` |
 | channels between lanes | at most 10 um | 9.936 um | `top_place_03` |
 
@@ -61,7 +61,7 @@ Closed:
 - Scan chains stitched by location, one per clock root, traced by the floorplan check and shifted in simulation.
 - Clock trees, routing, ECO check, fill, GDS and the lane's views (LEF, Liberty at SS, TT and FF each written in its own session, netlist, SPEF, SDC) from the Makefile.
 - The lane, signed off (`lane_signoff_06`, SIGNOFF PASS).
-- The top's designed clk_core trunk to the eight lane pins, SRAM clock taps on their controllers' registers, SerDes wires and north pins clear of the straps; equivalence, gate-level bench, power, routing and LVS pass at the top (`top_signoff_02`).
+- The top's designed clk_core trunk to the eight lane pins, SRAM clock taps on their controllers' registers, SerDes wires and north pins clear of the straps; equivalence, gate-level bench, power, routing, DRC and LVS pass at the top (`top_signoff_02`).
 
 Open (each with its figure in `signoff/pending`):
 
