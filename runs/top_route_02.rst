@@ -224,6 +224,11 @@ about 50 minutes:
 
 Its second attempt was still routing when this record was written.
 
-Own checks not run on this database: ``make flat-timing`` and the top's scan
-shift simulation were started on it and had not finished.
+The scan shift simulation (``tests/scanshift/run.sh`` on this database's
+netlist and the stitch stage's chains file) passed every chain: the top's
+chain 0 (7,813 registers, the divider registers now off it) and chain 1
+(133), and the 16 lane chains through the lane model. The four scan flops
+left off the chains are the early-tapped divider registers. ``make
+flat-timing`` was started on this run and ``lane_signoff_06`` and had not
+finished when this record was written.
 
