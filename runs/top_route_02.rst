@@ -228,7 +228,8 @@ The scan shift simulation (``tests/scanshift/run.sh`` on this database's
 netlist and the stitch stage's chains file) passed every chain: the top's
 chain 0 (7,813 registers, the divider registers now off it) and chain 1
 (133), and the 16 lane chains through the lane model. The four scan flops
-left off the chains are the early-tapped divider registers. ``make
+left off the chains are the two early-tapped divider registers and the first
+stages of the core and cfg reset synchronizers. ``make
 flat-timing`` was started on this run and ``lane_signoff_06`` and had not
 finished when this record was written.
 
