@@ -222,7 +222,16 @@ about 50 minutes:
     ECO: detailed routing stopped (DRT-1231)
     ECO: attempt 2, 29097 nets rerouted within 10 um of 226 changed cells
 
-Its second attempt was still routing when this record was written.
+Its second attempt went from 11,630 to 256 violations by the 4th iteration
+and stayed at 256 through the 64th. The stage still wrote ``8_eco.odb``,
+because ``eco.tcl`` does not judge the router's count after routing, and
+``make top-final`` wrote its GDS. The markers (``8_eco_drc.rpt``) are 98
+metal spacing, 102 end-of-line keep-out, 21 shorts, 10 cut spacing, 7
+end-of-line spacing and 18 recheck, many between VSS and the local clock
+nets of the buffer controllers' write data clock gates, for example
+``clknet_0_u_sample_buffer2/write_data_clock`` on M2. No sign-off run was
+made on that database. The ECO must fail on router markers, and reroute
+less than 29,097 nets, before it is used.
 
 The scan shift simulation (``tests/scanshift/run.sh`` on this database's
 netlist and the stitch stage's chains file) passed every chain: the top's
