@@ -93,5 +93,10 @@ flat-timing:
 	    TOP_PARASITICS=$(SIGNOFF_OUT)/dsm_top/parasitics LANE_PARASITICS=$(SIGNOFF_OUT)/dsm_lane/parasitics \
 	    OUT=$(OWN)/flat_timing.txt THREADS=2 sta -no_init -exit scripts/flat_timing.tcl
 
+# Stands in for sign-off's port_buffers item at the top on the SerDes ports (signoff/pending).
+lane-port-buffers:
+	@mkdir -p $(OWN)
+	set -o pipefail; $(PYTHON) scripts/check_lane_port_buffers.py $(SIGNOFF_OUT)/dsm_top/layout/final.v \
+	    $(SIGNOFF_OUT)/dsm_lane/layout/final.v | tee $(OWN)/lane_port_buffers.txt
 signoff:
 	bash scripts/signoff.sh

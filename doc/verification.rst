@@ -342,6 +342,40 @@ on a broken copy of the design.
   only 9 bits compared, so the check proves length and continuity more than
   it exercises each register.
 
+Own checks on the layout
+------------------------
+
+``make own-checks`` runs, besides the two simulations, four checks on the
+routed levels and on the netlists and parasitics of the last whole sign-off
+run of each level. Each fails when a tool, file or report line is missing.
+
+- ``scripts/check_targets.tcl``: insertion and skew per clock, lane
+  utilization, channels between lanes and the SLVT share.
+- ``scripts/hold_table.tcl``: hold-buffer area per level, split into
+  crossings, macro pins, scan and the rest.
+- ``scripts/flat_timing.tcl``: both netlists with each lane's parasitics by
+  ``-path``, in func and shift at SS, TT and FF, each mode and corner in a
+  session of its own. It reads the parasitics before the SDC, as sign-off
+  does, so that the port budgets count from the register nearest the mean of
+  the routed arrivals. It adds the lanes' own clk_core/clk_tx crossing bounds
+  in func mode, which the top SDC does not carry. In shift mode it times the
+  lanes' clk_tx chain ports (``scan_in`` and ``scan_out`` 3 + 2k) on
+  scan_clk with the other chain ports' budgets: the top's shift SDC counts
+  them from the clk_txK ports because the lanes' views time those chains
+  against their clk_tx pins, while across the hierarchy scan_clk clocks those
+  registers through each lane's mux, and the tester drives and strobes those
+  ports on scan_clk. With the clk_txK reference, ``top_signoff_04`` read
+  -444.0 ps of shift hold there that no tester would see.
+- ``scripts/check_lane_port_buffers.py`` (``make lane-port-buffers``) stands
+  in for sign-off's ``port_buffers`` item at the top, which reads each lane as
+  an abstract: every top port wired straight to a lane pin (the SerDes data
+  and resets, where each lane abuts its SerDes with no row between) must meet
+  inside the lane one buffer or inverter and nothing else. On
+  ``top_signoff_04`` with ``lane_signoff_07``: 83 ports, all pass. Its unit
+  test (``tests/unit/test_lane_port_buffers.py``, in CI) sees it fail on a
+  gate at an input, a second load, a gate at an output and an unreadable
+  netlist.
+
 How to run
 ----------
 

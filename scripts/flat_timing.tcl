@@ -74,17 +74,39 @@ proc time_one {mode corner} {
   read_verilog [required_file [required_env TOP_NETLIST]]
   link_design dsm_top
 
-  # The netlists are routed when parasitics come with them, so the SDC is then read as after
-  # clock tree synthesis. Without them the clocks stay ideal.
-  set routed [parasitics_given]
-  if {$routed} {
-    set ::clock_tree_built 1
-  }
-  read_sdc [required_file [file join $::project_root constraints dsm_top.$mode.sdc]]
-
   set lanes [get_cells -quiet * -filter "ref_name == dsm_lane"]
   if {[llength $lanes] != 8} {
     error "[llength $lanes] dsm_lane instances in dsm_top, not 8"
+  }
+
+  # The netlists are routed when parasitics come with them, so the SDC is then read as after
+  # clock tree synthesis, and after the parasitics, as sign-off reads it, so that the port
+  # budgets count from the register nearest the mean of the routed arrivals. Without
+  # parasitics the clocks stay ideal.
+  set routed [parasitics_given]
+  if {$routed} {
+    set ::clock_tree_built 1
+    read_spef [required_file [file join $::env(TOP_PARASITICS) $corner.spef]]
+    foreach lane $lanes {
+      read_spef -path [get_full_name $lane] [required_file [file join $::env(LANE_PARASITICS) $corner.spef]]
+    }
+  }
+  read_sdc [required_file [file join $::project_root constraints dsm_top.$mode.sdc]]
+
+  # The shift SDC counts the lanes' clk_tx chain ports from the clk_txK ports, because the
+  # lanes' views time those chains against their clk_tx pins. Flat timing sees through the
+  # lanes' clock muxes, where scan_clk clocks those registers in shift mode, and the tester
+  # drives and strobes those ports on scan_clk as it does the others. So here they take the
+  # same budgets on scan_clk as the other chain ports in the shift SDC.
+  if {$mode eq "shift"} {
+    set scan_arrival [at_mean_arrival scan_clk]
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set chain [expr {3 + 2 * $lane}]
+      set_input_delay {*}$scan_arrival -max 1000 [get_ports "scan_in\[$chain\]"]
+      set_input_delay {*}$scan_arrival -min 0 [get_ports "scan_in\[$chain\]"]
+      set_output_delay {*}$scan_arrival -max 1000 [get_ports "scan_out\[$chain\]"]
+      set_output_delay {*}$scan_arrival -min 0 [get_ports "scan_out\[$chain\]"]
+    }
   }
 
   # The lanes' own crossing exceptions (the lane's functional SDC, CROSSINGS) are not in the
@@ -97,13 +119,6 @@ proc time_one {mode corner} {
       set_false_path -hold -from [get_clocks clk_tx$lane] -to [get_clocks clk_core]
     }
   }
-  if {$routed} {
-    read_spef [required_file [file join $::env(TOP_PARASITICS) $corner.spef]]
-    foreach lane $lanes {
-      read_spef -path [get_full_name $lane] [required_file [file join $::env(LANE_PARASITICS) $corner.spef]]
-    }
-  }
-
   foreach {check side} {setup max hold min} {
     set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
     puts "RESULT $mode $corner $check [path_line $path]"

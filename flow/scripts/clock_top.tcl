@@ -4,8 +4,11 @@
 
 set trunk_cell BUFx12f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
-set core_target 595.0
-set cfg_target 420.0
+# The plan's insertion targets are nominal, as scripts/check_targets.tcl measures them. The
+# stage's arrivals are late ones, with the SDC's 5% late derate, so the targets are raised by it.
+set late_derate 1.05
+set core_target [expr {595.0 * $late_derate}]
+set cfg_target [expr {420.0 * $late_derate}]
 
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
@@ -108,15 +111,22 @@ proc delay_until {label iterm goal measure {location {}} {cell {}}} {
 
 # The lane view gives the clk_core latency inside the lane as its max_clock_tree_path, which
 # lies within a few ps of the lane registers' mean.
+# The search walks forward from the pin's group by index: a Tcl expression whose first
+# quantifier is greedy makes the later non-greedy ones greedy too, which once read clk_tx's
+# 294 ps for clk_core's 242 ps. The view's figure is nominal, and the stage's arrivals are
+# late ones, so it is returned with the SDC's 5% late derate.
 proc lane_clock_latency {} {
   set source [open $::env(LANE_VIEWS)/dsm_lane_ss.lib]
   set text [read $source]
   close $source
-  if {![regexp {pin\("clk_core"\)\s*\{.*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-          $text -> latency]} {
+  set start [string first {pin("clk_core")} $text]
+  set kind [expr {$start < 0 ? -1 : [string first {max_clock_tree_path;} $text $start]}]
+  set next_pin [expr {$start < 0 ? -1 : [string first {pin(} $text [expr {$start + 1}]]}]
+  if {$kind < 0 || ($next_pin >= 0 && $kind > $next_pin)
+      || ![regexp -start $kind {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
     utl::error FLW 62 "the lane view gives no max_clock_tree_path for clk_core"
   }
-  return $latency
+  return [expr {$latency * $::late_derate}]
 }
 
 # BEFORE THE TREE
@@ -496,4 +506,155 @@ proc delay_tx_chain_heads {} {
     delay_until [$lane getName]_tx_head $iterm 20.0 [list get_property $pin slack_min] \
       $location BUFx2_ASAP7_75t_R
   }
+}
+
+# CLOCK ARRIVALS
+# The tree's figures in both modes, printed at each step of the stage, so that the log shows
+# where the estimate moves. Arrivals are late ones at the slow corner, with the SDC's 5% derate.
+proc report_top_clocks {label} {
+  # scan_mode is held at 0 for the functional figures: once the stage frees it for repair,
+  # its data path through the clock muxes counts among the arrivals.
+  set_case_analysis 0 [get_ports scan_mode]
+  estimate_parasitics -placement
+  set top [mean_arrival [flop_clock_pins clk_core]]
+  set pins [mean_arrival [lmap inst $::lanes {get_pins [$inst getName]/clk_core}]]
+  set cfg [mean_arrival [flop_clock_pins clk_cfg]]
+  puts [format "%s: func: clk_core top registers %.0f ps, lane clk_core pins %.0f ps (lane registers %.0f ps with the view's %.0f ps), clk_cfg registers %.0f ps (late)" \
+    $label $top $pins [expr {$pins + [lane_clock_latency]}] [lane_clock_latency] $cfg]
+  set core_pins [flop_clock_pins clk_core]
+  set cfg_pins [flop_clock_pins clk_cfg]
+  set_case_analysis 1 [get_ports scan_mode]
+  create_clock -name scan_probe -period 4000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  puts [format "%s: shift: clk_core registers %.0f ps, clk_cfg registers %.0f ps, lane scan_clk pins %.0f ps" \
+    $label [mean_arrival $core_pins] [mean_arrival $cfg_pins] \
+    [mean_arrival [lmap inst $::lanes {get_pins [$inst getName]/scan_clk}]]]
+  delete_clock [get_clocks scan_probe]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# FAR CLOCK SINKS
+# The tree builder hung the sixteen clock gates of the sample buffers, spread over the whole
+# row, on four leaf nets, one of which ran 117 um to a gate's clock pin (192 ps of slew there
+# at sign-off, top_signoff_04). A sink over 80 um from its leaf buffer gets a buffer of its
+# own beside it.
+proc split_far_clock_sinks {} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 80.0]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [pin_centre $driver] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [pin_centre $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+        continue
+      }
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
+        -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_split_$count -net_name clock_split_$count \
+        -location [list [microns $x] [microns $y]]
+      puts [format "%s: %.0f um from %s, buffered beside it" $pin \
+        [microns [expr {abs($x - $dx) + abs($y - $dy)}]] [[$driver getInst] getName]]
+      incr count
+    }
+  }
+  puts "far clock sinks: $count buffers"
+}
+
+# TOP CHAIN HEADS IN SHIFT MODE
+# The shift SDC counts scan_in[0] and scan_in[1] from the scan_clk register nearest the mean
+# arrival, while their first registers sit on the clk_core and clk_cfg trees. The functional
+# SDC times those ports on their own clocks, so nothing in the flow saw a shift hold miss there
+# (-78.8 ps at the clk_cfg head in top_signoff_04). Each head is measured here with the muxes
+# held in shift mode and the port counted from the scan_clk register nearest the mean, and gets
+# delay beside its register up to 30 ps of hold slack.
+proc delay_top_chain_heads {} {
+  set flops [concat [flop_clock_pins clk_core] [flop_clock_pins clk_cfg]]
+  set heads {}
+  foreach port {scan_in[0] scan_in[1]} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend heads $port $iterm
+      }
+    }
+  }
+  set_case_analysis 1 [get_ports scan_mode]
+  create_clock -name scan_probe -period 4000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  estimate_parasitics -placement
+  set mean [mean_arrival $flops]
+  set reference ""
+  set best 1e9
+  foreach pin $flops {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival - $mean) < $best} {
+      set best [expr {abs($arrival - $mean)}]
+      set reference $pin
+    }
+  }
+  # The port delay is the reference register's arrival as a number: deleting a probe clock
+  # that a -reference_pin delay names stopped the stage (ORD-2018).
+  set reference_arrival [get_property $reference arrival_max_rise]
+  foreach {port iterm} $heads {
+    # Only the port's first load, whatever it is, counts: the head register sits behind it.
+    set_input_delay -clock scan_probe -min $reference_arrival [get_ports $port]
+    set_input_delay -clock scan_probe -max [expr {$reference_arrival + 1000}] [get_ports $port]
+    set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set measure [list get_property [get_pins $load] slack_min]
+    regsub -all {[^A-Za-z0-9]} $port _ base
+    delay_until ${base}_shift_head $iterm 30.0 $measure
+    # The port goes back on a functional clock until the SDC is read again after the tree.
+    set_input_delay -clock clk_core 0 [get_ports $port]
+  }
+  delete_clock [get_clocks scan_probe]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# PORTS TO LANE PINS
+# Every port that switches meets a buffer at the top. The west scan ports of lane 0's chains
+# run straight to its pins and get one at the port. The SerDes ports on the south edge stay
+# straight: each lane abuts its SerDes there, with no row between, and the lane buffers
+# those pins itself.
+proc buffer_lane_ports {} {
+  set block [ord::get_db_block]
+  set lane_bottom [[[lindex $::lanes 0] getBBox] yMin]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] <= $lane_bottom} {
+      continue
+    }
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    regsub -all {[^A-Za-z0-9]} [$bterm getName] _ base
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name ${base}_port_buffer -net_name ${base}_lane -location [list $x $y]
+    puts "[$bterm getName] buffered at its port"
+    incr count
+  }
+  puts "ports to lane pins: $count buffers"
 }

@@ -22,9 +22,16 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
 
 # PARASITICS
-# Clock nets are estimated on M5, whose resistance is a third of the platform's default.
+# Clock nets are estimated on M5 in the lane, whose resistance is a third of the platform's
+# default. The top's clock wires are routed up to M7, and on top_route_04's final database an
+# estimate on M7 read its registers and lane pins within 2 and 15 ps of the extracted
+# parasitics, where M5 read them 34 and 27 ps late.
 source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer M5
+if {$design eq "dsm_top"} {
+  set_wire_rc -clock -layer M7
+} else {
+  set_wire_rc -clock -layer M5
+}
 if {$design eq "dsm_lane"} {
   set_routing_layers -signal M2-M6 -clock M4-M6
 } else {
@@ -167,9 +174,14 @@ foreach {inst net} $sram_clocks {
 
 if {$design eq "dsm_top"} {
   build_top_clocks
+  report_top_clocks "after the trunks"
   buffer_sram_clocks
+  split_far_clock_sinks
   buffer_scan_ports
+  buffer_lane_ports
   delay_tx_chain_heads
+  delay_top_chain_heads
+  report_top_clocks "after the port and head buffers"
 }
 
 # CLK_TX DELAY
@@ -252,20 +264,29 @@ estimate_parasitics -placement
 
 # REPAIR
 # At the top, setup repair keeps every buffer, because removing them left scan port and
-# register bus wires of over 300 um with slews up to 811 ps after the tree.
+# register bus wires of over 300 um with slews up to 811 ps after the tree. The top repairs
+# setup with a 40 ps margin: the lanes' views read the register bus into lane 7 35 ps better
+# than flat timing across the hierarchy (+4.3 against -30.3 ps at SS on top_signoff_04), and
+# 45 of the top's 18,651 setup endpoints lay within 40 ps there.
 set setup_options {}
+set setup_margin 5
 if {$design eq "dsm_top"} {
   lappend setup_options -skip_buffer_removal
+  set setup_margin 40
 }
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -setup_margin 5 {*}$setup_options
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin {*}$setup_options
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+if {$design eq "dsm_top"} {
+  report_top_clocks "after repair"
+}
 
 # REPORTS
 set stage 6_cts

@@ -45,6 +45,19 @@ if {$::env(ECO_PHASE) eq "check"} {
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
+# MARGINS
+# The top keeps a setup margin against flat timing, which read the register bus into lane 7
+# 35 ps worse than the lanes' views (top_signoff_04), and a hold margin of 8 ps, since flat
+# timing read a lane's output into the top 2.9 ps worse than the view (+1.3 against -1.6 ps
+# at FF).
+if {$design eq "dsm_top"} {
+  set setup_margin 30
+  set hold_margin 8
+} else {
+  set setup_margin 2
+  set hold_margin 3
+}
+
 # NOTHING TO REPAIR
 # This stage reads the SDC as sign-off does, with scan_en held, so the flow-only paths from
 # scan_en do not count. A database with no setup, hold, slew or capacitance miss passes
@@ -63,7 +76,7 @@ if {$::env(ECO_PHASE) eq "check"} {
     $setup_slack $hold_slack $slews $loads]
   puts [format "ECO: least slew room %.1f%%, least capacitance room %.1f%% of the limit" \
     [expr {100 * $slew_room}] [expr {100 * $load_room}]]
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_room >= 0.1 && $load_room >= 0.1} {
+  if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_room >= 0.1 && $load_room >= 0.1} {
     puts "ECO: nothing to repair"
     file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
   }
@@ -86,8 +99,8 @@ set setup_options {}
 if {$design eq "dsm_top"} {
   lappend setup_options -skip_buffer_removal
 }
-repair_timing -setup -skip_last_gasp -setup_margin 2 {*}$setup_options
-repair_timing -hold -hold_margin 3
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin {*}$setup_options
+repair_timing -hold -hold_margin $hold_margin
 # Only cells that were merely PLACED are locked and set back, so that the fixed macros keep
 # their status.
 # New and resized cells keep one site clear on each side, because a new cell that abuts an

@@ -42,14 +42,17 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/7_conges
 estimate_parasitics -global_routing
 
 # REPAIR AT GLOBAL ROUTE
-# At the top, setup repair keeps every buffer, as at the clock tree stage.
+# At the top, setup repair keeps every buffer, and keeps the 40 ps margin, as at the clock tree
+# stage.
 set setup_options {}
+set setup_margin 3
 if {$design eq "dsm_top"} {
   lappend setup_options -skip_buffer_removal
+  set setup_margin 40
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -setup_margin 3 {*}$setup_options
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin {*}$setup_options
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt
