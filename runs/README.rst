@@ -211,6 +211,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 (DRC, LVS and routing pass)
      - 574.128 x 231.120 = 132,692
+   * - ``top_route_05`` / ``top_signoff_05``
+     - dsm_top
+     - rebuilt from the clock tree stage (afc84bd) through the ECO to GDS, whole sign-off run with ``--record``: SIGNOFF OPEN on slack and electrical
+     - +21.3 func; -11.7 shift SS (reset ports, SDC since changed)
+     - 0.0 func
+     - -3.0 func FF (1 endpoint); -33.7 shift SS (1 endpoint)
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 574.128 x 231.120 = 132,692
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

@@ -7,19 +7,20 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as two levels: `dsm_lane`, hardened
 once and placed eight times, and `dsm_top`, which holds the lanes, the 16 SRAMs,
 the AXI4-Stream ingest and the AXI4-Lite control port.
 
-![routed top](runs/img/top_route_04.png)
+![routed top](runs/img/top_route_05.png)
 
 The design is not signed off. The lane is: its last whole `signoff run`
 (`lane_signoff_07`, on a lane rebuilt from synthesis) gives SIGNOFF PASS in
-both modes at every corner. The
-top has been rebuilt from synthesis through its ECO (`top_route_04`). A whole
-run on the ECO's database (`top_signoff_04`) passes equivalence, the
-gate-level bench, power, IR drop, clocks, DRC and LVS, and meets func setup and
-hold at every corner. It misses shift hold at the clk_cfg chain head by 79
-ps, slew at one clock-gate pin, and the port-buffer rule on the 75 ports that
-go straight to a lane pin; shift output setup at `scan_out[17]`, 361 ps short
-there, is met with the shift SDC's clk_txK clocks at scan_clk's period in a
-partial run on the same database. Every miss is in `signoff/pending`. The RTL is frozen (see below).
+both modes at every corner. The top was rebuilt from its clock tree stage
+through its ECO (`top_route_05`), and its whole run (`top_signoff_05`) ends
+SIGNOFF OPEN: 27 checks pass, among them equivalence, the gate-level bench,
+power, IR drop, clocks, DRC and LVS, and func setup is met (+21.3 ps at SS).
+Open are func hold -3.0 ps at one SRAM input at FF, shift hold -33.7 ps at
+the clk_cfg chain head, shift setup -11.7 ps at the two reset ports, and
+`port_buffers` on the 72 SerDes ports, a `tool:` row: sign-off reads the lane
+as an abstract and cannot see the lane's own buffer at each of those pins, so
+`scripts/check_lane_port_buffers.py` (`make lane-port-buffers`) stands in and
+passes. Every miss is in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -43,14 +44,14 @@ partial run on the same database. Every miss is in `signoff/pending`. The RTL is
 | lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.257% (1.8 mV) | `lane_signoff_07` |
 | lane power, workload | reported | 13.8 mW | `lane_signoff_07` |
 | SLVT share | at most 32% of cells | 0% (SLVT not used) | `scripts/check_targets.tcl` |
-| top setup / hold, with parasitics | met | func setup +4.3 ps at SS, func hold +19.6 / +11.6 / +1.3 ps at SS / TT / FF; shift hold -78.8 ps at SS (1 endpoint, not met); shift output setup at `scan_out[17]` -360.6 ps, met after the shift SDC change (partial run) | `top_signoff_04`, f7b3c12; 3fcac41 |
-| top gate-level bench, equivalence, RTL comparison | pass | pass | `top_signoff_04` |
-| clk_core insertion at lane flops | 595 ps | 514 ps mean (483 to 535) (not met) | `scripts/check_targets.tcl`, `top_route_04` |
-| clk_core skew, top and lanes | at most 100 ps | 98 ps, top registers 494 to 581 ps, the divider and its stop flop set apart | same |
-| clk_cfg / clk_tx insertion | 420 / 350 ps | 572 ps (not met) / 341 ps at the lane flops | same |
-| top hold buffers | under 10% of cell area, scan-only under 2% | 7.72%, scan-only 1.52% | `scripts/hold_table.tcl`, `top_route_04` |
-| top IR drop, power | at most 1.5% | VDD 1.488%, VSS 1.500%, 224.48 mW; SRAM power counted as specified, so an estimate | `top_signoff_04` |
-| top DRC, LVS | no error | both pass (DRC on 279 of 1,392 windows) | `top_signoff_04` |
+| top setup / hold, with parasitics | met | func setup +21.3 ps at SS, func hold +16.9 / +10.8 / -3.0 ps at SS / TT / FF (not met, 1 endpoint); shift setup -11.7 ps at the reset ports, shift hold -33.7 / -19.5 / -7.3 ps (1 endpoint) (not met) | `top_signoff_05`, afc84bd |
+| top gate-level bench, equivalence, RTL comparison | pass | pass | `top_signoff_05` |
+| clk_core insertion at lane flops | 595 ps | 598 ps mean (568 to 620) | `scripts/check_targets.tcl`, `top_route_05` |
+| clk_core skew, top and lanes | at most 100 ps | 93 ps, top registers 539 to 632 ps, the divider and its stop flop set apart | same |
+| clk_cfg / clk_tx insertion | 420 / 350 ps | 555 ps (not met) / 341 ps at the lane flops | same |
+| top hold buffers | under 10% of cell area, scan-only under 2% | 6.92%, scan-only 1.60% | `scripts/hold_table.tcl`, `top_route_05` |
+| top IR drop, power | at most 1.5% | VDD 1.488%, VSS 1.4997%, 224.53 mW; SRAM power counted as specified, so an estimate | `top_signoff_05` |
+| top DRC, LVS | no error | both pass (DRC on 279 of 1,392 windows) | `top_signoff_05` |
 | die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 231.120 um (2.484:1); 593.1 x 236.8 um at 62% lane utilization | `top_cts_02` |
 | channels between lanes | at most 10 um | 9.936 um | `top_place_03` |
 
@@ -70,11 +71,11 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - Lane: utilization 66.9% against 62% (the outline for 62% is not built) and scan-only hold buffers at 2.59% against 2%.
-- Top (`top_signoff_04`): shift hold at the clk_cfg chain head (-78.8 ps), slew at one clock-gate pin (192.4 ps), and 75 ports that meet a lane pin without a buffer. IR drop is met by a narrow margin (1.500% on VSS).
-- Top clocks: clk_core at the lane flops 514 ps against 595, clk_cfg 572 ps against 420. The flow times clk_cfg with the slow corner's divider path at both corners when both are loaded, so its hold repair stops at every stage (`runs/top_route_03.rst`).
-- Flat timing across both levels (`top_signoff_04` with `lane_signoff_07`): func setup -30.3 ps on the register bus into lane 7, func hold -1.6 ps at FF into `u_release_buffer3`, and shift hold at the clk_tx chain heads, which the shift SDC counts from the clk_txK port edge as the lanes' views need.
+- Top (`top_signoff_05`): func hold -3.0 ps at one SRAM input at FF, shift hold -33.7 ps at the clk_cfg chain head, shift setup -11.7 ps at the reset ports, and `port_buffers` on the SerDes ports (a `tool:` row with its own check). IR drop is met by a narrow margin (1.4997% on VSS).
+- Top clocks: clk_cfg 555 ps against 420. The flow times clk_cfg with the slow corner's divider path at both corners when both are loaded, so its hold repair stops at every stage (RSZ-0064).
+- Flat timing across both levels (`top_signoff_05` with `lane_signoff_07`): func setup -7.2 ps on the register bus into lane 7, func hold -3.0 ps at FF, and shift hold -71.5 ps at SS on the lanes' gearbox crossings, where the top's scan_clk trunk reaches the lanes about 56 ps after the clk_core trunk (`runs/top_route_05.rst`).
 - The top's own cell count, 33,554 logic cells against the ceiling of 30,000, before the tree's hold buffers.
-- CI took 24 minutes on a clean clone, under the flows' load, against the 20-minute aim.
+- CI took 23 to 28 minutes on a clean clone, under the flows' load, against the 20-minute aim.
 
 ## RTL freeze
 
@@ -111,8 +112,9 @@ then on the top, and then the project's own checks (`make own-checks`): the
 four-state reset simulation (`tests/fourstate`), the scan shift simulation of
 every chain (`tests/scanshift`), the insertion, skew, utilization, channel
 and SLVT targets (`scripts/check_targets.tcl`), the hold-buffer table
-(`scripts/hold_table.tcl`) and flat timing across both levels
-(`scripts/flat_timing.tcl`). It takes several hours. Each flow stage redoes
+(`scripts/hold_table.tcl`), flat timing across both levels
+(`scripts/flat_timing.tcl`) and the lane buffers behind the SerDes ports
+(`scripts/check_lane_port_buffers.py`). It takes several hours. Each flow stage redoes
 itself when the content of its inputs, the thread count included, changes.
 Every flow stage runs on 8 threads (`LANE_THREADS` and
 `TOP_THREADS` in `flow/flow.mk`), because placement, repair and routing
