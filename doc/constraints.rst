@@ -120,7 +120,23 @@ a 450 ps budget turned the enable into the lane's worst flow path (-34 ps at
 the tree stage) while it only changes between shift and capture. At the top
 the tree stage also frees ``scan_mode``, held in both modes, for its repair,
 because its net crosses the whole die. The ECO stage reads the SDC as
-sign-off does.
+sign-off does, after the extracted parasitics, so that each port budget counts
+from the register that sign-off picks as nearest the clock's mean arrival. At
+the top three hold rounds follow it, each with one mode and one corner loaded
+as sign-off times them (``flow/flow.mk``, ``top-hold-func``, ``top-hold-shift``
+and ``top-hold-shift-fast``): the func SDC at the fast corner, where a session
+with both corners gives the divided clk_cfg the slow corner's latency up to
+its divider; the shift SDC at the slow corner, where the clk_cfg chain head
+misses most, since its hold rests on the difference between two tree
+latencies; and the shift SDC at the fast corner, where the clk_core chain head
+was left 1.6 ps short after the slow-corner round (``top_signoff_06``).
+
+In shift mode the reset ports ``core_rst_n`` and ``cfg_rst_n`` take their input
+delay from the scan_clk edge at the port, as the SerDes resets take theirs from
+the clk_tx port, with no reference register: the 941 ps ``set_max_delay
+-ignore_clock_latency`` that times them ignores the capture clock's latency, so
+a reference register's tree latency on the launch side would count against
+the budget alone.
 
 Margins and electrical limits
 -----------------------------
