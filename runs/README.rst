@@ -220,6 +220,33 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 (DRC, LVS and routing pass)
      - 574.128 x 231.120 = 132,692
+   * - ``top_route_06`` / ``top_signoff_06``
+     - dsm_top
+     - rebuilt from the clock tree stage through the ECO and two hold rounds (func at FF, shift at SS) to GDS, whole sign-off run with ``--record``: SIGNOFF FAIL on one clock pin's slew at TT (60.007 ps against 60), open on slack and electrical
+     - +46.3 func; +872.7 shift
+     - 0.0
+     - +2.8 func FF; -1.6 shift FF (1 endpoint, the clk_core chain head)
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 574.128 x 231.120 = 132,692
+   * - ``top_route_06`` / ``top_signoff_07``, ``top_signoff_08``
+     - dsm_top
+     - a third hold round (shift at FF) to GDS, whole sign-off runs with ``--record``: 07 SIGNOFF FAIL on the clock slew and on a pending row under which nothing failed; 08, with the pending list brought up to date, SIGNOFF OPEN, 27 passed, open on clocks and electrical (both pending)
+     - +46.4 func; +872.7 shift
+     - 0.0
+     - +2.6 func and shift FF
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 574.128 x 231.120 = 132,692
+   * - ``lane_route_06`` (trial)
+     - dsm_lane
+     - outline sized for 62% after a growth of 1.098, through detailed routing; the ECO's router stopped on DRT-1231 in both tries, trial stopped
+     - -16.7 at global route
+     - 
+     - -3.6 at global route
+     - 0
+     - 0 after detailed routing
+     - 65.664 x 183.060 = 12,020 (die of eight 594.864 x 238.140 = 141,661)
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.
