@@ -1,5 +1,5 @@
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-stitch lane-cts lane-route lane-eco lane-final lane-views
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-stitch top-cts top-route top-eco top-hold-func top-hold-shift top-hold-shift-fast top-final
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-stitch top-cts top-route top-eco top-hold-func top-hold-shift top-hold-shift-fast top-clock-slew top-final
 
 # THREAD COUNTS
 # Placement, repair and routing repeat exactly only at one thread count, so each level pins
@@ -242,7 +242,33 @@ top-eco: top-route
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
-# Hold rounds after the main ECO, one mode and one corner a session, as sign-off times them.
+# Clock-pin slew round, right after the ECO: sign-off judges clock-pin slew at the typical
+# corner (60 ps for this kit), which no earlier stage loads, and top_signoff_08 read one far
+# sink 7 fs over. The round upsizes the driver of each clock net with a register or SRAM clock
+# pin within 5% of the limit at the typical corner and reroutes only that driver's nets. It is
+# a no-op when no pin is within the margin. It comes before the hold rounds, because an
+# upsized leaf driver moves its sinks' clock edge: run after them (top_signoff_09), it took
+# 11.5 ps from a path out of one of its sinks at FF, whose hold then missed by 0.15 ps.
+TOP_CLOCK_SLEW_ODB := $(TOP_BUILD)/8_0_clock_slew.odb
+TOP_CLOCK_SLEW_LIMIT := 60
+TOP_CLOCK_SLEW_MARGIN := 5
+
+top-clock-slew: top-eco
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_0_clock_slew.log \
+	    -o $(TOP_CLOCK_SLEW_ODB) \
+	    -i "$(TOP_ECO_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
+	    $(STAGE_SCRIPTS)" -- \
+	    bash -c 'for phase in check repair; do [ -f $(TOP_CLOCK_SLEW_ODB) ] && break; \
+	        env ECO_PHASE=$$phase ECO_STAGE=8_0_clock_slew ECO_PADDING=2 ECO_RADII=0 ECO_CORNERS=typical \
+	        ECO_REPAIR=clock_slew ECO_CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_LIMIT) \
+	        ECO_CLOCK_SLEW_MARGIN=$(TOP_CLOCK_SLEW_MARGIN) \
+	        DESIGN=dsm_top INPUT_DB=$(TOP_ECO_ODB) OUTPUT_DB=$(TOP_CLOCK_SLEW_ODB) \
+	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
+	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
+	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
+
+# Hold rounds after the main ECO and the clock-pin slew round, one mode and one corner a session,
+# as sign-off times them.
 # The func round loads the fast corner: the two-corner session gives the divided clk_cfg the
 # slow corner's latency up to its divider, and passed the fast corner's func hold miss that
 # sign-off read (-3.0 ps at u_sample_buffer4's SRAM write data in top_signoff_05). The shift
@@ -258,15 +284,15 @@ TOP_HOLD_FUNC_MARGIN := 5
 TOP_HOLD_SHIFT_MARGIN := 10
 TOP_HOLD_SHIFT_FAST_MARGIN := 5
 
-top-hold-func: top-eco
+top-hold-func: top-clock-slew
 	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_1_hold_func.log \
 	    -o $(TOP_HOLD_FUNC_ODB) \
-	    -i "$(TOP_ECO_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
+	    -i "$(TOP_CLOCK_SLEW_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    bash -c 'for phase in check repair; do [ -f $(TOP_HOLD_FUNC_ODB) ] && break; \
 	        env ECO_PHASE=$$phase ECO_STAGE=8_1_hold_func ECO_PADDING=2 ECO_RADII=0 ECO_CORNERS=fast ECO_REPAIR=hold \
 	        ECO_HOLD_MARGIN=$(TOP_HOLD_FUNC_MARGIN) \
-	        DESIGN=dsm_top INPUT_DB=$(TOP_ECO_ODB) OUTPUT_DB=$(TOP_HOLD_FUNC_ODB) \
+	        DESIGN=dsm_top INPUT_DB=$(TOP_CLOCK_SLEW_ODB) OUTPUT_DB=$(TOP_HOLD_FUNC_ODB) \
 	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'

@@ -11,16 +11,16 @@ file mkdir $reports
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
 set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "slow fast"}]
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "all"}]
-if {$repair ni {all hold}} {
-  utl::error FLW 71 "ECO_REPAIR is all or hold, not $repair"
+if {$repair ni {all hold clock_slew}} {
+  utl::error FLW 71 "ECO_REPAIR is all, hold or clock_slew, not $repair"
 }
 set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
 set radii [expr {[info exists ::env(ECO_RADII)] ? $::env(ECO_RADII) : {3 6}}]
 
 # LIBRARIES
 define_corners {*}$corners
-set corner_libs [dict create slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES]
-set lane_views [dict create slow dsm_lane_ss.lib fast dsm_lane_ff.lib]
+set corner_libs [dict create slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES]
+set lane_views [dict create slow dsm_lane_ss.lib typical dsm_lane_tt.lib fast dsm_lane_ff.lib]
 foreach corner $corners {
   foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(MACRO_LIBS)] {
     read_liberty -corner $corner $lib
@@ -80,6 +80,41 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
+# CLOCK-PIN SLEW
+# Sign-off judges the slew at every register and SRAM clock pin at the typical corner against
+# 60 ps for this kit; the clock tree stage sizes its buffers at the slow corner with estimated
+# wires, and the top's first full pass left one far sink 7 fs over (top_signoff_08). The
+# clock_slew round loads the typical corner and counts the clock pins within ECO_CLOCK_SLEW_MARGIN
+# percent of ECO_CLOCK_SLEW_LIMIT (ps). A partition's clock pin is left out: its slew is an input
+# of the partition's own timing view, and sign-off does not judge it as a clock pin.
+proc clock_sinks_over {threshold} {
+  set over {}
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $threshold} {
+      lappend over [list $pin $slew]
+    }
+  }
+  return $over
+}
+if {$repair eq "clock_slew"} {
+  foreach variable {ECO_CLOCK_SLEW_LIMIT ECO_CLOCK_SLEW_MARGIN} {
+    if {![info exists ::env($variable)]} {
+      utl::error FLW 72 "the clock_slew round needs $variable"
+    }
+  }
+  set slew_threshold [expr {$::env(ECO_CLOCK_SLEW_LIMIT) * (1 - $::env(ECO_CLOCK_SLEW_MARGIN) / 100.0)}]
+  set slew_over [clock_sinks_over $slew_threshold]
+  foreach item $slew_over {
+    lassign $item pin slew
+    puts [format "ECO: clock pin %s slew %.3f ps (threshold %.1f ps)" [get_full_name $pin] $slew $slew_threshold]
+  }
+}
+
 # NOTHING TO REPAIR
 # This stage reads the SDC as sign-off does, with scan_en held, so the flow-only paths from
 # scan_en do not count. A database with no setup, hold, slew or capacitance miss passes
@@ -98,7 +133,10 @@ if {$::env(ECO_PHASE) eq "check"} {
     $setup_slack $hold_slack $slews $loads]
   puts [format "ECO: least slew room %.1f%%, least capacitance room %.1f%% of the limit" \
     [expr {100 * $slew_room}] [expr {100 * $load_room}]]
-  if {$repair eq "hold" && $hold_slack >= $hold_margin} {
+  if {$repair eq "clock_slew" && [llength $slew_over] == 0} {
+    puts "ECO: nothing to repair (clock-pin slew)"
+    file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  } elseif {$repair eq "hold" && $hold_slack >= $hold_margin} {
     puts "ECO: nothing to repair (hold only)"
     file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
   } elseif {$repair eq "all" && $setup_slack >= $setup_margin && $hold_slack >= $hold_margin
@@ -128,7 +166,31 @@ if {$repair eq "all"} {
   }
   repair_timing -setup -skip_last_gasp -setup_margin $setup_margin {*}$setup_options
 }
-repair_timing -hold -hold_margin $hold_margin
+if {$repair eq "clock_slew"} {
+  # The driver of each clock net with a pin over the threshold takes the next larger clock
+  # buffer. A driver that is not a buffer, or already the largest, stops the round.
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set drivers [dict create]
+  foreach item $slew_over {
+    set net [get_nets -of_objects [lindex $item 0]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [$driver instance]] [$driver instance]
+    }
+  }
+  dict for {name sta_inst} $drivers {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      utl::error FLW 73 "clock driver $name ($master) has no larger buffer in the list"
+    }
+    set bigger [lindex $sizes [expr {$index + 1}]]
+    puts "ECO: clock driver $name $master -> $bigger"
+    replace_cell $sta_inst $bigger
+  }
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 # Only cells that were merely PLACED are locked and set back, so that the fixed macros keep
 # their status.
 # New and resized cells keep sites clear on each side (ECO_PADDING, one by default), because a
