@@ -122,7 +122,9 @@ the tree stage also frees ``scan_mode``, held in both modes, for its repair,
 because its net crosses the whole die. The ECO stage reads the SDC as
 sign-off does, after the extracted parasitics, so that each port budget counts
 from the register that sign-off picks as nearest the clock's mean arrival. At
-the top three hold rounds follow it, each with one mode and one corner loaded
+the top a clock-pin slew round follows it (``top-clock-slew``), with the func
+SDC at the typical corner, where sign-off judges clock-pin slew, and then
+three hold rounds, each with one mode and one corner loaded
 as sign-off times them (``flow/flow.mk``, ``top-hold-func``, ``top-hold-shift``
 and ``top-hold-shift-fast``): the func SDC at the fast corner, where a session
 with both corners gives the divided clk_cfg the slow corner's latency up to

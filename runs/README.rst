@@ -247,6 +247,33 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 after detailed routing
      - 65.664 x 183.060 = 12,020 (die of eight 594.864 x 238.140 = 141,661)
+   * - ``top_route_07`` / ``top_signoff_09``
+     - dsm_top
+     - from ``top_route_06``'s hold rounds, a clock-pin slew round at TT (one leaf driver upsized) to GDS, whole sign-off run with ``--record``: SIGNOFF FAIL on hold at FF, -0.15 ps from a sink of the upsized leaf; clock slew met
+     - +46.4 func; +872.7 shift
+     - 0.0
+     - -0.2 func and shift FF (1 endpoint)
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 574.128 x 231.120 = 132,692
+   * - ``top_route_07`` / ``top_signoff_10``
+     - dsm_top
+     - from ``top_route_06``'s ECO, the clock-pin slew round, then the three hold rounds, to GDS, whole sign-off run with ``--record``: SIGNOFF OPEN, 28 passed, open only on ``port_buffers`` (a ``tool:`` row)
+     - +46.4 func; +872.7 shift
+     - 0.0
+     - +2.8 func and shift FF
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 574.128 x 231.120 = 132,692
+   * - ``lane_route_07`` / ``lane_signoff_62_01`` (branch ``lane-62``)
+     - dsm_lane
+     - ``lane_route_06`` with its ECO rerouting the whole lane from a fresh global route, to GDS and views, whole sign-off run without ``--record``: SIGNOFF FAIL on ``record`` alone (the wider lane's areas against the recorded ones); utilization 61.2%
+     - +4.5 func
+     - 0.0
+     - +0.8 func and shift FF
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 65.664 x 183.060 = 12,020 (die of eight 594.864 x 239.220 = 142,303)
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

@@ -1,0 +1,124 @@
+lane_route_07: the lane sized for 62% after growth, routed again by its ECO, signed off
+======================================================================================
+
+Branch ``lane-62`` (not on the main line), build folder of its own, 8 threads.
+The lane's stages up to detailed routing are those of ``lane_route_06`` (same
+placement, tree and route); the ECO, the final stage and the views ran again
+with the ECO script of the branch (commit 2b18f85, merged with the main line's
+d496deb as c906c92).
+
+What changed
+------------
+
+- The lane's ECO routes the whole lane again from a fresh global route, with
+  the route stage's layer adjustments (``ECO_RADII=all`` in ``eco.tcl``),
+  after its repair. On ``lane_route_06`` the router had stopped on DRT-1231 at
+  ``u_submod[2]/g_entry[1].held[47]`` D in its third pass both with the
+  changed cells' 205 nets and their neighbours' rerouted, and, in a rerun of
+  this session, with the changed cells' own 37 nets alone. That flop was not
+  changed and no changed cell is within 3 um of it; the route stage had
+  reached the same pin from the same placement with no wires around it.
+- With a radius of 0 the ECO reroutes only the changed cells' own nets, and
+  with a radius in microns it reroutes a clock net only where a changed cell
+  is on it (the top's hold rounds keep the main line's setting until the top
+  is rebuilt on this lane).
+- The stage digest counts ``LANE_GROWTH``, which the lane floorplan reads.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - ECO
+     - 2,790
+     - check: setup +7.3 ps, hold -3.2 ps, slew room 5.2% (both corners); repair: 2 slew buffers, 17 hold buffers; fresh global route 0 overflow (``Total 1459244 377194 25.85% 0 / 0 / 0``), detailed route of 52,326 nets 11,875 / 1,585 / 1,072 / 27 / 1 / 1 / 0 violations in 7 passes (2,385 s)
+   * - final and GDS
+     - 29
+     -
+   * - views (LEF, Liberty at SS, TT and FF each in its own session)
+     - 99
+     -
+
+Sign-off
+--------
+
+``signoff run signoff/dsm_lane.toml --out`` a folder of its own, without
+``--record`` (run ``lane_signoff_62_01``):
+
+::
+
+    FAIL  record       16 of 18 items passed, 0 s
+            fail core_area_um2: 11488, recorded as 10526 (within 211)
+            fail die_area_um2: 12020, recorded as 11035 (within 221)
+    SIGNOFF FAIL dsm_lane (not signed off): 26 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every other check passes; ``record`` fails only because the wider lane's areas
+differ from those that ``runs/signoff.csv`` holds for ``lane_signoff_07``,
+which a run with ``--record`` rewrites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``lane_signoff_62_01``
+     - ``lane_signoff_07`` (main line)
+   * - setup, func, SS / TT / FF (ps)
+     - +4.5 / +272.9 / +337.0
+     - +10.6 at SS
+   * - hold, func and shift, SS / TT / FF (ps)
+     - +19.0 / +9.0 / +0.8
+     - +17.2 / +10.0 / +4.1
+   * - clock slew at TT
+     - 46.4 ps (at most 60)
+     - met
+   * - IR drop, worst rail
+     - 0.280% (1.96 mV)
+     - 0.257%
+   * - power, workload at TT
+     - 13.85 mW
+     - 13.8 mW
+   * - cell area, die area (um2)
+     - 6,969.5 (sign-off's count), 12,020 (65.664 x 183.060 um)
+     - 11,035
+   * - DRC, LVS, routing, equivalence, gate-level bench, mutants, coverage
+     - pass
+     - pass
+
+Worst setup path at SS: ``u_submod[3]/u[13]`` to
+``u_submod[3]/u_overload/g_state[0].value[17]`` D (+4.5 ps). Worst hold at FF:
+``u_submod[1]/u_overload/g_state[1].saved[5]`` to
+``g_state[0].value[8]`` SI (+0.8 ps), in both modes.
+
+Own checks
+----------
+
+``make targets-lane`` on the final database:
+
+::
+
+    clk_core insertion (ps)                  221 / 250 / 275                lane part of 595   reported
+    clk_core skew (ps)                       54                             <= 80              PASS
+    clk_tx insertion (ps)                    345 / 346 / 348                lane part of 350   reported
+    clk_tx skew (ps)                         3                              <= 80              PASS
+    utilization                              61.2%                          <= 63%             PASS
+    SLVT cells                               0 of 54562, 0.0%               <= 32%             PASS
+    TARGETS PASS
+
+``make hold-lane``: 3,629 hold buffers, 264.6 um2, 3.76% of the lane's
+7,028.1 um2 of cells; on scan inputs 2,553 buffers, 186.1 um2, 2.65% against
+under 2% (``HOLD_BUFFERS FAIL``, as on the main line's lane, 2.59%); clock
+crossings and macro inputs none, other paths 1,076 buffers, 78.4 um2 (1.12%).
+
+``make scanshift-lane``: ``SCANSHIFT PASS``.
+
+Die outline at 62%
+------------------
+
+The top floorplan stage on this lane gives a die of 594.864 x 239.220 um
+(142,303 um2, aspect 2.487), with the lane at 65.664 x 183.060 um (12,020 um2)
+and channels of 9.936 um. The top rebuilt on this lane is recorded in the run
+table when it has been through sign-off.

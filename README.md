@@ -7,20 +7,22 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as two levels: `dsm_lane`, hardened
 once and placed eight times, and `dsm_top`, which holds the lanes, the 16 SRAMs,
 the AXI4-Stream ingest and the AXI4-Lite control port.
 
-![routed top](runs/img/top_route_06.png)
+![routed top](runs/img/top_route_07.png)
 
 The design is not signed off. The lane is: its last whole `signoff run`
 (`lane_signoff_07`, on a lane rebuilt from synthesis) gives SIGNOFF PASS in
-both modes at every corner. The top was rebuilt from its clock tree stage
-through its ECO and three hold rounds (`top_route_06`), and its whole run
-(`top_signoff_08`) ends SIGNOFF OPEN with 27 checks passed: timing is met in both modes at
-every corner (func setup +46.4 ps at SS, hold +2.6 ps at FF in func and
-in shift), and equivalence, the gate-level bench, power, IR
-drop, DRC and LVS pass. Open are one clock pin whose slew at TT is 60.007 ps
-against 60, and `port_buffers` on the 72 SerDes ports, a `tool:` row:
-sign-off reads the lane as an abstract and cannot see the lane's own buffer
-at each of those pins, so `scripts/check_lane_port_buffers.py`
-(`make lane-port-buffers`) stands in and passes. Every miss is in
+both modes at every corner. The top's route and ECO are followed by a
+clock-pin slew round at the typical corner and three hold rounds
+(`top_route_07`), and its whole run (`top_signoff_10`) ends SIGNOFF OPEN with
+28 checks passed: timing is met in both modes at every corner (func setup
++46.4 ps at SS, hold +2.8 ps at FF in func and in shift), clock-pin slew at
+TT is 53.2 ps at most, and equivalence, the gate-level bench, power, IR drop,
+DRC and LVS pass. Open is only `port_buffers` on the 72 SerDes ports, a
+`tool:` row: sign-off reads the lane as an abstract and cannot see the lane's
+own buffer at each of those pins, so `scripts/check_lane_port_buffers.py`
+(`make lane-port-buffers`) stands in and passes. Own targets still missed
+(lane utilization, lane scan-only hold buffers, clk_cfg insertion, top cell
+count, flat timing in shift) are listed below. Every miss is in
 `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
@@ -37,7 +39,7 @@ at each of those pins, so `scripts/check_lane_port_buffers.py`
 | lane setup, func, SS with 5% OCV and extracted parasitics | met | +10.6 ps | `lane_signoff_07` |
 | lane hold, func, SS / TT / FF | met | +17.2 / +10.0 / +4.1 ps | `lane_signoff_07` |
 | lane hold, shift | met | +17.2 / +10.0 / +4.1 ps at SS / TT / FF | `lane_signoff_07` |
-| lane utilization | 62% | 66.9% after routing (not met); a trial lane sized for 62% after growth stood at 61.2% at global route and stopped at its ECO (`runs/lane_route_06.rst`) | `scripts/check_targets.tcl`, `lane_route_05` |
+| lane utilization | 62% | 66.9% after routing (not met); on branch `lane-62`, a lane sized for 62% after growth routes, passes every check of its sign-off run but `record`, and stands at 61.2% (`runs/lane_route_07.rst`); the top is not yet rebuilt on it | `scripts/check_targets.tcl`, `lane_route_05`; `lane_route_07` |
 | lane clk_tx insertion | 350 ps from the top's port | 312 ps inside the lane | `scripts/check_targets.tcl`, `lane_route_05` |
 | lane clk_core insertion | 595 ps at lane flops from the top pin | 240 ps inside the lane | same |
 | skew within a lane | at most 80 ps per domain | clk_core 38 ps, clk_tx 4 ps | `lane_route_05` |
@@ -45,16 +47,16 @@ at each of those pins, so `scripts/check_lane_port_buffers.py`
 | lane static IR drop | at most 0.5% (the lane's share of 2%) | 0.257% (1.8 mV) | `lane_signoff_07` |
 | lane power, workload | reported | 13.8 mW | `lane_signoff_07` |
 | SLVT share | at most 32% of cells | 0% (SLVT not used) | `scripts/check_targets.tcl` |
-| top setup / hold, with parasitics | met | func setup +46.4 ps at SS, func hold +14.0 / +10.3 / +2.6 ps at SS / TT / FF; shift setup +872.7 ps, shift hold +14.0 / +10.3 / +2.6 ps | `top_signoff_08`, 6d98584 |
-| top clock slew | at most 60 ps at TT (sign-off) | 60.007 ps at one register clock pin (not met) | `top_signoff_08` |
-| top gate-level bench, equivalence, RTL comparison | pass | pass | `top_signoff_08` |
-| clk_core insertion at lane flops | 595 ps | 603 ps mean (573 to 623) | `scripts/check_targets.tcl`, `top_route_06` before its shift round at FF |
-| clk_core skew, top and lanes | at most 100 ps | 92 ps, top registers 538 to 630 ps, the divider and its stop flop set apart | same |
+| top setup / hold, with parasitics | met | func setup +46.4 ps at SS, func hold +14.2 / +10.5 / +2.8 ps at SS / TT / FF; shift setup +872.7 ps, shift hold +14.2 / +10.5 / +2.8 ps | `top_signoff_10`, d496deb |
+| top clock slew | at most 60 ps at TT (sign-off) | 53.191 ps, 0 of 7,950 clock pins over | `top_signoff_10` |
+| top gate-level bench, equivalence, RTL comparison | pass | pass | `top_signoff_10` |
+| clk_core insertion at lane flops | 595 ps | 603 ps mean (573 to 623) | `scripts/check_targets.tcl`, `top_route_07` |
+| clk_core skew, top and lanes | at most 100 ps | 87 ps, top registers 539 to 626 ps, the divider and its stop flop set apart | same |
 | clk_cfg / clk_tx insertion | 420 / 350 ps | 559 ps (not met) / 341 ps at the lane flops | same |
-| top hold buffers | under 10% of cell area, scan-only under 2% | 6.91%, scan-only 1.62% | `scripts/hold_table.tcl`, same |
-| top IR drop, power | at most 1.5% | 1.49986% on the worst rail (10.50 mV), 224.52 mW; SRAM power counted as specified, so an estimate | `top_signoff_08` |
-| top DRC, LVS | no error | both pass | `top_signoff_08` |
-| die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 231.120 um (2.484:1); 593.1 x 236.8 um at 62% lane utilization | `top_cts_02` |
+| top hold buffers | under 10% of cell area, scan-only under 2% | 6.92%, scan-only 1.62% | `scripts/hold_table.tcl`, same |
+| top IR drop, power | at most 1.5% | 1.4999% on the worst rail (10.5 mV), 224.52 mW; SRAM power counted as specified, so an estimate | `top_signoff_10` |
+| top DRC, LVS | no error | both pass | `top_signoff_10` |
+| die outline | about 2.5:1, lanes in a row on the south edge | 574.128 x 231.120 um (2.484:1); 594.864 x 239.220 um (142,303 um2, 2.487:1) with the 62% lane of `lane_route_07` | `top_cts_02`; the top floorplan stage on branch `lane-62` |
 | channels between lanes | at most 10 um | 9.936 um | `top_place_03` |
 
 ## Closed and open
@@ -70,12 +72,13 @@ Closed:
 - The top's designed clk_core trunk to the eight lane pins, SRAM clock buffers on the register tree, scan port repeaters, SerDes wires and north pins clear of the straps; equivalence, gate-level bench, power, IR drop, clocks, routing, DRC and LVS pass at the top, and func timing is met at every corner (`top_signoff_04`); the ECO routes clean.
 - Top hold buffers 7.72% (scan-only 1.52%), clk_core skew 98 ps across the top and the lanes, and the scan shift simulation of all 18 chains (`top_route_04`).
 - Top timing in both modes at every corner (`top_signoff_08`): the ECO is followed by hold rounds with one mode and one corner loaded a session, as sign-off times them (func at FF, shift at SS, shift at FF), and the shift SDC counts the reset ports from the scan_clk edge.
+- Top clock-pin slew at TT (`top_signoff_10`): a round after the ECO loads the typical corner and upsizes the driver of any clock net with a register or SRAM clock pin within 5% of 60 ps, before the hold rounds.
 
 Open (each with its figure in `signoff/pending`):
 
-- Lane: utilization 66.9% against 62% and scan-only hold buffers at 2.59% against 2%. A trial lane sized for 62% after growth placed, built its tree and routed clean at 61.2%, and its ECO's router stopped on a pin without access points (DRT-1231) in both tries (`runs/lane_route_06.rst`); it is not on the main line.
-- Top (`top_signoff_08`): one clock pin's slew at TT, 60.007 ps against 60, and `port_buffers` on the SerDes ports (a `tool:` row with its own check). IR drop is met by a narrow margin.
-- Top clocks: clk_cfg 555 ps against 420. The flow times clk_cfg with the slow corner's divider path at both corners when both are loaded, so its hold repair stops at every stage (RSZ-0064).
+- Lane: utilization 66.9% against 62% and scan-only hold buffers at 2.59% against 2%. On branch `lane-62`, a lane sized for 62% after growth is routed again by its ECO from a fresh global route and passes every check of its sign-off run except `record` (61.2%, `runs/lane_route_07.rst`); the top rebuilt on it stopped in detailed routing with 32 markers on M4 to M6 that the router did not clear, so the branch is not on the main line.
+- Top (`top_signoff_10`): `port_buffers` on the SerDes ports (a `tool:` row with its own check). IR drop is met by a narrow margin (1.4999%).
+- Top clocks: clk_cfg 559 ps against 420 (`top_route_07`). The flow times clk_cfg with the slow corner's divider path at both corners when both are loaded, so its hold repair stops at every stage (RSZ-0064).
 - Flat timing across both levels: func is met at every corner, the register bus into lane 7 included, and shift hold misses by 60.9 ps at SS on the lanes' gearbox crossings, a data path not captured in shift mode, where the top's clk_core and scan_clk trunks to the lanes share little of their path (`top_signoff_06` with `lane_signoff_07`, `runs/top_route_06.rst`).
 - The top's own cell count, 33,554 logic cells against the ceiling of 30,000, before the tree's hold buffers.
 - CI took 23 to 28 minutes on a clean clone, under the flows' load, against the 20-minute aim.
