@@ -171,3 +171,20 @@ On the final database: ``make scanshift-top`` passes all 18 chains.
 ``top_signoff_10`` and ``lane_signoff_07``: 80 top ports run straight to a
 lane pin, each meets one buffer or inverter in the lane,
 ``LANE_PORT_BUFFERS PASS``.
+
+Flat timing (``scripts/flat_timing.tcl`` on ``top_signoff_10`` with
+``lane_signoff_07``, THREADS=4):
+
+::
+
+    func   SS     setup        10.6  u_lane1/u_submod[3]/u_overload/g_state[4].value[2]$_SDFF_PP0_/QN -> u_lane1/u_submod[3]/u_overload/g_state[4].value[13]$_SDFF_PP0_/D
+    func   SS     hold         14.2  u_sample_buffer1/packed_samples[28]$_SDFFE_PP0P_/QN -> u_sample_buffer1/ram_write_data[47]$_SDFF_PP0_/SI
+    func   FF     hold          2.6  u_lane2/u_submod[2]/received[0]$_SDFFE_PP0P_/QN -> u_lane2/u_submod[1]/g_entry[1].held[57]$_DFF_P_/SI
+    shift  SS     hold        -60.8  u_lane3/u_gearbox/write_gray[0]$_SDFFE_PN0P_/QN -> u_lane3/u_gearbox/u_write_pointer_sync/first_stage[0]$_SDFF_PP0_/D
+    shift  TT     hold        -47.3  (same path)
+    shift  FF     hold        -39.8  (same path)
+    FLAT_TIMING FAIL
+
+Func is met flat at every corner; the shift miss on the gearbox crossings is
+that of ``top_route_06`` (its cause is set out there), and stays in
+``signoff/pending``.
