@@ -120,5 +120,50 @@ Die outline at 62%
 
 The top floorplan stage on this lane gives a die of 594.864 x 239.220 um
 (142,303 um2, aspect 2.487), with the lane at 65.664 x 183.060 um (12,020 um2)
-and channels of 9.936 um. The top rebuilt on this lane is recorded in the run
-table when it has been through sign-off.
+and channels of 9.936 um.
+
+The top on this lane
+--------------------
+
+``make top-route`` on the branch, 8 threads, with the flow of c906c92:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - clk_core setup / hold WNS (ps)
+     - main line (``top_route_06`` build)
+   * - synthesis, lane final and views, floorplan, scan, grid
+     - 51, 29, 99, 6, 2, 3
+     - 
+     -
+   * - placement (15.7%)
+     - 460
+     - +0.7 / +14.7
+     -
+   * - clock tree (17.2%)
+     - 502
+     - +35.6 / -11.5 (clk_cfg +2.9 / +8.2)
+     -
+   * - global route
+     - 
+     - +14.2 / -24.8 (clk_cfg +2.9 / -9.8), 0 overflow (``Total 5775166 602860 10.44% 0 / 0 / 0``)
+     - +17.4 / -22.2 (clk_cfg -30.7 / -64.2)
+   * - detailed route
+     - stopped
+     - 11,574 / 1,248 / 656 / 70 / 45 / 42 / 42 / 32 / 32 / 32 / 32 violations in 11 passes, then stopped by hand as not converging
+     - 10,685 / 1,172 / 599 / 20 / 0
+
+A second run of the route stage from the same clock tree database, with six
+passes and a marker report after each, ended with 42 markers (25 metal
+spacing, 15 shorts, one cut spacing and one end-of-line keep-out), all on M4
+to M6 at y = 184.13 to 184.63 um, the lanes' north edge (184.14 um): the
+lanes' north pins are M5 rectangles at the edge, and 41 of the markers name
+VDD or a lane's obstruction. The band's M6 straps have a pitch of 5.4 um and
+an offset of 0.513 um from the die's edge, which put a VDD strap at 184.113
+um, on the pin edge; on the main line the lanes' north edge (176.04 um) lies
+2.673 um below the nearest strap. The branch now sets the M6 offset from the
+lanes' north edge (``pdn_top.tcl``: 2.673 um above it, mid-pitch, which
+gives 0.513 um again for the main line's lane and 3.213 um here); the top
+on the branch is being rebuilt from its grid stage with it.
