@@ -165,5 +165,12 @@ an offset of 0.513 um from the die's edge, which put a VDD strap at 184.113
 um, on the pin edge; on the main line the lanes' north edge (176.04 um) lies
 2.673 um below the nearest strap. The branch now sets the M6 offset from the
 lanes' north edge (``pdn_top.tcl``: 2.673 um above it, mid-pitch, which
-gives 0.513 um again for the main line's lane and 3.213 um here); the top
-on the branch is being rebuilt from its grid stage with it.
+gives 0.513 um again for the main line's lane and 3.213 um here; commit
+c5b03c5 on the branch).
+
+The top rebuilt on the branch from its grid stage with that offset:
+placement 460 s, clock tree 532 s (clk_core setup +35.6 ps, hold -11.5 ps),
+global route clk_core setup +7.8 ps, hold -11.9 ps, 0 overflow (``Total
+5782857 603370 10.43% 0 / 0 / 0``), and detailed route 1,763 s for the stage,
+11,110 / 1,092 / 495 / 15 / 0 violations in 5 passes. Its ECO, clock-pin
+slew and hold rounds and its sign-off have not run yet.

@@ -76,7 +76,7 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Lane: utilization 66.9% against 62% and scan-only hold buffers at 2.59% against 2%. On branch `lane-62`, a lane sized for 62% after growth is routed again by its ECO from a fresh global route and passes every check of its sign-off run except `record` (61.2%, `runs/lane_route_07.rst`); the top rebuilt on it stalled in detailed routing at 32 markers on the lanes' north pin edge, where the band's fixed M6 strap offset put a VDD strap; the branch now takes that offset from the lanes' edge and is not on the main line.
+- Lane: utilization 66.9% against 62% and scan-only hold buffers at 2.59% against 2%. On branch `lane-62`, a lane sized for 62% after growth is routed again by its ECO from a fresh global route and passes every check of its sign-off run except `record` (61.2%, `runs/lane_route_07.rst`); the top rebuilt on it stalled in detailed routing at 32 markers on the lanes' north pin edge, where the band's fixed M6 strap offset put a VDD strap; with the offset taken from the lanes' edge the top on the branch routes with 0 markers, and its ECO, hold rounds and sign-off remain, so the branch is not on the main line.
 - Top (`top_signoff_10`): `port_buffers` on the SerDes ports (a `tool:` row with its own check). IR drop is met by a narrow margin (1.4999%).
 - Top clocks: clk_cfg 559 ps against 420 (`top_route_07`). The flow times clk_cfg with the slow corner's divider path at both corners when both are loaded, so its hold repair stops at every stage (RSZ-0064).
 - Flat timing across both levels: func is met at every corner, the register bus into lane 7 included, and shift hold misses by 60.8 ps at SS on the lanes' gearbox crossings, a data path not captured in shift mode, where the top's clk_core and scan_clk trunks to the lanes share little of their path (`top_signoff_10` with `lane_signoff_07`, `runs/top_route_07.rst`; the trunks in `runs/top_route_06.rst`).
