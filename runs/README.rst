@@ -274,6 +274,33 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 (DRC, LVS and routing pass)
      - 65.664 x 183.060 = 12,020 (die of eight 594.864 x 239.220 = 142,303)
+   * - ``lane_route_07`` / ``lane_signoff_08`` (branch ``lane-62``)
+     - dsm_lane
+     - the same lane, whole sign-off run with ``--record`` on the branch: SIGNOFF PASS, 26 passed
+     - +4.5 func
+     - 0.0
+     - +0.8 func and shift FF
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 65.664 x 183.060 = 12,020
+   * - ``top_cts_04`` (branch ``cfg-exp``)
+     - dsm_top
+     - trial of the clk_cfg path at the clock tree stage (low-Vt, larger cells on it), not routed: clk_cfg registers 501 ps late against 528 ps
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - 594.864 x 239.220 = 142,303
+   * - ``top_route_08`` / ``top_signoff_11`` (branch ``lane-62``)
+     - dsm_top
+     - the top on the 62% lane: ECO rerouting the whole top, clock round with a load split, a repair round on the routed wires, three hold rounds, GDS, whole sign-off run with ``--record`` on the branch: SIGNOFF FAIL on IR drop (VDD 1.5543%) and on the branch's stale clock-slew pending row
+     - +49.3 func; +867.9 shift
+     - 0.0
+     - +6.8 func FF, +4.7 shift FF
+     - 0
+     - 0 (DRC, LVS and routing pass)
+     - 594.864 x 239.220 = 142,303
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

@@ -1,5 +1,5 @@
 lane_route_07: the lane sized for 62% after growth, routed again by its ECO, signed off
-======================================================================================
+=======================================================================================
 
 Branch ``lane-62`` (not on the main line), build folder of its own, 8 threads.
 The lane's stages up to detailed routing are those of ``lane_route_06`` (same
@@ -172,5 +172,10 @@ The top rebuilt on the branch from its grid stage with that offset:
 placement 460 s, clock tree 532 s (clk_core setup +35.6 ps, hold -11.5 ps),
 global route clk_core setup +7.8 ps, hold -11.9 ps, 0 overflow (``Total
 5782857 603370 10.43% 0 / 0 / 0``), and detailed route 1,763 s for the stage,
-11,110 / 1,092 / 495 / 15 / 0 violations in 5 passes. Its ECO, clock-pin
-slew and hold rounds and its sign-off have not run yet.
+11,110 / 1,092 / 495 / 15 / 0 violations in 5 passes. Its ECO, clock,
+repair and hold rounds and its sign-off (``top_signoff_11``) are recorded in
+``runs/top_route_08.rst``.
+
+The lane's run with ``--record`` on the branch, ``lane_signoff_08``, gives
+``SIGNOFF PASS dsm_lane: 26 passed`` with the figures of
+``lane_signoff_62_01``; the branch's ``runs/signoff.csv`` holds them.

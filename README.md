@@ -22,7 +22,11 @@ DRC and LVS pass. Open is only `port_buffers` on the 72 SerDes ports, a
 own buffer at each of those pins, so `scripts/check_lane_port_buffers.py`
 (`make lane-port-buffers`) stands in and passes. Own targets still missed
 (lane utilization, lane scan-only hold buffers, clk_cfg insertion, top cell
-count, flat timing in shift) are listed below. Every miss is in
+count, flat timing in shift) are listed below. A lane sized for the 62%
+utilization target signs off on branch `lane-62` (`lane_signoff_08`), but
+the top built on it misses static IR drop on VDD by 0.054 points at a
+release SRAM (`top_signoff_11`, `runs/top_route_08.rst`); a rebuild with
+denser M5 straps over the SRAMs is on branch `ir-62`. Every miss is in
 `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
@@ -39,7 +43,7 @@ count, flat timing in shift) are listed below. Every miss is in
 | lane setup, func, SS with 5% OCV and extracted parasitics | met | +10.6 ps | `lane_signoff_07` |
 | lane hold, func, SS / TT / FF | met | +17.2 / +10.0 / +4.1 ps | `lane_signoff_07` |
 | lane hold, shift | met | +17.2 / +10.0 / +4.1 ps at SS / TT / FF | `lane_signoff_07` |
-| lane utilization | 62% | 66.9% after routing (not met); on branch `lane-62`, a lane sized for 62% after growth routes, passes every check of its sign-off run but `record`, and stands at 61.2% (`runs/lane_route_07.rst`); the top is not yet rebuilt on it | `scripts/check_targets.tcl`, `lane_route_05`; `lane_route_07` |
+| lane utilization | 62% | 66.9% after routing (not met); on branch `lane-62`, a lane sized for 62% after growth stands at 61.2% and signs off (`lane_signoff_08`, SIGNOFF PASS), and the top on it meets timing but misses IR drop on VDD, 1.5543% (`top_signoff_11`, `runs/top_route_08.rst`), so it is not on the main line | `scripts/check_targets.tcl`, `lane_route_05`; `lane_route_07`, `top_route_08` |
 | lane clk_tx insertion | 350 ps from the top's port | 312 ps inside the lane | `scripts/check_targets.tcl`, `lane_route_05` |
 | lane clk_core insertion | 595 ps at lane flops from the top pin | 240 ps inside the lane | same |
 | skew within a lane | at most 80 ps per domain | clk_core 38 ps, clk_tx 4 ps | `lane_route_05` |
@@ -52,7 +56,7 @@ count, flat timing in shift) are listed below. Every miss is in
 | top gate-level bench, equivalence, RTL comparison | pass | pass | `top_signoff_10` |
 | clk_core insertion at lane flops | 595 ps | 603 ps mean (573 to 623) | `scripts/check_targets.tcl`, `top_route_07` |
 | clk_core skew, top and lanes | at most 100 ps | 87 ps, top registers 539 to 626 ps, the divider and its stop flop set apart | same |
-| clk_cfg / clk_tx insertion | 420 / 350 ps | 559 ps (not met) / 341 ps at the lane flops | same |
+| clk_cfg / clk_tx insertion | 420 / 350 ps | 559 ps (not met; 501 ps on the 62% lane's top, `top_route_08`; the divider's tap crosses about 290 um to the west edge, `runs/top_cts_04.rst`) / 341 ps at the lane flops | same |
 | top hold buffers | under 10% of cell area, scan-only under 2% | 6.92%, scan-only 1.62% | `scripts/hold_table.tcl`, same |
 | top IR drop, power | at most 1.5% | 1.4999% on the worst rail (10.5 mV), 224.52 mW; SRAM power counted as specified, so an estimate | `top_signoff_10` |
 | top DRC, LVS | no error | both pass | `top_signoff_10` |
