@@ -301,6 +301,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 (DRC, LVS and routing pass)
      - 594.864 x 239.220 = 142,303
+   * - ``top_route_09`` (branch ``ir-62``)
+     - dsm_top
+     - the top on the 62% lane rebuilt from its grid stage with M5 straps of the SRAM macro grid at a quarter of the core's pitch, to detailed route; IR alone probed on a final written from the routed database: VDD 1.2046%, VSS 1.0576%; ECO, rounds and sign-off not made
+     - +10.4 at global route
+     - not read
+     - -6.3 at global route
+     - 0
+     - 0 router markers after route
+     - 594.864 x 239.220 = 142,303
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

@@ -148,8 +148,22 @@ um) cross it three times a rail. The eight release-buffer SRAMs (3.5 mW each) al
 10.9 mV on VDD; no other point reads over 10 mV.
 A rebuild of this top from its grid stage with M5 straps of the SRAM macro
 grid at a quarter of the core's pitch over each SRAM is on branch ``ir-62``
-(commit e16eb44; pdngen leaves no opposite-net M5 pair closer than 0.072 um);
-it had not reached sign-off when this record was written.
+(commit e16eb44; pdngen leaves no opposite-net M5 pair closer than 0.072 um),
+``top_route_09``. Its placement, tree and route ran (0 overflow, clk_core
+setup +10.4 ps at global route, 0 router markers after 7 passes, 1,810 s for
+the route stage). A probe on it, not a sign-off: the final stage run on its
+routed database, before the ECO and the rounds, in a scratch build folder,
+then ``signoff run signoff/dsm_top.toml --only ir`` with a folder of its own:
+
+::
+
+    PASS  ir           2 of 2 items passed, 228 s
+    drop/VSS: 1.0576 % (at most 1.5), 7.4 mV at u_release_buffer0/u_release_ram/u_macro (57.608, 198.912)
+    drop/VDD: 1.2046 % (at most 1.5), 8.43 mV at u_release_buffer7/u_release_ram/u_macro (576.872, 199.296)
+
+against 1.5543% and 1.415% on ``top_signoff_11``. The ECO and rounds add a
+few hundred cells to that database; the whole run on the finished
+``top_route_09`` has not been made.
 
 Own checks
 ----------

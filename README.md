@@ -26,7 +26,9 @@ count, flat timing in shift) are listed below. A lane sized for the 62%
 utilization target signs off on branch `lane-62` (`lane_signoff_08`), but
 the top built on it misses static IR drop on VDD by 0.054 points at a
 release SRAM (`top_signoff_11`, `runs/top_route_08.rst`); a rebuild with
-denser M5 straps over the SRAMs is on branch `ir-62`. Every miss is in
+denser M5 straps over the SRAMs is on branch `ir-62` (`top_route_09`), whose
+routed database reads 1.2046% on VDD in a probe of sign-off's IR check alone;
+its ECO, rounds and whole sign-off run have not been made. Every miss is in
 `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
