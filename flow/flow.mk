@@ -1,5 +1,6 @@
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-stitch lane-cts lane-route lane-eco lane-hold-shift lane-final lane-views lane-views-commit
 .PHONY: top-synth top-floorplan top-scan top-pdn top-region top-place top-stitch top-cts top-route top-eco top-hold-func top-hold-shift top-hold-shift-fast top-clock-slew top-repair-routed top-final
+.PHONY: picture-top
 
 # THREAD COUNTS
 # Placement, repair and routing repeat exactly only at one thread count, so each level pins
@@ -431,3 +432,16 @@ top-final: top-hold-shift-fast lane-final
 	        $(TOP_OPENROAD) flow/scripts/final.tcl && \
 	        bash flow/scripts/gds.sh dsm_top $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
 	        "$(LANE_BUILD)/final.gds" "$(TOP_MACRO_LEFS) $(LANE_LEF)"'
+
+# PICTURE
+# The top from its final DEF with every lane drawn from the lane's final DEF. The cell LEFs are
+# the LVT and RVT flavours that the top's configuration loads.
+ASAP7_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+TOP_PICTURE ?= $(BUILD)/top_lanes.png
+TOP_PICTURE_WIDTH ?= 1400
+
+picture-top:
+	klayout -zz -r flow/scripts/layout_picture.py -rd def=$(TOP_BUILD)/final.def \
+	    -rd lefs="$(ASAP7_LEFS)/asap7_tech_1x_201209.lef $(ASAP7_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(ASAP7_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_MACRO_LEFS) $(LANE_LEF)" \
+	    -rd blocks="dsm_lane=$(LANE_BUILD)/final.def" -rd out=$(TOP_PICTURE) -rd width=$(TOP_PICTURE_WIDTH)
