@@ -126,7 +126,8 @@ strip-congestion:
 	@mkdir -p $(OWN)
 	env INPUT_DB=$(CONGESTION_ODB) OUT=$(OWN)/strip_congestion.txt $(OPENROAD_CHECK) scripts/strip_congestion.tcl
 
-# Stands in for sign-off's port_buffers item at the top on the SerDes ports (signoff/pending).
+# The lane-side buffer behind every SerDes port, which the top's port_buffers item does not see
+# inside the lane abstracts.
 lane-port-buffers:
 	@mkdir -p $(OWN)
 	set -o pipefail; $(PYTHON) scripts/check_lane_port_buffers.py $(SIGNOFF_OUT)/dsm_top/layout/final.v \
