@@ -280,7 +280,7 @@ proc build_top_clocks {} {
     utl::error FLW 66 "the clk_cfg mux output [$cfg_root getName] drives no tree"
   }
   set tree_input [lindex $tree_loads 0]
-  if {[llength $tree_loads] > 1 && [uplevel #0 $cfg_measure] < $cfg_target + 24} {
+  if {[llength $tree_loads] > 1 && [uplevel #0 $cfg_measure] < $cfg_target + 48} {
     set names [lmap iterm $tree_loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     lassign [$cfg_mux getLocation] cfg_x cfg_y
     insert_buffer -net [get_nets [$cfg_root getName]] -load_pins [get_pins $names] \
@@ -288,10 +288,11 @@ proc build_top_clocks {} {
       -location [list [microns $cfg_x] [microns $cfg_y]]
     set tree_input [[driver_of [lindex $tree_loads 0]] findITerm A]
   }
-  # The stage's repair took 24 ps off the clk_cfg registers after the balance in top_cts_05
-  # (441 to 417 ps late, 387 ps nominal against 420), so the balance aims that much above the
-  # target.
-  delay_until clk_cfg $tree_input [expr {$cfg_target + 24}] $cfg_measure
+  # The balance aims 48 ps above the target, since later steps take that off the clk_cfg
+  # registers. The stage's repair took 24 ps in top_cts_05 and top_route_12 (466 to 442 ps
+  # late), and the routed wires another 24 ps in top_route_12 (398 ps nominal, 418 late, from
+  # scripts/check_targets.tcl on the extracted top, against 399 to 441).
+  delay_until clk_cfg $tree_input [expr {$cfg_target + 48}] $cfg_measure
 
   # CLK_CFG_OUT
   # The forwarded clock crosses the die from beside the clk_cfg mux to its west pin, and the tree
