@@ -3,14 +3,17 @@
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
+# SIGNOFF_ARGS=--record writes the figures of a release run to runs/signoff.csv, which a later
+# run's record check compares against.
+signoff_args=${SIGNOFF_ARGS:-}
 
 # The top is laid out on the lane's committed views, beside the lane, and takes the lane's
 # GDS only at its final stage. The lane's sign-off compares the views that it builds with
 # the committed ones.
 steps=(
     "layout|make -j2 --no-print-directory lane-views top-final"
-    "lane-signoff|signoff run signoff/dsm_lane.toml"
-    "top-signoff|signoff run signoff/dsm_top.toml"
+    "lane-signoff|signoff run signoff/dsm_lane.toml $signoff_args"
+    "top-signoff|signoff run signoff/dsm_top.toml $signoff_args"
     "own-checks|make -k --no-print-directory own-checks THREADS=$threads"
 )
 passed=0
