@@ -384,12 +384,12 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 587.952 x 236.520 = 139,062
    * - ``top_route_12``
      - dsm_top
-     - the flow of ``top_route_11`` on the committed views of ``lane_route_09``, through the three hold rounds; final stage started, sign-off not run
-     - +20.6 (repair round check)
+     - the flow of ``top_route_11`` on the committed views of ``lane_route_09``, to GDS; ``top_signoff_12`` passed every check of the design (failed only ``levels`` and ``record``, which ask for the lane's run in the same build folder and ``--record``); clk_cfg 398 ps nominal against 399 to 441
+     - +42.9
      - 0.0
-     - +0.1 func FF, +4.0 shift SS, +5.2 shift FF (round checks)
+     - +5.0 (shift FF)
      - 0
-     - 0 router violations; DRC not run
+     - 0 (284 of 1,416 windows)
      - 587.952 x 236.520 = 139,062
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
