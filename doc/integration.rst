@@ -1,26 +1,31 @@
 Chip integration notes
 ======================
 
-``dsm_top`` is delivered as one hard macro. It holds the eight ``dsm_lane``
-macros in a row on its south edge, the sixteen SRAMs and the shared logic in
-the band above them. Each lane's SerDes abuts the south edge under its own
-lane. Ports and registers are given in the interface note, and the clock plan
-in the specification (Clocking).
+``dsm_top`` is delivered as one hard macro of 587.952 x 236.520 um
+(``top_signoff_12``). It holds the eight ``dsm_lane`` macros in a row 1.08 um
+above its south edge, over a strip of port buffers, and the sixteen SRAMs and
+the shared logic in the band above them. Each lane's SerDes abuts the south
+edge under its own lane. Ports and registers are given in the interface note,
+and the clock plan in the specification (Clocking).
 
-Figures name the run they come from (``runs/``). The release set is built from
-the release run's databases, and a figure written as "to be measured on the
-release run" comes from the reports that ``make handoff`` puts in the set
-(``targets.txt`` and ``hold_buffers.rst`` of each level). The line on main is
-the 62% lane (``lane_route_07``) and its top (``top_route_08``); the older
-main-line top (``top_route_07``, on a wider lane) is quoted where the 62% top
-has no figure yet.
+Figures name the run they come from (``runs/``). The lane is
+``lane_route_09``, signed off as ``lane_signoff_10``. The top is
+``top_route_12``, built on the lane's committed views and signed off as
+``top_signoff_12``. Every check of the design passed in that run. It failed
+``levels`` and ``record`` only, because the lane had been signed off in
+another build folder and the run was made without ``--record`` (run record
+of ``top_route_12``). The top's own checks ran on the same database
+with the lane of ``lane_route_09``. The release set is built from the release
+run's databases, and ``make handoff`` puts the same reports in it
+(``targets.txt`` and ``hold_buffers.rst`` of each level).
 
 Clocks at the ports
 -------------------
 
 Insertion is counted from the clock's edge at our own pin to the register
 clock pins, at SS with extracted parasitics, midway between the early and the
-late search (``scripts/check_targets.tcl``).
+late search (``scripts/check_targets.tcl``). Measured values are the mean,
+with the least and the greatest in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -29,56 +34,57 @@ late search (``scripts/check_targets.tcl``).
      - pin
      - period (ps)
      - target
-     - measured
-     - release run
+     - measured (ps)
    * - ``clk_core``
      - ``clk_core``, north edge centre
      - 941
      - 595 ps at the lane flops, top flops balanced to it, skew at most
        100 ps over both levels
-     - 590 (549 to 630), skew 98 ps (``top_route_08``); 603 (573 to 623),
-       skew 87 ps (``top_route_07``)
-     - to be measured on the release run
+     - 598 (558 to 620) at the lane flops, 577 (548 to 628) at the top's,
+       skew 80 (``top_route_12``)
    * - ``clk_cfg``
      - none, divided by 2 inside the block
      - 1,882
-     - 420 ps at its registers
-     - 501 (``top_route_08``), 559 (``top_route_07``), not met
-     - to be measured on the release run
+     - 420 ps at its registers, met from 399 to 441 ps
+     - 398 (396 to 401), not met (``top_route_12``)
    * - ``clk_cfg_out``
      - ``clk_cfg_out``, west edge, output
      - 1,882
-     - at the pin 150 ps to 250 ps after ``clk_core`` at ours
-     - 550 (``handoff_01``, on ``top_route_07``), not met
-     - to be measured on the release run
+     - at the pin 580 ps to 680 ps after ``clk_core`` at ours
+     - 599 (``top_route_12``)
    * - ``clk_tx0`` .. ``clk_tx7``
      - south edge, under lane K
      - 1,882
      - 350 ps at the lane flops
-     - 352 (351 to 354) (``top_route_08``), of which 346 inside the lane
-       (``lane_route_07``)
-     - to be measured on the release run
+     - 353 (349 to 355) (``top_route_12``), of which 321 inside the lane
+       (``lane_route_09``)
    * - ``scan_clk``
      - west edge
      - 4,000
      - none, shift mode only
      -
-     -
 
-The SRAM clock pins hang on the register tree about one buffer stage ahead of
-the flops that drive them: 564 ps mean (``top_route_08``).
+The clk_cfg row is that of ``top_route_12``. Its tree stage balanced clk_cfg
+24 ps above the target, and the stage's own repair and the routed wires then
+took 24 ps each off it. The tree stage now aims 48 ps above the target
+(commit 54a7a16). The release run, a top rebuilt from its tree stage that
+will be recorded as ``top_route_13``, gives the final figure.
+
+The SRAM clock pins hang on the register tree ahead of the flops that drive
+them: 563 ps mean, 551 to 575 ps (``top_route_12``).
 
 The AXI4-Lite master must clock its flops 420 ps after ``clk_core`` reaches
 our ``clk_core`` pin (interface note, AXI4-Lite control port), and the 850 ps
 AXI4-Lite budgets count from the mean arrival of our clk_cfg registers. The
-clk_cfg registers now sit beside the clk_core pin at the north centre, and
-``clk_cfg_out`` crosses the die from the clk_cfg root to its west pin, which it
-reaches 580 ps to 680 ps after our clock (629 ps nominal at the clock tree
-stage of the trial ``top_cts_05``). A master tree fed from that pin therefore
-clocks its flops at least about 210 ps after ours. This is open
-(``top_clk_cfg_out_window``): we will give the window from the release run's
-``targets.txt``, and the master's clock should be derived from ``clk_core``
-with ``clk_cfg_out`` as the phase reference until it is settled.
+divider, the clk_cfg mux and every clk_cfg register are placed in a region
+between the two SRAM pairs under the clk_core pin at the north centre
+(``flow/scripts/cfg_region.tcl``). ``clk_cfg_out`` is taken at the clk_cfg
+root and crosses the die to its west pin, so it reaches the pin well after our
+clk_cfg registers are clocked. A master tree fed from that pin therefore
+clocks its flops later than ours by at least the difference of the two rows
+above, and the 420 ps rule cannot be met from it. This is open
+(``top_clk_cfg_out_window``). Until it is settled, the master's clock should
+be derived from ``clk_core`` with ``clk_cfg_out`` as the phase reference.
 
 Port budgets
 ------------
@@ -187,17 +193,23 @@ from one build to the next, except on the south edge.
 
 Signal pins are on M4 (west edge) and M5 (north and south edges). Each
 SerDes abuts the south edge under its lane, and its ten pins span less than
-1 um there. On the 62% lane (``lane_route_07``, 65.664 um wide) they run west
-to east from 32.400 um to 33.288 um of the lane's width, 0.096 um apart:
-``tx_rst_n``, ``tx_data[7]``, ``[3]``, ``[5]``, ``[4]``, ``[2]``, ``[6]``,
-``[1]``, ``[0]``, ``clk_tx``. Lane K starts at K x (lane width + 9.936 um)
-from the west edge of the die.
+1 um there. On the lane of ``lane_route_09`` (64.800 x 180.360 um,
+``views/dsm_lane/dsm_lane.lef``) they run west to east from 31.920 um to
+32.808 um of the lane's width, 0.096 um apart: ``clk_tx``, ``tx_data[7]``,
+``[3]``, ``[6]``, ``[1]``, ``[5]``, ``[2]``, ``tx_rst_n``, ``[4]``, ``[0]``.
+Lane K starts at K x (lane width + 9.936 um) from the west edge of the die,
+and every lane stands 1.08 um above the south edge, so a top pin lies 1.08 um
+below its lane pin.
 
-The SerDes data and reset pins currently run straight to the lane pins
-(interface note, SerDes ports). A strip of top port buffers along the south
-edge is being added, which gives each of the 72 SerDes data and reset ports a
-buffer at the top and moves the lanes north by the strip's height. The
-abutment and the order under each lane stay those of the lane's pins.
+Each of the 72 SerDes data and reset ports has a ``BUFx2_ASAP7_75t_L`` of its
+own at the top. The buffers are fixed in a strip of two rows under the lane
+pins, each at the free site nearest its pin (``flow/scripts/floorplan_top.tcl``,
+with the rules in ``scripts/check_floorplan.py`` and the floorplan note, Port
+strip). Behind each of these pins the lane keeps its own buffer, which ``make
+lane-port-buffers`` checks. The ``clk_txK`` ports run straight to their lane
+pins, because a buffer there would delay the lane's clk_tx tree and with it
+every data bit against the port's clock. Sign-off's ``port_buffers`` check
+passes at the top with the strip (``top_signoff_12``).
 
 Resets
 ------
@@ -232,8 +244,8 @@ A power-up sequence that meets these rules:
 - Release ``core_rst_n``. ``s_axis_tready`` is first high in the fourth cycle
   after ``core_rst_n`` is seen high.
 - Write ``RELEASE_LATENCY`` before the first beat, if the reset value is not
-  wanted. It must not change while a stream runs. Its reset value is 1,024
-  clk_core cycles in the current RTL and becomes 1,136 in release 1.0.
+  wanted. It must not change while a stream runs. Its reset value is 1,136
+  clk_core cycles, and the interface note allows 700 to 1,144.
 - ``txK_rst_n`` can be released in any order. A lane whose SerDes reset is
   released later resumes at a block boundary on the unchanged schedule.
 
@@ -245,8 +257,19 @@ Scan
 ----
 
 There are 18 chains, one per clock root, stitched by location after
-placement. In shift mode ``scan_mode`` and ``scan_en`` are 1 and every flop is
-clocked by scan_clk through its domain's clock mux. In func mode both are 0.
+placement. The lane's tree stage then orders its chains within clock leaves.
+In func mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are 1,
+and every flop is clocked by scan_clk:
+
+- The top's clk_core and clk_cfg registers take it through their domain's
+  clock mux.
+- Each lane gets it at its ``clk_core`` pin, through the top's clk_core mux
+  and trunk. The lane has no ``scan_clk`` port.
+- Inside the lane the clk_core registers take it from that pin, and the
+  clk_tx registers through the lane's clk_tx mux, whose shift input is the
+  same pin. Both of a lane's trees therefore share their path down to the
+  lane's own muxes (RTL changes after the freeze, Lane shift clock from
+  clk_core).
 
 .. list-table::
    :header-rows: 1
@@ -254,29 +277,28 @@ clocked by scan_clk through its domain's clock mux. In func mode both are 0.
    * - chain
      - registers
      - length
+     - counted in
    * - ``scan_in[0]`` to ``scan_out[0]``
      - top clk_core
      - 7,813
+     - ``5_1_stitch.chains`` of ``top_route_12``
    * - ``scan_in[1]`` to ``scan_out[1]``
      - top clk_cfg
      - 133
+     - ``5_1_stitch.chains`` of ``top_route_12``
    * - ``scan_in[2+2k]`` to ``scan_out[2+2k]``
      - lane k clk_core
      - 5,297
+     - ``6_cts.chains`` of ``lane_route_09``
    * - ``scan_in[3+2k]`` to ``scan_out[3+2k]``
      - lane k clk_tx
      - 81
+     - ``6_cts.chains`` of ``lane_route_09``
 
-The lengths are those of the stitched top of ``top_route_07`` and the stitched
-lane of ``lane_route_07``, and the order is in ``5_1_stitch.chains`` beside
-each level's database. A load of the longest chain takes 7,813 scan_clk
-cycles (31.3 us at 250 MHz). The scan shift simulation passes on all 18
-chains (``top_route_08``).
-
-In shift mode the top drives scan_clk into each lane's ``clk_core`` and
-``scan_clk`` pins. The lane's ``scan_clk`` port is being removed, after which
-the lane's clk_tx registers take scan_clk from its ``clk_core`` pin in shift
-mode. The lane's clock table above then changes with ``make port-budgets``.
+The order of each chain is in the file named, beside each level's database.
+A load of the longest chain takes 7,813 scan_clk cycles (31.3 us at 250 MHz).
+The scan shift simulation passes on all 18 chains (``top_route_12``, ``make
+scanshift-top``).
 
 Power
 -----
@@ -309,21 +331,23 @@ part of this budget.
    * - figure
      - limit
      - measured
-     - release run
    * - lane static drop, worst rail
      - 0.5%
-     - 0.280%, 1.96 mV (``lane_signoff_08``)
-     - to be measured on the release run
+     - 0.252%, 1.76 mV (``lane_signoff_10``)
    * - top static drop, VDD / VSS
      - 1.5%
-     - 1.5543% / 1.415% (``top_signoff_11``, not met); 1.2046% / 1.0576% on
-       the routed database of ``top_route_09`` before its ECO, a probe
-     - to be measured on the release run
+     - 1.2203% / 1.2719%, worst 8.9 mV on VSS at ``u_release_buffer7``'s
+       SRAM (``top_signoff_12``)
    * - power, workload at TT
      -
-     - 224.8 mW for the whole block (``top_signoff_11``), 13.85 mW a lane
-       (``lane_signoff_08``)
-     - to be measured on the release run
+     - 113.9 mW for the top without the lanes (``top_signoff_12``),
+       13.74 mW a lane (``lane_signoff_10``)
+
+Note that the top's figures leave the lanes' own current out. The lane's
+committed Liberty has no power tables, so in ``top_signoff_12`` sign-off's
+power table reads 0 W for every ``dsm_lane`` instance, and the IR-drop
+analysis gives the lanes no current. The block's power is the top's figure
+and eight times the lane's.
 
 SRAM figures
 ------------
@@ -335,9 +359,10 @@ passes through them is an estimate:
 - Their cell delays carry derates of 0.90 early and 1.10 late at every corner
   (constraints note, Margins and electrical limits), and their hold of 50 ps
   is that of the typical view at every corner.
-- Their power is counted as the specification gives it, 3.5 mW for each
-  ``fakeram_256x64`` and 2.5 mW for each ``fakeram7_128x64``, in the power
-  and IR-drop figures above.
+- In the power and IR-drop figures above, sign-off adds the specification's
+  3.5 mW for each ``fakeram_256x64`` and 2.5 mW for each ``fakeram7_128x64``
+  (``signoff/dsm_top.toml``) to what their Liberty view gives, about 3 mW
+  each in ``top_signoff_12``.
 - The kit has no layout for them, so the GDS holds them as empty cells. The
   chip's GDS needs their layout merged before any DRC or LVS of the chip.
 
@@ -357,7 +382,7 @@ also made on their own (``make handoff-lane``, ``make handoff-top``).
    * - ``LEVEL.odb``
      - the routed database (``final.odb``)
    * - ``LEVEL.gds``
-     - the GDS of the final stage; the top's holds the lanes' layout
+     - the GDS of the final stage, which at the top holds the lanes' layout
    * - ``LEVEL.v``
      - the netlist, without fill and tap cells
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
@@ -383,11 +408,11 @@ The last stage of each level runs ``scripts/check_handoff.py``, which fails
 when a file is missing, when the SDC files or the port budget table differ
 from the committed ones, when the LEF, the three Liberty files and the
 netlist do not name the same ports with the same directions, when a SPEF is
-of another design, or when the GDS's top cell or outline is not the LEF's.
-The GDS of the top reaches up to 0.023 um past the LEF outline on the north
-and south edges, where rails and M9 straps end on the die edge
-(``handoff_01``). The check prints the verdicts of the target and hold-buffer
-reports, which are part of the set whether they pass or not.
+of another design, or when the GDS's top cell is not the LEF's or its outline
+differs from the LEF's by more than 0.05 um. Rails and M9 straps end on the
+die edge, so the top's GDS can reach a little past the LEF outline. The check
+prints the verdicts of the target and hold-buffer reports, which are part of
+the set whether they pass or not.
 
 Notes on the views:
 
@@ -397,15 +422,15 @@ Notes on the views:
   since ``write_timing_model`` would count the driver of the clock port into
   every arc.
 - The kit has one RC rule set and the final stage extracts once, so the three
-  SPEF files are one extraction. Sign-off's parasitics are likewise one file
-  under three names (``lane_signoff_08``).
+  SPEF files are one extraction. Sign-off likewise serves the slow and the
+  fast corner with one set of RC rules (``top_signoff_12``).
 - The models are of func mode. Shift mode is timed from the shift SDC with
   the netlist and SPEF.
 - The top's generated clocks are deleted before its model is written.
   ``clk_cfg_out`` then has a clock-to-output arc from ``clk_core``: 552 /
-  389 / 297 ps at SS / TT / FF for 11.5 fF (``handoff_01``). In the chip's
-  SDC it is a generated clock on the macro's ``clk_cfg_out`` pin, divided by 2
-  from its ``clk_core`` pin.
+  389 / 297 ps at SS / TT / FF for 11.5 fF (``handoff_01``, on the top of
+  ``top_route_07``). In the chip's SDC it is a generated clock on the macro's
+  ``clk_cfg_out`` pin, divided by 2 from its ``clk_core`` pin.
 - The top's model has no arc on the AXI4-Lite ports, ``irq``, ``scan_in[1]``
   and ``scan_out[1]``. They are timed on clk_cfg, a clock that is generated
   inside the block, and ``write_timing_model`` relates an arc only to clock
@@ -418,14 +443,24 @@ Notes on the views:
   mean arrival. A chip flow without it reads the budgets from the tables
   above.
 
-The views are not committed. They follow from the signed-off database in a
-few minutes, while a committed copy would need a ``[[rebuilt]]`` entry and
-would fail sign-off after every rebuild of a level until it was renewed. That
-would happen several times before release 1.0 (the lane's ``scan_clk`` port,
-the south buffer strip, the clk_cfg move). Sign-off already holds the lane's
-LEF to its layout and its Liberty to the LEF's pins at the top (``macros``),
-and what the chip needs to compare from one release to the next, the ports
-and their budgets, is committed as the port budget table.
+The lane's views are committed in ``views/dsm_lane`` (LEF, and Liberty at
+SS, TT and FF), because the top is built on them from synthesis on
+(``LANE_VIEWS`` in ``flow/flow.mk``, ``flow/dsm_top/config.mk``). They are
+written by ``flow/scripts/views.tcl`` one corner per session (``make
+lane-views``) and copied in by ``make lane-views-commit``. The lane's sign-off
+holds them to the views it rebuilds from its own database (``[[rebuilt]]`` in
+``signoff/dsm_lane.toml``, each Liberty within 1%), so a lane change that
+moves them fails the lane's sign-off until they are committed again. The
+committed set is that of ``lane_route_09`` after its hold round in shift,
+which moved pin capacitances by up to 4% and was committed again (commit
+227423d). At the top, sign-off also holds the lane's LEF to the layout it was
+made with and its Liberty to the LEF's pins (``macros``).
+
+The top's views are not committed. Nothing is built on them, so they are
+written only into the hand-off set (``flow/handoff.mk``), and the top's
+sign-off lists no ``[[rebuilt]]`` view (``signoff/dsm_top.toml``). What the
+chip needs to compare from one release to the next, the ports and their
+budgets, is committed as the SDC files and the lane's port budget table.
 
 Hold buffers
 ------------
@@ -440,34 +475,27 @@ lane, and every lane is the same.
    :header-rows: 1
 
    * - group
-     - lane (``lane_route_08``)
-     - top (``top_route_08``)
-     - release run
+     - lane (``lane_route_09``)
+     - top (``top_route_12``)
    * - clock crossings
      - 0
-     - 658 buffers, 0.74%
-     - to be measured on the release run
+     - 633 buffers, 46.1 um2, 0.71%
    * - macro inputs
      - 0
-     - 908 buffers, 1.01%
-     - to be measured on the release run
+     - 861 buffers, 62.8 um2, 0.97%
    * - scan inputs only (under 2%)
-     - 24 buffers, 1.7 um2, 0.03%
-     - 1,669 buffers, 121.7 um2, 1.85%
-     - to be measured on the release run
+     - 28 buffers, 2.0 um2, 0.03%
+     - 1,651 buffers, 120.4 um2, 1.86%
    * - other paths
-     - 800 buffers, 58.3 um2, 0.85%
-     - 2,995 buffers, 3.32%
-     - to be measured on the release run
+     - 908 buffers, 66.2 um2, 0.97%
+     - 2,920 buffers, 212.9 um2, 3.29%
    * - total (lane under 8%, top under 10%)
-     - 824 buffers, 60.1 um2, 0.88% of 6,845.1 um2
-     - 6,230 buffers, 455.0 um2, 6.92% of 6,577.6 um2
-     - to be measured on the release run
+     - 936 buffers, 68.2 um2, 1.00% of 6,816.3 um2
+     - 6,065 buffers, 442.1 um2, 6.82% of 6,478.8 um2
 
-The lane's chains are ordered within clock leaves since ``lane_route_08``; on
-``lane_route_07``, with chains in placement order, the lane read 3.76% with
-2.65% on scan inputs only. On the main line's older top (``top_route_07``) the
-top reads 6.92% with 1.62% on scan inputs only (``handoff_01``).
+The lane's chains are ordered within clock leaves since ``lane_route_08``.
+On ``lane_route_07``, with its chains in placement order, the lane read 3.76%
+with 2.65% on scan inputs only.
 
 Open items
 ----------
@@ -481,31 +509,28 @@ Every row of ``signoff/pending``, with its figure:
      - figure
      - run
    * - ``lane_replay_window``
-     - hard-limit hits on x[504] to x[544] of a first attempt reset the loop
-       at gain step 0 (refused replays)
-     - bench case ``tail_hits``, ``lane_signoff_09``
+     - Hard-limit hits on x[504] to x[544] of a first attempt reach the
+       action cycle with 592 to 552 cycles left and are refused, so the loop
+       is reset at gain step 0. Covering x[544] needs L = 1,177 and eleven
+       sample slots.
+     - bench case ``tail_hits``, ``lane_signoff_10`` and ``top_signoff_12``
    * - ``flat_timing``
-     - shift hold -79.7 ps at SS on the lanes' gearbox crossings, func met;
-       the lane's shift clock now comes from its clk_core pin, not yet
-       timed flat
-     - ``top_signoff_11`` with ``lane_signoff_08`` (-60.8 ps on
-       ``top_signoff_10`` with ``lane_signoff_07``)
-   * - ``dsm_top:electrical:port_buffers`` (``tool:``)
-     - 72 SerDes ports read as unbuffered through the lane abstract; the port
-       strip now gives each a top buffer, not yet signed off
+     - Shift hold -79.7 ps at SS on the lanes' gearbox crossings, func met.
+       The lane's shift clock now comes from its clk_core pin, and flat
+       timing has not been run on the rebuilt levels.
      - ``top_signoff_11`` with ``lane_signoff_08``
    * - ``top_clk_cfg_insertion``
-     - clk_cfg 441 ps with the late derate, about 420 nominal, against
-       420 +- 21 with the clk_cfg region, at the clock tree stage
-     - ``top_route_11`` (559 ps on ``top_route_07``)
+     - clk_cfg 1 ps under its window at its registers (Clocks at the
+       ports). The tree stage's higher aim has not been routed yet.
+     - ``top_route_12``
    * - ``top_clk_cfg_out_window``
-     - ``clk_cfg_out`` at its pin 629 ps nominal, 580 to 680 ps in the
-       interface note; the master's flops cannot be clocked at 420 ps from
-       this pin
-     - ``top_cts_05``
+     - ``clk_cfg_out`` within the interface note's window at its pin (Clocks
+       at the ports), but the master's flops cannot be clocked at 420 ps from
+       this pin.
+     - ``top_route_12``
    * - ``top_liberty_clk_cfg_ports``
-     - no arcs on the AXI4-Lite ports, ``irq`` and chain 1's scan ports in the
-       top's Liberty
+     - No arcs on the AXI4-Lite ports, ``irq`` and chain 1's scan ports in the
+       top's Liberty.
      - ``handoff_01``
 
 The release run's own list is the ``signoff/pending`` of the release commit.
