@@ -527,10 +527,9 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants`` at both levels, on the RTL with the
-per-column ``blk_latency`` copies (commit following 0b05e5a). Every run of
-both benches passed, and the workload run printed
-``FIGURE tx_bits_per_cycle 4.0000`` (window 1,873 ns to 6,209 ns).
+lock,design,bench,coverage,mutants`` at both levels, on commit 93312ad.
+Every run of both benches passed, and the workload run printed
+``FIGURE tx_bits_per_cycle 4.0000`` (window 1,978.6 ns to 6,314.7 ns).
 
 .. list-table::
    :header-rows: 1
@@ -549,25 +548,108 @@ both benches passed, and the workload run printed
      - 100% (550)
      - 99.5% (191 of 192)
      - 27 of 30, 24 of 30 by the top bench alone
-     - 17 of 20
+     - 18 of 20
 
 The branches left are the saturation of the lane counters and of
-``LATE_COUNT`` at 0xFFFF. The lane meets the mutant bar only with its extra
-bench, which does not count at a release. The survivors are:
+``LATE_COUNT`` at 0xFFFF. The survivors at the top are:
 
-- at the top, a FIFO shift in lane 3 that needs a replay decision at exactly
-  612 cycles left, a pending FIFO entry that cannot fill without running out
-  of sample slots, an adder sum bit that nothing reads (its proof did not
-  finish), the reset value of one ``blk_latency`` copy, which lasts only
-  through the reset, and the capture point of held read data, which a
-  simulation without delays cannot see,
-- in the lane, a read-pointer synchronizer bit inverted at both ends, an
-  interpolator step in loop cycle 543 that is never used, and the
-  round-robin order of the request arbiter, which stays within the deadline
-  slack and shows at no port,
-- among the lane control mutants, a remaining-time counter compared only
-  below 4, a change that needs a ``SOFT_LIMIT`` write in mid-attempt, and
-  one more that no run reaches.
+- a shift of lane 3's pending FIFO from entry 2 to entry 1 with bit 1 of
+  the expiry stuck at 0. It shows only in a block that waited third in line
+  and then meets a replay decision with exactly 593 or 594 cycles left, and
+  only at one phase of the scheduler's time counter. No case has one,
+- a shift of lane 7's pending FIFO from entry 8 to entry 7, which needs nine
+  blocks pending (see below),
+- an adder sum bit that nothing reads (its proof did not finish),
+- the reset value of lane 3's ``blk_latency`` copy, which lasts only
+  through the reset,
+- among the control mutants, the capture point of held read data, which a
+  simulation without delays cannot see.
+
+The lane's control survivors are a remaining-time counter compared only
+below 4 and a change that needs a ``SOFT_LIMIT`` write in mid-attempt.
+
+Lane mutants and the top bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane meets the mutant bar only with its extra bench, which does not
+count at a release. The top bench catches 24 of the 30 lane mutants. We
+checked the other six against the RTL, and none of them can be caught at
+the top's ports within the interface note, so the top bench cannot bring
+the lane to 26 on this draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 44
+
+   * - mutant
+     - change
+     - caught by
+     - why the top cannot show it
+   * - 0
+     - bit 13 of the expiry inverted as pending entry 6 moves to entry 5
+       (``block_scheduler``)
+     - lane bench ``queues``
+     - It needs seven blocks pending, and at most four wait at the top.
+   * - 10
+     - pending entry 3 no longer takes entry 4 at a pop, and a block
+       written to entry 3 in the cycle of a pop is replaced by entry 4
+       (``block_scheduler``)
+     - lane bench ``queues``
+     - It shows only when a pop meets five pending blocks, or four with a
+       block arriving in the same cycle, and neither happens at the top.
+   * - 19
+     - ``smp_req_slot[0]`` toggles in every cycle without a grant
+       (``block_scheduler``)
+     - lane bench ``queues``
+     - The sample buffer registers the slot field in every cycle but queues
+       it only with ``smp_req_valid``, so no read address changes. Only the
+       lane bench checks that the fields hold.
+   * - 9
+     - bit 1 of the synchronized read pointer inverted at its output
+       (``gearbox``)
+     - none
+     - Equivalent. The credit compare and ``read_gray_last`` see the same
+       inverted bit, so ``rel_credit`` could differ only in the first cycle
+       after a core reset, and ``core_run`` is still low then.
+   * - 11
+     - ``after_last[3]`` compares with 2, so sub-modulator 3 loses its turn
+       after a grant to sub-modulator 2 (``block_scheduler``)
+     - none
+     - Only the grant order changes, and answers come back in order for
+       each sub-modulator. A bit changes only if a word misses its deadline
+       (see below).
+   * - 26
+     - the interpolator adds a slope step in loop cycle 543 as well
+       (``sub_modulator``)
+     - none
+     - Equivalent. The step reaches ``u`` in loop cycle 544, the loop
+       updates only in loop cycles 0 to 543, an action cycle loads the
+       saved state or zero, and the next prologue reloads ``u``.
+
+At most four blocks wait in a lane at the top. A block with an admitted
+replay ends its final pass by T(k) - 10, and a block without one ends 582
+cycles after its dispatch. Take the first cycle in which a pop meets five
+pending blocks w to w+4, or four with w+4 arriving. The five sub-modulators
+then hold blocks up to w-1, so the oldest of them, block j, is still busy in
+R(w+4)+1, which is at least R(j) + 1,153. For L of 1,144 or less that is
+after T(j) - 10, so block j had no admitted replay and was dispatched at
+R(j) + 571 or later. Blocks j+1 to j+4 had arrived by then, so that dispatch
+was already a pop that met five pending blocks, which contradicts the
+choice of the first one. Mutants 0 and 10 thus need L of at least 1,163,
+which the lane bench drives (L = 2,047) and the interface note forbids at
+the top. Such a latency would also run the sample slots out, and the model
+does not follow an ingest stall, so we added no case for it. By the model,
+``overload`` keeps three blocks waiting in a lane, and a trial with a peak
+in nearly every block and L = 1,144 kept four.
+
+For mutant 11 we counted the arbiter and the sample buffer's RAM port cycle
+by cycle, outside the repository, with all five sub-modulators putting
+words 0 and 1 in their queues within one cycle of W, every credit granted
+in W - 4 to W - 1, each phase of the word writes and a slot copy at any
+point. Word 0 of sub-modulator 3 reached it by W + 29 at the latest,
+against W + 15 with the correct order in the same case, and its deadline is
+W + 31 (specification, Word request service). The count leaves two cycles,
+so no stream can make that word late, and we built no case for it.
 
 Lane bench
 ----------
@@ -687,10 +769,10 @@ What is not checked
 - Metastability, clock skew and any clk_tx frequency offset. The simulation
   has no delays, and clk_tx is locked to clk_core apart from the phase steps
   of ``gaps``.
-- A change of ``SOFT_LIMIT`` or the gains in mid-stream. A lane pending
-  FIFO deeper than two blocks is reached only by the lane bench below, since
-  the top cannot back the scheduler up that far without running out of
-  sample slots.
+- A change of ``SOFT_LIMIT`` or the gains in mid-stream.
+- A lane pending FIFO with four blocks, which the top can reach but no case
+  does. More than four is reached only by the lane bench (see Lane mutants
+  and the top bench).
 - A write and a read offered in the same cycle, since the master makes one
   access at a time, and writes to the clear-on-read registers.
 - Counter saturation at 0xFFFF, and a change of ``RELEASE_LATENCY`` under a
