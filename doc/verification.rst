@@ -630,14 +630,15 @@ At most four blocks wait in a lane at the top. A block with an admitted
 replay ends its final pass by T(k) - 10, and a block without one ends 582
 cycles after its dispatch. Take the first cycle in which a pop meets five
 pending blocks w to w+4, or four with w+4 arriving. The five sub-modulators
-then hold blocks up to w-1, so the oldest of them, block j, is still busy in
-R(w+4)+1, which is at least R(j) + 1,153. For L of 1,144 or less that is
-after T(j) - 10, so block j had no admitted replay and was dispatched at
-R(j) + 571 or later. Blocks j+1 to j+4 had arrived by then, so that dispatch
-was already a pop that met five pending blocks, which contradicts the
-choice of the first one. Mutants 0 and 10 thus need L of at least 1,163,
+then hold blocks up to w-1, so the oldest of them, block j with j <= w-5,
+is still busy in cycle R(w+4)+1. That is at least 1,153 cycles after R(j),
+and for L of 1,144 or less after T(j) - 10, so block j had no admitted
+replay and was dispatched no earlier than R(w+4) - 581. Blocks j+1 to j+4
+are older than w and had arrived 640 or more cycles before R(w+4), so that
+dispatch was already a pop that met five pending blocks, which contradicts
+the choice of the first one. Mutants 0 and 10 thus need L of at least 1,163,
 which the lane bench drives (L = 2,047) and the interface note forbids at
-the top. Such a latency would also run the sample slots out, and the model
+the top. Such a latency can also run the sample slots out, and the model
 does not follow an ingest stall, so we added no case for it. By the model,
 ``overload`` keeps three blocks waiting in a lane, and a trial with a peak
 in nearly every block and L = 1,144 kept four.
