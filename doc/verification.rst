@@ -556,7 +556,9 @@ The branches left are the saturation of the lane counters and of
 - a shift of lane 3's pending FIFO from entry 2 to entry 1 with bit 1 of
   the expiry stuck at 0. It shows only in a block that waited third in line
   and then meets a replay decision with exactly 593 or 594 cycles left, and
-  only at one phase of the scheduler's time counter. No case has one,
+  only when that block's expiry has bit 1 set. No case has one. In
+  ``overload`` blocks 11 and 13 of lane 3 take this shift, both with bit 1
+  clear,
 - a shift of lane 7's pending FIFO from entry 8 to entry 7, which needs nine
   blocks pending (see below),
 - an adder sum bit that nothing reads (its proof did not finish),
@@ -639,9 +641,12 @@ dispatch was already a pop that met five pending blocks, which contradicts
 the choice of the first one. Mutants 0 and 10 thus need L of at least 1,163,
 which the lane bench drives (L = 2,047) and the interface note forbids at
 the top. Such a latency can also run the sample slots out, and the model
-does not follow an ingest stall, so we added no case for it. By the model,
-``overload`` keeps three blocks waiting in a lane, and a trial with a peak
-in nearly every block and L = 1,144 kept four.
+does not follow an ingest stall, so we added no case for it. In the
+``overload`` run ``pending_count`` reaches three in every lane (two in
+``workload``, one in ``gaps``), as the model predicts, and a model trial
+with a peak in nearly every block and L = 1,144 kept four blocks waiting.
+The depths and the two shifts above were read with a probe in a copy of the
+bench outside the repository, since the bench itself reads only ports.
 
 For mutant 11 we counted the arbiter and the sample buffer's RAM port cycle
 by cycle, outside the repository, with all five sub-modulators putting
