@@ -645,8 +645,9 @@ does not follow an ingest stall, so we added no case for it. In the
 ``overload`` run ``pending_count`` reaches three in every lane (two in
 ``workload``, one in ``gaps``), as the model predicts, and a model trial
 with a peak in nearly every block and L = 1,144 kept four blocks waiting.
-The depths and the two shifts above were read with a probe in a copy of the
-bench outside the repository, since the bench itself reads only ports.
+These depths and the lane 3 shifts of ``overload`` were read with a probe
+in a copy of the bench outside the repository, since the bench itself
+reads only ports.
 
 For mutant 11 we counted the arbiter and the sample buffer's RAM port cycle
 by cycle, outside the repository, with all five sub-modulators putting
@@ -654,8 +655,8 @@ words 0 and 1 in their queues within one cycle of W, every credit granted
 in W - 4 to W - 1, each phase of the word writes and a slot copy at any
 point. Word 0 of sub-modulator 3 reached it by W + 29 at the latest,
 against W + 15 with the correct order in the same case, and its deadline is
-W + 31 (specification, Word request service). The count leaves two cycles,
-so no stream can make that word late, and we built no case for it.
+W + 31 (specification, Word request service). The count leaves two cycles
+in the worst alignment we could set up, so we built no case for it.
 
 Lane bench
 ----------
