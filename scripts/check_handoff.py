@@ -54,7 +54,8 @@ def read_lef(path, level):
 
 def read_liberty(path, level, corner):
     text = open(path).read()
-    library = re.match(r"\s*library \((\S+)\)", text)
+    # The views open with a comment that names their generator.
+    library = re.match(r"\s*(?:/\*.*?\*/\s*)*library \((\S+)\)", text, re.S)
     if not library or library.group(1) != f"{level}_{corner}":
         raise ValueError(f"{path} is not library {level}_{corner}")
     if not re.search(rf'^\s*cell \("{level}"\)', text, re.M):
