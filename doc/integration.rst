@@ -2,20 +2,18 @@ Chip integration notes
 ======================
 
 ``dsm_top`` is delivered as one hard macro of 587.952 x 236.520 um
-(``top_signoff_12``). It holds the eight ``dsm_lane`` macros in a row 1.08 um
+(``top_signoff_13``). It holds the eight ``dsm_lane`` macros in a row 1.08 um
 above its south edge, over a strip of port buffers, and the sixteen SRAMs and
 the shared logic in the band above them. Each lane's SerDes abuts the south
 edge under its own lane. Ports and registers are given in the interface note,
 and the clock plan in the specification (Clocking).
 
-Figures name the run they come from (``runs/``). The lane is
-``lane_route_09``, signed off as ``lane_signoff_10``. The top is
-``top_route_12``, built on the lane's committed views and signed off as
-``top_signoff_12``. Every check of the design passed in that run. It failed
-``levels`` and ``record`` only, because the lane had been signed off in
-another build folder and the run was made without ``--record`` (run record
-of ``top_route_12``). The top's own checks ran on the same database
-with the lane of ``lane_route_09``. The release set is built from the release
+Figures name the run they come from (``runs/``). Both levels come from the
+release run ``top_route_13``, built from an empty build folder on commit
+54a7a16: the lane, bit for bit equal to ``lane_route_09`` and its committed
+views, signed off as ``lane_signoff_11``, and the top, built on those views
+and signed off as ``top_signoff_13``. Both runs gave SIGNOFF PASS, and the
+top's own checks ran on the same databases. The release set is built from the release
 run's databases, and ``make handoff`` puts the same reports in it
 (``targets.txt`` and ``hold_buffers.rst`` of each level).
 
@@ -40,38 +38,36 @@ with the least and the greatest in parentheses.
      - 941
      - 595 ps at the lane flops, top flops balanced to it, skew at most
        100 ps over both levels
-     - 598 (558 to 620) at the lane flops, 577 (548 to 628) at the top's,
-       skew 80 (``top_route_12``)
+     - 608 (569 to 634) at the lane flops, 574 (544 to 621) at the top's,
+       skew 91
    * - ``clk_cfg``
      - none, divided by 2 inside the block
      - 1,882
      - 420 ps at its registers, met from 399 to 441 ps
-     - 398 (396 to 401), not met (``top_route_12``)
+     - 420 (418 to 422)
    * - ``clk_cfg_out``
      - ``clk_cfg_out``, west edge, output
      - 1,882
      - at the pin 580 ps to 680 ps after ``clk_core`` at ours
-     - 599 (``top_route_12``)
+     - 628
    * - ``clk_tx0`` .. ``clk_tx7``
      - south edge, under lane K
      - 1,882
      - 350 ps at the lane flops
-     - 353 (349 to 355) (``top_route_12``), of which 321 inside the lane
-       (``lane_route_09``)
+     - 353 (349 to 355), of which 321 inside the lane
    * - ``scan_clk``
      - west edge
      - 4,000
      - none, shift mode only
      -
 
-The clk_cfg row is that of ``top_route_12``. Its tree stage balanced clk_cfg
-24 ps above the target, and the stage's own repair and the routed wires then
-took 24 ps each off it. The tree stage now aims 48 ps above the target
-(commit 54a7a16). The release run, a top rebuilt from its tree stage that
-will be recorded as ``top_route_13``, gives the final figure.
+The measured column is that of ``top_route_13``. The tree stage balances
+clk_cfg 48 ps above its target, because the stage's own repair and the routed
+wires each take about 24 ps off it (``top_route_12`` read 398 ps with a
+24 ps allowance).
 
 The SRAM clock pins hang on the register tree ahead of the flops that drive
-them: 563 ps mean, 551 to 575 ps (``top_route_12``).
+them: 560 ps mean, 548 to 572 ps (``top_route_13``).
 
 The AXI4-Lite master must clock its flops 420 ps after ``clk_core`` reaches
 our ``clk_core`` pin (interface note, AXI4-Lite control port), and the 850 ps
@@ -209,7 +205,7 @@ strip). Behind each of these pins the lane keeps its own buffer, which ``make
 lane-port-buffers`` checks. The ``clk_txK`` ports run straight to their lane
 pins, because a buffer there would delay the lane's clk_tx tree and with it
 every data bit against the port's clock. Sign-off's ``port_buffers`` check
-passes at the top with the strip (``top_signoff_12``).
+passes at the top with the strip (``top_signoff_13``).
 
 Resets
 ------
@@ -281,11 +277,11 @@ and every flop is clocked by scan_clk:
    * - ``scan_in[0]`` to ``scan_out[0]``
      - top clk_core
      - 7,813
-     - ``5_1_stitch.chains`` of ``top_route_12``
+     - ``5_1_stitch.chains`` of ``top_route_13``
    * - ``scan_in[1]`` to ``scan_out[1]``
      - top clk_cfg
      - 133
-     - ``5_1_stitch.chains`` of ``top_route_12``
+     - ``5_1_stitch.chains`` of ``top_route_13``
    * - ``scan_in[2+2k]`` to ``scan_out[2+2k]``
      - lane k clk_core
      - 5,297
@@ -297,7 +293,7 @@ and every flop is clocked by scan_clk:
 
 The order of each chain is in the file named, beside each level's database.
 A load of the longest chain takes 7,813 scan_clk cycles (31.3 us at 250 MHz).
-The scan shift simulation passes on all 18 chains (``top_route_12``, ``make
+The scan shift simulation passes on all 18 chains (``top_route_13``, ``make
 scanshift-top``).
 
 Power
@@ -333,21 +329,22 @@ part of this budget.
      - measured
    * - lane static drop, worst rail
      - 0.5%
-     - 0.252%, 1.76 mV (``lane_signoff_10``)
+     - 0.252%, 1.76 mV (``lane_signoff_11``)
    * - top static drop, VDD / VSS
      - 1.5%
-     - 1.2203% / 1.2719%, worst 8.9 mV on VSS at ``u_release_buffer7``'s
-       SRAM (``top_signoff_12``)
+     - 1.230% / 1.281%, worst 8.97 mV on VSS at ``u_release_buffer7``'s
+       SRAM (``top_signoff_13``), with the lanes' current
    * - power, workload at TT
      -
-     - 113.9 mW for the top without the lanes (``top_signoff_12``),
-       13.74 mW a lane (``lane_signoff_10``)
+     - 223.8 mW for the block (``top_signoff_13``), of which 13.74 mW a lane
+       (``lane_signoff_11``)
 
-Note that the top's figures leave the lanes' own current out. The lane's
-committed Liberty has no power tables, so in ``top_signoff_12`` sign-off's
-power table reads 0 W for every ``dsm_lane`` instance, and the IR-drop
-analysis gives the lanes no current. The block's power is the top's figure
-and eight times the lane's.
+The lane's committed Liberty has no power tables. Sign-off counts each lane
+with the power of the lane's own run in the same build folder, in the
+block's power and as each lane's current in the top's IR-drop analysis
+(``top_signoff_13``). Run without the lane's run beside it
+(``top_signoff_12``), the top read 113.9 mW and 1.272%, with the lanes at
+0 W.
 
 SRAM figures
 ------------
@@ -362,7 +359,7 @@ passes through them is an estimate:
 - In the power and IR-drop figures above, sign-off adds the specification's
   3.5 mW for each ``fakeram_256x64`` and 2.5 mW for each ``fakeram7_128x64``
   (``signoff/dsm_top.toml``) to what their Liberty view gives, about 3 mW
-  each in ``top_signoff_12``.
+  each in ``top_signoff_13``.
 - The kit has no layout for them, so the GDS holds them as empty cells. The
   chip's GDS needs their layout merged before any DRC or LVS of the chip.
 
@@ -423,14 +420,15 @@ Notes on the views:
   every arc.
 - The kit has one RC rule set and the final stage extracts once, so the three
   SPEF files are one extraction. Sign-off likewise serves the slow and the
-  fast corner with one set of RC rules (``top_signoff_12``).
+  fast corner with one set of RC rules (``top_signoff_13``).
 - The models are of func mode. Shift mode is timed from the shift SDC with
   the netlist and SPEF.
 - The top's generated clocks are deleted before its model is written.
-  ``clk_cfg_out`` then has a clock-to-output arc from ``clk_core``: 552 /
-  389 / 297 ps at SS / TT / FF for 11.5 fF (``handoff_01``, on the top of
-  ``top_route_07``). In the chip's SDC it is a generated clock on the macro's
-  ``clk_cfg_out`` pin, divided by 2 from its ``clk_core`` pin.
+  ``clk_cfg_out`` then has a clock-to-output arc from ``clk_core``: 625 /
+  456 / 358 ps at SS / TT / FF at the smallest load of its table (the
+  hand-off views of ``top_route_13``). In the chip's SDC it is a generated
+  clock on the macro's ``clk_cfg_out`` pin, divided by 2 from its
+  ``clk_core`` pin.
 - The top's model has no arc on the AXI4-Lite ports, ``irq``, ``scan_in[1]``
   and ``scan_out[1]``. They are timed on clk_cfg, a clock that is generated
   inside the block, and ``write_timing_model`` relates an arc only to clock
@@ -475,23 +473,23 @@ lane, and every lane is the same.
    :header-rows: 1
 
    * - group
-     - lane (``lane_route_09``)
-     - top (``top_route_12``)
+     - lane (``top_route_13``)
+     - top (``top_route_13``)
    * - clock crossings
      - 0
-     - 633 buffers, 46.1 um2, 0.71%
+     - 504 buffers, 36.7 um2, 0.57%
    * - macro inputs
      - 0
-     - 861 buffers, 62.8 um2, 0.97%
+     - 860 buffers, 62.7 um2, 0.97%
    * - scan inputs only (under 2%)
      - 28 buffers, 2.0 um2, 0.03%
-     - 1,651 buffers, 120.4 um2, 1.86%
+     - 1,624 buffers, 118.4 um2, 1.83%
    * - other paths
      - 908 buffers, 66.2 um2, 0.97%
-     - 2,920 buffers, 212.9 um2, 3.29%
+     - 2,911 buffers, 212.2 um2, 3.28%
    * - total (lane under 8%, top under 10%)
      - 936 buffers, 68.2 um2, 1.00% of 6,816.3 um2
-     - 6,065 buffers, 442.1 um2, 6.82% of 6,478.8 um2
+     - 5,899 buffers, 430.0 um2, 6.65% of 6,465.9 um2
 
 The lane's chains are ordered within clock leaves since ``lane_route_08``.
 On ``lane_route_07``, with its chains in placement order, the lane read 3.76%
@@ -513,24 +511,21 @@ Every row of ``signoff/pending``, with its figure:
        action cycle with 592 to 552 cycles left and are refused, so the loop
        is reset at gain step 0. Covering x[544] needs L = 1,177 and eleven
        sample slots.
-     - bench case ``tail_hits``, ``lane_signoff_10`` and ``top_signoff_12``
-   * - ``flat_timing``
-     - Shift hold -79.7 ps at SS on the lanes' gearbox crossings, func met.
-       The lane's shift clock now comes from its clk_core pin, and flat
-       timing has not been run on the rebuilt levels.
-     - ``top_signoff_11`` with ``lane_signoff_08``
-   * - ``top_clk_cfg_insertion``
-     - clk_cfg 1 ps under its window at its registers (Clocks at the
-       ports). The tree stage's higher aim has not been routed yet.
-     - ``top_route_12``
+     - bench case ``tail_hits``, ``lane_signoff_11`` and ``top_signoff_13``
+   * - ``lane_release_mutants``
+     - Under the release bars the lane counts only the top bench, which
+       catches 24 of its 30 mutants (bar 26). The reasons for each of the
+       other six are in the verification note (Lane mutants and the top
+       bench).
+     - ``lane_release_01``
    * - ``top_clk_cfg_out_window``
      - ``clk_cfg_out`` within the interface note's window at its pin (Clocks
        at the ports), but the master's flops cannot be clocked at 420 ps from
        this pin.
-     - ``top_route_12``
+     - ``top_route_13``
    * - ``top_liberty_clk_cfg_ports``
      - No arcs on the AXI4-Lite ports, ``irq`` and chain 1's scan ports in the
        top's Liberty.
-     - ``handoff_01``
+     - hand-off views of ``top_route_13``
 
 The release run's own list is the ``signoff/pending`` of the release commit.

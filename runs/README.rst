@@ -391,6 +391,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 (284 of 1,416 windows)
      - 587.952 x 236.520 = 139,062
+   * - ``top_route_13``
+     - both
+     - release run: both levels from an empty build folder (commit 54a7a16), the lane bit for bit ``lane_route_09``, the top from its tree stage with the clk_cfg balance raised; ``lane_signoff_11`` and ``top_signoff_13`` SIGNOFF PASS, own checks pass
+     - +49.9 (top), +9.9 (lane)
+     - 0.0
+     - +7.0 (top, FF), +2.2 (lane, FF)
+     - 0
+     - 0 (284 of 1,416 windows)
+     - 587.952 x 236.520 = 139,062
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.
