@@ -512,6 +512,13 @@ Every row of ``signoff/pending``, with its figure:
        is reset at gain step 0. Covering x[544] needs L = 1,177 and eleven
        sample slots.
      - bench case ``tail_hits``, ``lane_signoff_11`` and ``top_signoff_13``
+   * - ``flat_timing``
+     - Func hold -0.6 ps at FF from ``u_sample_buffer2/smp_rsp_data[17]``
+       into lane 2 in flat timing of the top with its eight lanes; every
+       other mode and corner is met. The top's own sign-off on the lane
+       views reads that path at +7.0 ps or more, so a chip flow that times
+       the block by its views must keep that margin too.
+     - ``top_signoff_13`` with ``lane_signoff_11``
    * - ``lane_release_mutants``
      - Under the release bars the lane counts only the top bench, which
        catches 24 of its 30 mutants (bar 26). The reasons for each of the

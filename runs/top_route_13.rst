@@ -229,3 +229,54 @@ Hold buffers (``scripts/hold_table.tcl``):
    * - total (lane under 8%, top under 10%)
      - 936, 68.2 um2, 1.00% of 6,816.3 um2
      - 5,899, 430.0 um2, 6.65% of 6,465.9 um2
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing THREADS=2`` (``scripts/flat_timing.tcl``) on the netlists
+and parasitics of ``top_signoff_13`` and ``lane_signoff_11``, 15 minutes::
+
+    mode   corner check  slack (ps)  worst path
+    func   SS     setup         9.9  u_lane4/u_submod[4]/u_overload/g_state[6].value[0]$_SDFF_PP0_/QN -> u_lane4/u_submod[4]/u_overload/g_quantizer[2].held$_DFF_P_/D
+    func   SS     hold          8.7  u_sample_buffer0/packed_samples[7]$_SDFFE_PP0P_/QN -> u_sample_buffer0/ram_write_data[7]$_SDFF_PP0_/D
+    func   TT     hold          8.5  u_sample_buffer1/free_slot[3]$_SDFF_PP0_/QN -> u_sample_buffer1/smp_rsp_data[57]$_SDFF_PP0_/SI
+    func   FF     hold         -0.6  u_sample_buffer2/smp_rsp_data[17]$_SDFF_PP0_/QN -> u_lane2/u_block_scheduler/word_data[17]$_DFF_P_/D
+    shift  SS     hold         26.7  u_register_bridge/irq_status[0]$_SDFFE_PP0P_/QN -> u_control_regs/irq_status[0]$_SDFF_PP0_/D
+    shift  TT     hold         13.9  u_lane0/u_submod[3]/u_overload/soft_negative[12]$_DFFE_PP_/QN -> u_lane0/u_submod[3]/u_overload/soft_negative[4]$_DFFE_PP_/SI
+    shift  FF     hold          6.2  u_lane0/u_submod[3]/u_overload/soft_negative[12]$_DFFE_PP_/QN -> u_lane0/u_submod[3]/u_overload/soft_negative[4]$_DFFE_PP_/SI
+    FLAT_TIMING FAIL
+
+Setup is met in both modes at every corner (shift at SS +756.6 ps). The
+miss is a response bit of the sample buffer into lane 2: launched at
+301.8 ps on the top's tree, captured at 407.1 ps on the lane's, with five
+hold buffers already inside the lane on that input. The top's sign-off reads
+the same path through the lane's Liberty view, which holds the lane's own
+clock tree as a fixed check time, while flat timing derates that tree too,
+so a top path into a lane can read worse flat than at the top's sign-off
+(here by 7.6 ps or more). The same run
+on ``top_route_12`` (``top_signoff_12`` with ``lane_signoff_10``) passed,
+with func hold +0.6 ps at FF inside lane 0; ``top_route_13``'s ECO and
+rounds placed the buffers differently.
+
+The shift-mode misses of the earlier line (-60.8 ps at SS on the gearbox
+crossings, ``top_signoff_10``) are gone: the lanes take their shift clock
+from their clk_core pin.
+
+The cause is addressed in the flow by the margin of the top's hold round
+in func at FF, which must cover the view-to-flat difference: 15 ps instead
+of 5. That trial runs on a copy of this build folder; it was not part of the
+release run.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/dsm_lane.toml --release`` on the same lane database,
+with a folder of its own (``lane_release_01``)::
+
+    FAIL  mutants      1 of 2 items passed, 1273 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL dsm_lane (not signed off): 27 passed; failed: mutants; not applicable: frozen, macros, antenna, levels, goals, faults
+
+Mutants 0, 10 and 19 are caught only by the lane bench, which does not count
+at a release, and 9, 11 and 26 by neither (verification note, Lane mutants
+and the top bench).
