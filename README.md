@@ -71,7 +71,7 @@ and the SDC's uncertainty.
 | die outline | about 2.5:1, at most 143,500 um2 | 587.952 x 236.520 um, 139,062 um2, 2.49:1 | `top_signoff_13` |
 | scan shift | every chain shifts | 2 lane chains and 18 top chains pass | `top_route_13`, `tests/scanshift` |
 | four-state reset | no unknown at an output after reset | passes in three reset orders | `top_route_13`, `tests/fourstate` |
-| CI (`make check`) | under 20 minutes | {CI} on a clean clone | {CICOMMIT} |
+| CI (`make check`) | under 20 minutes | 15 min 36 s on a clean clone, with a flow run and a sign-off run beside it | c813b59 |
 
 ## Open
 
@@ -101,7 +101,7 @@ Release 1.0 is tagged `v1.0`. Its databases are those of the release run
 after it up to the tag change records, documents and the hand-off check only.
 Under the plain bars both levels give SIGNOFF PASS (`lane_signoff_11`,
 `top_signoff_13`). Under `signoff run --release` the release is not signed
-off: the lane fails `mutants` (24 of 30 by its own bench, the top's, against 26), and the top {TOPREL}. The targets
+off: the lane fails `mutants` (24 of 30 by its own bench, the top's, against 26), and the top passes every check of its own and fails only `levels`, which asks for the lane's release run to pass (`top_release_01`). The targets
 table above is that of the release run, and `runs/signoff.csv` holds its
 figures.
 
