@@ -98,8 +98,9 @@ Each item has its row in `signoff/pending` with its figure:
 
 Release 1.0 is tagged `v1.0`. Its databases are those of the release run
 `top_route_13`, built from an empty build folder on commit 54a7a16; the
-commits after it up to the tag change records, documents and the hand-off
-check only. Under the plain bars both levels give SIGNOFF PASS
+commits after it up to the tag change records, documents, the hand-off
+check, the pending list and the `SIGNOFF_ARGS` of `make signoff`, and no
+flow stage. Under the plain bars both levels give SIGNOFF PASS
 (`lane_signoff_11`, `top_signoff_13`). Under `signoff run --release` the
 release is not signed off: the lane fails `mutants` (24 of 30 by its own
 bench, the top's, against 26), and the top passes every check of its own and
