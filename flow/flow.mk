@@ -197,7 +197,7 @@ lane-views: $(LANE_VIEW_STAGE)
 
 lane-views-commit: lane-views
 	mkdir -p $(LANE_VIEWS)
-	cp $(LANE_BUILT_LEF) $(LANE_BUILT_LIBS) $(LANE_VIEWS)/
+	cp $(LANE_BUILT_LEF) $(LANE_BUILT_LIBS) $(LANE_BUILT_LIBS:.lib=.derate.txt) $(LANE_VIEWS)/
 
 # TOP
 TOP_BUILD ?= $(BUILD)/dsm_top
