@@ -390,6 +390,8 @@ also made on their own (``make handoff-lane``, ``make handoff-top``).
      - the timing model of each corner, in func mode
    * - ``views/LEVEL_ss.sdc`` and the others
      - the func SDC as the models read it, without driving cells
+   * - ``views/LEVEL_ss.derate.txt`` and the others
+     - the raise of each setup and hold constraint for the SDC's derates
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the committed SDC files
    * - ``dsm_lane_port_budgets.rst``
@@ -418,6 +420,16 @@ Notes on the views:
   (``flow/scripts/views.tcl``). The SDC is read without its driving cells,
   since ``write_timing_model`` would count the driver of the clock port into
   every arc.
+- ``write_timing_model`` leaves ``set_timing_derate`` out: a view written
+  with and without the SDC's derates is the same file. A chip flow derates
+  the model's delay arcs as cells, but not its setup and hold constraints,
+  which then hold the block's clock tree and input paths at nominal delay.
+  So ``views.tcl`` times the worst path from each input to each clock with
+  and without the derates, and raises the constraint of that input, clock
+  and data edge by the difference. The raises are listed beside each view.
+  On the lane they are 16.4 to 20.7 ps for hold and 6.1 to 20.2 ps for setup
+  at SS, and 9.8 to 12.0 ps and 3.4 to 11.8 ps at FF. The clock-to-output
+  arcs and the clock tree path arcs of the clock pins stay nominal.
 - The kit has one RC rule set and the final stage extracts once, so the three
   SPEF files are one extraction. Sign-off likewise serves the slow and the
   fast corner with one set of RC rules (``top_signoff_13``).
@@ -451,7 +463,8 @@ holds them to the views it rebuilds from its own database (``[[rebuilt]]`` in
 moves them fails the lane's sign-off until they are committed again. The
 committed set is that of ``lane_route_09`` after its hold round in shift,
 which moved pin capacitances by up to 4% and was committed again (commit
-227423d). At the top, sign-off also holds the lane's LEF to the layout it was
+227423d), and written again from the same database with the derate raises
+(commit 730bf5b). At the top, sign-off also holds the lane's LEF to the layout it was
 made with and its Liberty to the LEF's pins (``macros``).
 
 The top's views are not committed. Nothing is built on them, so they are
