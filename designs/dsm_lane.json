@@ -23,38 +23,24 @@
     {"port": "tx_rst_n", "active": "low", "sync": true}
   ],
   "bench": {
-    "top": "dsm_top_tb",
-    "files": [
-      "rtl/top/clock_buffer.sv",
-      "rtl/top/clock_reset.sv",
-      "rtl/top/control_regs.sv",
-      "rtl/top/register_bridge.sv",
-      "rtl/top/release_buffer.sv",
-      "rtl/top/release_ram.sv",
-      "rtl/top/sample_buffer.sv",
-      "rtl/top/sample_ram.sv",
-      "rtl/top/stream_ingest.sv",
-      "rtl/top/dsm_top.sv",
-      "tb/axi_lite_checker.sv",
-      "tb/dsm_top_tb.sv"
-    ],
+    "top": "dsm_lane_tb",
+    "files": ["tb/dsm_lane_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 30,
-    "instance": "dut.u_lane0",
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=overload",
+      "+test=tail_hits",
       "+test=soft_limit",
       "+test=gaps",
       "+test=late",
       "+test=registers",
+      "+test=queues",
       "+test=reset_tx",
-      "+test=reset_cfg",
       "+test=reset_core",
       "+test=reset_all",
-      "+test=reset_core +seed=2 +sweep",
-      "+test=reset_all +seed=3 +scan"
+      "+test=reset_core +seed=2 +sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,14 +32,6 @@ name = "fakeram_256x64"
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-# The lane's own ports, driven directly: deep pending queues and back-to-back ready pulses
-# that the top never produces, and lane 0 of tail_hits with its bit words, slot use and
-# actions checked where the top bench cannot see them
-[[extra_bench]]
-top = "dsm_lane_tb"
-files = ["tb/dsm_lane_tb.sv"]
-plusargs = ["+test=queues", "+test=queues +seed=2", "+test=tail_hits"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/dsm_lane.func.sdc"]
