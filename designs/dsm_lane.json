@@ -30,11 +30,11 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=overload",
+      "+test=overload +all_lanes",
       "+test=tail_hits",
-      "+test=soft_limit",
-      "+test=gaps",
-      "+test=late",
+      "+test=soft_limit +all_lanes +midstream",
+      "+test=gaps +all_lanes",
+      "+test=late +all_lanes",
       "+test=registers",
       "+test=queues",
       "+test=reset_tx",

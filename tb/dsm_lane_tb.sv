@@ -81,6 +81,10 @@ module dsm_lane_tb;
   int    period_ps;
   int unsigned seed;
   bit    sweep;
+  bit    all_lanes;
+  bit    midstream;
+  bit    slow_answers;                      // every answer at the latest cycle the lane ports allow
+  int    case_lane = 0;                     // lane of the case folder that the bench plays
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -233,7 +237,8 @@ module dsm_lane_tb;
 
   // SAMPLE WORD ANSWERS
   // Requests are answered in order, one a cycle, each ANSWER_FIRST to
-  // ANSWER_LAST cycles after it was on the port. A core reset also resets
+  // ANSWER_LAST cycles after it was on the port, or always ANSWER_LAST
+  // with +slow_answers. A core reset also resets
   // the top's sample buffer, so the answers due are dropped.
   logic [3:0]  answer_slot [$];
   logic [4:0]  answer_word [$];
@@ -275,7 +280,7 @@ module dsm_lane_tb;
         if (smp_req_word >= SLOT_WORDS) begin
           fail($sformatf("request for word %0d", smp_req_word));
         end
-        due = now + random_between(ANSWER_FIRST, ANSWER_LAST) - 1;
+        due = now + (slow_answers ? ANSWER_LAST : random_between(ANSWER_FIRST, ANSWER_LAST)) - 1;
         if (due <= last_answer) begin
           due = last_answer + 1;
         end
@@ -859,7 +864,7 @@ module dsm_lane_tb;
   endtask
 
   // CASE STREAM
-  // +test=NAME plays lane 0 of a case folder at the lane ports as the top
+  // +test=NAME plays one lane of a case folder at the lane ports as the top
   // would: blk_ready_valid in R(k)+1, the slot of block k+1 taken in R(k)+1
   // as the lowest one free and filled at once, a slot free two cycles after
   // blk_free_valid, and the case's latency on blk_latency. Every bit word is
@@ -914,7 +919,7 @@ module dsm_lane_tb;
     if (position < 0) begin
       return '0;
     end
-    return case_beats[position][15:0];
+    return case_beats[position][16 * case_lane +: 16];
   endfunction
 
   function automatic void allocate_slot(int block, longint cycle);
@@ -1012,7 +1017,7 @@ module dsm_lane_tb;
     wait (1'b0);
   endtask
 
-  task automatic load_case_lane0(input string name);
+  task automatic load_case(input string name);
     string folder;
     folder = {cases_folder, "/", name};
     case_name = name;
@@ -1052,10 +1057,10 @@ module dsm_lane_tb;
     for (int k = 0; k < MAX_BLOCKS; k++) begin
       case_expect[k] = '1;
     end
-    $readmemh({folder, "/expect_lane0.hex"}, case_expect);
+    $readmemh($sformatf("%s/expect_lane%0d.hex", folder, case_lane), case_expect);
     for (int k = 0; k < case_blocks; k++) begin
       if (case_expect[k][567:552] != 16'(k)) begin
-        load_failed($sformatf("expect_lane0.hex entry %0d is not block %0d", k, k));
+        load_failed($sformatf("expect_lane%0d.hex entry %0d is not block %0d", case_lane, k, k));
       end
     end
     $readmemh({folder, "/expect_counts.hex"}, case_counts);
@@ -1087,14 +1092,23 @@ module dsm_lane_tb;
         load_failed("accesses.hex does not hold the stated number of accesses");
       end
     end
-    $display("case %s: %0d blocks, %0d actions, L %0d", name, case_blocks, case_action_count, case_sizes[4]);
+    $display("case %s, lane %0d: %0d blocks, %0d actions, L %0d", name, case_lane, case_blocks, case_action_count,
+             case_sizes[4]);
   endtask
 
-  function automatic bit lane0_address(logic [15:0] address);
-    return address >= 16'h400 && address < 16'h480;
+  function automatic bit own_address(logic [15:0] address);
+    return address >= lane_base() && address < lane_base() + 16'h80;
   endfunction
 
-  // Setup writes of lane 0 through the lane's register port, and the latency
+  function automatic logic [15:0] lane_base();
+    return 16'h400 + 16'(16'h80 * case_lane);
+  endfunction
+
+  function automatic logic [4:0] own_index(logic [15:0] address);
+    return 5'((address - lane_base()) >> 2);
+  endfunction
+
+  // Setup writes of the lane through its register port, and the latency
   task automatic case_setup();
     latency = 11'd1136;
     for (int i = 0; i < int'(case_sizes[0]); i++) begin
@@ -1102,8 +1116,8 @@ module dsm_lane_tb;
       address = case_writes[i][47:32];
       if (case_writes[i][63:48] != 0) begin
         continue;
-      end else if (lane0_address(address)) begin
-        shadow_write(5'((address - 16'h400) >> 2), case_writes[i][31:0]);
+      end else if (own_address(address)) begin
+        shadow_write(own_index(address), case_writes[i][31:0]);
       end else if (address == 16'h004) begin
         latency = case_writes[i][10:0];
       end
@@ -1135,7 +1149,7 @@ module dsm_lane_tb;
   endfunction
 
   task automatic start_case(input string name);
-    load_case_lane0(name);
+    load_case(name);
     clear_stream();
     case_setup();
     for (int slot = 0; slot < CASE_SLOTS; slot++) begin
@@ -1194,7 +1208,7 @@ module dsm_lane_tb;
              release_cycle(block) - cycle, seen);
   endtask
 
-  // Timed writes of lane 0 and the actions of tail_hits, in cycle order
+  // Timed writes of the lane and the actions of tail_hits, in cycle order
   task automatic case_register_events();
     int write_next;
     int action_next;
@@ -1206,10 +1220,10 @@ module dsm_lane_tb;
       write_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
       action_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
       while (write_next < int'(case_sizes[0])
-             && (case_writes[write_next][63:48] == 0 || !lane0_address(case_writes[write_next][47:32]))) begin
+             && (case_writes[write_next][63:48] == 0 || !own_address(case_writes[write_next][47:32]))) begin
         write_next++;
       end
-      while (action_next < case_action_count && case_actions[action_next][31:28] != 0) begin
+      while (action_next < case_action_count && case_actions[action_next][31:28] != 4'(case_lane)) begin
         action_next++;
       end
       if (write_next < int'(case_sizes[0])) begin
@@ -1223,7 +1237,7 @@ module dsm_lane_tb;
       end
       if (write_cycle <= action_cycle) begin
         wait_until(write_cycle);
-        shadow_write(5'((case_writes[write_next][47:32] - 16'h400) >> 2), case_writes[write_next][31:0]);
+        shadow_write(own_index(case_writes[write_next][47:32]), case_writes[write_next][31:0]);
         write_next++;
       end else begin
         check_case_action(action_next);
@@ -1288,28 +1302,28 @@ module dsm_lane_tb;
     for (int k = 0; k < case_blocks; k++) begin
       repeated += word0_requests[k] - 1;
     end
-    if (repeated != int'(case_counts[0][63:48])) begin
+    if (repeated != int'(case_counts[case_lane][63:48])) begin
       fail($sformatf("%s: word 0 asked for again %0d times, the model has %0d replays", case_name, repeated,
-                     case_counts[0][63:48]));
+                     case_counts[case_lane][63:48]));
     end
     if (!accesses) begin
       read_total(BLOCK_COUNT_INDEX, taken_blocks, case_blocks, "BLOCK_COUNT");
-      read_total(REPLAY_COUNT_INDEX, taken_replays, int'(case_counts[0][63:48]), "REPLAY_COUNT");
-      read_total(LOOP_RESET_COUNT_INDEX, taken_loop_resets, int'(case_counts[0][47:32]), "LOOP_RESET_COUNT");
+      read_total(REPLAY_COUNT_INDEX, taken_replays, int'(case_counts[case_lane][63:48]), "REPLAY_COUNT");
+      read_total(LOOP_RESET_COUNT_INDEX, taken_loop_resets, int'(case_counts[case_lane][47:32]), "LOOP_RESET_COUNT");
     end
     sent = 0;
     for (int k = 0; k < case_blocks; k++) begin
       sent += int'(case_expect[k][512]);
     end
-    if (discarded_blocks == 0 && (late_blocks != int'(case_counts[0][15:0]) || released_blocks != sent)) begin
+    if (discarded_blocks == 0 && (late_blocks != int'(case_counts[case_lane][15:0]) || released_blocks != sent)) begin
       fail($sformatf("%s: %0d blocks released and %0d late, the model has %0d and %0d", case_name, released_blocks,
-                     late_blocks, sent, case_counts[0][15:0]));
+                     late_blocks, sent, case_counts[case_lane][15:0]));
     end
     check_tx(stream_from, case_base + case_stop, case_name);
     stream_open = 1'b0;
     lane_read(STATUS_INDEX, status);
-    if (!status_cleared && status != 32'(case_status[0])) begin
-      fail($sformatf("%s: STATUS %0h at the stop cycle, the model's is %0h", case_name, status, case_status[0]));
+    if (!status_cleared && status != 32'(case_status[case_lane])) begin
+      fail($sformatf("%s: STATUS %0h at the stop cycle, the model's is %0h", case_name, status, case_status[case_lane]));
     end
     if (accesses) begin
       case_accesses_after_stop();
@@ -1318,7 +1332,7 @@ module dsm_lane_tb;
     end
   endtask
 
-  // The model's accesses to lane 0 after the stop cycle, each read compared.
+  // The model's accesses to the lane after the stop cycle, each read compared.
   // Counts already taken during the stream come off the first read.
   task automatic case_accesses_after_stop();
     int done;
@@ -1331,10 +1345,10 @@ module dsm_lane_tb;
       logic [4:0]  index;
       address = case_accesses[i][47:32];
       value = case_accesses[i][31:0];
-      if (!lane0_address(address)) begin
+      if (!own_address(address)) begin
         continue;
       end
-      index = 5'((address - 16'h400) >> 2);
+      index = own_index(address);
       if (case_accesses[i][63:60] == 0) begin
         shadow_write(index, value);
       end else begin
@@ -1358,14 +1372,64 @@ module dsm_lane_tb;
         fail($sformatf("counter %0d read %0d during the stream, where the model counts none", i + REPLAY_COUNT_INDEX, taken[i]));
       end
     end
-    $display("%0d accesses to lane 0 after the stop cycle", done);
+    $display("%0d accesses to lane %0d after the stop cycle", done, case_lane);
   endtask
 
+  // With +all_lanes every lane of the folder is played in turn, each after
+  // a core reset, since the lanes carry other samples and limits.
   task automatic run_case(input string name);
-    start_case(name);
-    stream_from = case_base;
-    case_register_events();
-    finish_case(1'b0);
+    for (int lane = 0; lane < (all_lanes ? 8 : 1); lane++) begin
+      if (lane != 0) begin
+        core_reset_pulse(CORE_RESET_CYCLES, $sformatf("core reset before lane %0d", lane));
+      end
+      case_lane = lane;
+      start_case(name);
+      stream_from = lane == 0 ? case_base : idle_from;
+      fork
+        case_register_events();
+        if (midstream) begin
+          writes_between_attempts();
+        end
+      join
+      finish_case(1'b0);
+    end
+    case_lane = 0;
+  endtask
+
+  // Other gains and limits are written while every attempt of the stream
+  // is past its loop cycle 0, and put back before the next block is
+  // dispatched. An attempt reads them only from its dispatch to its loop
+  // cycle 0, so the bits must stay the model's. A replay starts an attempt
+  // at any time, so the stream must have none.
+  localparam int ATTEMPT_READS = 40;        // dispatch in R(k) + 2, loop cycle 0 by R(k) + 38
+  localparam int BLOCK_SPACING = 128;       // R(k+1) - R(k) that leaves room for the writes
+
+  task automatic writes_between_attempts();
+    int done;
+    if (case_counts[case_lane][63:32] != 0) begin
+      fail($sformatf("%s lane %0d has replays or loop resets, so gains and limits cannot change in its stream", case_name,
+                     case_lane));
+      return;
+    end
+    done = 0;
+    for (int k = 0; k + 1 < case_blocks; k++) begin
+      longint ready;
+      ready = case_release(k) - longint'(latency);
+      if (case_release(k + 1) - case_release(k) < BLOCK_SPACING) begin
+        continue;
+      end
+      wait_until(ready + ATTEMPT_READS);
+      for (int i = 0; i < 4; i++) begin
+        lane_write(5'(i), 32'(random_between(0, 12'hFFF)));
+      end
+      lane_write(SOFT_LIMIT_INDEX, 32'(random_between(16'h0100, 16'h0800)));
+      lane_write(HARD_LIMIT_INDEX, 32'(random_between(16'h0800, 16'h1000)));
+      for (int i = 0; i <= HARD_LIMIT_INDEX; i++) begin
+        lane_write(5'(i), register_shadow[i]);
+      end
+      done++;
+    end
+    $display("gains and limits changed between the attempts of %0d blocks", done);
   endtask
 
   // RESETS
@@ -1674,6 +1738,9 @@ module dsm_lane_tb;
       seed = 1;
     end
     sweep = $test$plusargs("sweep");
+    all_lanes = $test$plusargs("all_lanes");
+    midstream = $test$plusargs("midstream");
+    slow_answers = $test$plusargs("slow_answers");
     void'($urandom(seed));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     drop_answers();
