@@ -27,10 +27,10 @@
     "files": ["tb/dsm_lane_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=overload +all_lanes",
+      "+test=overload +all_lanes +slow_answers",
       "+test=tail_hits",
       "+test=soft_limit +all_lanes +midstream",
       "+test=gaps +all_lanes",

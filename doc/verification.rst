@@ -6,9 +6,10 @@ ports only and checks it against the reference model. Every stream comes from
 a case folder in ``tests/cases``, written by ``model/make_cases.py`` and
 described in the test case note. The bench offers the beats at the cycles of
 the folder, makes its register writes, and compares the eight SerDes streams
-bit for bit with the model's released blocks. The same bench tests the
-hardened lane where it stands (``designs/dsm_lane.json`` names
-``dut.u_lane0``), so all eight copies are exercised in every run.
+bit for bit with the model's released blocks, so all eight copies of the
+hardened lane are exercised in every run. The lane's own sign-off uses the
+lane bench ``tb/dsm_lane_tb.sv`` (see Lane bench), which plays the same case
+folders at the lane's ports.
 
 Bench structure
 ---------------
@@ -527,9 +528,11 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants`` at both levels, on commit 93312ad.
-Every run of both benches passed, and the workload run printed
-``FIGURE tx_bits_per_cycle 4.0000`` (window 1,978.6 ns to 6,314.7 ns).
+lock,design,bench,coverage,mutants`` at both levels, on commit 93312ad for
+the top and with the lane bench as the lane's design bench for the lane
+(see Lane bench). Every run of both benches passed, and the top's workload
+run printed ``FIGURE tx_bits_per_cycle 4.0000`` (window 1,978.6 ns to
+6,314.7 ns).
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +550,8 @@ Every run of both benches passed, and the workload run printed
    * - ``dsm_lane``
      - 100% (550)
      - 99.5% (191 of 192)
-     - 27 of 30, 24 of 30 by the top bench alone
-     - 18 of 20
+     - 27 of 30
+     - 19 of 20
 
 The branches left are the saturation of the lane counters and of
 ``LATE_COUNT`` at 0xFFFF. The survivors at the top are:
@@ -567,17 +570,18 @@ The branches left are the saturation of the lane counters and of
 - among the control mutants, the capture point of held read data, which a
   simulation without delays cannot see.
 
-The lane's control survivors are a remaining-time counter compared only
-below 4 and a change that needs a ``SOFT_LIMIT`` write in mid-attempt.
+The lane's survivors are mutants 9 and 26, which are equivalent, mutant 11,
+which changes only the grant order (see below), and among the control
+mutants a remaining-time counter compared only below 4.
 
 Lane mutants and the top bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane meets the mutant bar only with its extra bench, which does not
-count at a release. The top bench catches 24 of the 30 lane mutants. We
-checked the other six against the RTL, and none of them can be caught at
-the top's ports within the interface note, so the top bench cannot bring
-the lane to 26 on this draw.
+The top bench catches 24 of the 30 lane mutants. We checked the other six
+against the RTL, and none of them can be caught at the top's ports within
+the interface note, so the top bench cannot bring the lane to 26 on this
+draw. The lane's sign-off therefore names the lane bench as its design
+bench, and it catches 27 of 30 alone.
 
 .. list-table::
    :header-rows: 1
@@ -656,26 +660,177 @@ in W - 4 to W - 1, each phase of the word writes and a slot copy at any
 point. Word 0 of sub-modulator 3 reached it by W + 29 at the latest,
 against W + 15 with the correct order in the same case, and its deadline is
 W + 31 (specification, Word request service). The count leaves two cycles
-in the worst alignment we could set up, so we built no case for it.
+in the worst alignment we could set up, so we built no case for it. The lane
+bench's ``overload`` run answers every word in c + 7, on the streams of all
+eight lanes, and mutant 11 survives it too.
 
 Lane bench
 ----------
 
-``tb/dsm_lane_tb.sv`` drives ``dsm_lane`` at its own ports and runs as an
-extra bench of the lane's sign-off configuration (``+test=queues`` with two
-seeds, and ``+test=tail_hits``). It answers word requests in 5 to 7 cycles, in order, with
-L = 2047 and ``blk_ready_valid`` pulses in consecutive cycles, which the
-lane ports allow and the top never produces. Two bursts keep four blocks
-pending while sub-modulators free up, and fill the pending FIFO with 15
-blocks, the last five at full scale with the hard limit at 0x6000. The bench
-checks that each new pass takes a pending block, that word 7 and the slot
-free come exactly once per block, that no more than four requests are
-outstanding, that no replay is refused for time while every block has at
-least 593 cycles left, and that the request fields hold while
-``smp_req_valid`` is low. With ``+test=NAME`` it plays lane 0 of a case
-folder instead, as the top would, with the case's latency on
-``blk_latency`` and the checks given under Hard limits late in a pass. An
-extra bench counts for coverage and mutants but not at a release.
+``tb/dsm_lane_tb.sv`` is the bench of the lane's sign-off
+(``designs/dsm_lane.json``). It drives ``dsm_lane`` at its own ports as the
+top would and plays one lane of a case folder at a time. Block k is offered
+on ``blk_ready_valid`` in R(k)+1 with the case's latency on ``blk_latency``,
+its slot is taken as the sample buffer takes it (the lowest free slot,
+free again two cycles after ``blk_free_valid``), and sample words are
+answered in order, 5 to 7 cycles after each request. The lane's setup
+writes and timed writes go through ``cfg_valid``. The bench also plays the
+release buffer. Block k falls due in T(k) and is sent if its word 7 has
+come, one word a cycle while a credit is held, and due blocks are dropped
+while ``rel_tx_reset`` is high. Every byte of ``tx_data`` is recorded with
+its clk_core cycle. ``scan_mode`` and ``scan_en`` stay at 0 in every run,
+as ``[[inserted]]`` holds ``scan_en`` in the lane's configuration.
+
+Checks in every case run:
+
+- Every bit word equals the model's final attempt, and word 7 is on the
+  bits port by T(k) - 3 for every block that the model sends.
+- At most four requests are outstanding, the request fields hold while
+  ``smp_req_valid`` is low, each pass starts on one of the five oldest
+  pending blocks, a slot is asked for only while its block holds it, and no
+  slot is freed with an answer still due.
+- Word 0 is asked for once per attempt. A block that the model does not
+  replay asks once, and the repeats over the stream equal the model's
+  ``REPLAY_COUNT``.
+- The blocks that are complete and late at T(k) are the model's, and
+  ``rel_credit`` never gives the bench more than four credits.
+- Every sent block is on ``tx_data`` whole, starting 0 to 32 cycles after
+  T(k), with a spread of at most one cycle within a stream, and every
+  other byte of the stream is 0x55. The lane's first byte comes 8 or 9
+  cycles after T(k).
+- At the stop cycle the counters and their reads during the stream add up
+  to the model's totals and then read 0, ``STATUS`` is the model's (unless
+  an action check cleared it), ``irq_level`` equals
+  ``|(STATUS & IRQ_ENABLE)`` for all eight enables, and each ``STATUS`` bit
+  clears alone.
+- ``cfg_rdata`` holds between reads while the bench drives random values on
+  ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` with ``cfg_valid`` low.
+- A watchdog ends the run 20,000 cycles after the stop cycle of the
+  current stream.
+
+The bench drives the register port and reads ``cfg_rdata`` at the falling
+edge of clk_core. A task woken at the rising edge saw the lane's new
+register values in some places and not in others, and a read taken in the
+first cycle after a core reset was lost that way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - run
+     - case folders
+     - what it adds
+   * - ``workload``
+     - ``workload``, lane 0
+     - Steady stream with replays through the whole lane. Sign-off takes the
+       lane's power from this run.
+   * - ``overload +all_lanes +slow_answers``
+     - ``overload``, lanes 0 to 7
+     - Replays on every sub-modulator, refusals for time, the timed
+       ``HARD_LIMIT`` writes and hits on x[0]. Every sample word is answered
+       in c + 7, the latest the lane ports allow.
+   * - ``tail_hits``
+     - ``tail_hits``, lane 0
+     - Every action checked on its own (see Hard limits late in a pass).
+   * - ``soft_limit +all_lanes +midstream``
+     - ``soft_limit``, lanes 0 to 7
+     - After each dispatch, once the attempt is past its loop cycle 0, the
+       gains and both limits are written with other values and put back
+       before the next block. The bits must stay the model's (15 blocks a
+       lane).
+   * - ``gaps +all_lanes``
+     - ``gaps``, lanes 0 to 7
+     - Irregular releases and a 2,000-cycle pause, at a fixed clk_tx phase.
+   * - ``late +all_lanes``
+     - ``late``, lanes 0 to 7
+     - Every block late. None is sent and ``tx_data`` stays idle.
+   * - ``registers``
+     - ``registers``, lane 0
+     - Reset values of all 32 indexes, every RW register with all ones and
+       a pattern, writes to the counters, to ``STATUS`` with nothing set and
+       to the 21 unlisted indexes, 32 reads in consecutive cycles and writes
+       each followed at once by a read. All of it again after a 40-cycle
+       core reset. During the stream the counters are read at random points,
+       and after the stop cycle the accesses of ``accesses.hex`` to lane 0
+       are made, with ``irq_level`` compared at each ``STATUS`` read.
+   * - ``queues``
+     - none
+     - L = 2047 and ``blk_ready_valid`` in consecutive cycles, which the top
+       never produces. Two bursts keep four blocks pending while
+       sub-modulators free up and fill the pending FIFO with 15 blocks, the
+       last five at full scale with the hard limit at 0x6000. No replay may
+       be refused for time while every block has at least 593 cycles left.
+   * - ``reset_tx``
+     - ``resets``, lane 0
+     - clk_tx resets of 4 edges at T(k) + d for k = 3, 6, 9, 12, 15 and 18,
+       with d stepping by 11 modulo 32 from a random start, and one of 400
+       cycles at k = 21. Alongside, bursts of one to four accesses in consecutive
+       cycles, as a cfg reset at the top leaves them (a read whose data
+       nobody takes, then another access at once).
+   * - ``reset_core``
+     - ``resets``, ``resets_after``
+     - A core reset of 16 cycles at T(2) + 0 to 127 and a read in the first
+       cycle after it, a 400-cycle one in ``resets_after``, and twelve of 16
+       cycles, each after a ``GAIN0`` write and with a read 0 to 12 cycles
+       into it. Then ``resets_after`` is checked whole.
+   * - ``reset_all``
+     - ``resets``, ``late``
+     - Core and clk_tx resets together in mid-traffic with a ``STATUS`` read
+       under way, twice, each at its own minimum length, then ``late``
+       whole.
+   * - ``reset_core +seed=2 +sweep``
+     - as ``reset_core``, then ``resets_cut`` 32 times and ``resets_after``
+     - ``resets_cut`` cut by a 16-cycle core reset in T(2) + d for d = -1 to
+       30. Block 0 of every stream must be whole on ``tx_data``.
+
+Around the resets the bench holds the lane to these bounds, which are its
+own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - bound
+     - value
+   * - clk_core edges of a core reset after which ``smp_req_valid``,
+       ``blk_free_valid``, ``bits_valid``, ``rel_credit`` and ``irq_level``
+       are low, ``rel_tx_reset`` is high and ``cfg_rdata`` is 0
+     - 4
+   * - cycles after ``core_reset`` rises from which ``tx_data`` is idle until
+       the next stream
+     - 16
+   * - clk_tx edges of a reset from which ``tx_data`` is idle, and edges
+       after its release up to which it stays idle
+     - 5 and 4
+   * - stream bytes not judged around a clk_tx reset
+     - 140 cycles before, 64 after
+   * - shortest core reset and clk_tx reset
+     - 16 clk_core cycles, 4 clk_tx cycles
+
+The bench takes ``+test=NAME`` (a run of the table or any case folder,
+lane 0), ``+seed=N``, ``+sweep``, ``+all_lanes``, ``+midstream``,
+``+slow_answers``, ``+cases=DIR`` and ``+period_ns=P``. Every run also
+passed with seeds 3 to 8 and from random and all-ones starts
+(``+verilator+rand+reset+2`` and ``+1``), outside sign-off.
+
+Each new check was seen to fail on a bad input, in a changed bench built in
+the build folder and then put back. With one bit of byte 63 of block 5 changed in
+the expected bytes, ``workload`` and ``soft_limit`` failed on block 5 and on
+its bytes read as not idle. With the gains and limits written 40 cycles
+before each dispatch instead of after it, ``soft_limit +midstream`` failed
+on every word of block 0. The sign-off mutants also fail them, with the
+runs that caught each listed in ``mutants/mutants.csv``.
+
+The lane bench does not reach:
+
+- the saturation of the counters at 0xFFFF (the branch in ``lane_regs``
+  that coverage lists), which needs 65,535 events,
+- clk_tx phase steps, since every run keeps the phase that it drew at the
+  start,
+- scan mode, which the top's ``+scan`` step and the scan shift simulation
+  cover,
+- mutants 9, 11 and 26 and the remaining-time counter compared only below 4
+  (see Lane mutants and the top bench).
 
 Own checks outside the bench
 ----------------------------
@@ -776,7 +931,8 @@ What is not checked
 - Metastability, clock skew and any clk_tx frequency offset. The simulation
   has no delays, and clk_tx is locked to clk_core apart from the phase steps
   of ``gaps``.
-- A change of ``SOFT_LIMIT`` or the gains in mid-stream.
+- A change of ``SOFT_LIMIT`` or the gains in mid-stream at the top. The lane
+  bench changes them between attempts only (``soft_limit +midstream``).
 - A lane pending FIFO with four blocks, which the top can reach but no case
   does. More than four is reached only by the lane bench (see Lane mutants
   and the top bench).

@@ -1544,7 +1544,7 @@ module dsm_lane_tb;
 
   // Lane 0 of resets with clk_tx resets of the minimum length after T(k)
   // of every third block from block 3, at offsets spread over the first
-  // words' transfer through the gearbox, and one held for 400 cycles.
+  // words' transfer through the gearbox, and the last held for 400 cycles.
   // Configuration reads and writes run alongside, and nothing may change
   // the stream.
   task automatic run_reset_tx();
@@ -1556,7 +1556,7 @@ module dsm_lane_tb;
         offset = random_between(0, 7);
         for (int k = 3; k + 2 < case_blocks; k += 3) begin
           wait_until(case_release(k) - 1 + offset);
-          tx_reset_pulse(k == 15 ? 400 / 2 : TX_RESET_EDGES, $sformatf("clk_tx reset at T(%0d) + %0d", k, offset));
+          tx_reset_pulse(k == 21 ? 400 / 2 : TX_RESET_EDGES, $sformatf("clk_tx reset at T(%0d) + %0d", k, offset));
           offset = (offset + 11) % 32;
         end
       end
