@@ -528,11 +528,11 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants`` at both levels, on commit 93312ad for
-the top and with the lane bench as the lane's design bench for the lane
-(see Lane bench). Every run of both benches passed, and the top's workload
-run printed ``FIGURE tx_bits_per_cycle 4.0000`` (window 1,978.6 ns to
-6,314.7 ns).
+lock,design,bench,coverage,mutants`` at both levels. The top's are from
+commit 93312ad. The lane's are from the lane bench alone, since it became
+the lane's design bench (see Lane bench). Every run of both benches passed,
+and the top's workload run printed ``FIGURE tx_bits_per_cycle 4.0000``
+(window 1,978.6 ns to 6,314.7 ns).
 
 .. list-table::
    :header-rows: 1
@@ -776,8 +776,8 @@ first cycle after a core reset was lost that way.
    * - ``reset_all``
      - ``resets``, ``late``
      - Core and clk_tx resets together in mid-traffic with a ``STATUS`` read
-       under way, twice, each at its own minimum length, then ``late``
-       whole.
+       under way, first each at its own minimum length, then both 16
+       clk_core cycles long. Then ``late`` is checked whole.
    * - ``reset_core +seed=2 +sweep``
      - as ``reset_core``, then ``resets_cut`` 32 times and ``resets_after``
      - ``resets_cut`` cut by a 16-cycle core reset in T(2) + d for d = -1 to

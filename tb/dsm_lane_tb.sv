@@ -11,7 +11,6 @@ module dsm_lane_tb;
   localparam int SLOT_WORDS = 17;
   localparam int MAX_BLOCKS = 64;
   localparam int CREDITS = 4;
-  localparam int GEARBOX_ENTRIES = 4;
   localparam logic [7:0] IDLE_BYTE = 8'h55;
 
   // LANE REGISTERS
