@@ -236,9 +236,9 @@ module dsm_lane_tb;
 
   // SAMPLE WORD ANSWERS
   // Requests are answered in order, one a cycle, each ANSWER_FIRST to
-  // ANSWER_LAST cycles after it was on the port, or always ANSWER_LAST
-  // with +slow_answers. A core reset also resets
-  // the top's sample buffer, so the answers due are dropped.
+  // ANSWER_LAST cycles after it was on the port, or always ANSWER_LAST with
+  // +slow_answers. A core reset also resets the top's sample buffer, so the
+  // answers due are dropped.
   logic [3:0]  answer_slot [$];
   logic [4:0]  answer_word [$];
   logic [2:0]  answer_tag [$];
@@ -1616,8 +1616,9 @@ module dsm_lane_tb;
     finish_case(1'b0);
   endtask
 
-  // Core and clk_tx resets together in mid-traffic, each of its own
-  // minimum length, with a read under way, twice, then late whole
+  // Core and clk_tx resets together in mid-traffic with a read under way,
+  // first each of its own minimum length, then both 16 cycles long, then
+  // late whole
   task automatic run_reset_all();
     logic [31:0] value;
     start_case("resets");
