@@ -2,20 +2,21 @@ Chip integration notes
 ======================
 
 ``dsm_top`` is delivered as one hard macro of 587.952 x 236.520 um
-(``top_signoff_13``). It holds the eight ``dsm_lane`` macros in a row 1.08 um
+(``top_signoff_14``). It holds the eight ``dsm_lane`` macros in a row 1.08 um
 above its south edge, over a strip of port buffers, and the sixteen SRAMs and
 the shared logic in the band above them. Each lane's SerDes abuts the south
 edge under its own lane. Ports and registers are given in the interface note,
 and the clock plan in the specification (Clocking).
 
-Figures name the run they come from (``runs/``). Both levels come from the
-release run ``top_route_13``, built from an empty build folder on commit
-54a7a16: the lane, bit for bit equal to ``lane_route_09`` and its committed
-views, signed off as ``lane_signoff_11``, and the top, built on those views
-and signed off as ``top_signoff_13``. Both runs gave SIGNOFF PASS, and the
-top's own checks ran on the same databases. The release set is built from the release
-run's databases, and ``make handoff`` puts the same reports in it
-(``targets.txt`` and ``hold_buffers.rst`` of each level).
+Figures name the run they come from (``runs/``). Both levels come from
+``top_route_14``, one ``make signoff`` from an empty build folder: the lane,
+equal to ``lane_route_09`` and its committed views, signed off as
+``lane_signoff_12``, and the top, built on those views and signed off as
+``top_signoff_14``. Both gave SIGNOFF PASS, also under the release bars
+(``lane_release_02``, ``top_release_02``), and the own checks ran on the same
+databases. The hand-off set is built from these databases, and ``make
+handoff`` puts the same reports in it (``targets.txt`` and
+``hold_buffers.rst`` of each level).
 
 Clocks at the ports
 -------------------
@@ -38,18 +39,18 @@ with the least and the greatest in parentheses.
      - 941
      - 595 ps at the lane flops, top flops balanced to it, skew at most
        100 ps over both levels
-     - 608 (569 to 634) at the lane flops, 574 (544 to 621) at the top's,
-       skew 91
+     - 618 (573 to 650) at the lane flops, 579 (538 to 657) at the top's,
+       skew 118, not met
    * - ``clk_cfg``
      - none, divided by 2 inside the block
      - 1,882
      - 420 ps at its registers, met from 399 to 441 ps
-     - 420 (418 to 422)
+     - 428 (426 to 430)
    * - ``clk_cfg_out``
      - ``clk_cfg_out``, west edge, output
      - 1,882
      - at the pin 580 ps to 680 ps after ``clk_core`` at ours
-     - 628
+     - 629
    * - ``clk_tx0`` .. ``clk_tx7``
      - south edge, under lane K
      - 1,882
@@ -61,13 +62,16 @@ with the least and the greatest in parentheses.
      - none, shift mode only
      -
 
-The measured column is that of ``top_route_13``. The tree stage balances
+The measured column is that of ``top_route_14``. The tree stage balances
 clk_cfg 48 ps above its target, because the stage's own repair and the routed
 wires each take about 24 ps off it (``top_route_12`` read 398 ps with a
-24 ps allowance).
+24 ps allowance). The clk_core skew misses its target in this run
+(``top_clk_core_skew`` in ``signoff/pending``): the response registers of
+``u_sample_buffer3`` reach 657 ps behind their clock gate, and the lane pins
+spread over 350 to 380 ps. ``top_route_13`` read 91 ps with the same flow.
 
 The SRAM clock pins hang on the register tree ahead of the flops that drive
-them: 560 ps mean, 548 to 572 ps (``top_route_13``).
+them: 565 ps mean, 552 to 584 ps (``top_route_14``).
 
 The AXI4-Lite master must clock its flops 420 ps after ``clk_core`` reaches
 our ``clk_core`` pin (interface note, AXI4-Lite control port), and the 850 ps
@@ -205,7 +209,7 @@ strip). Behind each of these pins the lane keeps its own buffer, which ``make
 lane-port-buffers`` checks. The ``clk_txK`` ports run straight to their lane
 pins, because a buffer there would delay the lane's clk_tx tree and with it
 every data bit against the port's clock. Sign-off's ``port_buffers`` check
-passes at the top with the strip (``top_signoff_13``).
+passes at the top with the strip (``top_signoff_14``).
 
 Resets
 ------
@@ -277,11 +281,11 @@ and every flop is clocked by scan_clk:
    * - ``scan_in[0]`` to ``scan_out[0]``
      - top clk_core
      - 7,813
-     - ``5_1_stitch.chains`` of ``top_route_13``
+     - ``5_1_stitch.chains`` of ``top_route_14``
    * - ``scan_in[1]`` to ``scan_out[1]``
      - top clk_cfg
      - 133
-     - ``5_1_stitch.chains`` of ``top_route_13``
+     - ``5_1_stitch.chains`` of ``top_route_14``
    * - ``scan_in[2+2k]`` to ``scan_out[2+2k]``
      - lane k clk_core
      - 5,297
@@ -293,7 +297,7 @@ and every flop is clocked by scan_clk:
 
 The order of each chain is in the file named, beside each level's database.
 A load of the longest chain takes 7,813 scan_clk cycles (31.3 us at 250 MHz).
-The scan shift simulation passes on all 18 chains (``top_route_13``, ``make
+The scan shift simulation passes on all 18 chains (``top_route_14``, ``make
 scanshift-top``).
 
 Power
@@ -329,20 +333,20 @@ part of this budget.
      - measured
    * - lane static drop, worst rail
      - 0.5%
-     - 0.252%, 1.76 mV (``lane_signoff_11``)
+     - 0.281%, 1.97 mV (``lane_signoff_12``)
    * - top static drop, VDD / VSS
      - 1.5%
-     - 1.230% / 1.281%, worst 8.97 mV on VSS at ``u_release_buffer7``'s
-       SRAM (``top_signoff_13``), with the lanes' current
+     - 1.231% / 1.281%, worst 8.97 mV on VSS at ``u_release_buffer7``'s
+       SRAM (``top_signoff_14``), with the lanes' current
    * - power, workload at TT
      -
-     - 223.8 mW for the block (``top_signoff_13``), of which 13.74 mW a lane
-       (``lane_signoff_11``)
+     - 229.4 mW for the block (``top_signoff_14``), of which 14.44 mW a lane
+       (``lane_signoff_12``, the lane bench's workload run)
 
 The lane's committed Liberty has no power tables. Sign-off counts each lane
 with the power of the lane's own run in the same build folder, in the
 block's power and as each lane's current in the top's IR-drop analysis
-(``top_signoff_13``). Run without the lane's run beside it
+(``top_signoff_14``). Run without the lane's run beside it
 (``top_signoff_12``), the top read 113.9 mW and 1.272%, with the lanes at
 0 W.
 
@@ -359,7 +363,7 @@ passes through them is an estimate:
 - In the power and IR-drop figures above, sign-off adds the specification's
   3.5 mW for each ``fakeram_256x64`` and 2.5 mW for each ``fakeram7_128x64``
   (``signoff/dsm_top.toml``) to what their Liberty view gives, about 3 mW
-  each in ``top_signoff_13``.
+  each in ``top_signoff_14``.
 - The kit has no layout for them, so the GDS holds them as empty cells. The
   chip's GDS needs their layout merged before any DRC or LVS of the chip.
 
@@ -432,13 +436,13 @@ Notes on the views:
   arcs and the clock tree path arcs of the clock pins stay nominal.
 - The kit has one RC rule set and the final stage extracts once, so the three
   SPEF files are one extraction. Sign-off likewise serves the slow and the
-  fast corner with one set of RC rules (``top_signoff_13``).
+  fast corner with one set of RC rules (``top_signoff_14``).
 - The models are of func mode. Shift mode is timed from the shift SDC with
   the netlist and SPEF.
 - The top's generated clocks are deleted before its model is written.
-  ``clk_cfg_out`` then has a clock-to-output arc from ``clk_core``: 625 /
-  456 / 358 ps at SS / TT / FF at the smallest load of its table (the
-  hand-off views of ``top_route_13``). In the chip's SDC it is a generated
+  ``clk_cfg_out`` then has a clock-to-output arc from ``clk_core``: 630 /
+  457 / 358 ps at SS / TT / FF at the smallest load of its table (the
+  hand-off views of ``top_route_14``). In the chip's SDC it is a generated
   clock on the macro's ``clk_cfg_out`` pin, divided by 2 from its
   ``clk_core`` pin.
 - The top's model has no arc on the AXI4-Lite ports, ``irq``, ``scan_in[1]``
@@ -486,23 +490,23 @@ lane, and every lane is the same.
    :header-rows: 1
 
    * - group
-     - lane (``top_route_13``)
-     - top (``top_route_13``)
+     - lane (``top_route_14``)
+     - top (``top_route_14``)
    * - clock crossings
      - 0
-     - 504 buffers, 36.7 um2, 0.57%
+     - 582 buffers, 42.4 um2, 0.65%
    * - macro inputs
      - 0
-     - 860 buffers, 62.7 um2, 0.97%
+     - 770 buffers, 56.1 um2, 0.87%
    * - scan inputs only (under 2%)
      - 28 buffers, 2.0 um2, 0.03%
-     - 1,624 buffers, 118.4 um2, 1.83%
+     - 1,643 buffers, 119.8 um2, 1.85%
    * - other paths
      - 908 buffers, 66.2 um2, 0.97%
-     - 2,911 buffers, 212.2 um2, 3.28%
+     - 3,105 buffers, 226.4 um2, 3.49%
    * - total (lane under 8%, top under 10%)
      - 936 buffers, 68.2 um2, 1.00% of 6,816.3 um2
-     - 5,899 buffers, 430.0 um2, 6.65% of 6,465.9 um2
+     - 6,100 buffers, 444.7 um2, 6.87% of 6,477.5 um2
 
 The lane's chains are ordered within clock leaves since ``lane_route_08``.
 On ``lane_route_07``, with its chains in placement order, the lane read 3.76%
@@ -519,33 +523,27 @@ Every row of ``signoff/pending``, with its figure:
    * - pending row
      - figure
      - run
+   * - ``top_clk_core_skew``
+     - The clk_core skew over the top's registers and the lanes' flops is
+       118 ps against 100 (Clocks at the ports). Paths across the skew are
+       timed by sign-off and by flat timing, which both pass, so the miss
+       is against the target and not against timing.
+     - ``top_route_14``
    * - ``lane_replay_window``
      - Hard-limit hits on x[504] to x[544] of a first attempt reach the
        action cycle with 592 to 552 cycles left and are refused, so the loop
        is reset at gain step 0. Covering x[544] needs L = 1,177 and eleven
        sample slots.
-     - bench case ``tail_hits``, ``lane_signoff_11`` and ``top_signoff_13``
-   * - ``flat_timing``
-     - Func hold -0.6 ps at FF from ``u_sample_buffer2/smp_rsp_data[17]``
-       into lane 2 in flat timing of the top with its eight lanes; every
-       other mode and corner is met. The top's own sign-off on the lane
-       views reads that path at +7.0 ps or more, so a chip flow that times
-       the block by its views must keep that margin too.
-     - ``top_signoff_13`` with ``lane_signoff_11``
-   * - ``lane_release_mutants``
-     - Under the release bars the lane counts only the top bench, which
-       catches 24 of its 30 mutants (bar 26). The reasons for each of the
-       other six are in the verification note (Lane mutants and the top
-       bench).
-     - ``lane_release_01``
+     - bench case ``tail_hits``, ``top_signoff_14``
    * - ``top_clk_cfg_out_window``
      - ``clk_cfg_out`` within the interface note's window at its pin (Clocks
        at the ports), but the master's flops cannot be clocked at 420 ps from
        this pin.
-     - ``top_route_13``
+     - ``top_route_14``
    * - ``top_liberty_clk_cfg_ports``
      - No arcs on the AXI4-Lite ports, ``irq`` and chain 1's scan ports in the
        top's Liberty.
-     - hand-off views of ``top_route_13``
+     - hand-off views of ``top_route_14``
 
-The release run's own list is the ``signoff/pending`` of the release commit.
+Release 1.0 (``top_route_13``) has its own list in the ``signoff/pending``
+of its tag.

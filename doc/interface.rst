@@ -134,9 +134,9 @@ Our clk_cfg registers are clocked 420 ps after clk_core at our clk_core pin
 420 ps arrival. The master clocks its flops from ``clk_cfg_out``.
 ``clk_cfg_out`` is tapped at the root of the clk_cfg tree, beside the clk_core
 pin at the north edge, and crosses the die to its west pin. It reaches the pin
-between 580 ps and 680 ps after clk_core, 628 ps nominal at SS on the routed
-top (``top_route_13``, extracted), so a master clocked from it has its flops
-about 210 ps after ours plus its own tree, not at 420 ps. That lateness comes
+between 580 ps and 680 ps after clk_core, 629 ps nominal at SS on the routed
+top (``top_route_14``, extracted), so a master clocked from it has its flops
+about 200 ps after ours plus its own tree, not at 420 ps. That lateness comes
 off the master's share of the 850 ps input budgets and off the hold margin of
 our outputs at its flops, and adds to their setup margin.
 

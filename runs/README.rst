@@ -400,6 +400,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 (284 of 1,416 windows)
      - 587.952 x 236.520 = 139,062
+   * - ``top_route_14``
+     - both
+     - one ``make signoff`` from an empty build folder (730bf5b, sign-off steps on c4bf4d1) on lane views whose checks carry the derates; ``lane_signoff_12`` and ``top_signoff_14`` SIGNOFF PASS, flat timing met, both levels pass ``--release`` (``lane_release_02``, ``top_release_02``); clk_core skew 118 ps against 100 (own check)
+     - +36.6 (top), +9.9 (lane)
+     - 0.0
+     - +6.2 (top, FF), +2.2 (lane, FF)
+     - 0
+     - 0 (284 of 1,416 windows)
+     - 587.952 x 236.520 = 139,062
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

@@ -1,25 +1,4 @@
 name,figure,value
-dsm_lane,bench_tail_hit_x503_replay,593
-dsm_lane,bench_tail_hit_x504_refused,592
-dsm_lane,bench_tail_hit_x529_refused,567
-dsm_lane,bench_tail_hit_x530_refused,566
-dsm_lane,bench_tail_hit_x531_refused,565
-dsm_lane,bench_tail_hit_x532_refused,564
-dsm_lane,bench_tail_hit_x533_refused,563
-dsm_lane,bench_tail_hit_x534_refused,562
-dsm_lane,bench_tail_hit_x535_refused,561
-dsm_lane,bench_tail_hit_x536_refused,560
-dsm_lane,bench_tail_hit_x537_refused,559
-dsm_lane,bench_tail_hit_x538_refused,558
-dsm_lane,bench_tail_hit_x539_refused,557
-dsm_lane,bench_tail_hit_x540_refused,556
-dsm_lane,bench_tail_hit_x541_refused,555
-dsm_lane,bench_tail_hit_x542_refused,554
-dsm_lane,bench_tail_hit_x543_refused,553
-dsm_lane,bench_tail_hit_x544_refused,552
-dsm_lane,bench_tx_bits_per_cycle,4
-dsm_lane,bench_window_end_ns,6314.68
-dsm_lane,bench_window_start_ns,1978.56
 dsm_lane,cell_area_um2,6758.46
 dsm_lane,core_area_um2,11162.4
 dsm_lane,die_area_um2,11687.3
@@ -28,7 +7,7 @@ dsm_lane,exceptions,13
 dsm_lane,hold_slack_ns,0.002179
 dsm_lane,max_delays_ns,0.941
 dsm_lane,period_ns,0.941
-dsm_lane,power_mw,13.736
+dsm_lane,power_mw,14.4414
 dsm_lane,setup_slack_ns,0.009863
 dsm_lane,synth_cells,47364
 dsm_lane,timed_endpoints,21850
@@ -54,16 +33,16 @@ dsm_top,bench_tail_hit_x544_refused,552
 dsm_top,bench_tx_bits_per_cycle,4
 dsm_top,bench_window_end_ns,6314.68
 dsm_top,bench_window_start_ns,1978.56
-dsm_top,cell_area_um2,6300.56
+dsm_top,cell_area_um2,6312.24
 dsm_top,core_area_um2,139062
 dsm_top,die_area_um2,139062
 dsm_top,excepted_endpoints,40
 dsm_top,exceptions,10
-dsm_top,hold_slack_ns,0.006975
+dsm_top,hold_slack_ns,0.006212
 dsm_top,max_delays_ns,0.941
 dsm_top,period_ns,0.941
-dsm_top,power_mw,223.756
-dsm_top,setup_slack_ns,0.049872
+dsm_top,power_mw,229.402
+dsm_top,setup_slack_ns,0.036615
 dsm_top,synth_cells,37566
 dsm_top,timed_endpoints,37302
-dsm_top,wire_length_um,357631
+dsm_top,wire_length_um,356404
