@@ -24,14 +24,14 @@ laid out both levels, and `signoff run` passed `dsm_lane` (`lane_signoff_12`,
 modes at SS, TT and FF, and the four-state reset, scan shift, chain order and
 hold-buffer checks pass.
 
-One target is not met, so the design is not signed off as a whole: the
-clk_core skew over the top's registers and the lanes' flops is 118 ps
-against 100 (`top_clk_core_skew`). The response registers of one sample
+The design is not signed off as a whole. This run misses one target of its
+own checks: the clk_core skew over the top's registers and the lanes' flops
+is 118 ps against 100 (`top_clk_core_skew`). The response registers of one sample
 buffer sit 40 ps later behind their clock gate than in the previous run,
 and no stage after the clock tree measures this skew on the routed top.
 
-The other open items stand in `signoff/pending` with their figures and are
-listed below.
+The other open items, among them the refused replays of `lane_replay_window`,
+stand in `signoff/pending` with their figures and are listed below.
 
 ## Targets and results
 
@@ -69,7 +69,7 @@ and the SDC's uncertainty.
 | die outline | about 2.5:1, at most 143,500 um2 | 587.952 x 236.520 um, 139,062 um2, 2.49:1 | `top_signoff_14` |
 | scan shift | every chain shifts | 2 lane chains and 18 top chains pass | `top_route_14`, `tests/scanshift` |
 | four-state reset | no unknown at an output after reset | passes in three reset orders | `top_route_14`, `tests/fourstate` |
-| CI (`make check`) | under 20 minutes | 11 min 40 s on a clean clone | f7f4b08 |
+| CI (`make check`) | under 20 minutes | 10 min 42 s on a clean clone with an empty HOME | 14b99d5 |
 
 ## Open
 
