@@ -252,10 +252,24 @@ drove 2.2 fF and 2.4 fF, and the gate's output slew was 40.3 ps). The lane
 pins also spread wider, up to 380 ps against 364 ps. The early end, 538 ps,
 is ``u_stream_ingest``'s sample registers. No stage after the tree measures
 this skew on the routed top, and the same flow gave 91 ps on
-``top_route_13``. The miss stands in ``signoff/pending``
-(``top_clk_core_skew``) with the fix planned: a clock round on the routed
-wires that sizes the gated branches and the lane trunk leaves into the skew
-window, ahead of the repair and hold rounds. It was not tried in this run.
+``top_route_13``.
+
+Probes on the routed top, with ``replace_cell`` and this run's SPEF in an
+openroad session outside the flow (timing only, no placement or routing
+change), give the size of each part:
+
+- ICGx3 for the gate and BUFx12f for the far-sink buffer bring the group
+  from 656.5 ps to 613.7 ps (ICGx2 alone to 639.6 ps). The paths out of the
+  group into lane 3 have 140 ps of hold slack at SS.
+- The lane pins hang in pairs on four trunk leaves. Lanes 0 and 1 (leaf 0)
+  are at 378 and 380 ps, lanes 4 and 5 (leaf 2) at 350 ps, against 361 to
+  364 and 347 ps in ``top_route_13``. A larger leaf 0, node 0 or repeater 0
+  makes lanes 0 and 1 later (up to 389 ps), because the wires dominate.
+
+With the gated group fixed, the skew would still be 112 ps, from lane 1's
+flops at 650 ps to ``u_stream_ingest``'s registers at 538 ps, so the west
+half of the trunk needs rebalancing too. The miss stands in
+``signoff/pending`` (``top_clk_core_skew``). No fix was tried in this run.
 
 Hold buffers (``scripts/hold_table.tcl``):
 

@@ -78,9 +78,10 @@ Each item has its row in `signoff/pending` with its figure:
 - `top_clk_core_skew`: 118 ps over the top's registers (538 to 657 ps) and
   the lanes' flops (573 to 650 ps). The late end is `u_sample_buffer3`'s
   response registers behind their clock gate, whose far-sink buffer and
-  ICGx1 drive twice the load of the previous run. The fix is a clock round
-  on the routed top that sizes such branches into the window before the
-  repair and hold rounds.
+  ICGx1 drive twice the load of the previous run, and lanes 0 and 1 sit
+  30 ps later than lanes 4 and 5 on the trunk. The fix is a clock round on
+  the routed top that sizes such branches and rebalances the trunk, before
+  the repair and hold rounds.
 - `lane_replay_window`: hard-limit hits on x[504] to x[544] of a first
   attempt are refused at zero backlog (bench case `tail_hits`), because ten
   sample slots limit the release latency to 1,154 cycles.
