@@ -530,7 +530,10 @@ Results
 The figures below come from ``signoff run signoff/NAME.toml --only
 lock,design,bench,coverage,mutants`` at both levels. The top's are from
 commit 93312ad. The lane's are from the lane bench alone, since it became
-the lane's design bench (see Lane bench). Every run of both benches passed,
+the lane's design bench (see Lane bench), on commit 1877b76, and
+``lane_signoff_12`` of ``top_route_14`` gave the same figures. The top's
+sign-off in that run (``top_signoff_14``) gave the top's figures again.
+Every run of both benches passed,
 and the top's workload run printed ``FIGURE tx_bits_per_cycle 4.0000``
 (window 1,978.6 ns to 6,314.7 ns).
 
