@@ -1,5 +1,5 @@
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-stitch lane-cts lane-route lane-eco lane-hold-shift lane-final lane-views lane-views-commit
-.PHONY: top-synth top-floorplan top-scan top-pdn top-region top-place top-stitch top-cts top-route top-eco top-hold-func top-hold-shift top-hold-shift-fast top-clock-slew top-repair-routed top-final
+.PHONY: top-synth top-floorplan top-scan top-pdn top-region top-place top-stitch top-cts top-route top-eco top-hold-func top-hold-shift top-hold-shift-fast top-clock-slew top-clock-skew top-repair-routed top-final
 .PHONY: picture-top
 
 # THREAD COUNTS
@@ -365,16 +365,45 @@ TOP_HOLD_SHIFT_FAST_MARGIN := 5
 # 160, on u_register_bridge and u_release_buffer2 nets), func setup at +17.7 ps against the
 # 45 ps margin, and, with the clock round's split, func hold at SS at -0.2 ps. This round is
 # the ECO's own repair again (both corners, func), rerouting only the changed cells' nets.
+# Clock skew round on the routed top (flow/scripts/clock_skew.tcl): the requirements hold
+# clk_core skew over the top's registers and the lanes' flops to 100 ps, and top_route_14 read
+# 118 ps on its final top, where no stage had measured it on the routed trunk. The round loads
+# the slow corner, measures as scripts/check_targets.tcl does, and below 90 ps does nothing.
+# It moves a register behind a far-sink buffer to the nearest leaf, sizes a clock gate whose
+# registers come last, and puts delay before the top's register tree while the skew falls. It
+# comes before the repair round on the routed wires and the hold rounds, since it moves clock
+# edges, and reroutes only the nets that it changed (a few cells, as in the hold rounds).
+# The lane's own clk_core part over its flops, 223 to 270 ps at SS, is lane_signoff_12's
+# (scripts/check_targets.tcl on the lane database whose views are committed in views/dsm_lane);
+# it changes when the views do.
+TOP_CLOCK_SKEW_ODB := $(TOP_BUILD)/8_0_clock_skew.odb
+TOP_SKEW_LIMIT := 100
+TOP_SKEW_MARGIN := 10
+TOP_LANE_CLOCK_PART := 223 270
+top-clock-skew: top-clock-slew
+	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_0_clock_skew.log \
+	    -o $(TOP_CLOCK_SKEW_ODB) \
+	    -i "$(TOP_CLOCK_SLEW_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
+	    flow/scripts/clock_skew.tcl scripts/clock_arrival.tcl $(STAGE_SCRIPTS)" -- \
+	    bash -c 'for phase in check repair; do [ -f $(TOP_CLOCK_SKEW_ODB) ] && break; \
+	        env ECO_PHASE=$$phase ECO_STAGE=8_0_clock_skew ECO_PADDING=2 ECO_RADII=0 ECO_CORNERS=slow \
+	        ECO_REPAIR=clock_skew ECO_SKEW_LIMIT=$(TOP_SKEW_LIMIT) ECO_SKEW_MARGIN=$(TOP_SKEW_MARGIN) \
+	        ECO_LANE_CLOCK_PART="$(TOP_LANE_CLOCK_PART)" \
+	        DESIGN=dsm_top INPUT_DB=$(TOP_CLOCK_SLEW_ODB) OUTPUT_DB=$(TOP_CLOCK_SKEW_ODB) \
+	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
+	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
+	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
+
 TOP_REPAIR_ROUTED_ODB := $(TOP_BUILD)/8_0_repair_routed.odb
 
-top-repair-routed: top-clock-slew
+top-repair-routed: top-clock-skew
 	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_0_repair_routed.log \
 	    -o $(TOP_REPAIR_ROUTED_ODB) \
-	    -i "$(TOP_CLOCK_SLEW_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
+	    -i "$(TOP_CLOCK_SKEW_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    bash -c 'for phase in check repair; do [ -f $(TOP_REPAIR_ROUTED_ODB) ] && break; \
 	        env ECO_PHASE=$$phase ECO_STAGE=8_0_repair_routed ECO_PADDING=2 ECO_RADII=0 \
-	        DESIGN=dsm_top INPUT_DB=$(TOP_CLOCK_SLEW_ODB) OUTPUT_DB=$(TOP_REPAIR_ROUTED_ODB) \
+	        DESIGN=dsm_top INPUT_DB=$(TOP_CLOCK_SKEW_ODB) OUTPUT_DB=$(TOP_REPAIR_ROUTED_ODB) \
 	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'

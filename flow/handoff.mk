@@ -78,7 +78,7 @@ handoff-lane-files: port-budgets-check
 handoff-lane-targets:
 	@THREADS=$(HANDOFF_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(HANDOFF)/logs/dsm_lane_targets.log \
 	    -o $(HANDOFF)/stages/dsm_lane_targets.done -o $(HANDOFF_LANE)/targets.txt \
-	    -i "$(LANE_FINAL_ODB) $(LANE_SPEF) $(LANE_FUNC_SDC) scripts/check_targets.tcl scripts/read_level.tcl \
+	    -i "$(LANE_FINAL_ODB) $(LANE_SPEF) $(LANE_FUNC_SDC) scripts/check_targets.tcl scripts/clock_arrival.tcl scripts/read_level.tcl \
 	    flow/scripts/verdict.sh $(STAGE_SCRIPTS)" -- \
 	    bash -c '$(HANDOFF_VERDICT) TARGETS $(HANDOFF)/logs/dsm_lane_targets_report.log \
 	        env LEVEL=dsm_lane INPUT_DB=$(LANE_FINAL_ODB) SDC=$(LANE_FUNC_SDC) SPEF=$(LANE_SPEF) \
@@ -144,7 +144,7 @@ handoff-top-targets: handoff-lane-targets
 	@THREADS=$(HANDOFF_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(HANDOFF)/logs/dsm_top_targets.log \
 	    -o $(HANDOFF)/stages/dsm_top_targets.done -o $(HANDOFF_TOP)/targets.txt \
 	    -i "$(TOP_FINAL_ODB) $(TOP_SPEF) $(TOP_FUNC_SDC) $(LANE_VIEWS)/dsm_lane_ss.lib $(HANDOFF_LANE)/targets.txt \
-	    scripts/check_targets.tcl scripts/read_level.tcl flow/scripts/verdict.sh $(STAGE_SCRIPTS)" -- \
+	    scripts/check_targets.tcl scripts/clock_arrival.tcl scripts/read_level.tcl flow/scripts/verdict.sh $(STAGE_SCRIPTS)" -- \
 	    bash -c '$(HANDOFF_VERDICT) TARGETS $(HANDOFF)/logs/dsm_top_targets_report.log \
 	        env LEVEL=dsm_top INPUT_DB=$(TOP_FINAL_ODB) SDC=$(TOP_FUNC_SDC) SPEF=$(TOP_SPEF) \
 	        LANE_LIB=$(LANE_VIEWS)/dsm_lane_ss.lib LANE_REPORT=$(HANDOFF_LANE)/targets.txt \

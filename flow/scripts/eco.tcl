@@ -11,8 +11,8 @@ file mkdir $reports
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
 set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "slow fast"}]
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "all"}]
-if {$repair ni {all hold clock_slew}} {
-  utl::error FLW 71 "ECO_REPAIR is all, hold or clock_slew, not $repair"
+if {$repair ni {all hold clock_slew clock_skew}} {
+  utl::error FLW 71 "ECO_REPAIR is all, hold, clock_slew or clock_skew, not $repair"
 }
 set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
 set radii [expr {[info exists ::env(ECO_RADII)] ? $::env(ECO_RADII) : {3 6}}]
@@ -144,6 +144,22 @@ if {$repair eq "clock_slew"} {
   }
 }
 
+# CLOCK SKEW
+# The clock_skew round (flow/scripts/clock_skew.tcl) loads the slow corner and repairs when
+# the skew exceeds ECO_SKEW_LIMIT less ECO_SKEW_MARGIN (ps).
+if {$repair eq "clock_skew"} {
+  foreach variable {ECO_SKEW_LIMIT ECO_SKEW_MARGIN ECO_LANE_CLOCK_PART} {
+    if {![info exists ::env($variable)]} {
+      utl::error FLW 76 "the clock_skew round needs $variable"
+    }
+  }
+  if {$corners ne "slow"} {
+    utl::error FLW 77 "the clock_skew round measures at the slow corner alone, not $corners"
+  }
+  source [file join [file dirname [info script]] clock_skew.tcl]
+  set skew_goal [expr {$::env(ECO_SKEW_LIMIT) - $::env(ECO_SKEW_MARGIN)}]
+}
+
 # NOTHING TO REPAIR
 # This stage reads the SDC as sign-off does, with scan_en held, so the flow-only paths from
 # scan_en do not count. A database with no setup, hold, slew or capacitance miss passes
@@ -162,8 +178,15 @@ if {$::env(ECO_PHASE) eq "check"} {
     $setup_slack $hold_slack $slews $loads]
   puts [format "ECO: least slew room %.1f%%, least capacitance room %.1f%% of the limit" \
     [expr {100 * $slew_room}] [expr {100 * $load_room}]]
+  if {$repair eq "clock_skew"} {
+    set skew_state [skew_measure]
+    skew_report "as routed" $skew_state
+  }
   if {$repair eq "clock_slew" && [llength $slew_over] == 0 && [llength $cap_over] == 0} {
     puts "ECO: nothing to repair (clock-pin slew and clock-net load)"
+    file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  } elseif {$repair eq "clock_skew" && [dict get $skew_state skew] <= $skew_goal} {
+    puts [format "ECO: nothing to repair (clk_core skew within %.1f ps)" $skew_goal]
     file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
   } elseif {$repair eq "hold" && $hold_slack >= $hold_margin} {
     puts "ECO: nothing to repair (hold only)"
@@ -251,6 +274,14 @@ if {$repair eq "clock_slew"} {
       incr split
     }
   }
+} elseif {$repair eq "clock_skew"} {
+  set skew_state [clock_skew_repair]
+  # The round goes on with a skew over the limit, which scripts/check_targets.tcl then fails
+  # on the final top.
+  if {[dict get $skew_state skew] > $::env(ECO_SKEW_LIMIT)} {
+    utl::warn FLW 78 [format "clk_core skew stays at %.1f ps, over %s ps" [dict get $skew_state skew] \
+      $::env(ECO_SKEW_LIMIT)]
+  }
 } else {
   repair_timing -hold -hold_margin $hold_margin
 }
@@ -294,6 +325,21 @@ foreach inst [$block getInsts] {
 # left spacing markers between the gated clock nets and the rails that it did not clear, and
 # then stopped on DRT-1231 in its repair passes. With a radius of 0, only the changed cells'
 # own nets are rerouted.
+# Nets whose sinks changed without a changed cell on them (the clock skew round's moved
+# registers) are rerouted too.
+proc add_extra_nets {touched} {
+  if {[info exists ::eco_extra_nets]} {
+    foreach name $::eco_extra_nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 79 "net $name to reroute is not in the block"
+      }
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}
+
 proc reroute_around {changed radius} {
   set block [ord::get_db_block]
   set touched [dict create]
@@ -306,6 +352,7 @@ proc reroute_around {changed radius} {
     }
   }
   if {$radius == 0} {
+    set touched [add_extra_nets $touched]
     dict for {name net} $touched {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -345,6 +392,7 @@ proc reroute_around {changed radius} {
       }
     }
   }
+  set touched [add_extra_nets $touched]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
