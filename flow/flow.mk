@@ -372,7 +372,12 @@ TOP_HOLD_SHIFT_FAST_MARGIN := 5
 # It moves a register behind a far-sink buffer to the nearest leaf, sizes a clock gate whose
 # registers come last, and puts delay before the top's register tree while the skew falls. It
 # comes before the repair round on the routed wires and the hold rounds, since it moves clock
-# edges, and reroutes only the nets that it changed (a few cells, as in the hold rounds).
+# edges. It reroutes only the nets that it changed, which keeps the wires that it measured;
+# when that stops (on the first full run with the round, the router found no access point at
+# u_release_buffer2/ram_write_data[55] SE, a pin that none of its changes touched: DRT-1231),
+# a session of its own makes the same changes again and reroutes the whole top from a fresh
+# global route, as the clock-pin slew round does, and the repair round after it takes up what
+# that reroute leaves.
 # The lane's own clk_core part over its flops, 223 to 270 ps at SS, is lane_signoff_12's
 # (scripts/check_targets.tcl on the lane database whose views are committed in views/dsm_lane);
 # it changes when the views do.
@@ -385,14 +390,16 @@ top-clock-skew: top-clock-slew
 	    -o $(TOP_CLOCK_SKEW_ODB) \
 	    -i "$(TOP_CLOCK_SLEW_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    flow/scripts/clock_skew.tcl scripts/clock_arrival.tcl $(STAGE_SCRIPTS)" -- \
-	    bash -c 'for phase in check repair; do [ -f $(TOP_CLOCK_SKEW_ODB) ] && break; \
-	        env ECO_PHASE=$$phase ECO_STAGE=8_0_clock_skew ECO_PADDING=2 ECO_RADII=0 ECO_CORNERS=slow \
+	    bash -c 'for attempt in check repair reroute; do [ -f $(TOP_CLOCK_SKEW_ODB) ] && break; \
+	        phase=$${attempt/reroute/repair}; radii=$$([ $$attempt = reroute ] && echo all || echo 0); \
+	        env ECO_PHASE=$$phase ECO_STAGE=8_0_clock_skew ECO_PADDING=2 ECO_RADII=$$radii ECO_CORNERS=slow \
 	        ECO_REPAIR=clock_skew ECO_SKEW_LIMIT=$(TOP_SKEW_LIMIT) ECO_SKEW_MARGIN=$(TOP_SKEW_MARGIN) \
 	        ECO_LANE_CLOCK_PART="$(TOP_LANE_CLOCK_PART)" \
 	        DESIGN=dsm_top INPUT_DB=$(TOP_CLOCK_SLEW_ODB) OUTPUT_DB=$(TOP_CLOCK_SKEW_ODB) \
 	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
-	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
+	        $(TOP_OPENROAD) flow/scripts/eco.tcl || [ $$attempt = repair ] || exit 1; done; \
+	        [ -f $(TOP_CLOCK_SKEW_ODB) ]'
 
 TOP_REPAIR_ROUTED_ODB := $(TOP_BUILD)/8_0_repair_routed.odb
 
