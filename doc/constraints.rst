@@ -127,14 +127,15 @@ the tree stage also frees ``scan_mode``, held in both modes, for its repair,
 because its net crosses the whole die. The ECO stage reads the SDC as
 sign-off does, after the extracted parasitics, so that each port budget counts
 from the register that sign-off picks as nearest the clock's mean arrival. At
-the top a clock-pin slew round follows it (``top-clock-slew``), with the func
-SDC at the typical corner, where sign-off judges clock-pin slew; then a clock
-skew round (``top-clock-skew``, ``flow/scripts/clock_skew.tcl``), with the func
-SDC at the slow corner, which measures the clk_core skew over the top's
-registers and the lanes' flops as ``scripts/check_targets.tcl`` does and, above
-90 ps, moves a register behind a far-sink buffer to its nearest leaf, sizes a
-clock gate whose registers come last, and puts delay before the top's register
-tree while the skew falls; then the repair round on the routed wires; and then
+the top a clock skew round follows it (``top-clock-skew``,
+``flow/scripts/clock_skew.tcl``), with the func SDC at the slow corner, which
+measures the clk_core skew over the top's registers and the lanes' flops as
+``scripts/check_targets.tcl`` does and, above 90 ps, moves a register behind a
+far-sink buffer to a leaf with room for it, sizes a clock gate whose registers
+come last, and puts delay before the top's register tree while the skew falls;
+then a clock-pin slew round (``top-clock-slew``), with the func SDC at the
+typical corner, where sign-off judges clock-pin slew; then the repair round on
+the routed wires; and then
 three hold rounds, each with one mode and one corner loaded
 as sign-off times them (``flow/flow.mk``, ``top-hold-func``, ``top-hold-shift``
 and ``top-hold-shift-fast``): the func SDC at the fast corner, where a session

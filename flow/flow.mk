@@ -310,9 +310,9 @@ top-eco: top-route
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
-# Clock-pin slew round, right after the ECO: sign-off judges clock-pin slew at the typical
-# corner (60 ps for this kit), which no earlier stage loads, and top_signoff_08 read one far
-# sink 7 fs over. The round upsizes the driver of each clock net with a register or SRAM clock
+# Clock-pin slew round, after the ECO and the clock skew round: sign-off judges clock-pin
+# slew at the typical corner (60 ps for this kit), which no earlier stage loads, and
+# top_signoff_08 read one far sink 7 fs over. The round upsizes the driver of each clock net with a register or SRAM clock
 # pin within 5% of the limit at the typical corner and reroutes only that driver's nets. It is
 # a no-op when no pin is within the margin. It comes before the hold rounds, because an
 # upsized leaf driver moves its sinks' clock edge: run after them (top_signoff_09), it took
@@ -329,16 +329,16 @@ TOP_CLOCK_CAP_LIMIT := 60
 # DRT-1231 at u_sample_buffer7/sample_index[0] SE, a pin that none of its three changed cells
 # touched.
 
-top-clock-slew: top-eco
+top-clock-slew: top-clock-skew
 	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_0_clock_slew.log \
 	    -o $(TOP_CLOCK_SLEW_ODB) \
-	    -i "$(TOP_ECO_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
+	    -i "$(TOP_CLOCK_SKEW_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    bash -c 'for phase in check repair; do [ -f $(TOP_CLOCK_SLEW_ODB) ] && break; \
 	        env ECO_PHASE=$$phase ECO_STAGE=8_0_clock_slew ECO_PADDING=2 ECO_RADII=all ECO_CORNERS=typical \
 	        ECO_REPAIR=clock_slew ECO_CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_LIMIT) \
 	        ECO_CLOCK_SLEW_MARGIN=$(TOP_CLOCK_SLEW_MARGIN) ECO_CLOCK_CAP_LIMIT=$(TOP_CLOCK_CAP_LIMIT) \
-	        DESIGN=dsm_top INPUT_DB=$(TOP_ECO_ODB) OUTPUT_DB=$(TOP_CLOCK_SLEW_ODB) \
+	        DESIGN=dsm_top INPUT_DB=$(TOP_CLOCK_SKEW_ODB) OUTPUT_DB=$(TOP_CLOCK_SLEW_ODB) \
 	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
@@ -371,8 +371,10 @@ TOP_HOLD_SHIFT_FAST_MARGIN := 5
 # the slow corner, measures as scripts/check_targets.tcl does, and below 90 ps does nothing.
 # It moves a register behind a far-sink buffer to the nearest leaf, sizes a clock gate whose
 # registers come last, and puts delay before the top's register tree while the skew falls. It
-# comes before the repair round on the routed wires and the hold rounds, since it moves clock
-# edges. It reroutes only the nets that it changed, which keeps the wires that it measured;
+# comes right after the ECO, ahead of the clock-pin slew round, since a moved register's new
+# branch can slow its clock pin and no round after the slew round judges clock-pin slew (in
+# top_route_15 it came after the slew round), and ahead of the repair round on the routed wires
+# and the hold rounds, since it moves clock edges. It reroutes only the nets that it changed, which keeps the wires that it measured;
 # when that stops (on the first full run with the round, the router found no access point at
 # u_release_buffer2/ram_write_data[55] SE, a pin that none of its changes touched: DRT-1231),
 # a session of its own makes the same changes again and reroutes the whole top from a fresh
@@ -385,17 +387,19 @@ TOP_CLOCK_SKEW_ODB := $(TOP_BUILD)/8_0_clock_skew.odb
 TOP_SKEW_LIMIT := 100
 TOP_SKEW_MARGIN := 10
 TOP_LANE_CLOCK_PART := 223 270
-top-clock-skew: top-clock-slew
+# A register moves only to a leaf below the SDC's set_max_fanout.
+TOP_CLOCK_FANOUT_LIMIT := 20
+top-clock-skew: top-eco
 	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_0_clock_skew.log \
 	    -o $(TOP_CLOCK_SKEW_ODB) \
-	    -i "$(TOP_CLOCK_SLEW_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
+	    -i "$(TOP_ECO_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    flow/scripts/clock_skew.tcl scripts/clock_arrival.tcl $(STAGE_SCRIPTS)" -- \
 	    bash -c 'for attempt in check repair reroute; do [ -f $(TOP_CLOCK_SKEW_ODB) ] && break; \
 	        phase=$${attempt/reroute/repair}; radii=$$([ $$attempt = reroute ] && echo all || echo 0); \
 	        env ECO_PHASE=$$phase ECO_STAGE=8_0_clock_skew ECO_PADDING=2 ECO_RADII=$$radii ECO_CORNERS=slow \
 	        ECO_REPAIR=clock_skew ECO_SKEW_LIMIT=$(TOP_SKEW_LIMIT) ECO_SKEW_MARGIN=$(TOP_SKEW_MARGIN) \
-	        ECO_LANE_CLOCK_PART="$(TOP_LANE_CLOCK_PART)" \
-	        DESIGN=dsm_top INPUT_DB=$(TOP_CLOCK_SLEW_ODB) OUTPUT_DB=$(TOP_CLOCK_SKEW_ODB) \
+	        ECO_LANE_CLOCK_PART="$(TOP_LANE_CLOCK_PART)" ECO_FANOUT_LIMIT=$(TOP_CLOCK_FANOUT_LIMIT) \
+	        DESIGN=dsm_top INPUT_DB=$(TOP_ECO_ODB) OUTPUT_DB=$(TOP_CLOCK_SKEW_ODB) \
 	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	        $(TOP_OPENROAD) flow/scripts/eco.tcl || [ $$attempt = repair ] || exit 1; done; \
@@ -403,14 +407,14 @@ top-clock-skew: top-clock-slew
 
 TOP_REPAIR_ROUTED_ODB := $(TOP_BUILD)/8_0_repair_routed.odb
 
-top-repair-routed: top-clock-skew
+top-repair-routed: top-clock-slew
 	@THREADS=$(TOP_THREADS) $(STAGE) -c $(TOP_CONFIG) -l $(TOP_BUILD)/logs/8_0_repair_routed.log \
 	    -o $(TOP_REPAIR_ROUTED_ODB) \
-	    -i "$(TOP_CLOCK_SKEW_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
+	    -i "$(TOP_CLOCK_SLEW_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
 	    bash -c 'for phase in check repair; do [ -f $(TOP_REPAIR_ROUTED_ODB) ] && break; \
 	        env ECO_PHASE=$$phase ECO_STAGE=8_0_repair_routed ECO_PADDING=2 ECO_RADII=0 \
-	        DESIGN=dsm_top INPUT_DB=$(TOP_CLOCK_SKEW_ODB) OUTPUT_DB=$(TOP_REPAIR_ROUTED_ODB) \
+	        DESIGN=dsm_top INPUT_DB=$(TOP_CLOCK_SLEW_ODB) OUTPUT_DB=$(TOP_REPAIR_ROUTED_ODB) \
 	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'

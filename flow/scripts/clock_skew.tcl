@@ -1,7 +1,7 @@
 # CLOCK SKEW ROUND
 # Sourced by flow/scripts/eco.tcl for ECO_REPAIR=clock_skew, on the routed top with its
-# extracted parasitics at the slow corner, after the clock-pin slew round and before the
-# repair round on the routed wires.
+# extracted parasitics at the slow corner, right after the ECO and before the clock-pin slew
+# round, the repair round on the routed wires and the hold rounds.
 #
 # The requirements hold clk_core skew over the top's registers and the lanes' flops to 100 ps
 # (Skew). scripts/check_targets.tcl judges it on the final top; no stage before this one sees
@@ -137,7 +137,10 @@ proc skew_next_size {sizes master} {
 
 # FAR REGISTERS
 # A register alone behind a far-sink buffer (clock_split_*) moves to the nearest leaf buffer
-# of the same tree, and the far-sink buffer goes.
+# of the same tree within 80 um that drives fewer than ECO_FANOUT_LIMIT pins (the SDC's
+# set_max_fanout), and the far-sink buffer goes; with no such leaf it stays where it is.
+# The first full run with the round took the nearest leaf whatever its load, and four leaves
+# ended with 21 pins, which sign-off's electrical check failed (top_signoff_15).
 proc skew_reattach_far_registers {} {
   set block [ord::get_db_block]
   set moved 0
@@ -165,15 +168,26 @@ proc skew_reattach_far_registers {} {
       continue
     }
     lassign [skew_pin_centre $load] x y
+    # No farther than the tree stage's far-sink reach.
+    set reach [ord::microns_to_dbu 80.0]
     set best ""
     set best_distance 0
     foreach leaf [$block getInsts] {
       if {![regexp "^clkbuf_leaf_\\d+[string map {. \\.} $suffix]\$" [$leaf getName]]} {
         continue
       }
+      set pins 0
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr pins
+        }
+      }
+      if {$pins >= $::env(ECO_FANOUT_LIMIT)} {
+        continue
+      }
       lassign [skew_pin_centre [$leaf findITerm Y]] lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
         set best $leaf
         set best_distance $distance
       }
@@ -343,7 +357,29 @@ proc skew_balance {} {
   return $added
 }
 
+# Nets that drive more pins than ECO_FANOUT_LIMIT, counted on the database
+# (sta::max_fanout_violation_count stopped openroad on a segmentation fault when called here).
+proc skew_fanout_misses {} {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $::env(ECO_FANOUT_LIMIT)} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
 proc clock_skew_repair {} {
+  set fanout_before [skew_fanout_misses]
   set state [skew_measure]
   skew_report "before" $state
   set moved [skew_reattach_far_registers]
@@ -353,5 +389,10 @@ proc clock_skew_repair {} {
   set added [skew_balance]
   set state [skew_measure]
   skew_report "after $added balance buffers" $state
+  # The round must leave no pin over its fanout limit that was not over it before.
+  set fanout_after [skew_fanout_misses]
+  if {$fanout_after > $fanout_before} {
+    utl::error FLW 84 "the clock skew round left $fanout_after pins over their fanout limit, against $fanout_before before"
+  }
   return $state
 }
