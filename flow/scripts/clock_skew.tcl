@@ -22,6 +22,10 @@
 
 source [file join [file dirname [info script]] .. .. scripts clock_arrival.tcl]
 
+if {![info exists ::env(ECO_FANOUT_LIMIT)]} {
+  utl::error FLW 85 "the clock_skew round needs ECO_FANOUT_LIMIT"
+}
+
 set skew_icg_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 set skew_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set skew_delay_cell BUFx4_ASAP7_75t_L

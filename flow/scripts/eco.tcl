@@ -148,7 +148,7 @@ if {$repair eq "clock_slew"} {
 # The clock_skew round (flow/scripts/clock_skew.tcl) loads the slow corner and repairs when
 # the skew exceeds ECO_SKEW_LIMIT less ECO_SKEW_MARGIN (ps).
 if {$repair eq "clock_skew"} {
-  foreach variable {ECO_SKEW_LIMIT ECO_SKEW_MARGIN ECO_LANE_CLOCK_PART ECO_FANOUT_LIMIT} {
+  foreach variable {ECO_SKEW_LIMIT ECO_SKEW_MARGIN ECO_LANE_CLOCK_PART} {
     if {![info exists ::env($variable)]} {
       utl::error FLW 76 "the clock_skew round needs $variable"
     }
