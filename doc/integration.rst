@@ -69,6 +69,11 @@ wires each take about 24 ps off it (``top_route_12`` read 398 ps with a
 (``top_clk_core_skew`` in ``signoff/pending``): the response registers of
 ``u_sample_buffer3`` reach 657 ps behind their clock gate, and the lane pins
 spread over 350 to 380 ps. ``top_route_13`` read 91 ps with the same flow.
+A clock skew round on the routed top now measures and repairs it
+(``top-clock-skew``); ``top_route_15`` read 84 ps with it (top registers
+565 to 643 ps, lane flops 560 to 636 ps), but its top failed sign-off's
+fanout check and flat timing failed hold out of lane 4 into the top by
+11.8 ps at FF, so the figures above stay those of ``top_route_14``.
 
 The SRAM clock pins hang on the register tree ahead of the flops that drive
 them: 565 ps mean, 552 to 584 ps (``top_route_14``).
@@ -527,8 +532,10 @@ Every row of ``signoff/pending``, with its figure:
      - The clk_core skew over the top's registers and the lanes' flops is
        118 ps against 100 (Clocks at the ports). Paths across the skew are
        timed by sign-off and by flat timing, which both pass, so the miss
-       is against the target and not against timing.
-     - ``top_route_14``
+       is against the target and not against timing. The clock skew round
+       brought it to 84 ps in ``top_route_15``, whose top is not signed off
+       (fanout of four clock leaves, 21 against 20).
+     - ``top_route_14``, ``top_route_15``
    * - ``lane_replay_window``
      - Hard-limit hits on x[504] to x[544] of a first attempt reach the
        action cycle with 592 to 552 cycles left and are refused, so the loop

@@ -409,6 +409,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 (284 of 1,416 windows)
      - 587.952 x 236.520 = 139,062
+   * - ``top_route_15``
+     - both
+     - one ``make signoff`` from an empty build folder (fd57561), resumed after the new clock skew round's reroute stopped on DRT-1231 (9ab0614, whole-reroute fallback); clk_core skew 84 ps (TARGETS PASS), but ``top_signoff_15`` SIGNOFF FAIL on fanout (four clock leaves at 21 pins against 20, from the round's first rule), and flat timing fails hold out of lane 4 into the top by 11.8 ps at FF; ``lane_signoff_15`` SIGNOFF PASS
+     - +40.5 (top), +9.9 (lane)
+     - 0.0
+     - +4.3 (top, SS), +2.2 (lane, FF)
+     - 0
+     - 0 (284 of 1,416 windows)
+     - 587.952 x 236.520 = 139,062
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

@@ -24,11 +24,20 @@ laid out both levels, and `signoff run` passed `dsm_lane` (`lane_signoff_12`,
 modes at SS, TT and FF, and the four-state reset, scan shift, chain order and
 hold-buffer checks pass.
 
-The design is not signed off as a whole. This run misses one target of its
-own checks: the clk_core skew over the top's registers and the lanes' flops
-is 118 ps against 100 (`top_clk_core_skew`). The response registers of one sample
-buffer sit 40 ps later behind their clock gate than in the previous run,
-and no stage after the clock tree measures this skew on the routed top.
+The design is not signed off as a whole. `top_route_14` misses one target
+of its own checks: the clk_core skew over the top's registers and the lanes'
+flops is 118 ps against 100 (`top_clk_core_skew`). A clock skew round on the
+routed top now measures and repairs it (`top-clock-skew`). In
+`top_route_15`, one `make signoff` from an empty build folder with the round
+(`runs/top_route_15.rst`), the skew is 84 ps and the targets pass, but
+`top_signoff_15` fails sign-off's electrical check: the round moved four
+registers onto clock leaves that already drove 20 pins, the SDC's fanout
+limit, and flat timing fails hold out of lane 4 into the top by 11.8 ps at
+FF, because the round's balance buffer puts the top's registers 24 ps later
+and the hold rounds see those paths only through the lane views. The round
+now moves a register only to a leaf below the limit, and runs before the
+clock-pin slew round; no run has shown that version yet, and the flat hold
+miss is open (`flat_timing`).
 
 The other open items, among them the refused replays of `lane_replay_window`,
 stand in `signoff/pending` with their figures and are listed below.
@@ -55,7 +64,7 @@ and the SDC's uncertainty.
 | cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,519, top 33,557 by sign-off's count | `lane_signoff_12`, `top_signoff_14` |
 | lane utilization | 62%, within one point | 61.1% | `lane_signoff_12` |
 | clk_core insertion at the lane flops | 595 ps, within 5% | 618 ps (573 to 650) | `top_route_14`, `scripts/check_targets.tcl` |
-| clk_core skew, top and lanes | at most 100 ps | 118 ps, not met (91 ps in `top_route_13`) | same |
+| clk_core skew, top and lanes | at most 100 ps | 118 ps, not met (91 ps in `top_route_13`; 84 ps in `top_route_15`, whose top failed sign-off's fanout check) | same |
 | clk_cfg insertion | 420 ps, within 5% | 428 ps (426 to 430) | same |
 | clk_tx insertion | 350 ps, within 5% | 353 ps (349 to 355) | same |
 | skew within a lane | at most 80 ps | clk_core 47 ps, clk_tx 6 ps | same |
@@ -75,13 +84,15 @@ and the SDC's uncertainty.
 
 Each item has its row in `signoff/pending` with its figure:
 
-- `top_clk_core_skew`: 118 ps over the top's registers (538 to 657 ps) and
-  the lanes' flops (573 to 650 ps). The late end is `u_sample_buffer3`'s
-  response registers behind their clock gate, whose far-sink buffer and
-  ICGx1 drive twice the load of the previous run, and lanes 0 and 1 sit
-  30 ps later than lanes 4 and 5 on the trunk. The fix is a clock round on
-  the routed top that sizes such branches and rebalances the trunk, before
-  the repair and hold rounds.
+- `top_clk_core_skew`: 118 ps in `top_route_14`. The clock skew round
+  brings it to 84 ps in `top_route_15` (87 ps on a trial from
+  `top_route_14`'s routed database), but its first rule overloaded four clock
+  leaves (21 pins against 20), so `top_signoff_15` failed; the corrected rule
+  waits for a run.
+- `flat_timing`: in `top_route_15` flat timing fails hold out of lane 4 into
+  `u_sample_buffer4` by 11.8 ps at FF (and one AXI4-Stream input by 3.1 ps at
+  SS), a cost of the skew round's balance buffer that the hold rounds do not
+  see through the lane views. `top_route_14` met flat timing.
 - `lane_replay_window`: hard-limit hits on x[504] to x[544] of a first
   attempt are refused at zero backlog (bench case `tail_hits`), because ten
   sample slots limit the release latency to 1,154 cycles.
