@@ -308,8 +308,21 @@ takes that much hold slack from every path out of a lane into the top and
 from every input into the top's registers. The hold rounds repair against
 the lane views, and the paths out of the lanes read better through the
 views than flat; ``top_route_14``, with the top's registers 40 ps earlier
-than the lanes' flops, had no such path near its limit. How much the views
-and the flat view differ on these paths was not measured in this run.
+than the lanes' flops, had no such path near its limit.
+
+A probe after the run (``report_checks`` on the final top with its SPEF and
+the lane's SS view, outside the flow) reads the path from lane 4's
+``blk_free_slot[2]`` into ``u_sample_buffer4/free_slot[2]`` at +49.6 ps in func
+at SS, where flat timing reads +1.0 ps in shift at SS and -6.0 ps at TT in
+both modes. At TT the lane's view gives one arc from ``clk_core`` to
+``blk_free_slot[2]``, 269.4 ps falling at its smallest load, for the early
+and the late search alike, while flat timing's early search takes 245.9 ps
+from the trunk leaf's output to the same output (the wire to the lane pin,
+the lane's tree, the flop and an inverter, derated). The view fix of 730bf5b raised the lane's input checks
+for the SDC's derates; its clock-to-output arcs, left nominal, read the
+lane's outputs late in the hold search. That is where the next fix belongs
+(a lower early arc, or an early derate on the lane instances in the top's
+SDC), not in more hold margin.
 
 What this run leaves
 --------------------
@@ -318,9 +331,9 @@ What this run leaves
   round's first rule caused.
 - Flat timing fails hold out of the lanes into the top (-11.8 ps at FF), a
   cost of the balance buffer that the top's hold rounds do not see through
-  the lane views. The corrected round still adds that buffer, so the next
-  run needs the hold rounds to see these paths as flat timing does (or a
-  margin on them) before the skew fix can close. The corrected rule (2f8e475, f89e448) and the
+  the lane views, whose clock-to-output arcs serve the early search with
+  late-leaning delays (above). The corrected round still adds that buffer,
+  so the lane views' early arcs need fixing before the skew fix can close. The corrected rule (2f8e475, f89e448) and the
   round's new place right after the ECO, ahead of the clock-pin slew round,
   have not run through a whole top yet.
 - A register that the corrected rule moves can get a long new branch (on
