@@ -208,8 +208,8 @@ module dsm_top (
 
   // LATENCY COPIES
   // blk_latency crosses the whole top band, so each lane column takes a registered copy.
-  // The register is static while streams run, so the extra cycle changes nothing, and
-  // (* keep *) stops synthesis from merging the equal registers.
+  // The lane and its release buffer read the same copy, and (* keep *) stops synthesis
+  // from merging the equal registers.
   for (genvar lane = 0; lane < 8; lane++) begin : g_latency
     logic [10:0] held;
 

@@ -88,6 +88,14 @@ module release_buffer (
   end
 
   // SCHEDULE
+  // The lane's scheduler forms T(k) from the latency of cycle R(k), so the latency is taken
+  // here through one register as well, and both levels agree on T(k) when it changes.
+  logic [10:0] latency_seen;
+
+  always_ff @(posedge clk) begin
+    latency_seen <= latency;
+  end
+
   // block_ready is high in R(k)+1, so the due cycle is the count then, plus L, minus one.
   assign due_now = pending[due_head] && (due_time[due_head] == cycle_count);
 
@@ -103,7 +111,7 @@ module release_buffer (
     end else begin
       cycle_count <= cycle_count + 11'd1;
       if (block_ready) begin
-        due_time[push_entry] <= cycle_count + latency - 11'd1;
+        due_time[push_entry] <= cycle_count + latency_seen - 11'd1;
         push_entry <= push_entry + 4'd1;
       end
       pending <= (pending & ~(ENTRIES'(due_now) << due_head)) | (ENTRIES'(block_ready) << push_entry);
