@@ -18,10 +18,15 @@ cycle, and 8x interpolation gives the 4 bits a cycle that its SerDes takes
 (8 bits per clk_tx cycle at half the clk_core rate).
 
 Samples are cut into blocks of 64. Each complete block is dispatched to the
-first idle sub-modulator of its lane. A pass modulates four warm-up samples
-(the last four of the previous block) and the 64 samples of the block, so it
-runs 68 x 8 = 544 loop cycles and keeps the last 512 bits. The first 32 bits
-are discarded.
+first sub-modulator of its lane that can take it. A pass modulates four
+warm-up samples (the last four of the previous block) and the 64 samples of
+the block, so it runs 68 x 8 = 544 loop cycles and keeps the last 512 bits.
+The first 32 bits are discarded. At full rate a block holds its
+sub-modulator for exactly these 544 cycles, because the 36-cycle prologue of
+the next block runs beside the last loop cycles of the block before (Block
+timing). A replay on x[n] costs n + 39 more cycles, and the sustained replay
+rate in the table counts the longest replay that the default latency admits,
+on x[503] at 542 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -99,29 +104,38 @@ Lane scheduler
 
 - The lane registers ``blk_ready_valid`` and puts block k into a pending FIFO
   of depth 2N. Block k can be dispatched from cycle R(k)+2 on.
-- In each cycle in which the FIFO is not empty and a sub-modulator is idle,
-  the oldest block is dispatched to the idle sub-modulator with the lowest
-  number. This cycle is the dispatch cycle D. One block is dispatched per
-  cycle at most.
+- In each cycle in which the FIFO is not empty and a sub-modulator can take a
+  block, the oldest block is dispatched to the lowest-numbered one that can.
+  This cycle is the dispatch cycle D. One block is dispatched per cycle at
+  most.
 - The remaining time of block k in cycle c is T(k) - c, where
   T(k) = R(k) + L. The lane computes it from the cycle in which it sees
   ``blk_ready_valid`` and from ``blk_latency``.
+- A sub-modulator can take a block when it runs no prologue and its loop is
+  either stopped or in loop cycle 508 or later of an attempt whose block has
+  less than 593 cycles of remaining time. From then on no replay of that block
+  can be admitted, so its loop runs to the end beside the prologue of the
+  next block.
 - The first pass attempt of a block starts its loop cycle 0 in cycle
   D + 36. Words 0 and 1 of the slot are requested for the sub-modulator in
-  D + 1 and D + 2, and word 0 must reach it by loop cycle -3 (D + 33).
+  D + 1 and D + 17, and word 0 must reach it by loop cycle -3 (D + 33).
 - The word requests of each sub-modulator wait in a queue of their own, in
   order. The queue heads are granted round robin, at most one a cycle and
   only while one of the lane's four credits is free. A request granted in
-  cycle g is on the port in g + 1, its answer reaches the sub-modulator at
-  the latest in g + 9, and its credit can be granted again in g + 10.
+  cycle g is on the port in g + 1, its answer reaches the sub-modulator in
+  g + 7 to g + 9, and its credit can be granted again in g + 10.
 - A request for word 0 starts an attempt, so the requests still queued for
   the same sub-modulator belong to the attempt before. They are dropped from
   the queue one a cycle, each with an answer from the lane itself, which the
   sub-modulator discards like any stale answer. A drop waits for a cycle in
   which no answer from the top reaches the same sub-modulator, and it takes
   no credit.
-- A sub-modulator is busy from cycle D until the end of its last attempt's
-  loop cycle 546, and can be dispatched again in the cycle after it.
+
+At full rate a block therefore holds its sub-modulator for 544 cycles: with
+D = S + 508, where S is loop cycle 0 of the block before, loop cycle 0 of the
+new block is S + 544 and follows loop cycle 543 of the block before
+directly. A block whose remaining time at loop cycle 508 is still 593 or more
+(with no backlog and L above 1,141) hands over up to 6 cycles later.
 
 Word request service
 ~~~~~~~~~~~~~~~~~~~~
@@ -146,61 +160,83 @@ m + 4.
 The same count holds for every request once it is at the head of its
 queue:
 
-- Word 1 is at the head in the cycle after word 0 is granted and arrives by
-  D + 45 (m + 46), well before loop cycle 24, in which it is first used.
+- Word 1 is at the head by D + 20 (m + 21), after word 0 is granted, and
+  arrives by D + 45 (m + 46), well before loop cycle 24, in which it is first
+  used.
 - A sub-modulator asks for word w + 2 in loop cycle 32w + 16 and uses it
   from loop cycle 32w + 56. Its earlier requests have been answered by then,
   so the word is at the head in 32w + 17 and arrives by 32w + 42.
 
 A loop word is thus answered within 26 cycles of being asked, and the loop
-words of an attempt are 32 cycles apart, the first one 50 cycles after word
+words of an attempt are 32 cycles apart, the first one 35 cycles after word
 1. At most one request of the attempt before is therefore outstanding when
 an attempt starts, and it is either in flight or the one drop counted above.
+When a block is dispatched beside the loop of the block before, the last
+loop word of that loop (asked for in its loop cycle 464) has been answered by
+its loop cycle 490, so nothing is outstanding.
+
+The sub-modulator keeps two word entries, and word w of a block goes to
+entry w mod 2, swapped on every other block. Word 0 of a block dispatched
+beside the loop of the block before therefore takes the entry of word 15,
+which is read for the last time in loop cycle 496. Word 1 takes the entry of
+word 16, which is read until loop cycle 528, and is asked for in D + 17, so
+that its answer, in D + 25 at the earliest, comes in loop cycle 533 or later.
 
 Pass attempt
 ~~~~~~~~~~~~
 
-An attempt runs loop cycles n = 0 to 546 at one gain step. The loop state
+An attempt runs loop cycles n = 0 to 543 at one gain step. The loop state
 x[n] is held in registers during loop cycle n, and the output bit of loop
-cycle n is b[n] = 1 when x7[n] >= 0. The loop updates in loop cycles 0 to 543
-(x[n+1] is loaded at the end of loop cycle n) and holds x[544] in loop cycles
-544 to 546.
+cycle n is b[n] = 1 when x7[n] >= 0. The loop updates in every loop cycle
+(x[n+1] is loaded at the end of loop cycle n), so x[544] is the state left
+when the loop stops.
 
+- A prologue of 36 cycles comes before loop cycle 0: cycles D to D + 35 for
+  a first attempt, m + 1 to m + 36 for a replay. It fetches words 0 and 1 and
+  forms u[0] from sample 0 of the pass, which it reads from word 0 in loop
+  cycle -2. The prologue of a block can run beside the last cycles of the
+  loop of the block before, from its loop cycle 508 on.
+- An attempt takes its gain at the end of loop cycle -3 and its limits at
+  the end of loop cycle -1 (D + 33 and D + 35, or m + 34 and m + 36 for a
+  replay). A lane register write reaches the lane before its ``BVALID``, and
+  it acts from the next attempt that takes the register after that.
 - The first attempt of a block copies x[0] into the saved-state registers. A
   replay attempt loads the saved state as its x[0]. The first attempt of a
   block starts from the state that the sub-modulator's previous pass left
   (zero after reset).
 - The hard-limit flag H[n] is true when any state of x[n] lies above the hard
-  limit or below its negative. H[n] is checked for n = 0 to 544 and acts in
-  loop cycle n + 2, the action cycle m.
-- In the action cycle the lane decides. A replay is admitted when n > 0, the
-  gain step is below 3, and the remaining time in cycle m is at least 593
-  cycles. Otherwise the loop is reset: zero is loaded into every state at the
-  end of cycle m, instead of the update or the hold.
+  limit or below its negative. H[n] is checked for n = 0 to 543 and acts in
+  cycle n + 2 of the attempt's loop count, the action cycle m. H[542] and
+  H[543] thus act in the two cycles after the loop has stopped, which are
+  loop cycles 0 and 1 of the next block when it follows directly.
+- In the action cycle the lane decides. A replay is admitted when
+  0 < n <= 541, the gain step is below 3, and the remaining time in cycle m is
+  at least 593 cycles. Otherwise the loop is reset: zero is loaded into every
+  state at the end of cycle m, instead of the update or the hold. A loop
+  reset from H[542] or H[543] therefore zeroes x[1] or x[2] of the next block
+  when that block's loop has started, and the state that its loop will start
+  from otherwise.
 - A replay ends the attempt in cycle m. The new attempt, at the next gain
-  step, requests words 0 and 1 in m + 2 and m + 3 and starts its loop cycle 0
-  in cycle m + 37. A replay admitted with 593 cycles left therefore ends its
-  loop cycle 546 in T(k) - 10, which is the longest release path.
+  step, requests words 0 and 1 in m + 2 and m + 18 and starts its loop cycle
+  0 in cycle m + 37. A replay admitted with 593 cycles left therefore ends its
+  loop cycle 543 in T(k) - 13.
 - The sub-modulator reports every action in cycle m + 1, as a replay or as a
-  loop reset. A loop reset that is due only to the remaining time (n > 0 and
-  gain step below 3) is also reported as a refused replay, which sets
-  ``STATUS[2]``.
+  loop reset. A loop reset for a hit on x[n] with n > 0 at a gain step below
+  3 is also reported as a refused replay, which sets ``STATUS[2]``. The gain
+  step is that of the attempt that checked x[n].
 - Flags of x[m-1] and x[m] are ignored after an action, because they belong
-  to the same event. A hit on x[0] always resets the loop, since restoring
-  x[0] cannot clear it.
+  to the same event. This holds across the start of the next block, whose
+  H[0] and H[1] are ignored after an action in its loop cycle 0 or 1. A hit
+  on x[0] always resets the loop, since restoring x[0] cannot clear it.
 - Bits b[32] to b[543] are kept. Word w (0 to 7) holds b[32 + 64w + j] in
   bit j. Words 0 to 6 are sent as they are completed. Word 7 is sent only
-  when the attempt reaches loop cycle 546 without a replay, and that ends the
-  block's final pass: ``blk_free_valid`` follows, and the sub-modulator
-  becomes idle.
-- The sub-modulator keeps x[544], or zero after a loop reset in loop cycles
-  544 to 546, as the start state of its next block.
-- An attempt takes its gains and limits at the end of its dispatch cycle D,
-  or at the end of m + 1 for a replay. A register write therefore acts from
-  the next attempt that starts after it reaches the lane.
+  when the attempt reaches loop cycle 543 without a replay, and that ends the
+  block's final pass: ``blk_free_valid`` follows.
+- The next block of the sub-modulator starts from x[544], or from zero when
+  H[542] or H[543] resets the loop before its loop cycle 0.
 - Words 0 to 6 leave the sub-modulator in loop cycle 96 + 64w, word 7 and
-  the pass end in loop cycle 547 of the final attempt, which is the first
-  cycle in which the sub-modulator is idle.
+  the pass end in loop cycle 544 of the final attempt, the cycle after its
+  loop stops.
 - After a replay the sub-modulator drops the answers to every request that
   it made before the action cycle, so an old loop word can never be taken as
   word 0 of the new attempt.
@@ -228,8 +264,8 @@ Release (top)
   the block counts as late and both its full and discard flags end clear.
 - When several sub-modulators finish a word in one cycle, ``bit_writer``
   sends them one per cycle, lowest number first, and ``blk_free_valid``
-  likewise. The times from loop cycle 546 to the full flag and to the free
-  slot are given below.
+  likewise. The times from loop cycle 543 of the final attempt to the full
+  flag and to the free slot are given below.
 - The first word of a released block is on ``rel_valid`` in cycle T(k) + 4.
 - ``rel_tx_reset`` stays high for at least 3 clk_core cycles once raised,
   which is longer than the path from a release RAM read to the FIFO and from
@@ -240,7 +276,7 @@ Release latency and replay reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both figures follow from the end of the final attempt. Let E be the cycle of
-its loop cycle 546 and w the wait of word 7 in ``bit_writer`` behind words of
+its loop cycle 543 and w the wait of word 7 in ``bit_writer`` behind words of
 lower-numbered sub-modulators, 0 to N - 1 = 4 cycles. The wait of
 ``blk_free_valid`` is never longer than w, because every pass end also
 brings a word 7 and both queues serve the lowest number first.
@@ -261,10 +297,10 @@ brings a word 7 and both queues serve the lowest number first.
 
 The replay reserve is the least remaining time in the action cycle m that
 lets the replay set the full flag by T(k). The replay attempt has its loop
-cycle 546 in E = m + 37 + 546, and with w = 4 the flag needs E + 10 <= T(k),
-so a replay needs T(k) - m >= 37 + 546 + 10 = 593. There is no further
-margin. A block whose loop cycle 546 falls in T(k) - 9 while four words go
-ahead of its word 7 is late.
+cycle 543 in E = m + 37 + 543, and with w = 4 the flag needs E + 10 <= T(k),
+so a replay needs T(k) - m >= 37 + 543 + 10 = 590. The reserve is 593, which
+leaves three cycles of margin. A block whose loop cycle 543 falls in
+T(k) - 9 while four words go ahead of its word 7 is late.
 
 The release latency is bounded by the sample slots. Block k+1 takes its
 slot in R(k)+1. A block j that is in time has its word 7 written by
@@ -292,15 +328,15 @@ hit on x[n] in cycle R(k) + 40 + n, with 1,096 - n cycles left:
    * - x[1] to x[503]
      - 1,095 to 593
      - replay at the next gain step
-   * - x[504] to x[544]
-     - 592 to 552
+   * - x[504] to x[543]
+     - 592 to 553
      - loop reset, reported as a refused replay
 
-Hits in the last 41 checked loop cycles of a first attempt thus get no gain
+Hits in the last 40 checked loop cycles of a first attempt thus get no gain
 step, which misses the requirement that every hard limit is requantized at
 the next lower gain before the loop is reset. Covering them would take
-L = 40 + 544 + 593 = 1,177, for which the count above comes to eleven
-slots. A block dispatched d cycles after R(k)+2 loses its last d
+L = 40 + 543 + 593 = 1,176 and a replay after the loop has stopped, for
+which the count above comes to eleven slots. A block dispatched d cycles after R(k)+2 loses its last d
 loop cycles of replay window as well. Within a replay attempt started from
 a hit on x[n], a hit on x[n'] can be replayed again only while
 n + n' <= 464.
