@@ -24,6 +24,7 @@ module block_scheduler #(
   output logic [SUBMODS-1:0]      dispatch,
   output logic [SUBMODS-1:0]      replay_allowed,
   input  logic [SUBMODS-1:0]      busy,
+  input  logic [SUBMODS-1:0]      loop_start,
   input  logic [SUBMODS-1:0]      word_request,
   input  logic [SUBMODS-1:0][4:0] word_index,
   output logic [SUBMODS-1:0]      word_valid,
@@ -129,7 +130,7 @@ module block_scheduler #(
   logic                  push;
   logic [COUNT_BITS-1:0] write_position;
 
-  // Busy comes from a flop of the sub-modulator, so it is masked here in the cycle after dispatch
+  // Busy rises one cycle after a dispatch, so it is masked here in that cycle
   assign idle = ~busy & ~dispatched;
   assign lowest_idle = idle & (~idle + 1'b1);
   assign dispatch = head_valid ? lowest_idle : '0;
@@ -172,21 +173,38 @@ module block_scheduler #(
   end
 
   // CURRENT BLOCKS
+  // A block dispatched beside the loop of the block before becomes current at once, for its
+  // word requests and its remaining time. The loop's own block, whose word 7 and slot release
+  // come after that, is kept until the new loop starts.
   logic [SUBMODS-1:0][3:0]  current_slot;
+  logic [SUBMODS-1:0][3:0]  current_number;
+  logic [SUBMODS-1:0][3:0]  loop_slot;
   logic [SUBMODS-1:0][10:0] remaining;   // T(k) - c, held at zero once reached
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < SUBMODS; index++) begin
+      if (reset) begin
+        loop_slot[index] <= '0;
+        block_number[index] <= '0;
+      end else if (loop_start[index]) begin
+        loop_slot[index] <= current_slot[index];
+        block_number[index] <= current_number[index];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < SUBMODS; index++) begin
       if (reset) begin
         dispatched[index] <= 1'b0;
         current_slot[index] <= '0;
-        block_number[index] <= '0;
+        current_number[index] <= '0;
         remaining[index] <= '0;
         replay_allowed[index] <= 1'b0;
       end else if (dispatch[index]) begin
         dispatched[index] <= 1'b1;
         current_slot[index] <= head_slot;
-        block_number[index] <= head_number;
+        current_number[index] <= head_number;
         remaining[index] <= head_remaining_clamped;
         replay_allowed[index] <= head_replay_allowed;
       end else begin
@@ -356,7 +374,7 @@ module block_scheduler #(
   always_ff @(posedge clk) begin
     for (int index = 0; index < SUBMODS; index++) begin
       if (pass_done[index]) begin
-        free_slot[index] <= current_slot[index];
+        free_slot[index] <= loop_slot[index];
       end
     end
   end

@@ -92,6 +92,7 @@ module dsm_lane #(
   logic [SUBMODS-1:0]       dispatch;
   logic [SUBMODS-1:0]       replay_allowed;
   logic [SUBMODS-1:0]       busy;
+  logic [SUBMODS-1:0]       loop_start;
   logic [SUBMODS-1:0]       word_request;
   logic [SUBMODS-1:0][4:0]  word_index;
   logic [SUBMODS-1:0]       word_valid;
@@ -121,6 +122,7 @@ module dsm_lane #(
     .dispatch        (dispatch),
     .replay_allowed  (replay_allowed),
     .busy            (busy),
+    .loop_start      (loop_start),
     .word_request    (word_request),
     .word_index      (word_index),
     .word_valid      (word_valid),
@@ -147,6 +149,7 @@ module dsm_lane #(
     .dispatch             (dispatch),
     .replay_allowed       (replay_allowed),
     .busy                 (busy),
+    .loop_start           (loop_start),
     .word_request         (word_request),
     .word_index           (word_index),
     .word_valid           (word_valid),

@@ -6,11 +6,10 @@ module overload_control
   input  logic                                  reset,
   input  logic                                  scan_enable,
 
-  input  logic                                  block_start,      // dispatch of a new block
-  input  logic                                  attempt_start,    // limits are taken here
+  input  logic                                  block_first,      // loop cycle 0 of a block's first attempt
+  input  logic                                  limits_load,      // loop cycle -1
   input  logic                                  loop_first,       // loop cycle 0
-  input  logic                                  updating,         // loop cycles 0 to 543
-  input  logic                                  checking,         // loop cycles 0 to 544
+  input  logic                                  looping,          // loop cycles 0 to 543
   input  logic [LIMIT_WIDTH-1:0]                soft_limit,
   input  logic [LIMIT_WIDTH-1:0]                hard_limit,
   input  logic                                  replay_allowed,
@@ -43,7 +42,7 @@ module overload_control
   logic [LIMIT_WIDTH-1:0]      hard_positive;
 
   always_ff @(posedge clk) begin
-    if (attempt_start) begin
+    if (limits_load) begin
       soft_positive <= soft_limit;
       soft_negative <= (LIMIT_WIDTH + 1)'(0) - {1'b0, soft_limit};
       hard_positive <= hard_limit;
@@ -59,11 +58,11 @@ module overload_control
   logic loop_clock;
   logic saved_clock;
 
-  assign save = loop_first && gain_step == 2'd0;
+  assign save = block_first;
 
   clock_gate u_loop_gate (
     .clk         (clk),
-    .enable      (updating || replay || clear || reset),
+    .enable      (looping || replay || clear || reset),
     .scan_enable (scan_enable),
     .gated_clk   (loop_clock)
   );
@@ -267,10 +266,13 @@ module overload_control
 
   // HARD LIMIT
   // H[n] is compared in loop cycle n, reduced in n + 1 and acts in n + 2.
+  // Whether a hit may be replayed is decided with the flag, from the gain
+  // step of the attempt that checked it, because H[542] and H[543] act after
+  // the loop has stopped and maybe in the next block's first loop cycles.
   logic checked;
-  logic checked_later;
+  logic replayable;
   logic hit;
-  logic hit_later;
+  logic hit_replayable;
   logic quiet_first;
   logic quiet_second;
   logic action;
@@ -280,17 +282,17 @@ module overload_control
     if (reset) begin
       over <= '0;
       checked <= 1'b0;
-      checked_later <= 1'b0;
+      replayable <= 1'b0;
       hit <= 1'b0;
-      hit_later <= 1'b0;
+      hit_replayable <= 1'b0;
       quiet_first <= 1'b0;
       quiet_second <= 1'b0;
     end else begin
       over <= over_now;
-      checked <= checking;
-      checked_later <= checking && !loop_first;
+      checked <= looping;
+      replayable <= looping && !loop_first && gain_step != 2'(LAST_GAIN_STEP);
       hit <= checked && over != '0;
-      hit_later <= checked_later;
+      hit_replayable <= replayable;
       quiet_first <= action;
       quiet_second <= quiet_first;
     end
@@ -299,7 +301,7 @@ module overload_control
   // ACTION CYCLE
   // The two flags behind an action belong to the same event and are dropped.
   assign action = hit && !quiet_first && !quiet_second;
-  assign replay_wanted = action && hit_later && gain_step != 2'(LAST_GAIN_STEP);
+  assign replay_wanted = action && hit_replayable;
   assign replay = replay_wanted && replay_allowed;
   assign clear = action && !replay;
 
@@ -311,7 +313,7 @@ module overload_control
       loop_reset_event <= 1'b0;
       replay_refused_event <= 1'b0;
     end else begin
-      if (block_start) begin
+      if (block_first) begin
         gain_step <= 2'd0;
       end else if (replay) begin
         gain_step <= gain_step + 2'd1;

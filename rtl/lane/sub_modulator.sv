@@ -9,6 +9,7 @@ module sub_modulator
   input  logic                           dispatch,
   input  logic                           replay_allowed,
   output logic                           busy,
+  output logic                           loop_start,
 
   output logic                           word_request,
   output logic [4:0]                     word_index,
@@ -29,78 +30,114 @@ module sub_modulator
 );
 
   localparam int PROLOGUE_CYCLES = 36;
+  localparam int HANDOVER_CYCLE = 508;   // first loop cycle that may run beside the next prologue
+  localparam int WORD1_REQUEST_CYCLE = 16;
+  localparam int GAIN_LOAD_CYCLE = PROLOGUE_CYCLES - 3;
   localparam int FIRST_WORD_CYCLE = DISCARDED_BITS + WORD_BITS - 1;           // 95
   localparam int LAST_WORD_CYCLE = DISCARDED_BITS + WORD_BITS * (WORDS - 1) - 1;  // 479
   localparam int LAST_REQUEST_CYCLE = 463;   // decides the request of word 16
+  localparam int LAST_LOOP_CYCLE = LOOP_CYCLES - 1;
 
   // SEQUENCE
-  // The counter runs through prologue cycles 0 to 35 and then loop cycles
-  // 0 to 546. A first attempt enters the prologue at cycle 1, because its
-  // cycle 0 is the dispatch cycle itself, so loop cycle 0 is D + 36, or
-  // m + 37 after a replay in action cycle m.
+  // The prologue counter runs through cycles 0 to 35 and the loop counter
+  // through loop cycles 0 to 543. A first attempt enters the prologue at
+  // cycle 1, because its cycle 0 is the dispatch cycle itself, so loop cycle
+  // 0 is D + 36, or m + 37 after a replay in action cycle m. The prologue of
+  // the next block may run beside the last loop cycles of the block before,
+  // once no replay of that block can be admitted.
   logic       prologue;
+  logic [5:0] prologue_cycle;
   logic       looping;
   logic [9:0] cycle;
+  logic       attempt_first;   // the attempt in the prologue or loop is its block's first
   logic       block_start;
   logic       replay;
+  logic       prologue_end;
+  logic       loop_end;
+  logic       handover;
 
+  assign prologue_end = prologue && prologue_cycle == 6'(PROLOGUE_CYCLES - 1);
+  assign loop_end = looping && cycle == 10'(LAST_LOOP_CYCLE);
+  assign handover = looping && cycle >= 10'(HANDOVER_CYCLE) && !replay_allowed;
+  assign busy = prologue || (looping && !handover);
   assign block_start = dispatch && !busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy <= 1'b0;
       prologue <= 1'b0;
-      looping <= 1'b0;
-      cycle <= '0;
+      prologue_cycle <= '0;
     end else if (block_start) begin
-      busy <= 1'b1;
       prologue <= 1'b1;
-      looping <= 1'b0;
-      cycle <= 10'd1;
+      prologue_cycle <= 6'd1;
     end else if (replay) begin
       prologue <= 1'b1;
+      prologue_cycle <= '0;
+    end else if (prologue_end) begin
+      prologue <= 1'b0;
+      prologue_cycle <= '0;
+    end else if (prologue) begin
+      prologue_cycle <= prologue_cycle + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       looping <= 1'b0;
       cycle <= '0;
-    end else if (prologue && cycle == 10'(PROLOGUE_CYCLES - 1)) begin
-      prologue <= 1'b0;
+    end else if (replay) begin
+      looping <= 1'b0;
+      cycle <= '0;
+    end else if (prologue_end) begin
       looping <= 1'b1;
       cycle <= '0;
-    end else if (looping && cycle == 10'(LAST_CYCLE)) begin
-      busy <= 1'b0;
+    end else if (loop_end) begin
       looping <= 1'b0;
       cycle <= '0;
-    end else if (busy) begin
+    end else if (looping) begin
       cycle <= cycle + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      attempt_first <= 1'b0;
+    end else if (block_start) begin
+      attempt_first <= 1'b1;
+    end else if (replay) begin
+      attempt_first <= 1'b0;
     end
   end
 
   // Cycle decodes
   logic attempt_start;
   logic loop_first;
-  logic updating;
-  logic checking;
+  logic block_first;
+  logic replay_window;
   logic packing;
-  logic segment_end;
+  logic loop_segment_end;
   logic interpolating;
   logic word_done;
-  logic pass_end;
 
-  assign attempt_start = block_start || (prologue && cycle == '0);
+  assign attempt_start = block_start || (prologue && prologue_cycle == '0);
   assign loop_first = looping && cycle == '0;
-  assign updating = looping && cycle < 10'(LOOP_CYCLES);
-  assign checking = looping && cycle <= 10'(LOOP_CYCLES);
-  assign packing = looping && cycle >= 10'(DISCARDED_BITS) && cycle < 10'(LOOP_CYCLES);
-  assign segment_end = (prologue && cycle == 10'(PROLOGUE_CYCLES - 1))
-                    || (looping && cycle[2:0] == 3'd7 && cycle < 10'(LOOP_CYCLES - INTERPOLATION));
-  assign interpolating = looping && cycle[2:0] != 3'd7 && cycle < 10'(LOOP_CYCLES);
+  assign block_first = loop_first && attempt_first;
+  assign loop_start = loop_first;
+  assign packing = looping && cycle >= 10'(DISCARDED_BITS);
+  assign loop_segment_end = looping && cycle[2:0] == 3'd7 && cycle < 10'(LOOP_CYCLES - INTERPOLATION);
+  assign interpolating = looping && cycle[2:0] != 3'd7;
   assign word_done = looping && cycle[5:0] == 6'd31
                   && cycle >= 10'(FIRST_WORD_CYCLE) && cycle <= 10'(LAST_WORD_CYCLE);
-  assign pass_end = looping && cycle == 10'(LAST_CYCLE);
+
+  // Hits that act after the loop has stopped, or in loop cycles 0 and 1 of
+  // the next block, belong to the block before and are never replayed.
+  assign replay_window = looping && !prologue && cycle >= 10'd2;
 
   // WORD REQUESTS
-  // Words 0 and 1 are asked for in prologue cycles 1 and 2. Word w + 2 is
-  // asked for in loop cycle 32 w + 16, once the last sample of word w has
-  // been read from its buffer entry.
+  // Word 0 is asked for at the attempt start and word 1 in prologue cycle 16.
+  // Word 1 goes to the entry that holds word 16 of the block before, which a
+  // loop running beside the prologue reads until its loop cycle 528. Word
+  // w + 2 is asked for in loop cycle 32 w + 16, once the last sample of word
+  // w has been read from its buffer entry.
   logic       request_now;
   logic [4:0] request_index;
 
@@ -110,7 +147,7 @@ module sub_modulator
     if (attempt_start) begin
       request_now = 1'b1;
       request_index = 5'd0;
-    end else if (prologue && cycle == 10'd1) begin
+    end else if (prologue && prologue_cycle == 6'(WORD1_REQUEST_CYCLE)) begin
       request_now = 1'b1;
       request_index = 5'd1;
     end else if (looping && cycle[4:0] == 5'd15 && cycle <= 10'(LAST_REQUEST_CYCLE)) begin
@@ -131,12 +168,16 @@ module sub_modulator
 
   // WORD RESPONSES
   // Answers come back in request order. Those still due when an attempt
-  // starts belong to the attempt before and are dropped.
+  // starts belong to the attempt before and are dropped. Word w of a block
+  // goes to entry w mod 2, swapped on every other block, so that the first
+  // words of a block never land on an entry that the loop before still reads.
   logic [2:0]  outstanding;
   logic [2:0]  outstanding_next;
   logic [2:0]  stale;
   logic [4:0]  received;
   logic        word_taken;
+  logic        fill_parity;
+  logic        loop_parity;
   logic [63:0] word_buffer [2];
 
   assign outstanding_next = outstanding + 3'(word_request) - 3'(word_valid);
@@ -160,6 +201,20 @@ module sub_modulator
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_parity <= 1'b0;
+      loop_parity <= 1'b0;
+    end else begin
+      if (block_start) begin
+        fill_parity <= !fill_parity;
+      end
+      if (prologue_end) begin
+        loop_parity <= fill_parity;
+      end
+    end
+  end
+
   // Each buffer entry has its own clock gate in place of a load enable.
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic        entry_clock;
@@ -167,7 +222,7 @@ module sub_modulator
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((word_taken && received[0] == 1'(entry)) || reset),
+      .enable      ((word_taken && (received[0] ^ fill_parity) == 1'(entry)) || reset),
       .scan_enable (scan_enable),
       .gated_clk   (entry_clock)
     );
@@ -180,33 +235,35 @@ module sub_modulator
   end
 
   // GAIN
+  // The gain is taken in loop cycle -3, in time for sample 0 and after the
+  // last multiply of a loop that runs beside the prologue.
   logic [GAIN_WIDTH-1:0] gain;
   logic [1:0]            gain_step;
 
   always_ff @(posedge clk) begin
-    if (attempt_start) begin
-      gain <= block_start ? gains[0] : gains[gain_step];
+    if (prologue && prologue_cycle == 6'(GAIN_LOAD_CYCLE)) begin
+      gain <= attempt_first ? gains[0] : gains[gain_step];
     end
   end
 
   // SAMPLE SCALING
   // Sample k + 1 is picked from the buffer and multiplied by the four 3-bit
   // slices of the gain in loop cycle 8 k, and the partial products are
-  // summed and scaled in 8 k + 1. Sample 0 is held from its response and
-  // multiplied in the cycle after. Its sum goes straight into u at the end
-  // of the prologue, so an answer in loop cycle -3 is the last one in time.
+  // summed and scaled in 8 k + 1. Sample 0 is picked in loop cycle -2 and
+  // its sum goes straight into u at the end of the prologue, so an answer
+  // to word 0 in loop cycle -3 is the last one in time.
   localparam int SLICE_WIDTH = 3;
   localparam int SLICES = GAIN_WIDTH / SLICE_WIDTH;
   localparam int PARTIAL_WIDTH = SAMPLE_WIDTH + SLICE_WIDTH;
   localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + GAIN_WIDTH;
 
+  logic                                 prologue_pick;
+  logic                                 loop_pick;
   logic                                 pick_ahead;
   logic [2:0]                           number_ahead;     // low bits of k + 1
+  logic                                 pick_parity;
   logic [7:0]                           pick;             // one-hot buffer entry and position
   logic [SAMPLE_WIDTH-1:0]              buffered_sample;
-  logic                                 first_sample;
-  logic                                 first_ready;
-  logic [SAMPLE_WIDTH-1:0]              first_word;
   logic                                 sample_load;
   logic signed [SAMPLE_WIDTH-1:0]       sample;
   logic                                 partial_valid;
@@ -217,16 +274,21 @@ module sub_modulator
   logic signed [SCALED_WIDTH-1:0]       scaled_current;   // p[m - 1]
 
   // The pick is decoded in the last cycle of the segment before, so that
-  // no counter decode sits in front of the multipliers.
-  assign pick_ahead = (prologue && cycle == 10'(PROLOGUE_CYCLES - 1))
-                   || (looping && cycle[2:0] == 3'd7 && cycle < 10'(LOOP_CYCLES - 2 * INTERPOLATION));
-  assign number_ahead = prologue ? 3'd1 : cycle[5:3] + 3'd2;
+  // no counter decode sits in front of the multipliers. The prologue picks
+  // samples 0 and 1 of its own block, the loop the samples of the block
+  // that it runs, which may be the block before.
+  assign prologue_pick = prologue && (prologue_cycle == 6'(PROLOGUE_CYCLES - 3)
+                                   || prologue_cycle == 6'(PROLOGUE_CYCLES - 1));
+  assign loop_pick = looping && cycle[2:0] == 3'd7 && cycle < 10'(LOOP_CYCLES - 2 * INTERPOLATION);
+  assign pick_ahead = prologue_pick || loop_pick;
+  assign number_ahead = prologue_pick ? {2'b00, prologue_end} : cycle[5:3] + 3'd2;
+  assign pick_parity = prologue_pick ? fill_parity : loop_parity;
 
   always_ff @(posedge clk) begin
     if (reset || replay || !pick_ahead) begin
       pick <= '0;
     end else begin
-      pick <= 8'b1 << number_ahead;
+      pick <= 8'b1 << {number_ahead[2] ^ pick_parity, number_ahead[1:0]};
     end
   end
 
@@ -237,27 +299,16 @@ module sub_modulator
     end
   end
 
-  assign first_sample = prologue && word_taken && received == '0;
-
-  always_ff @(posedge clk) begin
-    if (first_sample) begin
-      first_word <= word_data[15:0];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      first_ready <= 1'b0;
       partial_valid <= 1'b0;
     end else begin
-      first_ready <= first_sample;
       partial_valid <= sample_load;
     end
   end
 
-  // Nothing is picked in the prologue, so sample 0 can simply be ORed in.
-  assign sample_load = pick != '0 || first_ready;
-  assign sample = buffered_sample | (first_word & {SAMPLE_WIDTH{prologue}});
+  assign sample_load = pick != '0;
+  assign sample = buffered_sample;
 
   logic product_clock;
 
@@ -298,16 +349,18 @@ module sub_modulator
   logic signed [SCALED_WIDTH:0]   slope;
 
   always_ff @(posedge clk) begin
-    if (segment_end) begin
-      scaled_current <= prologue ? product_scaled : scaled;
+    if (prologue_end) begin
+      scaled_current <= product_scaled;
+    end else if (loop_segment_end) begin
+      scaled_current <= scaled;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (segment_end && prologue) begin
+    if (prologue_end) begin
       u <= {product_scaled, 3'b000};
       slope <= '0;
-    end else if (segment_end) begin
+    end else if (loop_segment_end) begin
       u <= {scaled_current, 3'b000};
       slope <= (SCALED_WIDTH + 1)'(scaled) - (SCALED_WIDTH + 1)'(scaled_current);
     end else if (interpolating) begin
@@ -322,14 +375,13 @@ module sub_modulator
     .clk                  (clk),
     .reset                (reset),
     .scan_enable          (scan_enable),
-    .block_start          (block_start),
-    .attempt_start        (attempt_start),
+    .block_first          (block_first),
+    .limits_load          (prologue_end),
     .loop_first           (loop_first),
-    .updating             (updating),
-    .checking             (checking),
+    .looping              (looping),
     .soft_limit           (soft_limit),
     .hard_limit           (hard_limit),
-    .replay_allowed       (replay_allowed),
+    .replay_allowed       (replay_allowed && replay_window),
     .u                    (u),
     .quantizer_bit        (quantizer_bit),
     .gain_step            (gain_step),
@@ -354,18 +406,19 @@ module sub_modulator
     bit_data <= {quantizer_bit, bit_data[WORD_BITS-1:1]};
   end
 
-  // Word 7 and the end of the pass wait for the action cycle of H[544].
+  // Word 7 and the end of the pass leave after loop cycle 543, whose action
+  // is the last one that can replay the attempt.
   always_ff @(posedge clk) begin
     if (reset) begin
       bit_valid <= 1'b0;
       bit_word <= '0;
       pass_done <= 1'b0;
     end else begin
-      bit_valid <= (word_done || pass_end) && !replay;
-      pass_done <= pass_end && !replay;
+      bit_valid <= (word_done || loop_end) && !replay;
+      pass_done <= loop_end && !replay;
       if (word_done) begin
         bit_word <= cycle[8:6] - 3'd1;
-      end else if (pass_end) begin
+      end else if (loop_end) begin
         bit_word <= 3'(WORDS - 1);
       end
     end
