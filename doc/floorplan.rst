@@ -505,7 +505,9 @@ CI runs it on the stitched lane. It fails when it cannot run.
      - scan flops only, every SE reaching ``scan_en`` through buffers, each
        chain from its ``scan_in`` to its ``scan_out`` on one clock root, no
        synchronizer first stage on a chain, and every other scan flop on one
-     - the same
+     - the same, except that the two clk_cfg divider registers
+       (``u_clock_reset/divider*``) are on no chain and have SI and SE tied
+       low (integration note, Scan)
    * - routing layers
      - signal pins up to M6, supply straps and pins up to M6, and
        ``place.tcl`` routing to M6

@@ -246,17 +246,17 @@ A power-up sequence that meets these rules:
 - Release ``cfg_rst_n``. ``clk_cfg_out`` starts with its first edge after the
   release, and the AXI4-Lite outputs and ``irq`` are undefined until that
   edge. The master is reset by the same ``cfg_rst_n``.
-- Release ``core_rst_n``. ``s_axis_tready`` is first high in the fourth cycle
-  after ``core_rst_n`` is seen high.
+- Release ``core_rst_n``. The first cycle in which ``s_axis_tready`` is high
+  is given in the specification (Sample buffer (top)).
 - Write ``RELEASE_LATENCY`` before the first beat, if the reset value is not
-  wanted. It must not change while a stream runs. Its reset value is 1,136
-  clk_core cycles, and the interface note allows 700 to 1,144.
+  wanted. It must not be written while a stream runs. Its reset value is
+  1,136 clk_core cycles, and the interface note allows 700 to 1,144.
 - ``txK_rst_n`` can be released in any order. A lane whose SerDes reset is
   released later resumes at a block boundary on the unchanged schedule.
 
 What a later reset of one domain does to the others is given in the
-specification (Resets). Through a later cfg reset the AXI4-Lite outputs stay
-defined.
+specification (Resets), and what the AXI4-Lite outputs do through a later cfg
+reset in the interface note (Reset ports).
 
 Scan
 ----
@@ -304,6 +304,39 @@ The order of each chain is in the file named, beside each level's database.
 A load of the longest chain takes 7,813 scan_clk cycles (31.3 us at 250 MHz).
 The scan shift simulation passes on all 18 chains (``top_route_14``, ``make
 scanshift-top``).
+
+Some scan flops are on no chain. Their SI is tied low, so in shift mode a
+synchronizer first stage loads 0, while the two divider registers, whose SE
+is tied low as well, keep taking their functional inputs. Scan loads none of
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - level
+     - SE
+     - reason
+   * - the first stages of ``u_clock_reset/u_core_reset_sync`` and
+       ``u_clock_reset/u_cfg_reset_sync``
+     - top
+     - ``scan_en``
+     - A first stage samples an asynchronous input, so it drives nothing but
+       its second stage.
+   * - the first stages of ``u_tx_reset_sync`` and of the gearbox's five
+       synchronizers, ten flops since both pointer synchronizers are three
+       bits wide
+     - lane
+     - ``scan_en``
+     - the same
+   * - ``u_clock_reset/divider`` and ``u_clock_reset/divider_reset``, the
+       clk_cfg divider and its stop flop
+     - top
+     - tied low
+     - They are clocked from an early tap right after the clk_core mux, well
+       ahead of the clk_core registers (specification, Clocking). A chain
+       through them would need several hundred picoseconds of hold delay, and
+       ``scan_en`` would miss setup at them.
 
 Power
 -----

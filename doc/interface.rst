@@ -4,7 +4,8 @@ Zoanthid-DSM interface
 This note gives every port and register of ``dsm_top`` and of the hardened
 lane ``dsm_lane``, and the rules that a testbench or an integrator needs at
 each of them. Cycle counts are in clk_core cycles unless another clock is
-named. The behaviour behind the ports is in the specification.
+named, and a clk_core edge has the number of the cycle that it starts. The
+behaviour behind the ports is in the specification.
 
 Top-level ports
 ---------------
@@ -109,11 +110,15 @@ A transfer happens at a rising clk_core edge at which ``s_axis_tvalid`` and
 the eight lanes, and sample n of the stream is sample n of every lane.
 
 ``s_axis_tready`` is high in at most every other cycle, so at most one beat is
-taken every two cycles. It is low while ``core_rst_n`` or the core reset
-synchronizer holds the clk_core domain in reset, and low while any lane has no
-free sample slot for its next block. The source may hold ``s_axis_tvalid``
-high with the same data for as long as it likes, and may drop it between
-beats. TKEEP, TLAST and TUSER are not used.
+taken every two cycles. It is low while a lane's warm-up copy waits for a free
+sample slot (specification, Sample buffer (top)). The source may hold
+``s_axis_tvalid`` high with the same data for as long as it likes, and may
+drop it between beats. TKEEP, TLAST and TUSER are not used.
+
+``s_axis_tready`` is low from cycle f + 2, f being the first clk_core edge
+that samples ``core_rst_n`` low. A beat taken before then is cleared by the
+reset. The first cycle after the reset in which it is high is given in the
+specification (Sample buffer (top)).
 
 Inputs are timed at the sender's flops, whose clk_core insertion matches
 ours. They change no earlier than 60 ps and settle by 420 ps after clk_core at
@@ -123,11 +128,14 @@ AXI4-Lite control port
 ----------------------
 
 The port follows AXI4-Lite with a 32-bit data bus and a 12-bit byte address.
-AWPROT and ARPROT are not provided. ``s_axil_wstrb`` is ignored and every
-write replaces the whole register. The slave takes one transaction at a time.
-When a write (address and data both valid) and a read are offered in the same
-cycle, the write is taken first, so a read that follows a write to the same
-address returns the written value.
+AWPROT and ARPROT are not provided. The low two address bits are ignored.
+``s_axil_wstrb`` is ignored and every write replaces the whole register.
+
+The slave takes one transaction at a time. It chooses at each clk_cfg edge at
+which it is idle and raises the chosen ready in the next cycle. A write whose
+address and data are both valid goes ahead of a read, so a read offered
+together with a whole write returns the written value. A read chosen before
+the write is whole is taken first.
 
 Our clk_cfg registers are clocked 420 ps after clk_core at our clk_core pin
 (mean arrival), and inputs and outputs have budgets of 850 ps against that
@@ -161,7 +169,8 @@ Responses:
      - clk_core domain in reset when the access is taken or before it ends
      - SLVERR, read data 0, write lost
    * - any unlisted address
-     - always
+     - outside ``0x100`` .. ``0x7FF``, or with the clk_core domain out of
+       reset
      - OKAY, read data 0, write ignored
 
 A core reset alone never stops the AXI4-Lite port. An access to the clk_core
@@ -208,10 +217,51 @@ Global registers (clk_cfg domain)
      - ``[0]`` clk_core domain out of reset
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
-``RELEASE_LATENCY`` must only be changed while no stream is running (after a
-core reset and before the first beat), because every block in flight is timed
-with it. L must satisfy ``(L + 136) / 128 <= 2 * SUBMODS`` and L >= 700, which
-at ``SUBMODS`` = 5 allows 700 to 1,144.
+
+``RELEASE_LATENCY`` must only be written while no stream is running (after a
+core reset and before the first beat). Each block keeps the latency in force
+when it is announced, so a write during a stream moves the release of the
+blocks after it against those before it. A cfg reset returns the register to
+1,136 (specification, Resets). L must satisfy
+``(L + 136) / 128 <= 2 * SUBMODS`` and L >= 700, which at ``SUBMODS`` = 5
+allows 700 to 1,144.
+
+``IRQ_STATUS`` and ``irq`` change only at clk_cfg edges. ``IRQ_STATUS``
+takes the lane levels and the late flags in every second clk_core cycle, so
+it follows a change of an enabled ``STATUS`` bit after 4 or 5 cycles and a
+change of a late flag after 2 or 3 cycles, as the clk_cfg phase falls. A lane
+level that changes for a single cycle can be missed. The table counts from
+the events behind these changes, for enabled bits. An AXI4-Lite access is
+taken at the clk_cfg edge of its address handshake, and h is the cycle that
+this edge starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``STATUS`` bit or late flag
+     - ``IRQ_STATUS`` and ``irq``
+   * - lane action reported in cycle m + 1 (specification, Pass attempt)
+     - set from m + 3
+     - m + 7 or m + 8
+   * - block k late in cycle T(k)
+     - set from T(k) + 1
+     - T(k) + 3 or T(k) + 4
+   * - write to a lane's ``STATUS`` taken in h
+     - cleared from h + 3
+     - h + 8
+   * - read of ``LATE_COUNT`` taken in h
+     - cleared from h + 2
+     - h + 4
+   * - write to a lane's ``IRQ_ENABLE`` taken in h
+     -
+     - h + 8
+   * - write to ``IRQ_ENABLE`` (``0x00C``) taken in h
+     -
+     - ``irq`` from h + 2
+
+``BVALID`` and ``RVALID`` rise in h + 6 for an address in ``0x100`` ..
+``0x7FF`` and in h + 2 for any other.
 
 Top clk_core registers
 ----------------------
@@ -310,8 +360,11 @@ register at offset ``4 * i`` at lane register index i.
 
 The lane interrupt level is ``|(STATUS & IRQ_ENABLE)``. Gains and limits are
 read by every sub-modulator at the start of each pass attempt, so a write
-takes effect at the next attempt. Unlisted lane offsets read 0 and ignore
-writes.
+takes effect at the next attempt. A lane register write reaches the lane
+before its ``BVALID``. Unlisted lane offsets read 0 and ignore writes.
+
+In all three register maps, writes to RO and RC registers have no effect.
+Bits outside the listed fields read 0 and ignore writes.
 
 SerDes ports
 ------------
@@ -322,6 +375,37 @@ cycles, bits ``[7:0]`` first. When no word is ready the lane sends the idle
 byte ``0x55``, which is also the value during reset. Outputs are timed
 against the clk_txK pin with a setup of 660 ps and a hold of 40 ps at the
 SerDes.
+
+The bounds below hold for every phase of clk_txK against clk_core. The first
+byte of block k is put on ``txK_data`` by a clk_txK edge that comes more than
+10 and at most 12 clk_core cycles after edge T(k), so the SerDes takes it 12
+to 14 cycles after that edge. The first word is on ``rel_valid`` in T(k) + 4
+(specification, Release (top)), and the gearbox's port register and write
+pointer bring it into the FIFO at edge T(k) + 6. The next clk_txK edge comes
+within one clk_txK cycle, that is two clk_core cycles, and takes the pointer
+into its synchronizer. Two more clk_txK edges bring the pointer out of the
+synchronizer and the byte onto ``txK_data``. If a clk_txK edge coincides
+with the pointer change, the synchronizer takes the new pointer at the
+following edge.
+
+Let g be the first clk_txK edge that samples ``txK_rst_n`` low. ``txK_data``
+is ``0x55`` from clk_txK edge g + 3, after the two synchronizer stages and
+the lane's reset register, and it stays ``0x55`` until the first block that
+falls due after the discard window below.
+
+A SerDes reset discards every block that falls due from 12 cycles after
+``txK_rst_n`` falls until 8 cycles after it rises, and no block that falls
+due up to 9 cycles after the fall or more than 11 cycles after the rise. In
+between, the clk_txK phase and the moment of each edge of ``txK_rst_n``
+decide. The clk_txK side of the gearbox stops at clk_txK edge g + 3, 6 to 8
+cycles after the fall. The clk_core side sees that through a two-stage
+synchronizer, raises ``rel_tx_reset`` and passes it to the release buffer's
+port register, which adds 3 to 4 cycles. After the rise the clk_txK side
+runs again three clk_txK edges after the first edge that samples
+``txK_rst_n`` high, and the last cycle in which a block that falls due is
+discarded starts 2 to 3 cycles later. A block that fell due before the
+window and is still in the gearbox when ``txK_data`` turns to ``0x55`` is
+cut short or lost.
 
 Reset ports
 -----------
@@ -355,7 +439,11 @@ At power-up the AXI4-Lite outputs and ``irq`` are undefined while
 the divider gives no edge until the reset has been released. They are
 defined from the first rising edge of ``clk_cfg_out`` after ``cfg_rst_n``
 rises. The master is reset by the same ``cfg_rst_n`` and must ignore them
-until then. Through every later cfg reset they stay defined.
+until then. Through every later cfg reset, every valid and ready output and
+``irq`` are low from cycle f + 5 or f + 6 to the end of the reset, f being
+the first clk_core edge that samples ``cfg_rst_n`` low. An access that is
+under way when ``cfg_rst_n`` falls may or may not take effect, and gets no
+response.
 
 Scan chains
 -----------
@@ -377,9 +465,10 @@ Scan chains
 In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and every flop is
 clocked by ``scan_clk`` through its domain's clock mux. In the ``func`` mode
 both are 0.
-With ``scan_mode`` at 1 and every reset port low, every ``txK_data`` sends
-0x55 from the 8th ``scan_clk`` edge, because each lane's clk_tx registers are
-then reset on scan_clk.
+With ``scan_mode`` at 1, ``scan_en`` at 0 and every reset port low, every
+``txK_data`` sends 0x55 from the 8th ``scan_clk`` edge, because each lane's
+clk_tx registers are then reset on scan_clk. With ``scan_en`` at 1 this does
+not hold, since a shifting flop does not reset.
 
 Lane ports
 ----------
@@ -421,7 +510,8 @@ lane logic acts on it in cycle c+1.
    * - blk
      - ``blk_latency[10:0]``
      - in
-     - release latency L, static while streams run
+     - release latency L. Block k is timed with the value on the port in
+       cycle R(k), the cycle before its ``blk_ready_valid``.
    * - blk
      - ``blk_free_valid``, ``blk_free_slot[3:0]``
      - out

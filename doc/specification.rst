@@ -77,10 +77,11 @@ Sample buffer (top)
   and word w (1 to 16) holds samples 4(w-1) to 4(w-1)+3 of the block.
 - Slot s occupies sample RAM words ``17 s`` to ``17 s + 16``.
 - The ingest raises ``s_axis_tready`` in every other cycle while it can
-  take a beat, and never in two cycles in a row. After a core reset it is
-  first high in the fourth cycle after ``core_rst_n`` is seen high. The beat
-  taken in cycle c is written to the sample RAM in cycle c + 3, so R(k) is
-  three cycles after the transfer of beat 64k + 63.
+  take a beat, and never in two cycles in a row. Let e be the first clk_core
+  edge that samples ``core_rst_n`` high, which starts cycle e.
+  ``s_axis_tready`` is first high in cycle e + 3. The beat taken in cycle c
+  is written to the sample RAM in cycle c + 3, so R(k) is three cycles after
+  the transfer of beat 64k + 63.
 - R(k) is the cycle in which the sample RAM write of word 16 of block k
   happens. In cycle R(k)+1 the sample buffer allocates the slot for block
   k+1 (the lowest free slot) and writes word 16 of block k again as word 0 of
@@ -486,14 +487,17 @@ A reset of one domain alone has these effects:
   holds ``rel_tx_reset`` high and sends idle until both sides of its FIFO are
   out of reset.
 - ``cfg_rst_n`` resets the divider, the AXI4-Lite slave and the global
-  registers. The clk_cfg domain reset is formed on clk_core from the
-  synchronized ``cfg_rst_n``, and it is held for at least four clk_cfg cycles
-  after the divider runs again. The clk_core logic keeps running.
+  registers. It returns ``RELEASE_LATENCY`` to 1,136. The clk_cfg domain
+  reset is formed on clk_core from the synchronized ``cfg_rst_n``, and it is
+  held for at least four clk_cfg cycles after the divider runs again. The
+  clk_core logic keeps running, and so does the stream. Each block keeps the
+  latency in force when it is announced, and later blocks use 1,136.
 - ``txK_rst_n`` resets the clk_tx side of lane K's gearbox. The clk_core side
   sees it through a synchronizer and raises ``rel_tx_reset``. The release
-  buffer then discards the blocks that fall due. When ``rel_tx_reset`` falls
-  it reloads four credits and sends from the next block that falls due, so
-  the lane resumes at a block boundary on the unchanged schedule.
+  buffer then discards the blocks that fall due, over the window that the
+  interface note gives (SerDes ports). When ``rel_tx_reset`` falls it
+  reloads four credits and sends from the next block that falls due, so the
+  lane resumes at a block boundary on the unchanged schedule.
 
 A port whose logic is in reset accepts nothing, and the first transfer may be
 offered in the first cycle after its reset ends.
