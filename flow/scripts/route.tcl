@@ -55,7 +55,25 @@ repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin {*}$setup_options
 repair_timing -hold -hold_margin 5
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt
+set congestion_report $reports/7_congestion_repair.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+
+# The incremental route keeps the routes of untouched nets, so cells that the repair adds in
+# a dense spot can leave a few gcells over capacity. The whole route is then run again from
+# the repaired placement, with the rip-up iterations that the first one had, and fails as
+# the first one does if congestion remains.
+set congested 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set congested [regexp {violation type} [read $report]]
+  close $report
+}
+if {$congested} {
+  puts "incremental global route after repair left congestion, routing again from scratch"
+  file rename -force $congestion_report $reports/7_congestion_incremental.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+}
 estimate_parasitics -global_routing
 
 set stage 7_groute
