@@ -136,7 +136,7 @@ At full rate a block therefore holds its sub-modulator for 544 cycles: with
 D = S + 508, where S is loop cycle 0 of the block before, loop cycle 0 of the
 new block is S + 544 and follows loop cycle 543 of the block before
 directly. A block whose remaining time at loop cycle 508 is still 593 or more
-(with no backlog and L above 1,141) hands over up to 6 cycles later.
+(with no backlog and L of 1,139 or more) hands over up to 6 cycles later.
 
 Word request service
 ~~~~~~~~~~~~~~~~~~~~
@@ -201,10 +201,10 @@ when the loop stops.
   the end of loop cycle -1 (D + 33 and D + 35, or m + 34 and m + 36 for a
   replay). A lane register write reaches the lane before its ``BVALID``, and
   it acts from the next attempt that takes the register after that.
-- The first attempt of a block copies x[0] into the saved-state registers. A
-  replay attempt loads the saved state as its x[0]. The first attempt of a
-  block starts from the state that the sub-modulator's previous pass left
-  (zero after reset).
+- The first attempt of a block copies x[0] into the saved-state registers,
+  or zero when x[0] lies over the hard limit. A replay attempt loads the
+  saved state as its x[0]. The first attempt of a block starts from the
+  state that the sub-modulator's previous pass left (zero after reset).
 - The hard-limit flag H[n] is true when any state of x[n] lies above the hard
   limit or below its negative. H[n] is checked for n = 0 to 543 and acts in
   cycle n + 2 of the attempt's loop count, the action cycle m. H[542] and
@@ -214,9 +214,10 @@ when the loop stops.
   0 < n <= 541, the gain step is below 3, and the remaining time in cycle m is
   at least 593 cycles. Otherwise the loop is reset: zero is loaded into every
   state at the end of cycle m, instead of the update or the hold. A loop
-  reset from H[542] or H[543] therefore zeroes x[1] or x[2] of the next block
-  when that block's loop has started, and the state that its loop will start
-  from otherwise.
+  reset from H[542] or H[543] therefore zeroes the state that follows the
+  next block's loop cycle 0 or 1 when that loop has started (x[1] or x[2]
+  when it starts right after loop cycle 543, x[1] when one cycle later), and
+  the state that its loop will start from otherwise.
 - A replay ends the attempt in cycle m. The new attempt, at the next gain
   step, requests words 0 and 1 in m + 2 and m + 18 and starts its loop cycle
   0 in cycle m + 37. A replay admitted with 593 cycles left therefore ends its
@@ -226,9 +227,10 @@ when the loop stops.
   3 is also reported as a refused replay, which sets ``STATUS[2]``. The gain
   step is that of the attempt that checked x[n].
 - Flags of x[m-1] and x[m] are ignored after an action, because they belong
-  to the same event. This holds across the start of the next block, whose
-  H[0] and H[1] are ignored after an action in its loop cycle 0 or 1. A hit
-  on x[0] always resets the loop, since restoring x[0] cannot clear it.
+  to the same event. The cycles count across the start of the next block,
+  so an action in its loop cycle 1 masks its H[0] and H[1], and one in its
+  loop cycle 0 masks its H[0]. A hit on x[0] always resets the loop, since
+  restoring x[0] cannot clear it.
 - Bits b[32] to b[543] are kept. Word w (0 to 7) holds b[32 + 64w + j] in
   bit j. Words 0 to 6 are sent as they are completed. Word 7 is sent only
   when the attempt reaches loop cycle 543 without a replay, and that ends the

@@ -193,6 +193,11 @@ module overload_control
 
   // PER-STATE COMPARES, CLAMP AND REGISTERS
   logic [ORDER-1:0] over_now;
+  logic             start_over;
+
+  // A block that starts from a state over the hard limit is reset at its loop cycle 2, and
+  // its replays start from zero, as they would after that reset, not from the same state.
+  assign start_over = over_now != '0;
   logic [ORDER-1:0] over;
 
   // One compare per state and limit covers both signs. With m = x for
@@ -252,7 +257,7 @@ module overload_control
     end
 
     always_ff @(posedge saved_clock) begin
-      if (reset) begin
+      if (reset || start_over) begin
         saved <= '0;
       end else begin
         saved <= value;
