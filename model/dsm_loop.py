@@ -71,8 +71,10 @@ LIMIT_WIDTH = 16
 # PASS TIMING
 SEGMENTS = 68
 INTERPOLATION = 8
-LOOP_CYCLES = SEGMENTS * INTERPOLATION     # 544 updates per attempt
-LAST_CYCLE = LOOP_CYCLES + 2               # 546, final hard-limit check acts here
+LOOP_CYCLES = SEGMENTS * INTERPOLATION     # 544, loop cycles 0 to 543 update the state
+ACTION_DELAY = 2                           # H[n] acts in loop cycle n + 2
+LAST_ACTION = LOOP_CYCLES + 1              # 545, H[543] acts here after the loop has stopped
+LAST_REPLAYED_HIT = LOOP_CYCLES - 3        # 541, the last hit that acts inside the loop
 DISCARDED_BITS = 32
 WORD_BITS = 64
 WORDS = 8
@@ -146,23 +148,34 @@ def word_cycle(w):
     return DISCARDED_BITS + WORD_BITS * (w + 1)
 
 
-def simulate_attempt(x0, samples, gain_code, soft_limit, hard_limit, allow_replay, gain_step=0):
-    """Run one pass attempt, loop cycles 0 to 546, and return what it produced.
+def simulate_attempt(x0, samples, gain_code, soft_limit, hard_limit, allow_replay, gain_step=0,
+                     carried_resets=(), quiet_through=-1):
+    """Run one pass attempt, loop cycles 0 to 543 and the two actions after them, and return what it produced.
 
     x0 is the start state (7 ints), samples the 68 samples of the pass
     (warm-up -4 to -1, then 0 to 63), gain_code the 12-bit gain of this
     attempt's step, soft_limit and hard_limit the 16-bit register values.
 
     allow_replay(m) tells whether a replay would be admitted in action loop
-    cycle m. It is called only for a hard-limit hit on x[n] with n > 0 and
-    gain_step < 3. A hit on x[0], or any hit at gain_step 3, resets the loop.
+    cycle m. It is called only for a hard-limit hit on x[n] with
+    0 < n <= 541 and gain_step < 3. Any other hit resets the loop.
+
+    H[542] and H[543] act in loop cycles 544 and 545, after the loop has
+    stopped, where a loop reset clears the state left in the loop. When the
+    next block of the sub-modulator starts its loop in one of these cycles,
+    the reset lands in that block's first attempt instead: carried_resets
+    lists the loop cycles (0 or 1) of this attempt in which a loop reset of
+    the block before acts, and quiet_through the last loop cycle of this
+    attempt in which the flags are still ignored after that block's last
+    action.
 
     Returns a dict:
       bits          b[0..543] as 0/1, or b[0..m] after a replay in cycle m
       replay_at     action cycle m of an admitted replay, or None
-      loop_resets   list of (m, refused_for_time); refused_for_time is true
-                    when n > 0, gain_step < 3 and allow_replay(m) was false
-      end_state     state kept for the next block, None after a replay
+      loop_resets   list of (m, refused); refused is true when n > 0 and
+                    gain_step < 3, m is 544 or 545 for H[542] and H[543]
+      end_state     x[544], the state left when the loop stops, before the
+                    actions of H[542] and H[543]; None after a replay
       words         list of (w, 64-bit int) sent by this attempt
     """
     if len(samples) != SEGMENTS:
@@ -171,43 +184,47 @@ def simulate_attempt(x0, samples, gain_code, soft_limit, hard_limit, allow_repla
     soft = thresholds(soft_limit)
     hard = thresholds(hard_limit)
     state = list(x0)
+    end_state = None
     bits = []
     flags = []
     loop_resets = []
     replay_at = None
-    quiet_until = -1
 
-    for n in range(LAST_CYCLE + 1):
-        bit = output_bit(state)
-        if n < LOOP_CYCLES:
+    for n in range(LAST_ACTION + 1):
+        looping = n < LOOP_CYCLES
+        if looping:
+            bit = output_bit(state)
             bits.append(bit)
-        if n <= LOOP_CYCLES:
             flags.append(over_limit(state, hard))
+        elif n == LOOP_CYCLES:
+            end_state = tuple(state)
 
         # action on H[n-2]
-        reset_loop = False
-        if n >= 2 and n > quiet_until and flags[n - 2]:
-            quiet_until = n + 2
-            if n - 2 > 0 and gain_step < LAST_GAIN_STEP and allow_replay(n):
+        reset_loop = n in carried_resets
+        hit = n - ACTION_DELAY
+        if hit >= 0 and n > quiet_through and flags[hit]:
+            quiet_through = n + ACTION_DELAY
+            replayable = 0 < hit <= LAST_REPLAYED_HIT and gain_step < LAST_GAIN_STEP
+            if replayable and allow_replay(n):
                 replay_at = n
                 break
             reset_loop = True
-            loop_resets.append((n, n - 2 > 0 and gain_step < LAST_GAIN_STEP))
+            loop_resets.append((n, hit > 0 and gain_step < LAST_GAIN_STEP))
 
         if reset_loop:
             state = [0] * ORDER
-        elif n < LOOP_CYCLES:
+        elif looping:
             state = update(state, interpolated_input(scaled, n), bit, soft)
 
-    end = LAST_CYCLE if replay_at is None else replay_at
-    words = [(w, word_of(bits, w)) for w in range(WORDS - 1) if word_cycle(w) <= end]
+    words = [(w, word_of(bits, w)) for w in range(WORDS - 1)
+             if replay_at is None or word_cycle(w) <= replay_at]
     if replay_at is None:
         words.append((WORDS - 1, word_of(bits, WORDS - 1)))
     return {
         "bits": bits,
         "replay_at": replay_at,
         "loop_resets": loop_resets,
-        "end_state": None if replay_at is not None else tuple(state),
+        "end_state": None if replay_at is not None else end_state,
         "words": words,
     }
 

@@ -98,7 +98,6 @@ def render():
         '  localparam int SEGMENTS = %d;' % dsm_loop.SEGMENTS,
         '  localparam int INTERPOLATION = %d;' % dsm_loop.INTERPOLATION,
         '  localparam int LOOP_CYCLES = %d;' % dsm_loop.LOOP_CYCLES,
-        '  localparam int LAST_CYCLE = %d;' % dsm_loop.LAST_CYCLE,
         '  localparam int DISCARDED_BITS = %d;' % dsm_loop.DISCARDED_BITS,
         '  localparam int WORD_BITS = %d;' % dsm_loop.WORD_BITS,
         '  localparam int WORDS = %d;' % dsm_loop.WORDS,

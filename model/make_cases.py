@@ -138,9 +138,11 @@ def simulate(case, loop):
     return case.stream
 
 
-def first_action(loop, x0, samples, settings):
+def first_action(loop, x0, samples, settings, record=None):
+    carried = {} if record is None else {'carried_resets': record.carried_resets,
+                                         'quiet_through': record.quiet_through}
     result = loop.simulate_attempt(x0, samples, settings.gains[0], settings.soft_limit, settings.hard_limit,
-                                   lambda m: True)
+                                   lambda m: True, **carried)
     if result['replay_at'] is not None:
         return result['replay_at']
     if result['loop_resets']:
@@ -173,7 +175,8 @@ def tune_block(case, loop, lane, block, target):
             def action(level):
                 trial = list(samples)
                 force(trial, block, system.BLOCK_SAMPLES - count, count, sign * level)
-                return first_action(loop, record.start_state, system.block_samples(trial, block), settings), trial
+                return first_action(loop, record.start_state, system.block_samples(trial, block), settings,
+                                    record), trial
 
             if action(FULL_SCALE)[0] is None:
                 continue
@@ -227,6 +230,12 @@ def events(result, kind):
     return found
 
 
+def carried_resets(stream):
+    """(lane, block) of every block whose first loop cycles a loop reset of the block before clears."""
+    return [(lane, block.index) for lane, result in enumerate(stream.lanes) for block in result.blocks
+            if block.carried_resets]
+
+
 def replaying_at_once(result):
     """Largest number of sub-modulators running a replay attempt in the same cycle."""
     edges = []
@@ -275,6 +284,7 @@ def overload(loop):
     blocks = 36
     count = blocks * system.BLOCK_SAMPLES
     lanes = sine_lanes(count, 16384, rng)
+    sines = to_beats(lanes)
 
     # Blocks 4 to 27 end in eight full-scale samples on every lane, so most of
     # their passes hit the hard limit in the last 64 loop cycles and replays
@@ -290,11 +300,35 @@ def overload(loop):
     offers += steady_offers(count - len(offers), offers[-1] + pause)
     writes = all_lanes(system.HARD_LIMIT_OFFSET, 0x6000)
     case = Case('overload', writes, to_beats(lanes), offers)
-    # Loop cycle 545 is reached on fewer lanes, so it is tuned first.
+    # H[542] and H[543] act after the loop has stopped, in loop cycles 544 and
+    # 545. Loop cycle 544 is reached on fewer lanes, so it is tuned first.
     candidates = [(lane, first_part - 1) for lane in range(system.LANES)]
-    tuned, _ = tune_tail_hit(case, loop, candidates, system.LAST_LOOP_CYCLE - 1)
+    tuned, _ = tune_tail_hit(case, loop, candidates, system.LAST_ACTION - 1)
     candidates = [candidate for candidate in candidates if candidate[0] != tuned]
-    tune_tail_hit(case, loop, candidates, system.LAST_LOOP_CYCLE)
+    tune_tail_hit(case, loop, candidates, system.LAST_ACTION)
+
+    # One more block of the first part gets its first hit on x[542] while the
+    # next block waits for its sub-modulator, so the action falls in loop cycle
+    # 0 of that block and clears its x[1]. That block and the one before it
+    # keep their sine endings, because full-scale samples hit long before the
+    # tail. Tuning drops replays and moves the blocks after it, so each try is
+    # checked on the whole stream.
+    stream = simulate(case, loop)
+    candidates = [(lane, before.index) for lane, result in enumerate(stream.lanes)
+                  for before in result.blocks[5:first_part - 1]
+                  if any(block.submod == before.submod and block.dispatch <= before.final_end
+                         for block in result.blocks[before.index + 1:first_part])]
+    beats = case.beats
+    for lane, block in candidates:
+        samples = case.lane_samples(lane)
+        ending = system.BLOCK_SAMPLES * block
+        samples[ending - 8:ending + system.BLOCK_SAMPLES] = [beat[lane] for beat in
+                                                             sines[ending - 8:ending + system.BLOCK_SAMPLES]]
+        case.set_lane_samples(lane, samples)
+        if tune_block(case, loop, lane, block, system.LAST_ACTION - 1) and carried_resets(simulate(case, loop)):
+            break
+        case.beats = beats
+    require(case.beats is not beats, 'overload has no tail hit that acts in the next loop')
 
     # In the pause the hard limit drops below the state that several
     # sub-modulators kept, so the next block on each of them hits on x[0].
@@ -315,11 +349,12 @@ def overload(loop):
         require(result.status & system.STATUS_REFUSED, f'overload lane {lane} has no replay refused for time')
     tails = [m for result in stream.lanes for _, _, m in events(result, 'replay')]
     tails += [m for result in stream.lanes for _, _, m, _ in events(result, 'reset')]
-    require(system.LAST_LOOP_CYCLE in tails and system.LAST_LOOP_CYCLE - 1 in tails,
-            'overload has no hard limit in the last two loop cycles')
+    require(system.LAST_ACTION in tails and system.LAST_ACTION - 1 in tails,
+            'overload has no hard limit in the last two checked loop cycles')
     start_hits = [lane for lane, result in enumerate(stream.lanes)
                   if any(m == 2 for _, _, m, _ in events(result, 'reset'))]
     require(len(start_hits) >= 4, f'overload has hits on x[0] on lanes {start_hits} only')
+    require(carried_resets(stream), 'overload has no tail hit that acts in the next loop')
     return [case]
 
 
@@ -331,7 +366,7 @@ def late(loop):
     for samples in lanes[::2]:
         force(samples, rng.randrange(1, blocks), 40, 8, FULL_SCALE)
 
-    # A block needs 584 cycles from R(k) to the end of its first attempt, so at
+    # A block needs 581 cycles from R(k) to the end of its first attempt, so at
     # this latency every block is late and every replay is refused for time.
     writes = [Write(0, system.RELEASE_LATENCY_ADDRESS, 560)] + all_lanes(system.HARD_LIMIT_OFFSET, 0x6000)
     case = Case('late', writes, to_beats(lanes), steady_offers(count, first_offer(writes)))
@@ -542,7 +577,7 @@ def register_accesses(stream, writes):
 def tail_hits(loop):
     rng = random.Random(9009)
     replayed = LAST_REPLAYED_HIT
-    hits = list(range(system.LAST_LOOP_CYCLE - 17, system.LAST_LOOP_CYCLE - 1)) + [replayed + 1, replayed]
+    hits = list(range(system.LAST_LOOP_CYCLE - 15, system.LAST_LOOP_CYCLE + 1)) + [replayed + 1, replayed]
     blocks = 2 * len(hits) + 8
     count = blocks * system.BLOCK_SAMPLES
 
@@ -598,13 +633,14 @@ def place_hits(samples, offers, writes, hits, loop):
     # its start state does not depend on the tail, only its warm-up samples do.
     def clean(trial, record, following, n):
         block = system.Block(index=record.index, ready=record.ready, release=record.release,
-                             dispatch=record.dispatch)
+                             dispatch=record.dispatch, carried_resets=record.carried_resets,
+                             quiet_through=record.quiet_through)
         system.run_block(block, record.start_state, system.block_samples(trial, record.index),
                          lambda start: settings, loop)
         if [action[:2] for action in block_actions(block)] != [(0, n + 2)]:
             return False
         return first_action(loop, following.start_state, system.block_samples(trial, following.index),
-                            settings) is None
+                            settings, following) is None
 
     for block in range(1, blocks - 2, 2):
         if not open_hits:
@@ -666,11 +702,10 @@ def first_hit(loop, states, pass_samples, settings, start):
     soft = loop.thresholds(settings.soft_limit)
     hard = loop.thresholds(settings.hard_limit)
     state = states[start]
-    for n in range(start, loop.LOOP_CYCLES + 1):
+    for n in range(start, loop.LOOP_CYCLES):
         if loop.over_limit(state, hard):
             return n
-        if n < loop.LOOP_CYCLES:
-            state = loop.update(state, loop.interpolated_input(scaled, n), loop.output_bit(state), soft)
+        state = loop.update(state, loop.interpolated_input(scaled, n), loop.output_bit(state), soft)
     return None
 
 
@@ -756,7 +791,7 @@ def summary(case):
         c = result.counts
         tails = sum(1 for block in result.blocks for attempt in block.attempts
                     for m in [attempt.replay_at] + [m for m, _ in attempt.loop_resets]
-                    if m is not None and m >= system.LAST_LOOP_CYCLE - 1)
+                    if m is not None and m >= system.LAST_ACTION - 1)
         rows.append(f'  lane {lane}: blocks {c["blocks"]:3d}  replays {c["replays"]:3d}  '
                     f'loop resets {c["loop_resets"]:3d}  late {c["late"]:3d}  status {result.status}  '
                     f'slots max {result.slots_in_use_max:2d}  replays at once {replaying_at_once(result)}  '

@@ -22,22 +22,27 @@ INGEST_TO_WRITE = 3         # beat taken in cycle c is written to the sample RAM
 READY_TO_DISPATCH = 2       # block k can be dispatched from R(k) + 2
 DISPATCH_TO_LOOP = 36       # first attempt loop cycle 0 in D + 36
 ACTION_TO_LOOP = 37         # replay attempt loop cycle 0 in m + 37
-LAST_LOOP_CYCLE = 546       # busy through this loop cycle of the final attempt
+LOOP_CYCLES = 544           # loop cycles 0 to 543, x[544] is left when the loop stops
+LAST_LOOP_CYCLE = LOOP_CYCLES - 1
+ACTION_DELAY = 2            # H[n] acts in loop cycle n + 2
+LAST_ACTION = LOOP_CYCLES + 1   # H[543] acts after the loop has stopped
+HANDOVER_LOOP_CYCLE = 508   # first loop cycle that can run beside the next prologue
 REPLAY_BUDGET = 593         # least remaining time T(k) - m that admits a replay
 
 # The model does not follow the bit writer, whose wait puts the full flag 6 to 10
-# cycles after loop cycle 546. A replay admitted at the limit ends its loop cycle
-# 546 exactly RELEASE_MARGIN cycles before T(k), so a block is predicted late only
-# when it ends at or after T(k), in time when it ends RELEASE_MARGIN or more
-# before, and a case with a block in between is refused.
+# cycles after loop cycle 543 of the final attempt. A replay admitted at the limit
+# ends its loop cycle 543 exactly RELEASE_MARGIN cycles before T(k), so a block is
+# predicted late only when it ends at or after T(k), in time when it ends
+# RELEASE_MARGIN or more before, and a case with a block in between is refused.
 RELEASE_MARGIN = REPLAY_BUDGET - ACTION_TO_LOOP - LAST_LOOP_CYCLE
-SLOT_FREE_MAX = 16          # loop cycle 546 to the slot counted free, bound for the pool check
+SLOT_FREE_MAX = 16          # loop cycle 543 to the slot counted free, bound for the pool check
 
 # A register write started by the testbench in cycle W reaches the lane within
-# 48 cycles, and an attempt reads gains and limits at the earliest in its dispatch
-# or action cycle, 37 cycles before its loop cycle 0. No attempt of the lane may
-# start its loop cycle 0 from W to W + WRITE_WINDOW, so that the model knows which
-# value every attempt read.
+# 48 cycles, and an attempt takes its gain in loop cycle -3 and its limits in loop
+# cycle -1. No attempt of the lane may start its loop cycle 0 from W to
+# W + WRITE_WINDOW, so that the model knows which value every attempt read. The
+# window is the one sized for settings taken 37 cycles ahead of loop cycle 0, and
+# it still covers the later reads.
 WRITE_WINDOW = 96
 
 # REGISTER MAP
@@ -228,8 +233,12 @@ class Block:
     submod: int = 0
     slot: int = 0
     start_state: tuple = ()
+    carried_resets: tuple = ()  # loop cycles 0 and 1 of the first attempt cleared by the block before
+    quiet_through: int = -1     # last loop cycle of the first attempt whose flags the block before masks
     attempts: list = field(default_factory=list)
-    final_end: int = 0          # cycle of loop cycle 546 of the final attempt
+    final_end: int = 0          # cycle of loop cycle 543 of the final attempt
+    end_state: tuple = ()       # x[544] of the final attempt
+    free_from: int = 0          # first cycle in which the sub-modulator can take the next block
     words: list = field(default_factory=list)
 
     @property
@@ -298,7 +307,7 @@ class Lane:
         return max((block.final_end for block in self.blocks), default=0)
 
     def busy(self, submod, cycle):
-        return any(block.submod == submod and block.dispatch <= cycle <= block.final_end for block in self.blocks)
+        return any(block.submod == submod and block.dispatch <= cycle < block.free_from for block in self.blocks)
 
 
 @dataclass
@@ -355,8 +364,10 @@ def block_samples(samples, k):
 
 # PASSES
 def run_block(block, x0, pass_samples, settings_at, loop):
-    """Run the attempts of one block from its dispatch cycle and return the kept state."""
+    """Run the attempts of one block from its dispatch cycle."""
     start = block.dispatch + DISPATCH_TO_LOOP
+    carried_resets = block.carried_resets
+    quiet_through = block.quiet_through
     step = 0
     words = [None] * BLOCK_WORDS
     while True:
@@ -365,15 +376,14 @@ def run_block(block, x0, pass_samples, settings_at, loop):
         refusals = {}
 
         def allow_replay(m):
-            if step == GAIN_STEPS - 1:
-                return False
             admitted = block.release - (start + m) >= REPLAY_BUDGET
             refusals[m] = not admitted
             return admitted
 
         result = loop.simulate_attempt(x0, pass_samples, settings.gains[step], settings.soft_limit,
-                                       settings.hard_limit, allow_replay, gain_step=step)
-        attempt.loop_resets = [(m, refusals.get(m, False)) for m, _ in result['loop_resets']]
+                                       settings.hard_limit, allow_replay, gain_step=step,
+                                       carried_resets=carried_resets, quiet_through=quiet_through)
+        attempt.loop_resets = list(result['loop_resets'])
         for w, word in result['words']:
             words[w] = word
         block.attempts.append(attempt)
@@ -382,14 +392,57 @@ def run_block(block, x0, pass_samples, settings_at, loop):
             if None in words:
                 raise ModelError(f'block {block.index}: final attempt left {words.count(None)} words missing')
             block.final_end = attempt.end
+            block.end_state = tuple(result['end_state'])
+            block.free_from = handover_cycle(block)
             block.words = words
-            return tuple(result['end_state'])
+            return
 
         attempt.replay_at = result['replay_at']
         if refusals.get(attempt.replay_at, True):
             raise ModelError(f'block {block.index}: replay at {attempt.replay_at} was not admitted')
         start = attempt.end + ACTION_TO_LOOP
+        carried_resets = ()
+        quiet_through = -1
         step += 1
+
+
+def handover_cycle(block):
+    """First cycle in which the sub-modulator of a finished block can take the next one.
+
+    That is loop cycle 508 of the final attempt once the block has less than
+    REPLAY_BUDGET cycles left, and the cycle after loop cycle 543 at the latest.
+    """
+    start = block.attempts[-1].start
+    no_replay = block.release - REPLAY_BUDGET + 1
+    return start + min(LOOP_CYCLES, max(HANDOVER_LOOP_CYCLE, no_replay - start))
+
+
+def inherit(block, before):
+    """Start state and carried actions of a block from the block before on its sub-modulator.
+
+    H[542] and H[543] of the block before act in its loop cycles 544 and 545. A
+    loop reset there clears the state that the next block starts from, or x[1]
+    or x[2] of the next block once its loop has started, and the flags behind
+    the last action stay ignored into the next loop.
+    """
+    if before is None:
+        block.start_state = (0,) * STATE_COUNT
+        return
+    start = block.dispatch + DISPATCH_TO_LOOP
+    final = before.attempts[-1]
+    state = before.end_state
+    carried = []
+    for m, _ in final.loop_resets:
+        if m < LOOP_CYCLES:
+            continue
+        if final.start + m < start:
+            state = (0,) * STATE_COUNT
+        else:
+            carried.append(final.start + m - start)
+    block.start_state = state
+    block.carried_resets = tuple(carried)
+    if final.loop_resets:
+        block.quiet_through = final.start + final.loop_resets[-1][0] + ACTION_DELAY - start
 
 
 # LANE SCHEDULER
@@ -399,22 +452,23 @@ def simulate_lane(samples, ready, registers, lane, loop=None, timeline=None):
         timeline = Timeline([], loop)
         timeline.setup = registers
     latency = registers.latency
-    idle_from = [0] * SUBMODS
-    start_states = [(0,) * STATE_COUNT] * SUBMODS
+    free_from = [0] * SUBMODS
+    last_blocks = [None] * SUBMODS
     previous_dispatch = -1
     blocks = []
 
     for k, ready_cycle in enumerate(ready):
         block = Block(index=k, ready=ready_cycle, release=ready_cycle + latency)
         earliest = max(ready_cycle + READY_TO_DISPATCH, previous_dispatch + 1)
-        block.dispatch = max(earliest, min(idle_from))
-        block.submod = min(s for s in range(SUBMODS) if idle_from[s] <= block.dispatch)
+        block.dispatch = max(earliest, min(free_from))
+        block.submod = min(s for s in range(SUBMODS) if free_from[s] <= block.dispatch)
         previous_dispatch = block.dispatch
 
-        block.start_state = start_states[block.submod]
-        start_states[block.submod] = run_block(block, block.start_state, block_samples(samples, k),
-                                               lambda start: timeline.settings(lane, start), loop)
-        idle_from[block.submod] = block.final_end + 1
+        inherit(block, last_blocks[block.submod])
+        run_block(block, block.start_state, block_samples(samples, k),
+                  lambda start: timeline.settings(lane, start), loop)
+        free_from[block.submod] = block.free_from
+        last_blocks[block.submod] = block
         blocks.append(block)
 
     slots_max, exhausted = assign_slots(blocks)
@@ -441,7 +495,7 @@ def assign_slots(blocks, free_latency=SLOT_FREE_MAX):
 
     The slot of block k+1 is taken in R(k)+1, also after the last block, and the
     slot of block 0 at reset. A slot is counted free free_latency cycles after
-    loop cycle 546 of its block's final attempt. Returns the largest number of
+    loop cycle 543 of its block's final attempt. Returns the largest number of
     slots in use and the cycles in which an allocation found none free.
     """
     events = [(0, 1, 0)]

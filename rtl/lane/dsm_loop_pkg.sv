@@ -79,7 +79,6 @@ package dsm_loop_pkg;
   localparam int SEGMENTS = 68;
   localparam int INTERPOLATION = 8;
   localparam int LOOP_CYCLES = 544;
-  localparam int LAST_CYCLE = 546;
   localparam int DISCARDED_BITS = 32;
   localparam int WORD_BITS = 64;
   localparam int WORDS = 8;

@@ -3,7 +3,7 @@ module block_scheduler_tb;
 
   localparam int SUBMODS = 5;
   localparam int WORD0_DUE = 32;      // word 0 is asked for in loop cycle -35 and used in -3
-  localparam int WORD1_DUE = 57;      // word 1 is asked for in loop cycle -34 and used in 24
+  localparam int WORD1_DUE = 42;      // word 1 is asked for in loop cycle -19 and used in 24
   localparam int LOOP_WORD_DUE = 39;  // word w + 2 is asked for in 32 w + 16 and used in 32 w + 56
   localparam int OFFSET = 200;        // list cycle 0 is this many cycles after reset
   localparam int DRAIN = 200;
@@ -50,6 +50,7 @@ module block_scheduler_tb;
     .dispatch        (dispatch),
     .replay_allowed  (replay_allowed),
     .busy            ({SUBMODS{1'b1}}),
+    .loop_start      ('0),
     .word_request    (word_request),
     .word_index      (word_index),
     .word_valid      (word_valid),

@@ -23,6 +23,7 @@ module sub_modulator_tb;
   logic             dispatch;
   logic             replay_allowed;
   logic             busy;
+  logic             loop_start;
   logic             word_request;
   logic [4:0]       word_index;
   logic             word_valid = 1'b0;
@@ -45,6 +46,7 @@ module sub_modulator_tb;
     .dispatch             (dispatch),
     .replay_allowed       (replay_allowed),
     .busy                 (busy),
+    .loop_start           (loop_start),
     .word_request         (word_request),
     .word_index           (word_index),
     .word_valid           (word_valid),
@@ -74,6 +76,8 @@ module sub_modulator_tb;
   logic [31:0] lfsr = 32'h1;
 
   logic busy_before = 1'b0;
+  int last_start = 0;
+  int last_end = 0;
 
   int queue_due [MAX_QUEUE];
   int queue_word [MAX_QUEUE];
@@ -175,6 +179,9 @@ module sub_modulator_tb;
     if (busy != busy_before) begin
       $fwrite(trace, "B %0d %0d\n", cycle, busy);
     end
+    if (loop_start) begin
+      $fwrite(trace, "L %0d\n", cycle);
+    end
   endtask
 
   always @(posedge clk) begin
@@ -182,6 +189,12 @@ module sub_modulator_tb;
     // before the first reset edge.
     if (cycle > 0) begin
       log_events();
+      if (loop_start) begin
+        last_start <= cycle;
+      end
+      if (pass_done) begin
+        last_end <= cycle;
+      end
     end
 
     // Inputs of the next cycle
@@ -224,6 +237,7 @@ module sub_modulator_tb;
 
       if (!dispatch && busy && reset_after[current] != 0 && cycle + 1 == dispatch_cycle + reset_after[current]) begin
         $fwrite(trace, "R %0d\n", cycle + 1);
+        last_end <= cycle + 1;
         reset <= 1'b1;
         reset_cycles <= 3;
         wait_count <= next_block < block_count ? gap[next_block] : 0;
@@ -232,7 +246,10 @@ module sub_modulator_tb;
 
     cycle <= cycle + 1;
     busy_before <= cycle > 0 && busy;
-    if (next_block == block_count && !busy && !reset && cycle > dispatch_cycle + 2) begin
+    // busy falls while the last loop still runs, so the run ends a few cycles
+    // after its pass end or the reset that cut it, once H[543] has acted.
+    if (next_block == block_count && !busy && !reset && cycle > dispatch_cycle + 2 && last_end > last_start
+        && cycle > last_end + 4) begin
       $fwrite(trace, "E %0d\n", cycle);
       $fclose(trace);
       $finish;

@@ -165,3 +165,93 @@ def test_last_step_resets_without_asking():
     assert result['replay_at'] is None
     assert not any(time_refusal for _, time_refusal in result['loop_resets'])
     assert result['end_state'] is not None
+
+
+def free_states(x0, samples, gain_code):
+    """x[0] to x[544] without hard-limit actions, at soft limit 0xFFFF."""
+    scaled = [dsm_loop.scale_sample(s, gain_code) for s in samples]
+    soft = dsm_loop.thresholds(0xFFFF)
+    states = [list(x0)]
+    for n in range(dsm_loop.LOOP_CYCLES):
+        state = states[-1]
+        states.append(dsm_loop.update(state, dsm_loop.interpolated_input(scaled, n), dsm_loop.output_bit(state), soft))
+    return states
+
+
+def limit_level(state):
+    """Largest hard limit that the state exceeds."""
+    return max(-(-abs(value) >> shift) - 1 for value, shift in zip(state, dsm_loop.LIMIT_SHIFTS))
+
+
+def samples_with_first_hit(target, gain_code=0xFFF):
+    """Samples and a hard limit whose first hit is on x[target]."""
+    rng = np.random.default_rng(target)
+    for _ in range(2000):
+        samples = [int(v) for v in np.clip(np.round(rng.uniform(-0.3, 0.3) * 32767
+                                                    * np.sin(rng.uniform(0.05, 0.7) * np.arange(dsm_loop.SEGMENTS))),
+                                           -32768, 32767)]
+        for i in range(dsm_loop.SEGMENTS - 4, dsm_loop.SEGMENTS):
+            samples[i] = int(rng.integers(-32768, 32768))
+        levels = [limit_level(state) for state in free_states((0,) * 7, samples, gain_code)]
+        hard = max(levels[:target]) + 1
+        if levels[target] >= hard and hard <= 0xFFFF:
+            return samples, hard
+    pytest.fail(f'no samples found with their first hit on x[{target}]')
+
+
+@pytest.mark.parametrize('target', [541, 542, 543])
+def test_last_hits(target):
+    # x[541] is the last state whose hit can replay, in loop cycle 543. Hits on
+    # x[542] and x[543] act after the loop has stopped and only reset it, which
+    # leaves x[544] for the next block to start from or clear.
+    samples, hard = samples_with_first_hit(target)
+    asked = []
+
+    def record(m):
+        asked.append(m)
+        return True
+
+    result = dsm_loop.simulate_attempt((0,) * 7, samples, 0xFFF, 0xFFFF, hard, record)
+    states = free_states((0,) * 7, samples, 0xFFF)
+    if target == 541:
+        assert asked == [543] and result['replay_at'] == 543
+        assert [w for w, _ in result['words']] == list(range(7))
+        return
+    assert asked == []
+    assert result['replay_at'] is None
+    assert result['loop_resets'] == [(target + 2, True)]
+    assert len(result['bits']) == dsm_loop.LOOP_CYCLES
+    assert [w for w, _ in result['words']] == list(range(8))
+    assert result['end_state'] == tuple(states[dsm_loop.LOOP_CYCLES])
+
+    last_step = dsm_loop.simulate_attempt((0,) * 7, samples, 0xFFF, 0xFFFF, hard, record, gain_step=3)
+    assert last_step['loop_resets'] == [(target + 2, False)]
+
+
+def test_carried_reset_clears_next_states():
+    # A loop reset of the block before in loop cycle 0 or 1 loads x[1] or x[2]
+    # with zero, and the flags behind it stay ignored.
+    samples = [int(8000 * np.sin(0.2 * i)) for i in range(dsm_loop.SEGMENTS)]
+    start = (5000, -3000, 2000, 0, 0, 0, 100)
+    scaled = [dsm_loop.scale_sample(s, 0x800) for s in samples]
+    soft = dsm_loop.thresholds(0xFFFF)
+    for carried in ((0,), (1,), (0, 1)):
+        result = dsm_loop.simulate_attempt(start, samples, 0x800, 0xFFFF, 0xFFFF, never, carried_resets=carried)
+        state = list(start)
+        bits = []
+        for n in range(dsm_loop.LOOP_CYCLES):
+            bits.append(dsm_loop.output_bit(state))
+            if n in carried:
+                state = [0] * 7
+            else:
+                state = dsm_loop.update(state, dsm_loop.interpolated_input(scaled, n), bits[-1], soft)
+        assert result['bits'] == bits
+        assert result['end_state'] == tuple(state)
+        assert result['loop_resets'] == []
+
+    over = dsm_loop.simulate_attempt(start, samples, 0x800, 0xFFFF, 4999, always)
+    assert over['loop_resets'][0] == (2, False)
+    masked = dsm_loop.simulate_attempt(start, samples, 0x800, 0xFFFF, 4999, always, carried_resets=(1,),
+                                       quiet_through=3)
+    assert all(m > 3 for m, _ in masked['loop_resets'])
+    assert masked['replay_at'] is None or masked['replay_at'] > 3

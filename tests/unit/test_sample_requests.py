@@ -14,15 +14,17 @@ KIT_CELLS = ('asap7sc7p5t_SEQ_RVT_TT_220101.v', 'asap7sc7p5t_AO_RVT_TT_201020.v'
              'asap7sc7p5t_INVBUF_RVT_TT_201020.v')
 
 PROLOGUE = 36           # word 0 is asked for in D + 1 or m + 2, loop cycle 0 is 35 cycles later
+SECOND_REQUEST = 16     # word 1 is asked for 16 cycles after word 0
 LAST_REQUEST = 464      # loop cycle of the request of word 16
+HANDOVER = 508          # loop cycle of a dispatch beside the loop
 ANSWER_BOUND = 7        # the top's answer bound of the interface
 
 
 # REQUEST PATTERNS
-def attempt(sub, first, action=546):
+def attempt(sub, first, action=543):
     """Requests of an attempt that asks for word 0 in cycle first and acts in loop cycle action."""
     start = first + PROLOGUE - 1
-    requests = [(first, sub, 0), (first + 1, sub, 1)]
+    requests = [(first, sub, 0), (first + SECOND_REQUEST, sub, 1)]
     requests += [(start + 32 * w + 16, sub, w + 2) for w in range(15)
                  if 32 * w + 16 <= min(action, LAST_REQUEST)]
     return requests
@@ -49,7 +51,17 @@ REPLAY_BURST = (attempt(1, -2) + attempt(2, -235) + replay(0, -341, 304) + repla
 # Four dispatches in four cycles next to a running loop
 DISPATCH_BURST = attempt(1, -467) + attempt(3, 0) + attempt(2, 1) + attempt(0, 2) + attempt(4, 3)
 
-PATTERNS = {'stale_burst': STALE_BURST, 'replay_burst': REPLAY_BURST, 'dispatch_burst': DISPATCH_BURST}
+
+def handover(sub, first):
+    """An attempt, and the next block dispatched beside its loop in loop cycle 508."""
+    return attempt(sub, first) + attempt(sub, first + PROLOGUE - 1 + HANDOVER + 1)
+
+
+# Five dispatches in five cycles, each beside the loop of the block before
+HANDOVER_BURST = [request for sub in range(5) for request in handover(sub, sub - 543)]
+
+PATTERNS = {'stale_burst': STALE_BURST, 'replay_burst': REPLAY_BURST, 'dispatch_burst': DISPATCH_BURST,
+            'handover_burst': HANDOVER_BURST}
 
 
 # BENCH

@@ -23,6 +23,8 @@ SOURCES = [
 PROLOGUE = 36             # loop cycle 0 of the first attempt is D + 36
 REPLAY_START = 37         # loop cycle 0 of a replay is m + 37
 FIRST_REQUEST = 35        # word 0 is asked for in loop cycle -35
+SECOND_REQUEST = 19       # and word 1 in loop cycle -19
+HANDOVER = 508            # first loop cycle that can run beside the next prologue
 WORD0_LATENCY = 32        # longest wait for word 0, whose answer is due in loop cycle -3
 RESET_CYCLES = 3
 FIRST_FREE_CYCLE = 4      # the testbench holds reset in cycles 0 to 3
@@ -40,6 +42,10 @@ class Block:
     soft: int = dsm_loop.SOFT_LIMIT_RESET
     hard: int = dsm_loop.HARD_LIMIT_RESET
     attempts: list = field(default_factory=list)
+    dispatch: int = 0
+    finish: int = 0
+    start_state: tuple = ()
+    carried: tuple = ()
 
     def words(self):
         packed = []
@@ -52,9 +58,30 @@ class Block:
 
 
 # MODEL SIDE
+def inherited(before, start):
+    """Start state, carried loop resets and masked loop cycles of a first attempt with loop cycle 0 in start.
+
+    before is (loop cycle 0, result) of the last pass of the sub-modulator.
+    Its actions on H[542] and H[543] fall in loop cycles 544 and 545, and
+    clear the held state or, once the next loop has started, its x[1] or x[2].
+    """
+    if before is None:
+        return (0,) * dsm_loop.ORDER, (), -1
+    first, result = before
+    state = result['end_state']
+    carried = []
+    for m, _ in result['loop_resets']:
+        if m >= dsm_loop.LOOP_CYCLES and first + m < start:
+            state = (0,) * dsm_loop.ORDER
+        elif m >= dsm_loop.LOOP_CYCLES:
+            carried.append(first + m - start)
+    quiet = first + result['loop_resets'][-1][0] + 2 - start if result['loop_resets'] else -1
+    return state, tuple(carried), quiet
+
+
 def expected_events(blocks):
     events = []
-    state = (0,) * dsm_loop.ORDER
+    before = None
     free = FIRST_FREE_CYCLE
     for index, block in enumerate(blocks):
         dispatch = free + block.gap
@@ -62,17 +89,22 @@ def expected_events(blocks):
         block_events = [(dispatch, 'G', str(index)), (dispatch + 1, 'B', '1')]
         start = dispatch + PROLOGUE
         step = 0
-        x0 = state
+        x0, carried, quiet = inherited(before, start)
+        block.dispatch = dispatch
+        block.start_state = x0
+        block.carried = (carried, quiet)
         while True:
             def allow(m, start=start):
                 return start + m - dispatch <= block.allowance
 
-            result = dsm_loop.simulate_attempt(x0, block.samples, block.gains[step], block.soft,
-                                               block.hard, allow, gain_step=step)
+            result = dsm_loop.simulate_attempt(x0, block.samples, block.gains[step], block.soft, block.hard, allow,
+                                               gain_step=step, carried_resets=carried, quiet_through=quiet)
+            carried, quiet = (), -1
             block.attempts.append((step, result))
-            end = dsm_loop.LAST_CYCLE if result['replay_at'] is None else result['replay_at']
+            end = dsm_loop.LOOP_CYCLES - 1 if result['replay_at'] is None else result['replay_at']
+            block_events.append((start, 'L', ''))
             block_events.append((start - FIRST_REQUEST, 'Q', '0'))
-            block_events.append((start - FIRST_REQUEST + 1, 'Q', '1'))
+            block_events.append((start - SECOND_REQUEST, 'Q', '1'))
             for w in range(15):
                 if 32 * w + 16 <= end:
                     block_events.append((start + 32 * w + 16, 'Q', str(w + 2)))
@@ -88,21 +120,24 @@ def expected_events(blocks):
                 start = start + end + REPLAY_START
                 step += 1
                 continue
-            finish = start + dsm_loop.LAST_CYCLE + 1
+            finish = start + dsm_loop.LOOP_CYCLES
+            block.finish = finish
             block_events.append((finish, 'D', ''))
             block_events.append((finish, 'S', ' '.join(str(value) for value in result['end_state'])))
-            block_events.append((finish, 'B', '0'))
-            state = tuple(result['end_state'])
-            free = finish
+            free = start + min(dsm_loop.LOOP_CYCLES, max(HANDOVER, dispatch + block.allowance + 1 - start))
+            block_events.append((free, 'B', '0'))
+            before = (start, result)
             break
 
+        # A reset cuts the loop of the block before as well when it runs beside the prologue.
         if block.reset_after:
             reset_cycle = dispatch + block.reset_after
-            assert reset_cycle < free, 'the reset must fall inside the pass'
+            assert reset_cycle <= free, 'the reset must come while the sub-modulator is busy'
+            events = [event for event in events if event[0] <= reset_cycle]
             block_events = [event for event in block_events if event[0] <= reset_cycle]
             block_events.append((reset_cycle, 'R', ''))
             block_events.append((reset_cycle + 1, 'B', '0'))
-            state = (0,) * dsm_loop.ORDER
+            before = None
             free = reset_cycle + RESET_CYCLES
         events.extend(block_events)
     return sorted(events)
@@ -226,11 +261,15 @@ def hard_for_first_hit(block, state, target):
 
 # TESTS
 def test_random_blocks(simulator):
+    # Some blocks run out of replay time at dispatch or inside the loop, so the
+    # next block's prologue runs beside their last loop cycles.
     rng = random.Random(1)
     blocks = [sine_block(rng, rng.uniform(-12, -3), gap=rng.choice([0, 0, 1, 5]),
-                         latency=(1, rng.choice([4, 16, WORD0_LATENCY]))) for _ in range(6)]
+                         allowance=rng.choice([ALWAYS, 0, PROLOGUE + 520]),
+                         latency=(1, rng.choice([4, 16, WORD0_LATENCY]))) for _ in range(8)]
     check(simulator, blocks, 'random')
     assert replays(blocks) == 0
+    assert sum(1 for block, following in zip(blocks, blocks[1:]) if following.dispatch < block.finish) >= 2
 
 
 def test_word0_deadline(simulator):
@@ -246,8 +285,8 @@ def test_word0_deadline(simulator):
     traced = simulate(simulator, late, 'word0_late', 1)
     expected = expected_events(late)
     assert first_answers(traced) == [-3, -2]
-    control = [event for event in traced if event[1] in 'GQPZXBD']
-    assert control == [event for event in expected if event[1] in 'GQPZXBD']
+    control = [event for event in traced if event[1] in 'GLQPZXBD']
+    assert control == [event for event in expected if event[1] in 'GLQPZXBD']
     second = [cycle for cycle, kind, _ in expected if kind == 'G'][1]
     observed_words = [event for event in traced if event[1] == 'W' and event[0] > second]
     expected_words = [event for event in expected if event[1] == 'W' and event[0] > second]
@@ -302,13 +341,14 @@ def test_replay_refused_for_time(simulator):
 
 def block_with_first_hit(rng, blocks, target, **settings):
     """A block whose first attempt first hits on x[target], after the given blocks."""
-    expected_events(blocks)
-    state = blocks[-1].attempts[-1][1]['end_state'] if blocks else (0,) * dsm_loop.ORDER
+    probe = Block(samples=[0] * dsm_loop.SEGMENTS, **settings)
+    expected_events(blocks + [probe])
+    assert probe.carried == ((), -1)
     for _ in range(400):
         block = sine_block(rng, -9, gains=(0xFFF, 0x600, 0x400, 0x300), **settings)
         for i in range(60, 68):
             block.samples[i] = clipped(block.samples[i] + rng.randint(-40000, 40000))
-        hard = hard_for_first_hit(block, state, target)
+        hard = hard_for_first_hit(block, probe.start_state, target)
         if hard is not None:
             block.hard = hard
             return block
@@ -316,19 +356,52 @@ def block_with_first_hit(rng, blocks, target, **settings):
 
 
 def test_hits_in_last_cycles(simulator):
-    # The first hit is placed on x[544], x[543] and x[542], so the action
-    # falls in loop cycles 546 to 544, after the last bit and before word 7.
-    # The last block has no time left, so its hit on x[544] resets the loop
-    # in cycle 546 and the next block starts from zero.
+    # The first hit is placed on x[541], x[542] and x[543], so the action
+    # falls in loop cycle 543, the last one that can replay, and in loop
+    # cycles 544 and 545, after the loop has stopped. Those two reset the
+    # state that the loop left, and the next block starts from zero.
     rng = random.Random(6)
     blocks = []
-    for target, allowance in ((544, ALWAYS), (543, ALWAYS), (542, ALWAYS), (544, 0)):
-        blocks.append(block_with_first_hit(rng, blocks, target, allowance=allowance))
+    for target in (541, 542, 543):
+        blocks.append(block_with_first_hit(rng, blocks, target))
     blocks.append(sine_block(rng, -6))
     check(simulator, blocks, 'last_cycles')
-    assert [block.attempts[0][1]['replay_at'] for block in blocks[:3]] == [546, 545, 544]
-    assert blocks[3].attempts[0][1]['loop_resets'] == [(546, True)]
-    assert blocks[3].attempts[0][1]['end_state'] == (0,) * dsm_loop.ORDER
+    assert blocks[0].attempts[0][1]['replay_at'] == 543
+    assert [block.attempts[0][1]['loop_resets'] for block in blocks[1:3]] == [[(544, True)], [(545, True)]]
+    assert blocks[3].start_state == (0,) * dsm_loop.ORDER
+
+
+def test_tail_hits_beside_next_block(simulator):
+    # Blocks without replay time hand over from loop cycle 508, so the next
+    # block's loop starts right after loop cycle 543, or one cycle later with
+    # a gap. H[542] and H[543] then act in its loop cycles 0 and 1 and clear
+    # its x[1] or x[2], or the state it would start from. The last follower
+    # has a hard limit below its start state, whose flags the action in its
+    # loop cycle 1 masks.
+    rng = random.Random(10)
+    blocks = [sine_block(rng, -6)]
+    for target, gap in ((542, 0), (543, 0), (543, 1), (542, 1), (543, 0)):
+        blocks.append(block_with_first_hit(rng, blocks, target, allowance=0))
+        blocks.append(sine_block(rng, -6, gap=gap))
+    expected_events(blocks)
+    masked = blocks[-1]
+    masked.hard = max(0, max(-(-abs(value) >> shift) - 1 for value, shift
+                             in zip(masked.start_state, dsm_loop.LIMIT_SHIFTS)))
+    check(simulator, blocks, 'tail_beside')
+    hits = [block.attempts[0][1] for block in blocks[1::2]]
+    followers = blocks[2::2]
+    assert [result['loop_resets'] for result in hits] == [[(544, True)], [(545, True)], [(545, True)],
+                                                          [(544, True)], [(545, True)]]
+    assert [block.dispatch - hit.finish for hit, block in zip(blocks[1::2], followers)] == [-36, -36, -35, -35, -36]
+    assert [block.carried for block in followers] == [((0,), 2), ((1,), 3), ((0,), 2), ((), 1), ((1,), 3)]
+    assert followers[3].start_state == (0,) * dsm_loop.ORDER
+    for k in (0, 1, 2, 4):
+        assert followers[k].start_state == hits[k]['end_state'] != (0,) * dsm_loop.ORDER
+    first = masked.attempts[0][1]
+    assert all(m > 3 for m, _ in first['loop_resets']) and first['replay_at'] != 2
+    unmasked = dsm_loop.simulate_attempt(masked.start_state, masked.samples, masked.gains[0], masked.soft,
+                                         masked.hard, lambda m: True)
+    assert unmasked['loop_resets'][0] == (2, False)
 
 
 def test_replay_beside_word_traffic(simulator):
@@ -360,14 +433,18 @@ def test_soft_limit(simulator):
 
 
 def test_reset_in_pass(simulator):
-    # Resets in the loop, in a prologue and while the loop holds its state
-    # must all leave the next block starting from zero.
+    # Resets in the loop, in a prologue, in the last loop cycles and in a
+    # prologue beside the loop of the block before must all leave the next
+    # block starting from zero.
     rng = random.Random(8)
     blocks = [sine_block(rng, -6),
               sine_block(rng, -6, hard=0x0800, reset_after=PROLOGUE + 300, latency=(1, 20)),
               sine_block(rng, -6, gap=2),
               sine_block(rng, -6, reset_after=10),
               sine_block(rng, -6),
-              sine_block(rng, -6, reset_after=PROLOGUE + dsm_loop.LOOP_CYCLES + 1),
+              sine_block(rng, -6, reset_after=PROLOGUE + 540),
+              sine_block(rng, -6, allowance=0),
+              sine_block(rng, -6, reset_after=20),
               sine_block(rng, -6)]
     check(simulator, blocks, 'reset')
+    assert all(blocks[k].start_state == (0,) * dsm_loop.ORDER for k in (2, 4, 6, 8))

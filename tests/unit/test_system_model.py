@@ -17,20 +17,21 @@ class ScriptedLoop:
         self.hits = hits or {}
         self.calls = []
 
-    def simulate_attempt(self, x0, samples, gain_code, soft_limit, hard_limit, allow_replay, gain_step):
+    def simulate_attempt(self, x0, samples, gain_code, soft_limit, hard_limit, allow_replay, gain_step,
+                         carried_resets=(), quiet_through=-1):
         block = samples[system.WARM_UP_SAMPLES]
-        self.calls.append((block, gain_step, tuple(x0), list(samples), gain_code, hard_limit))
+        self.calls.append((block, gain_step, tuple(x0), list(samples), gain_code, hard_limit,
+                           tuple(carried_resets), quiet_through))
         loop_resets = []
-        ignore_through = -1
         for n in sorted(self.hits.get((block, gain_step), [])):
             m = n + 2
-            if n <= ignore_through:
+            if m <= quiet_through:
                 continue
-            if n > 0 and gain_step < 3 and allow_replay(m):
+            if 0 < n <= 541 and gain_step < 3 and allow_replay(m):
                 return {'bits': [], 'replay_at': m, 'loop_resets': loop_resets, 'end_state': None,
                         'words': [(w, block) for w in range(7) if 96 + 64 * w <= m]}
             loop_resets.append((m, n > 0 and gain_step < 3))
-            ignore_through = m
+            quiet_through = m + 2
         words = [(w, (block << 8) | (gain_step << 4) | w) for w in range(8)]
         return {'bits': [], 'replay_at': None, 'loop_resets': loop_resets,
                 'end_state': (block + 1,) * 7, 'words': words}
@@ -52,24 +53,34 @@ def run_lane(blocks, hits=None, latency=system.LATENCY_RESET, spacing=2):
 
 
 # SCHEDULE CHECKER
+def first_free_cycle(block):
+    """First cycle from loop cycle 508 of the final attempt in which no replay can be admitted, or loop cycle 544."""
+    start = block.attempts[-1].start
+    cycle = start + 508
+    while cycle < start + 544 and block.release - cycle >= 593:
+        cycle += 1
+    return cycle
+
+
 def check_schedule(lane):
-    busy_until = {}
+    free_from = {}
     previous = None
     for block in lane.blocks:
         assert block.dispatch >= block.ready + system.READY_TO_DISPATCH
         if previous is not None:
             assert block.dispatch > previous.dispatch, 'two dispatches in one cycle'
-        idle = [s for s in range(system.SUBMODS) if busy_until.get(s, -1) < block.dispatch]
-        assert idle and block.submod == idle[0], f'block {block.index} not on the lowest idle sub-modulator'
+        idle = [s for s in range(system.SUBMODS) if free_from.get(s, 0) <= block.dispatch]
+        assert idle and block.submod == idle[0], f'block {block.index} not on the lowest free sub-modulator'
         if block.dispatch > max(block.ready + system.READY_TO_DISPATCH, previous.dispatch + 1 if previous else 0):
-            assert block.dispatch - 1 in busy_until.values(), f'block {block.index} waited with a sub-modulator idle'
+            assert block.dispatch in free_from.values(), f'block {block.index} waited with a sub-modulator free'
         first = block.attempts[0]
         assert first.start == block.dispatch + system.DISPATCH_TO_LOOP
         for before, after in zip(block.attempts, block.attempts[1:]):
             assert after.start == before.start + before.replay_at + system.ACTION_TO_LOOP
             assert after.step == before.step + 1
-        assert block.final_end == block.attempts[-1].start + system.LAST_LOOP_CYCLE
-        busy_until[block.submod] = block.final_end
+        assert block.final_end == block.attempts[-1].start + 543
+        assert block.free_from == first_free_cycle(block)
+        free_from[block.submod] = block.free_from
         previous = block
 
 
@@ -134,21 +145,97 @@ def test_start_state_carried_and_saved():
     assert loop.calls[0][2] == (0,) * 7
 
 
-# BUSY WINDOW
-def test_busy_through_loop_cycle_546():
+# HANDOVER
+def holders(lane):
+    """(holder, next block) for every block that waited for its sub-modulator."""
+    pairs = []
+    for block in lane.blocks:
+        if block.dispatch > block.ready + system.READY_TO_DISPATCH:
+            holder = [other for other in lane.blocks if other.submod == block.submod and other.index < block.index][-1]
+            pairs.append((holder, block))
+    return pairs
+
+
+def test_handover_from_loop_cycle_508():
     # Every block hits in loop cycle 300 and replays while time allows, which
-    # holds a sub-modulator for up to 920 cycles, so later blocks wait.
+    # holds a sub-modulator for up to 881 cycles, so later blocks wait. A
+    # holder has less than 593 cycles left at loop cycle 508 of its replay, so
+    # the next block's loop cycle 0 follows loop cycle 543 directly.
     hits = {(k, 0): [298] for k in range(16)}
     lane, _ = run_lane(16, hits, latency=1144)
     check_schedule(lane)
-    waited = [block for block in lane.blocks if block.dispatch > block.ready + 2]
-    assert waited
-    for block in waited:
-        holder = [other for other in lane.blocks if other.submod == block.submod and other.index < block.index][-1]
-        assert block.dispatch == holder.final_end + 1
-        assert lane.busy(block.submod, holder.final_end)
-        assert holder.final_end == holder.attempts[-1].start + 546
-    assert any(len(block.attempts) == 2 for block in lane.blocks if block.dispatch > block.ready + 2)
+    pairs = holders(lane)
+    assert pairs
+    for holder, block in pairs:
+        final = holder.attempts[-1]
+        assert block.dispatch == holder.free_from == final.start + 508
+        assert block.attempts[0].start == holder.final_end + 1
+        assert lane.busy(block.submod, block.dispatch - 1)
+    assert any(len(holder.attempts) == 2 for holder, _ in pairs)
+
+
+def test_handover_waits_for_remaining_time():
+    # With L = 2047 the replayed blocks still have time at loop cycle 508, so
+    # their sub-modulators take the next block only once the loop has
+    # stopped, or in between once the remaining time falls below 593.
+    hits = {(k, 0): [100] for k in range(24)}
+    offsets = set()
+    for latency in (1300, 1330, 2047):
+        lane, _ = run_lane(24, hits, latency=latency)
+        check_schedule(lane)
+        offsets.update(block.dispatch - holder.attempts[-1].start for holder, block in holders(lane))
+    assert 544 in offsets and any(508 < offset < 544 for offset in offsets)
+
+
+def test_next_block_inherits_tail_reset():
+    # H[542] and H[543] of a holder act in loop cycles 0 and 1 of the next
+    # block, whose start state and saved state stay x[544] of the holder.
+    hits = {(k, 0): [298] for k in range(16)}
+    probe, _ = run_lane(16, hits, latency=1144)
+    holder, block = holders(probe)[0]
+    for tail, carried, quiet in ((542, (0,), 2), (543, (1,), 3)):
+        scripted = dict(hits)
+        scripted[(holder.index, holder.attempts[-1].step)] = [tail]
+        lane, loop = run_lane(16, scripted, latency=1144)
+        check_schedule(lane)
+        following = lane.blocks[block.index]
+        assert following.dispatch == block.dispatch
+        assert lane.blocks[holder.index].attempts[-1].loop_resets == [(tail + 2, True)]
+        assert (following.carried_resets, following.quiet_through) == (carried, quiet)
+        calls = [call for call in loop.calls if call[0] == block.index]
+        assert calls[0][2] == (holder.index + 1,) * 7
+        assert calls[0][6:] == (carried, quiet)
+        assert all(call[2] == calls[0][2] and call[6:] == ((), -1) for call in calls[1:])
+
+
+def tail_inheritance(tail_cycles, offset):
+    before = system.Block(index=0, ready=0, release=2000)
+    before.attempts = [system.Attempt(start=1000, step=1, loop_resets=[(m, True) for m in tail_cycles])]
+    before.end_state = (5,) * 7
+    block = system.Block(index=1, ready=0, release=2128, dispatch=1000 + offset - system.DISPATCH_TO_LOOP)
+    system.inherit(block, before)
+    return block.start_state, block.carried_resets, block.quiet_through
+
+
+def test_tail_reset_before_next_loop():
+    zero = (0,) * 7
+    assert tail_inheritance([544], 544) == ((5,) * 7, (0,), 2)
+    assert tail_inheritance([544], 545) == (zero, (), 1)
+    assert tail_inheritance([545], 545) == ((5,) * 7, (0,), 2)
+    assert tail_inheritance([544, 545], 544) == ((5,) * 7, (0, 1), 3)
+    assert tail_inheritance([545], 546) == (zero, (), 1)
+    assert tail_inheritance([544], 600) == (zero, (), -54)
+    assert tail_inheritance([300], 544) == ((5,) * 7, (), -242)
+    assert tail_inheritance([], 544) == ((5,) * 7, (), -1)
+
+
+def test_tail_hits_never_replay():
+    # x[541] is the last hit that can replay. Its action falls in loop cycle 543.
+    lane, _ = run_lane(4, {(1, 0): [541], (2, 0): [542], (3, 0): [543]}, latency=2000)
+    assert lane.blocks[1].attempts[0].replay_at == 543
+    assert lane.blocks[2].attempts[0].loop_resets == [(544, True)]
+    assert lane.blocks[3].attempts[0].loop_resets == [(545, True)]
+    assert lane.blocks[2].replays == lane.blocks[3].replays == 0
 
 
 # REPLAY ADMISSION
@@ -165,7 +252,7 @@ def test_replay_admitted_at_593():
     block = admission(593)
     assert block.replays == 1
     assert block.attempts[1].start == block.attempts[0].start + 300 + 37
-    assert block.margin == system.RELEASE_MARGIN == 10
+    assert block.margin == system.RELEASE_MARGIN == 13
     assert not block.late and not block.uncertain
 
 
@@ -194,7 +281,7 @@ def test_hit_on_start_state_resets():
 # SLOTS
 @pytest.mark.parametrize('latency', [700, 900, 1136, 1154])
 def test_slots_never_above_2n(latency):
-    hits = {(k, 0): [544] for k in range(40)}
+    hits = {(k, 0): [543] for k in range(40)}
     hits.update({(k, 1): [60] for k in range(0, 40, 2)})
     lane, _ = run_lane(40, hits, latency=latency)
     check_schedule(lane)
@@ -205,7 +292,7 @@ def test_slots_never_above_2n(latency):
 
 
 def test_pool_exhaustion_flagged():
-    hits = {(k, 0): [544] for k in range(40)}
+    hits = {(k, 0): [541] for k in range(40)}
     lane, _ = run_lane(40, hits, latency=2047)
     assert lane.slots_in_use_max > system.SLOTS
     assert lane.exhausted
@@ -230,11 +317,11 @@ def test_release_follows_gaps():
     assert len({b - a for a, b in zip(releases, releases[1:])}) > 1
 
 
-def test_late_below_584():
-    lane, _ = run_lane(6, latency=560)
+def test_late_below_582():
+    lane, _ = run_lane(6, latency=581)
     assert all(block.late for block in lane.blocks)
     assert lane.counts == {'replays': 0, 'loop_resets': 0, 'blocks': 6, 'late': 6}
-    lane, _ = run_lane(6, latency=590)
+    lane, _ = run_lane(6, latency=582)
     assert lane.uncertain == list(range(6))
     lane, _ = run_lane(6, latency=594)
     assert lane.uncertain == [] and lane.counts['late'] == 0
@@ -243,7 +330,7 @@ def test_late_below_584():
 def test_on_time_margin():
     lane, _ = run_lane(6, latency=700)
     assert not any(block.late for block in lane.blocks)
-    assert min(block.margin for block in lane.blocks) == 700 - 2 - 36 - 546
+    assert min(block.margin for block in lane.blocks) == 700 - 2 - 36 - 543
 
 
 def test_tx_reset_discards_without_late_count():
