@@ -37,14 +37,12 @@ def replay(sub, first, action):
 
 
 # Five replays within seven cycles, each after a loop word asked in the cycles
-# before its action. Without the stale drop, word 0 of sub-modulator 1 arrives
-# two cycles after loop cycle -3 with answers at the bound.
+# before its action, so that each new attempt drops one stale request.
 STALE_BURST = (replay(0, -247, 209) + replay(1, -372, 336) + replay(2, -504, 464)
                + replay(3, -435, 401) + replay(4, -312, 274))
 
-# Three replays and a dispatch within four cycles next to a running loop. This
-# is the latest word 0 that a random search of request timelines found for the
-# round robin with stale drop: it arrives six cycles before loop cycle -3.
+# Three replays and a dispatch within four cycles next to a running loop. With
+# answers at the bound the latest word 0 arrives 13 cycles before loop cycle -3.
 REPLAY_BURST = (attempt(1, -2) + attempt(2, -235) + replay(0, -341, 304) + replay(3, -500, 464)
                 + replay(4, -278, 240))
 

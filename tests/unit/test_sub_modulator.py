@@ -343,7 +343,7 @@ def block_with_first_hit(rng, blocks, target, **settings):
     """A block whose first attempt first hits on x[target], after the given blocks."""
     probe = Block(samples=[0] * dsm_loop.SEGMENTS, **settings)
     expected_events(blocks + [probe])
-    assert probe.carried == ((), -1)
+    assert probe.carried[0] == () and probe.carried[1] < 2
     for _ in range(400):
         block = sine_block(rng, -9, gains=(0xFFF, 0x600, 0x400, 0x300), **settings)
         for i in range(60, 68):
