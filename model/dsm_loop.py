@@ -74,7 +74,7 @@ INTERPOLATION = 8
 LOOP_CYCLES = SEGMENTS * INTERPOLATION     # 544, loop cycles 0 to 543 update the state
 ACTION_DELAY = 2                           # H[n] acts in loop cycle n + 2
 LAST_ACTION = LOOP_CYCLES + 1              # 545, H[543] acts here after the loop has stopped
-LAST_REPLAYED_HIT = LOOP_CYCLES - 3        # 541, the last hit that acts inside the loop
+LAST_REPLAYABLE_HIT = LOOP_CYCLES - 3      # 541, acts in loop cycle 543, the last that can replay
 DISCARDED_BITS = 32
 WORD_BITS = 64
 WORDS = 8
@@ -150,7 +150,7 @@ def word_cycle(w):
 
 def simulate_attempt(x0, samples, gain_code, soft_limit, hard_limit, allow_replay, gain_step=0,
                      carried_resets=(), quiet_through=-1):
-    """Run one pass attempt, loop cycles 0 to 543 and the two actions after them, and return what it produced.
+    """Run one pass attempt, loop cycles 0 to 543 and the two actions after them.
 
     x0 is the start state (7 ints), samples the 68 samples of the pass
     (warm-up -4 to -1, then 0 to 63), gain_code the 12-bit gain of this
@@ -204,7 +204,7 @@ def simulate_attempt(x0, samples, gain_code, soft_limit, hard_limit, allow_repla
         hit = n - ACTION_DELAY
         if hit >= 0 and n > quiet_through and flags[hit]:
             quiet_through = n + ACTION_DELAY
-            replayable = 0 < hit <= LAST_REPLAYED_HIT and gain_step < LAST_GAIN_STEP
+            replayable = 0 < hit <= LAST_REPLAYABLE_HIT and gain_step < LAST_GAIN_STEP
             if replayable and allow_replay(n):
                 replay_at = n
                 break

@@ -175,9 +175,9 @@ def test_handover_from_loop_cycle_508():
 
 
 def test_handover_waits_for_remaining_time():
-    # With L = 2047 the replayed blocks still have time at loop cycle 508, so
-    # their sub-modulators take the next block only once the loop has
-    # stopped, or in between once the remaining time falls below 593.
+    # At these latencies a replayed block can still have time at loop cycle
+    # 508, so its sub-modulator takes the next block once the remaining time
+    # falls below 593, or once the loop has stopped.
     hits = {(k, 0): [100] for k in range(24)}
     offsets = set()
     for latency in (1300, 1330, 2047):
