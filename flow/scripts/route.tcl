@@ -55,9 +55,12 @@ repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin {*}$setup_options
 repair_timing -hold -hold_margin 5
 detailed_placement
-set congestion_report $reports/7_congestion_repair.rpt
+
+# The incremental route writes its congestion report to the file of the first route, which
+# is empty here, since the first route stops on any congestion.
+set congestion_report $reports/7_congestion.rpt
 file delete -force $congestion_report
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+global_route -end_incremental -allow_congestion
 
 # The incremental route keeps the routes of untouched nets, so cells that the repair adds in
 # a dense spot can leave a few gcells over capacity. The whole route is then run again from
@@ -72,7 +75,7 @@ if {[file exists $congestion_report]} {
 if {$congested} {
   puts "incremental global route after repair left congestion, routing again from scratch"
   file rename -force $congestion_report $reports/7_congestion_incremental.rpt
-  global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+  global_route -congestion_iterations 50 -congestion_report_file $reports/7_congestion_repair.rpt -verbose
 }
 estimate_parasitics -global_routing
 
