@@ -366,3 +366,67 @@ shows them.
        ``runs/lane_hold_margin_02.rst`` from ``lane_route_08`` (4a).
      - ``make hold-margin-lane``
      - fixed
+
+Review of the sub-modulator hand-over
+-------------------------------------
+
+These cases were raised on the change that lets a sub-modulator take its
+next block beside the last loop cycles of the block before (specification,
+Block timing), and on the release buffer's latency register, by a reviewer
+who had only the requirements, the specification and the change. The
+reviewer ran the lane bench on the change and a lane bench of its own that
+forces hard-limit flags and dispatch cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 27 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - H1
+     - The reference model, the cases and the benches still had the old
+       timing (busy to loop cycle 546, H[544] checked), so the lane bench
+       failed ``workload``, ``overload``, ``gaps`` and ``tail_hits``:
+       block 31 of ``workload`` went to sub-modulator 4 in cycle 4387 in
+       the design and to sub-modulator 1 in cycle 4440 in the model.
+     - serious
+     - The model hands a sub-modulator over from
+       S + min(544, max(508, T(k) - S - 592)), checks H[0] to H[543] and
+       carries the late resets of H[542] and H[543] into the next block.
+       The cases are regenerated, and the unit benches, the lane bench
+       constants, the Murphi pipeline model and the documents follow.
+     - unit tests, lane and top benches, ``make model``
+     - fixed
+   * - H2
+     - The specification put the later hand-over at L above 1,141. With no
+       backlog the remaining time at loop cycle 508 is L - 546, so the
+       hand-over moves from L = 1,139 (loop cycle 509 at 1,139, 514 at
+       1,144).
+     - minor
+     - The specification says L of 1,139 or more.
+     - sub-modulator unit bench
+     - fixed
+   * - H3
+     - Block k+1 could start from a state over the hard limit, since the
+       block before is no longer checked on x[544]. That state was saved,
+       so every replay of block k+1 restored it and was reset again at its
+       loop cycle 2 (``overload`` lane 0, hard limit 0x6000: block 34
+       started from x3 = -24,599 left by block 29).
+     - minor
+     - A first attempt whose x[0] lies over the hard limit saves zero as
+       its start state (``overload_control``, commit 6e78009), as the
+       specification now says.
+     - lane and top benches, case ``overload``
+     - fixed
+   * - H4
+     - The specification did not say which cycle's ``blk_latency`` forms
+       T(k). Both levels take the value of cycle R(k), which matters after
+       a cfg reset in mid-stream.
+     - note
+     - The interface note's ``blk_latency`` row says so.
+     - bench case of the cfg reset sweep
+     - fixed

@@ -94,3 +94,53 @@ action cycle with 592 to 552 cycles left and are refused. That is a listed
 miss of the requirement that every hard limit is requantized at the next
 lower gain before the loop is reset. Covering them would take L = 1,177 and
 eleven sample slots. A bench case for these hits (``late_hits``) is planned.
+
+Sub-modulator hand-over beside the loop
+---------------------------------------
+
+Reason: a block held its sub-modulator for 583 cycles, not the 544 that the
+requirements give (512 bits per 544 cycles, warm-up included). A block was
+dispatched only to an idle sub-modulator, which spent its 36-cycle prologue
+before loop cycle 0 and became idle only after loop cycle 546 of its last
+attempt, so five sub-modulators left 57 spare cycles per block at full rate
+instead of 96. In a stream of 120 blocks at full rate with a replay on x[363]
+to x[373] every six blocks (about 69 replay cycles per block), each lane
+replayed 16 of 20 hits and refused 4 for lack of time, and dispatch fell up
+to 226 cycles behind R(k) + 2.
+
+Change (commits 5905e54 and 6e78009):
+
+- A sub-modulator can take a block once it runs no prologue and its loop is
+  stopped or at loop cycle 508 or later of an attempt whose block has less
+  than 593 cycles left, so that no replay of it can come. The new block's
+  prologue runs beside the last loop cycles, and at full rate its loop cycle
+  0 follows loop cycle 543 of the block before.
+- The two word entries swap on every other block, and word 1 is asked for in
+  prologue cycle 16, so the first words of a block never land on an entry
+  that the loop before still reads. Sample 0 is read from the buffer in loop
+  cycle -2, the gain is taken in loop cycle -3 and the limits in loop cycle
+  -1, after the last use of each by the loop before.
+- The loop stops after loop cycle 543. H[542] and H[543] act in the two
+  cycles after, which can be the next block's loop cycles 0 and 1, and only
+  reset the loop. Word 7 leaves in loop cycle 544. The scheduler keeps the
+  slot and block number of the running loop until the next loop starts.
+- A first attempt whose x[0] lies over the hard limit saves zero as its
+  start state (review finding H3).
+
+The specification (Data flow and rates, Block timing) derives the figures.
+The replay reserve stays 593 cycles, three more than the new end of the
+loop needs.
+
+One release latency per block
+-----------------------------
+
+Reason: the release buffer took L for block k in cycle R(k) + 1, and the
+lane's scheduler the value of cycle R(k). A cfg reset returns
+``RELEASE_LATENCY`` to 1,136 while the stream runs, and when the returned
+value reached the lanes' copy of ``blk_latency`` in cycle R(k) + 1 the two
+levels gave block k release times 8 cycles apart. At L = 1,144 with a hit on
+x[511] of block 3, the lane admitted a replay that could not end by the top's
+T(3), and every lane's block 3 was late.
+
+Change (commit 00f42d2): ``release_buffer`` takes the latency through one
+register, so both levels use the value of cycle R(k).
