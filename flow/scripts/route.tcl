@@ -60,10 +60,11 @@ detailed_placement
 # is empty here, since the first route stops on any congestion.
 set congestion_report $reports/7_congestion.rpt
 file delete -force $congestion_report
-global_route -end_incremental -allow_congestion
+set failed [catch {global_route -end_incremental -allow_congestion} message]
 
 # The incremental route keeps the routes of untouched nets, so cells that the repair adds in
-# a dense spot can leave a few gcells over capacity. The whole route is then run again from
+# a dense spot can leave a few gcells over capacity, and on some placements it stops on an
+# edge usage that has wrapped below zero (GRT-0228). The whole route is then run again from
 # the repaired placement, with the rip-up iterations that the first one had, and fails as
 # the first one does if congestion remains.
 set congested 0
@@ -71,10 +72,10 @@ if {[file exists $congestion_report]} {
   set report [open $congestion_report]
   set congested [regexp {violation type} [read $report]]
   close $report
-}
-if {$congested} {
-  puts "incremental global route after repair left congestion, routing again from scratch"
   file rename -force $congestion_report $reports/7_congestion_incremental.rpt
+}
+if {$failed || $congested} {
+  puts "incremental global route after repair failed or left congestion ($message), routing again from scratch"
   global_route -congestion_iterations 50 -congestion_report_file $reports/7_congestion_repair.rpt -verbose
 }
 estimate_parasitics -global_routing
