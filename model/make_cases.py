@@ -42,6 +42,7 @@ class Case:
     stream: system.Stream = None
     accesses: list = field(default_factory=list)
     actions: list = field(default_factory=list)
+    cfg_resets: list = field(default_factory=list)
 
     @property
     def blocks(self):
@@ -134,7 +135,7 @@ def all_lanes(offset, data):
 
 # MODEL RUNS
 def simulate(case, loop):
-    case.stream = system.simulate_stream(case.beats, case.offers, case.writes, loop)
+    case.stream = system.simulate_stream(case.beats, case.offers, case.writes, loop, case.cfg_resets)
     return case.stream
 
 
@@ -700,7 +701,102 @@ def stream_actions(stream):
     return sorted(rows)
 
 
-GENERATORS = (workload, overload, late, soft_limit, gaps, resets, registers, resets_cut, tail_hits)
+def cfg_reset(loop):
+    rng = random.Random(10010)
+    blocks = 5
+    target = 3
+    count = blocks * system.BLOCK_SAMPLES
+
+    # A sine with the last four samples of every block at zero, so that no block carries a
+    # tail into the warm-up of the next. Every lane has the same samples.
+    samples = sine(count, rng.randrange(3, 60) / 256, 8000, rng)
+    for block in range(blocks):
+        force(samples, block, system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES, system.WARM_UP_SAMPLES, 0)
+    # Block 3 hits first on x[511], whose replay is admitted at 1,144 with exactly the
+    # replay reserve left and refused at 1,136.
+    latency = 1144
+    hit = latency - system.READY_TO_DISPATCH - system.DISPATCH_TO_LOOP - 2 - system.REPLAY_BUDGET
+    hard_limit = place_last_hit(samples, target, hit, loop)
+
+    # A block announced after the reset takes 1,136, eight cycles less than the block
+    # before it. The source pauses before blocks 3 and 4, so that releases stay 128 cycles
+    # apart whichever latency block 3 takes.
+    pause = 8
+    writes = [Write(0, system.RELEASE_LATENCY_ADDRESS, latency)] + all_lanes(system.HARD_LIMIT_OFFSET, hard_limit)
+    offers = steady_offers(count, first_offer(writes))
+    offers = [offer + pause * sum(1 for k in (target, target + 1) if i >= system.BLOCK_SAMPLES * k)
+              for i, offer in enumerate(offers)]
+    beats = to_beats([samples] * system.LANES)
+    ready = system.ready_cycles(system.transfer_cycles(offers))
+
+    # The reset latency reaches the lanes in R(3) or in R(3) + 1, the two sides of the
+    # announcement of block 3.
+    cases = []
+    for name, cycle, taken in (('cfg_reset_before', ready[target], system.LATENCY_RESET),
+                               ('cfg_reset_after', ready[target] + 1, latency)):
+        case = Case(name, writes, beats, offers, cfg_resets=[cycle])
+        stream = simulate(case, loop)
+        check_common(case)
+        expected = 'replay' if taken == latency else 'refused'
+        for lane, result in enumerate(stream.lanes):
+            for block in result.blocks:
+                actions = block_actions(block)
+                wanted = [(0, hit + 2, expected)] if block.index == target else []
+                require(actions == wanted, f'{name} lane {lane} block {block.index}: actions {actions}')
+                kept = latency if block.index < target else taken if block.index == target else system.LATENCY_RESET
+                require(block.release == block.ready + kept,
+                        f'{name} lane {lane} block {block.index} released {block.release - block.ready} after R(k)')
+                require(not block.late, f'{name} lane {lane} block {block.index} is late')
+            record = result.blocks[target]
+            require(record.submod == target and record.dispatch == record.ready + system.READY_TO_DISPATCH
+                    and not any(record.start_state), f'{name} lane {lane}: block {target} does not start afresh')
+            if taken == latency:
+                # The replay ends too late for the release time that the reset latency gives.
+                require(record.ready + system.LATENCY_RESET - record.final_end < system.RELEASE_MARGIN,
+                        f'{name} lane {lane}: the replay of block {target} would be in time at 1,136')
+        cases.append(case)
+    return cases
+
+
+def place_last_hit(samples, block, target, loop):
+    """Force a tail into the block and return a hard limit that it first crosses on x[target].
+
+    The block starts from a zero state at gain step 0, and its replay at step 1 must not
+    hit again. Tails end at sample 59, since samples 60 to 63 stay zero.
+    """
+    settings = system.Registers.at_reset(loop).lanes[0]
+    last = system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES
+    for first in range(last - 4, last - 16, -1):
+        for sign in (1, -1):
+            for level in range(FULL_SCALE, 7999, -512):
+                trial = list(samples)
+                force(trial, block, first, last - first, sign * level)
+                pass_samples = system.block_samples(trial, block)
+                peaks = limit_peaks(loop, pass_samples, settings)
+                below = max(peaks[:target])
+                if peaks[target] <= below:
+                    continue
+                hard_limit = max(below + 1, peaks[target] & ~0xFF)
+
+                def attempt(step):
+                    return loop.simulate_attempt((0,) * system.STATE_COUNT, pass_samples, settings.gains[step],
+                                                 settings.soft_limit, hard_limit, lambda m: True, gain_step=step)
+                first_try, replay = attempt(0), attempt(1)
+                if first_try['replay_at'] == target + 2 and not first_try['loop_resets'] \
+                        and replay['replay_at'] is None and not replay['loop_resets']:
+                    samples[:] = trial
+                    return hard_limit
+    raise CaseError(f'no tail gives a first hit on x[{target}]')
+
+
+def limit_peaks(loop, pass_samples, settings):
+    """Largest hard limit that each state x[n] of a first attempt crosses, as if it had no action."""
+    states = loop_states(loop, (0,) * system.STATE_COUNT, pass_samples, settings)
+    return [max(((abs(value) + (1 << shift) - 1) >> shift) - 1 for value, shift in zip(state, loop.LIMIT_SHIFTS))
+            for state in states]
+
+
+GENERATORS = (workload, overload, late, soft_limit, gaps, resets, registers, resets_cut, tail_hits, cfg_reset)
 
 
 # FILES
@@ -741,6 +837,8 @@ def write_case(case, folder):
         files['actions.hex'] = hex_lines(64, [(cycle << 32) | (lane << 28) | (step << 24) | (block << 16)
                                               | (status << 12) | m
                                               for cycle, lane, step, block, status, m in case.actions])
+    if case.cfg_resets:
+        files['cfg_reset.hex'] = hex_lines(32, case.cfg_resets)
     if case.accesses:
         files['accesses.hex'] = hex_lines(64, [(kind << 60) | (address << 32) | data
                                                for kind, address, data in case.accesses])

@@ -173,8 +173,9 @@ def as_writes(writes):
 class Timeline:
     """Lane settings over time, as the attempts of one lane read them."""
 
-    def __init__(self, writes, loop):
+    def __init__(self, writes, loop, cfg_resets=()):
         self.setup = Registers.at_reset(loop)
+        self.cfg_resets = sorted(cfg_resets)
         timed = []
         for write in as_writes(writes):
             if write.cycle == 0:
@@ -191,6 +192,17 @@ class Timeline:
 
     @property
     def latency(self):
+        return self.setup.latency
+
+    def latency_at(self, ready):
+        """Release latency of a block whose R(k) is cycle ready.
+
+        A cfg reset returns the global registers to their reset values while the lane
+        registers and the stream go on. Each cycle in cfg_resets is the first in which the
+        lanes see the reset latency, and a block keeps the latency of its cycle R(k).
+        """
+        if any(cycle <= ready for cycle in self.cfg_resets):
+            return LATENCY_RESET
         return self.setup.latency
 
     def settings(self, lane, start):
@@ -311,7 +323,7 @@ class Stream:
 
     @property
     def releases(self):
-        return [ready + self.registers.latency for ready in self.ready]
+        return [ready + self.timeline.latency_at(ready) for ready in self.ready]
 
     @property
     def last_release(self):
@@ -398,14 +410,13 @@ def simulate_lane(samples, ready, registers, lane, loop=None, timeline=None):
     if timeline is None:
         timeline = Timeline([], loop)
         timeline.setup = registers
-    latency = registers.latency
     idle_from = [0] * SUBMODS
     start_states = [(0,) * STATE_COUNT] * SUBMODS
     previous_dispatch = -1
     blocks = []
 
     for k, ready_cycle in enumerate(ready):
-        block = Block(index=k, ready=ready_cycle, release=ready_cycle + latency)
+        block = Block(index=k, ready=ready_cycle, release=ready_cycle + timeline.latency_at(ready_cycle))
         earliest = max(ready_cycle + READY_TO_DISPATCH, previous_dispatch + 1)
         block.dispatch = max(earliest, min(idle_from))
         block.submod = min(s for s in range(SUBMODS) if idle_from[s] <= block.dispatch)
@@ -497,9 +508,9 @@ def apply_writes(writes, loop):
     return Timeline(writes, loop).setup
 
 
-def simulate_stream(beats, offers, writes=(), loop=None):
+def simulate_stream(beats, offers, writes=(), loop=None, cfg_resets=()):
     loop = loop or load_loop()
-    timeline = Timeline(writes, loop)
+    timeline = Timeline(writes, loop, cfg_resets)
     transfers = transfer_cycles(offers)
     ready = ready_cycles(transfers)
     results = []

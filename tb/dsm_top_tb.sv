@@ -46,6 +46,7 @@ module dsm_top_tb;
   localparam int CUT_CYCLES = 140;          // a reset may cut the block that started this long before it
   localparam int CORE_IDLE_CYCLES = 16;     // clk_core cycles of a low core_rst_n before every lane is idle
   localparam int CFG_CLOCK_STOP = 12;       // clk_core edges of a low cfg_rst_n before clk_cfg_out stands low
+  localparam int LATENCY_REACH = 12;        // a block announced this long after cfg_rst_n falls takes the reset latency
   localparam int SCAN_RESET_REACH = 8;      // scan_clk edges of low reset ports before every lane is idle
   localparam int AXI_TIMEOUT = 256;         // clk_cfg edges for one handshake
   localparam int WINDOW_FIRST_BLOCK = 4;    // throughput window, to the last block
@@ -56,12 +57,12 @@ module dsm_top_tb;
 
   // STORAGE SIZES
   localparam int MAX_WRITES = 256;
-  localparam int MAX_BEATS = 4096;
-  localparam int MAX_CASE_BLOCKS = 64;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_CASE_BLOCKS = 128;
   localparam int MAX_ACCESSES = 4096;
   localparam int MAX_ACTIONS = 512;
-  localparam int MAX_EXPECTED = 160;
-  localparam int MAX_SEGMENTS = 40;
+  localparam int MAX_EXPECTED = 256;
+  localparam int MAX_SEGMENTS = 64;
   localparam int MAX_EXCUSES = 40;
   localparam int MAX_BYTES = 65536;
 
@@ -1122,12 +1123,14 @@ module dsm_top_tb;
     end
   endtask
 
-  task automatic start_stream();
+  task automatic start_stream(input bit expected = 1'b1);
     deadline = now + 4000;
     while (!base_known) begin
       @(posedge clk_core);
     end
-    add_segment(base);
+    if (expected) begin
+      add_segment(base);
+    end
     $display("%s starts: cycle 0 is %0d cycles after core_rst_n rose", case_name, zero_delay);
     deadline = base + case_stop + 8000;
     for (int i = 0; i < case_write_count; i++) begin
@@ -1818,6 +1821,7 @@ module dsm_top_tb;
     finish_stream();
     check_counters();
     cfg_reset_bridge_sweep();
+    latency_sweep();
   endtask
 
   // RUN: CORE RESETS
@@ -2157,6 +2161,193 @@ module dsm_top_tb;
     check_hit_actions();
     finish_stream();
     check_counters();
+  endtask
+
+  // RUN: CFG RESETS AT THE ANNOUNCEMENT OF A BLOCK
+  // cfg_reset_before and cfg_reset_after hold one stream at L = 1,144, in which the reset
+  // latency reaches the lanes in R(3) or in R(3) + 1 (cfg_reset.hex of each). Block 3 hits
+  // first on x[511], so its replay is admitted at 1,144 with 593 cycles left and refused at
+  // 1,136. The stream is played once for every fall of cfg_rst_n from R(3) + LATENCY_FIRST
+  // to R(3) + LATENCY_LAST, with clk_cfg_out low and then high in the cycle of the fall, and
+  // a core reset before each. The counts and STATUS of every lane must match one of the two
+  // folders, the same on every lane, and the stream is then checked against that folder.
+  // A fall LATENCY_REACH cycles before R(3) must give the reset latency, and in each phase
+  // the outcome may change only once, from the reset latency to 1,144.
+  localparam int LATENCY_FIRST = -12;
+  localparam int LATENCY_LAST = -5;
+  localparam int LATENCY_BLOCK = 3;
+  localparam int REPLAY_RESERVE = 593;      // least remaining time that admits a replay
+
+  longint      latency_ready;               // R(3)
+  logic [63:0] outcome_counts [2][LANES];   // 0 for cfg_reset_before, 1 for cfg_reset_after
+  logic [7:0]  outcome_status [2][LANES];
+  longint      outcome_release [2];         // T(3)
+  bit          cfg_level = 1'b0;            // clk_cfg_out in the cycle under way
+  longint      cfg_level_cycle = -1;
+
+  localparam string LATENCY_CASES [2] = '{"cfg_reset_before", "cfg_reset_after"};
+
+  always @(negedge clk_core) begin
+    cfg_level = clk_cfg_out;
+    cfg_level_cycle = now;
+  end
+
+  // Level of clk_cfg_out in a later cycle, while the divider runs on
+  function automatic bit cfg_level_in(longint cycle);
+    return cfg_level ^ bit'((cycle - cfg_level_cycle) & 1);
+  endfunction
+
+  task automatic load_latency_cases();
+    logic [31:0] ready [0:1];
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      load_case(LATENCY_CASES[outcome]);
+      ready = '{'1, '1};
+      $readmemh({cases_folder, "/", case_name, "/cfg_reset.hex"}, ready);
+      if (ready[0] == '1 || ready[1] != '1) begin
+        load_failed("cfg_reset.hex does not hold one cycle");
+      end
+      if (outcome == 0) begin
+        latency_ready = longint'(ready[0]);
+      end else if (longint'(ready[0]) != latency_ready + 1) begin
+        load_failed("the two cfg reset folders are not one cycle apart");
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        outcome_counts[outcome][lane] = case_counts[lane];
+        outcome_status[outcome][lane] = case_status[lane];
+      end
+      outcome_release[outcome] = case_release(LATENCY_BLOCK);
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, input string what, output logic [31:0] value);
+    logic [1:0] response;
+    bit         completed;
+    axil_access(1'b0, address, '0, value, response, completed);
+    if (!completed || response != OKAY) begin
+      fail($sformatf("%s: read of 0x%03h not answered OKAY", what, address));
+    end
+  endtask
+
+  // One stream with the cfg reset falling in cycle R(3) + offset. Returns the folder that
+  // the lanes followed, or -1.
+  task automatic latency_stream(input int offset, input bit phase, inout bit start_level, output int outcome);
+    longint      fall;
+    longint      stream_end;
+    logic [31:0] value;
+    int          seen [LANES];
+    string       what;
+    what = $sformatf("cfg reset falling in R(%0d) %0d with clk_cfg_out %0d", LATENCY_BLOCK, offset, phase);
+    outcome = -1;
+
+    // The core reset starts in a cycle with clk_cfg_out at start_level, which sets the
+    // phase of clk_cfg against cycle 0. It is moved by one cycle if the fall gets the wrong one.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      do begin
+        @(negedge clk_core);
+      end while (clk_cfg_out != start_level);
+      #(random_between(1, period_ps / 2 - 1) / 1000.0);
+      core_reset_from_here(16, 1'b1);
+      while (!base_known) begin
+        @(posedge clk_core);
+      end
+      @(negedge clk_core);
+      fall = base + latency_ready + offset;
+      if (cfg_level_in(fall) == phase) begin
+        break;
+      end
+      start_level = !start_level;
+    end
+    if (cfg_level_in(fall) != phase) begin
+      fail($sformatf("%s: clk_cfg takes the other phase", what));
+      return;
+    end
+    start_stream(1'b0);
+
+    wait_until(fall - 2);
+    random_point();
+    if (now != fall || clk_cfg_out != phase) begin
+      fail($sformatf("%s: falls in cycle %0d with clk_cfg_out %0b, planned for %0d", what, now - base, clk_cfg_out, fall - base));
+    end
+    cfg_reset_from_here(16);
+    expect_read(RELEASE_LATENCY_ADDRESS, LATENCY_RESET, {what, ", RELEASE_LATENCY"});
+
+    // Which latency block 3 took, from the counts and STATUS of every lane
+    wait_until(base + outcome_release[1] - REPLAY_RESERVE + ACTION_SETTLE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [15:0] replays;
+      logic [15:0] loop_resets;
+      read_register(lane_address(lane, REPLAY_COUNT_OFFSET), what, value);
+      replays = value[15:0];
+      read_register(lane_address(lane, LOOP_RESET_COUNT_OFFSET), what, value);
+      loop_resets = value[15:0];
+      read_register(lane_address(lane, STATUS_OFFSET), what, value);
+      seen[lane] = -1;
+      for (int choice = 0; choice < 2; choice++) begin
+        if (replays == outcome_counts[choice][lane][63:48] && loop_resets == outcome_counts[choice][lane][47:32]
+            && value[7:0] == outcome_status[choice][lane]) begin
+          seen[lane] = choice;
+        end
+      end
+      if (seen[lane] < 0) begin
+        fail($sformatf("%s: lane %0d counts %0d replays and %0d loop resets with STATUS 0x%0h, which neither folder gives",
+                       what, lane, replays, loop_resets, value));
+      end else if (seen[lane] != seen[0]) begin
+        fail($sformatf("%s: lane %0d follows %s, lane 0 %s", what, lane, LATENCY_CASES[seen[lane]],
+                       seen[0] < 0 ? "neither" : LATENCY_CASES[seen[0]]));
+      end
+    end
+    outcome = seen[0];
+    if (outcome < 0) begin
+      return;
+    end
+    if (offset + LATENCY_REACH <= 0 && outcome != 0) begin
+      fail($sformatf("%s: block %0d keeps %0d", what, LATENCY_BLOCK, case_latency));
+    end
+
+    // Late counts once every block has fallen due, then the SerDes check at the end of the run
+    load_case(LATENCY_CASES[outcome]);
+    add_segment(base);
+    stream_end = base + case_release(case_block_count - 1);
+    wait_until(stream_end + ACTION_SETTLE);
+    value = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      value[8 + lane] = case_counts[lane][15:0] != 0;
+    end
+    expect_read(IRQ_STATUS_ADDRESS, value, {what, ", IRQ_STATUS"});
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(late_count_address(lane), {16'd0, case_counts[lane][15:0]}, $sformatf("%s, lane %0d LATE_COUNT", what, lane));
+    end
+    wait_until(stream_end + RELEASE_LAST + 2 * BLOCK_BYTES + 1);
+    if (beats_taken != case_beat_count) begin
+      fail($sformatf("%s: %0d of %0d beats taken", what, beats_taken, case_beat_count));
+    end
+  endtask
+
+  task automatic latency_sweep();
+    bit start_level;
+    start_level = 1'b0;
+    load_latency_cases();
+    for (int phase = 0; phase < 2; phase++) begin
+      string outcomes;    // b or a for the folder that the lanes followed, x for neither
+      int    changes;
+      int    previous;
+      outcomes = "";
+      changes = 0;
+      previous = 0;
+      for (int offset = LATENCY_FIRST; offset <= LATENCY_LAST; offset++) begin
+        int outcome;
+        latency_stream(offset, phase[0], start_level, outcome);
+        outcomes = {outcomes, outcome == 0 ? "b" : outcome == 1 ? "a" : "x"};
+        changes += int'(outcome != previous);
+        previous = outcome;
+      end
+      $display("cfg reset falling in R(%0d) %0d to R(%0d) %0d with clk_cfg_out %0d: %s (b: block %0d takes 1136, a: it keeps 1144)",
+               LATENCY_BLOCK, LATENCY_FIRST, LATENCY_BLOCK, LATENCY_LAST, phase, outcomes, LATENCY_BLOCK);
+      if (changes != 1 || previous != 1) begin
+        fail($sformatf("the cfg reset sweep with clk_cfg_out %0d does not go once from 1136 to 1144", phase));
+      end
+    end
+    stream_running = 1'b0;
   endtask
 
   // PER-LANE SEQUENCES

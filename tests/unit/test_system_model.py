@@ -294,6 +294,18 @@ def test_timed_write_reaches_later_attempts():
         system.simulate_stream(beats, offers, [early], ScriptedLoop())
 
 
+def test_cfg_reset_keeps_latency_of_announced_blocks():
+    beats, offers = block_stream(6)
+    writes = [(system.RELEASE_LATENCY_ADDRESS, 1144)]
+    ready = system.simulate_stream(beats, offers, writes, ScriptedLoop()).ready
+    stream = system.simulate_stream(beats, offers, writes, ScriptedLoop(), cfg_resets=[ready[3]])
+    releases = [block.release for block in stream.lanes[0].blocks]
+    assert releases == stream.releases
+    assert releases == [r + 1144 for r in ready[:3]] + [r + system.LATENCY_RESET for r in ready[3:]]
+    stream = system.simulate_stream(beats, offers, writes, ScriptedLoop(), cfg_resets=[ready[3] + 1])
+    assert [block.release - block.ready for block in stream.lanes[5].blocks] == [1144] * 4 + [1136] * 2
+
+
 # CASE FILES
 def test_hex_lines_refuse_wide_values():
     assert make_cases.hex_lines(8, [0x5, 0xff])[1:] == ['05', 'ff']
