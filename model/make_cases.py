@@ -831,7 +831,84 @@ def limit_peaks(loop, pass_samples, settings):
             for state in states]
 
 
-GENERATORS = (workload, overload, late, soft_limit, gaps, resets, registers, resets_cut, tail_hits, cfg_reset)
+def occupancy(loop):
+    rng = random.Random(11011)
+    blocks = 120
+    period = 6
+    count = blocks * system.BLOCK_SAMPLES
+
+    # A quiet sine with the last four samples of every block at zero. Every sixth block
+    # goes to full scale near its end and hits the hard limit at gain step 0 on x[363]
+    # to x[373], and its replay at step 1, a quarter of that gain, stays below the
+    # limit. A replay on x[n] takes n + 39 more cycles, so the lane is asked for one
+    # replay of at most 412 cycles in six blocks: 69 cycles a block, inside the 96
+    # spare cycles of a block at full rate.
+    samples = sine(count, rng.randrange(3, 60) / 256, 8000, rng)
+    for block in range(blocks):
+        force(samples, block, system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES, system.WARM_UP_SAMPLES, 0)
+    gains = (0x800, 0x200, 0x100, 0x080)
+    writes = []
+    for lane in range(system.LANES):
+        writes += [lane_write(lane, system.GAIN_OFFSET + 4 * step, gain)
+                   for step, gain in enumerate(gains) if gain != loop.GAIN_RESET[step]]
+        writes.append(lane_write(lane, system.HARD_LIMIT_OFFSET, 0x4000))
+    offers = steady_offers(count, first_offer(writes))
+    hits = range(363, 374)
+    placed = place_full_scale(samples, offers, writes, range(0, blocks, period), hits, loop)
+
+    case = Case('occupancy', writes, to_beats([samples] * system.LANES), offers)
+    stream = simulate(case, loop)
+    check_common(case)
+    for lane, result in enumerate(stream.lanes):
+        for block in result.blocks:
+            actions = block_actions(block)
+            wanted = [(0, placed[block.index] + 2, 'replay')] if block.index in placed else []
+            require(actions == wanted, f'occupancy lane {lane} block {block.index}: actions {actions}')
+            backlog = block.dispatch - block.ready - system.READY_TO_DISPATCH
+            require(backlog <= 64, f'occupancy lane {lane} block {block.index} waits {backlog} cycles for dispatch')
+        counts = result.counts
+        require(counts['replays'] == len(placed) == blocks // period and counts['loop_resets'] == 0
+                and counts['late'] == 0, f'occupancy lane {lane} counts {counts}')
+    return [case]
+
+
+def place_full_scale(samples, offers, writes, blocks, hits, loop):
+    """Turn each listed block to full scale from a sample near its end, so that it hits first on x[n] in hits.
+
+    The blocks are placed in order, since a block starts from the state that the
+    block before it on its sub-modulator left. Returns n for every block.
+    """
+    timeline = system.Timeline(writes, loop)
+    ready = system.ready_cycles(system.transfer_cycles(offers))
+    last = system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES
+    placed = {}
+    for index in blocks:
+        end = system.BLOCK_SAMPLES * (index + 1)
+        result = system.simulate_lane(samples[:end], ready[:index + 1], timeline.setup, 0, loop, timeline)
+        record = result.blocks[index]
+        for first in (40, 39, 41, 38, 42):
+            for sign in ((1, -1) if index % 2 else (-1, 1)):
+                trial = list(samples)
+                force(trial, index, first, last - first, sign * FULL_SCALE)
+                block = system.Block(index=index, ready=record.ready, release=record.release,
+                                     dispatch=record.dispatch, carried_resets=record.carried_resets,
+                                     quiet_through=record.quiet_through)
+                system.run_block(block, record.start_state, system.block_samples(trial, index),
+                                 lambda start: timeline.settings(0, start), loop)
+                actions = block_actions(block)
+                if len(actions) == 1 and actions[0][:1] == (0,) and actions[0][2] == 'replay' \
+                        and actions[0][1] - 2 in hits:
+                    samples[:] = trial
+                    placed[index] = actions[0][1] - 2
+                    break
+            if index in placed:
+                break
+        require(index in placed, f'occupancy: block {index} takes no first hit on x[{hits[0]}] to x[{hits[-1]}]')
+    return placed
+
+
+GENERATORS = (workload, overload, late, soft_limit, gaps, resets, registers, resets_cut, tail_hits, cfg_reset,
+              occupancy)
 
 
 # FILES

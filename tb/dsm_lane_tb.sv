@@ -9,7 +9,7 @@ module dsm_lane_tb;
   localparam int DEPTH = 2 * SUBMODS;       // pending FIFO
   localparam int SLOTS = 16;
   localparam int SLOT_WORDS = 17;
-  localparam int MAX_BLOCKS = 64;
+  localparam int MAX_BLOCKS = 128;
   localparam int CREDITS = 4;
   localparam logic [7:0] IDLE_BYTE = 8'h55;
 
@@ -872,7 +872,7 @@ module dsm_lane_tb;
   // word 0 requests. A request to a slot that its block has freed, or a free
   // with an answer still due, would let the top overwrite samples in use.
   localparam int CASE_SLOTS = 2 * SUBMODS;
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_BEATS = 8192;
   localparam int MAX_ACTIONS = 512;
   localparam int MAX_WRITES = 256;
   localparam int MAX_ACCESSES = 512;
@@ -1769,6 +1769,11 @@ module dsm_lane_tb;
       "reset_tx": run_reset_tx();
       "reset_core": run_reset_core();
       "reset_all": run_reset_all();
+      "tail_hits": begin
+        run_case("tail_hits");
+        core_reset_pulse(CORE_RESET_CYCLES, "core reset before occupancy");
+        run_case("occupancy");
+      end
       default: run_case(test_name);
     endcase
 

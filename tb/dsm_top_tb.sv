@@ -46,7 +46,7 @@ module dsm_top_tb;
   localparam int CUT_CYCLES = 140;          // a reset may cut the block that started this long before it
   localparam int CORE_IDLE_CYCLES = 16;     // clk_core cycles of a low core_rst_n before every lane is idle
   localparam int CFG_CLOCK_STOP = 12;       // clk_core edges of a low cfg_rst_n before clk_cfg_out stands low
-  localparam int LATENCY_REACH = 12;        // a block announced this long after cfg_rst_n falls takes the reset latency
+  localparam int LATENCY_REACH = 11;        // a block announced this long after cfg_rst_n falls takes the reset latency
   localparam int SCAN_RESET_REACH = 8;      // scan_clk edges of low reset ports before every lane is idle
   localparam int AXI_TIMEOUT = 256;         // clk_cfg edges for one handshake
   localparam int WINDOW_FIRST_BLOCK = 4;    // throughput window, to the last block
@@ -2163,6 +2163,19 @@ module dsm_top_tb;
     check_counters();
   endtask
 
+  // RUN: SUB-MODULATOR OCCUPANCY
+  // occupancy asks each lane for one replay of up to 412 cycles in every six
+  // blocks at full rate, which fits the spare cycles of five sub-modulators
+  // only when a block holds its sub-modulator for 544 cycles.
+  task automatic run_case_after_reset(input string name);
+    load_case(name);
+    wait_cycles(random_between(10, 40));
+    pulse_core_reset(16, 1'b1);
+    start_stream();
+    finish_stream();
+    check_counters();
+  endtask
+
   // RUN: CFG RESETS AT THE ANNOUNCEMENT OF A BLOCK
   // cfg_reset_before and cfg_reset_after hold one stream at L = 1,144, in which the reset
   // latency reaches the lanes in R(3) or in R(3) + 1 (cfg_reset.hex of each). Block 3 hits
@@ -2173,8 +2186,8 @@ module dsm_top_tb;
   // folders, the same on every lane, and the stream is then checked against that folder.
   // A fall LATENCY_REACH cycles before R(3) must give the reset latency, and in each phase
   // the outcome may change only once, from the reset latency to 1,144.
-  localparam int LATENCY_FIRST = -12;
-  localparam int LATENCY_LAST = -5;
+  localparam int LATENCY_FIRST = -11;
+  localparam int LATENCY_LAST = -6;
   localparam int LATENCY_BLOCK = 3;
   localparam int REPLAY_RESERVE = 593;      // least remaining time that admits a replay
 
@@ -2420,6 +2433,7 @@ module dsm_top_tb;
       "overload": begin
         run_case("overload");
         run_tail_hits(1'b1);
+        run_case_after_reset("occupancy");
       end
       "tail_hits": run_tail_hits(1'b0);
       "gaps": run_gaps();
