@@ -1278,8 +1278,19 @@ module dsm_top_tb;
             offset_high[segment] = offset;
           end
         end else if (expect_in_time[lane][j] && !optional) begin
-          int wide;
-          wide = find_block(lane, expect_data[lane][j], release_cycle - 4000, release_cycle + 4000);
+          // The search stays inside the block's own stream, since a run can play one stream many times
+          int     wide;
+          longint wide_first;
+          longint wide_last;
+          wide_first = release_cycle - 4000;
+          wide_last = release_cycle + 4000;
+          if (wide_first < segment_base[segment]) begin
+            wide_first = segment_base[segment];
+          end
+          if (segment + 1 < segment_count && wide_last > segment_base[segment + 1]) begin
+            wide_last = segment_base[segment + 1];
+          end
+          wide = find_block(lane, expect_data[lane][j], wide_first, wide_last);
           if (wide >= 0) begin
             fail($sformatf("lane %0d block %0d of %s starts on the pins %0d cycles after T(k), outside %0d to %0d",
                            lane, expect_block[lane][j], segment_case[segment], history_cycle[lane][wide] - release_cycle,
