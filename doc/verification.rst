@@ -99,6 +99,10 @@ design to these bounds, which are its own.
    * - clk_core edges of a cfg reset after which ``clk_cfg_out`` stays low
      - 12
      -
+   * - cycles from the fall of ``cfg_rst_n`` after which a block announced
+       takes the reset latency
+     - 11
+     - 8 or 9, by the clk_cfg phase
    * - scan_clk edges in scan mode, with every reset port low, after which
        every lane sends 0x55
      - 8
@@ -123,13 +127,17 @@ Runs
        rate is the figure. The window is also printed in nanoseconds for the
        power run.
    * - ``overload``
-     - ``overload``, then ``tail_hits``
+     - ``overload``, then ``tail_hits``, then ``occupancy``
      - Replays on every sub-modulator at once, on blocks k and k+N, first
        actions in loop cycles 545 and 546, refusals for time, timed writes
        of ``HARD_LIMIT`` in a source pause and hits on x[0]. After a core
        reset, ``tail_hits`` with every action of lane 0 checked on its own
        (see Hard limits late in a pass), and one line
        ``FIGURE tail_hit_xN_ACTION`` per hit block with the cycles left.
+       After another, ``occupancy``: 120 blocks at full rate with one replay
+       of up to 412 cycles in every six, all of which must be replayed
+       (``REPLAY_COUNT`` 20, ``LOOP_RESET_COUNT`` 0 and ``STATUS`` 0x1 on
+       every lane) with every block bit-exact at its T(k).
    * - ``soft_limit``
      - ``soft_limit``
      - Bit-exact blocks with the soft clamp active on every lane.
@@ -163,7 +171,7 @@ Runs
        due 64 cycles after the reset at its T(k). The other lanes and the
        counters are untouched.
    * - ``reset_cfg``
-     - ``resets``
+     - ``resets``, then ``cfg_reset_before`` and ``cfg_reset_after`` 10 times
      - Three cfg resets of the minimum length: one with a read under way,
        two from random starts. Each is followed by an access in the first
        clk_cfg cycle. The stream is checked whole, ``RELEASE_LATENCY`` and
@@ -174,7 +182,11 @@ Runs
        k = 1, 3, 7, 11, 13, 15, 17, 19, while the seven other lanes are
        checked. After the stop cycle a cfg reset falls in each of 20
        consecutive clk_core cycles around a read of a lane's ``GAIN1``, and
-       again around a write of ``GAIN2`` (see Reset coverage).
+       again around a write of ``GAIN2`` (see Reset coverage). Then the
+       stream of the two cfg reset folders runs 10 times at L = 1,144, each
+       after a core reset, with a cfg reset of the minimum length falling in
+       R(3) - 11 to R(3) - 7, once with ``clk_cfg_out`` low and once high in
+       the cycle of the fall (see Cfg reset at a block's announcement).
    * - ``reset_core``
      - ``resets``, then ``resets_after``
      - A core reset of the minimum length in mid-traffic, a long one, and
@@ -214,6 +226,72 @@ stream check (from 140 cycles before the reset to 64 after it for clk_tx, to
 the next cycle 0 for a core reset, and to 16 cycles after the fall for the
 resets of the sweep).
 
+Sub-modulator occupancy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sub-modulator must deliver 512 bits per 544 cycles, warm-up included,
+which at N = 5 and full rate leaves 96 spare cycles per block for replays.
+``occupancy`` asks each lane for one replay of at most 412 cycles in six
+blocks, 69 cycles a block. ``make_cases`` requires that the model replays
+all 20 hits at gain step 1, resets no loop and lets no block wait more than
+64 cycles for dispatch (64 is the longest wait). The top bench compares the
+counts and ``STATUS`` of every lane at the stop cycle and every block on the
+pins, and the lane bench every bit word and the 20 repeated word 0 requests.
+
+With ``rtl/lane`` of 619d327, whose sub-modulator is held for 583 cycles
+per block (57 spare cycles), both benches fail the case, run alone with
+``+test=occupancy`` because the other folders follow the new block timing.
+At the top every lane reads ``REPLAY_COUNT`` 16, ``LOOP_RESET_COUNT`` 32 and
+``STATUS`` 0x7: four hits are refused for time, and the full-scale tail of
+each refused block hits again after every loop reset (the model gives eight
+loop resets for such a block).
+The lane bench fails first at block 30, the sixth hit block, which asks for
+word 0 once where the model replays it, and the blocks after it differ from
+the model's.
+
+Cfg reset at a block's announcement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cfg reset returns ``RELEASE_LATENCY`` to 1,136 in mid-traffic, and each
+block must keep one release time: the lane's scheduler and the release
+buffer must take the same latency for it. In the two cfg reset folders block
+3 hits first on x[511], so its replay is admitted with 593 cycles left at
+L = 1,144 and refused at 1,136. A block that the lane times at 1,144 and
+the release buffer at 1,136 ends its replay after its release and is late.
+
+The bench cannot see which cycle the returned latency reaches the lanes in,
+so it reads ``REPLAY_COUNT``, ``LOOP_RESET_COUNT`` and ``STATUS`` of every
+lane after block 3's action and takes the folder whose counts they match.
+Every lane must match the same folder. The rest of the stream is then
+checked against it: ``IRQ_STATUS`` and every ``LATE_COUNT`` after the last
+block falls due, and every block bit-exact on the pins at its T(k), block 3
+at R(3) + 1,136 or R(3) + 1,144 and block 4 at R(4) + 1,136. A fall 11
+cycles or more before R(3) must give 1,136, and in each phase the outcome
+may change only once, from 1,136 to 1,144, as the fall moves later. The
+run prints the outcomes in order of the fall:
+
+.. code-block:: text
+
+   cfg reset falling in R(3) -11 to R(3) -7 with clk_cfg_out 0: bbbaa (b: block 3 takes 1136, a: it keeps 1144)
+   cfg reset falling in R(3) -11 to R(3) -7 with clk_cfg_out 1: bbbba (b: block 3 takes 1136, a: it keeps 1144)
+
+The first fall that keeps 1,144 in each phase (R(3) - 8 and R(3) - 7) is
+the one whose latency reaches the lanes' copies of ``blk_latency`` in
+R(3) + 1, which the release buffer before 00f42d2 took for block 3 while the
+lane took the latency of R(3). With ``release_buffer.sv`` of 619d327 the run
+fails there, on every lane: ``IRQ_STATUS`` reads 0xff00, ``LATE_COUNT``
+reads 1, and block 3 never reaches the pins. Every other fall and every
+other run passes.
+
+Not covered:
+
+- Falls after R(3) - 7, where block 3 can only keep 1,144, and falls
+  before R(3) - 11. Each stream takes about 2,300 cycles, so the sweep keeps
+  the change and the falls just before it, three or four in each phase.
+- The lane bench has no cfg reset, since the fault lies between the top's
+  release buffer and the lanes.
+- Gatesim, coverage and mutants have not run with the new cases.
+
 Reset coverage
 --------------
 
@@ -241,7 +319,9 @@ those pairs have no row.
    * - ``cfg_rst_n`` alone in mid-traffic
      - ``reset_cfg``
      - Three resets during a stream that is checked whole on every lane,
-       counters included.
+       counters included. Ten more at L = 1,144, falling in R(3) - 11 to
+       R(3) - 7 in both clk_cfg phases, each giving block 3 one release time
+       at 1,136 or 1,144, and the blocks after it 1,136.
    * - each ``txK_rst_n`` alone in mid-traffic
      - ``reset_cfg``
      - One reset of each lane while every other port is high, which the
@@ -733,8 +813,10 @@ first cycle after a core reset was lost that way.
        ``HARD_LIMIT`` writes and hits on x[0]. Every sample word is answered
        in c + 7, the latest the lane ports allow.
    * - ``tail_hits``
-     - ``tail_hits``, lane 0
+     - ``tail_hits``, then ``occupancy``, lane 0
      - Every action checked on its own (see Hard limits late in a pass).
+       After a core reset, ``occupancy``, whose 20 hits must all be replayed
+       (word 0 asked for again 20 times) with every word at the model's.
    * - ``soft_limit +all_lanes +midstream``
      - ``soft_limit``, lanes 0 to 7
      - After each dispatch, once the attempt is past its loop cycle 0, the

@@ -2198,7 +2198,7 @@ module dsm_top_tb;
   // A fall LATENCY_REACH cycles before R(3) must give the reset latency, and in each phase
   // the outcome may change only once, from the reset latency to 1,144.
   localparam int LATENCY_FIRST = -11;
-  localparam int LATENCY_LAST = -6;
+  localparam int LATENCY_LAST = -7;
   localparam int LATENCY_BLOCK = 3;
   localparam int REPLAY_RESERVE = 593;      // least remaining time that admits a replay
 
