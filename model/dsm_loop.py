@@ -176,6 +176,8 @@ def simulate_attempt(x0, samples, gain_code, soft_limit, hard_limit, allow_repla
                     gain_step < 3, m is 544 or 545 for H[542] and H[543]
       end_state     x[544], the state left when the loop stops, before the
                     actions of H[542] and H[543]; None after a replay
+      saved_state   what a block's first attempt copies into the saved-state
+                    registers: x0, or zero when x0 lies over the hard limit
       words         list of (w, 64-bit int) sent by this attempt
     """
     if len(samples) != SEGMENTS:
@@ -225,6 +227,7 @@ def simulate_attempt(x0, samples, gain_code, soft_limit, hard_limit, allow_repla
         "replay_at": replay_at,
         "loop_resets": loop_resets,
         "end_state": None if replay_at is not None else end_state,
+        "saved_state": (0,) * ORDER if flags[0] else tuple(x0),
         "words": words,
     }
 

@@ -354,6 +354,11 @@ def overload(loop):
     start_hits = [lane for lane, result in enumerate(stream.lanes)
                   if any(m == 2 for _, _, m, _ in events(result, 'reset'))]
     require(len(start_hits) >= 4, f'overload has hits on x[0] on lanes {start_hits} only')
+
+    # A block that hits on x[0] saves zero, so a later replay of it starts from zero.
+    zero_replays = [(lane, block.index) for lane, result in enumerate(stream.lanes) for block in result.blocks
+                    if any(block.start_state) and block.replays and block.attempts[0].loop_resets[:1] == [(2, False)]]
+    require(zero_replays, 'overload has no replay of a block that hit on x[0]')
     require(carried_resets(stream), 'overload has no tail hit that acts in the next loop')
     return [case]
 

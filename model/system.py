@@ -383,6 +383,8 @@ def run_block(block, x0, pass_samples, settings_at, loop):
         result = loop.simulate_attempt(x0, pass_samples, settings.gains[step], settings.soft_limit,
                                        settings.hard_limit, allow_replay, gain_step=step,
                                        carried_resets=carried_resets, quiet_through=quiet_through)
+        if step == 0:
+            saved_state = result['saved_state']
         attempt.loop_resets = list(result['loop_resets'])
         for w, word in result['words']:
             words[w] = word
@@ -401,6 +403,7 @@ def run_block(block, x0, pass_samples, settings_at, loop):
         if refusals.get(attempt.replay_at, True):
             raise ModelError(f'block {block.index}: replay at {attempt.replay_at} was not admitted')
         start = attempt.end + ACTION_TO_LOOP
+        x0 = saved_state
         carried_resets = ()
         quiet_through = -1
         step += 1

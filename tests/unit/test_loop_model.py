@@ -138,6 +138,17 @@ def test_hit_on_start_state_resets():
     assert result['replay_at'] != 2
 
 
+def test_saved_state_zero_over_hard_limit():
+    start = (5000, 0, 0, 0, 0, 0, -300)
+    over = dsm_loop.simulate_attempt(start, quiet_samples(), 0x800, 0xFFFF, 4999, never)
+    assert over['saved_state'] == (0,) * 7
+    within = dsm_loop.simulate_attempt(start, quiet_samples(), 0x800, 0xFFFF, 5000, never)
+    assert within['saved_state'] == start
+    masked = dsm_loop.simulate_attempt(start, quiet_samples(), 0x800, 0xFFFF, 4999, never, carried_resets=(1,),
+                                       quiet_through=3)
+    assert masked['saved_state'] == (0,) * 7
+
+
 def test_replay_and_ignore_window():
     # Hard limit 0 flags every state that is not zero. x[0] = 0, so the first
     # flag is on x[1] and acts in cycle 3.

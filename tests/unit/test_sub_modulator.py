@@ -100,6 +100,8 @@ def expected_events(blocks):
             result = dsm_loop.simulate_attempt(x0, block.samples, block.gains[step], block.soft, block.hard, allow,
                                                gain_step=step, carried_resets=carried, quiet_through=quiet)
             carried, quiet = (), -1
+            if step == 0:
+                x0 = result['saved_state']
             block.attempts.append((step, result))
             end = dsm_loop.LOOP_CYCLES - 1 if result['replay_at'] is None else result['replay_at']
             block_events.append((start, 'L', ''))

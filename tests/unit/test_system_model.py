@@ -23,18 +23,19 @@ class ScriptedLoop:
         self.calls.append((block, gain_step, tuple(x0), list(samples), gain_code, hard_limit,
                            tuple(carried_resets), quiet_through))
         loop_resets = []
+        saved_state = (0,) * 7 if 0 in self.hits.get((block, gain_step), []) else tuple(x0)
         for n in sorted(self.hits.get((block, gain_step), [])):
             m = n + 2
             if m <= quiet_through:
                 continue
             if 0 < n <= 541 and gain_step < 3 and allow_replay(m):
                 return {'bits': [], 'replay_at': m, 'loop_resets': loop_resets, 'end_state': None,
-                        'words': [(w, block) for w in range(7) if 96 + 64 * w <= m]}
+                        'saved_state': saved_state, 'words': [(w, block) for w in range(7) if 96 + 64 * w <= m]}
             loop_resets.append((m, n > 0 and gain_step < 3))
             quiet_through = m + 2
         words = [(w, (block << 8) | (gain_step << 4) | w) for w in range(8)]
         return {'bits': [], 'replay_at': None, 'loop_resets': loop_resets,
-                'end_state': (block + 1,) * 7, 'words': words}
+                'end_state': (block + 1,) * 7, 'saved_state': saved_state, 'words': words}
 
 
 def block_stream(blocks, spacing=2):
@@ -143,6 +144,17 @@ def test_start_state_carried_and_saved():
     assert [call[1] for call in block5] == [0, 1]
     assert block5[0][2] == block5[1][2] == (1,) * 7
     assert loop.calls[0][2] == (0,) * 7
+
+
+def test_start_state_over_hard_limit_saves_zero():
+    # Block 5 starts from x[544] of block 0, which its hard limit flags, so
+    # its replay starts from zero, as the reset in its loop cycle 2 left it.
+    lane, loop = run_lane(8, {(5, 0): [0, 300]})
+    block5 = [call for call in loop.calls if call[0] == 5]
+    assert [call[1] for call in block5] == [0, 1]
+    assert block5[0][2] == (1,) * 7
+    assert block5[1][2] == (0,) * 7
+    assert lane.blocks[5].attempts[0].loop_resets == [(2, False)]
 
 
 # HANDOVER
