@@ -42,6 +42,7 @@ class Case:
     stream: system.Stream = None
     accesses: list = field(default_factory=list)
     actions: list = field(default_factory=list)
+    cfg_resets: list = field(default_factory=list)
 
     @property
     def blocks(self):
@@ -134,7 +135,7 @@ def all_lanes(offset, data):
 
 # MODEL RUNS
 def simulate(case, loop):
-    case.stream = system.simulate_stream(case.beats, case.offers, case.writes, loop)
+    case.stream = system.simulate_stream(case.beats, case.offers, case.writes, loop, case.cfg_resets)
     return case.stream
 
 
@@ -354,6 +355,11 @@ def overload(loop):
     start_hits = [lane for lane, result in enumerate(stream.lanes)
                   if any(m == 2 for _, _, m, _ in events(result, 'reset'))]
     require(len(start_hits) >= 4, f'overload has hits on x[0] on lanes {start_hits} only')
+
+    # A block that hits on x[0] saves zero, so a later replay of it starts from zero.
+    zero_replays = [(lane, block.index) for lane, result in enumerate(stream.lanes) for block in result.blocks
+                    if any(block.start_state) and block.replays and block.attempts[0].loop_resets[:1] == [(2, False)]]
+    require(zero_replays, 'overload has no replay of a block that hit on x[0]')
     require(carried_resets(stream), 'overload has no tail hit that acts in the next loop')
     return [case]
 
@@ -735,7 +741,179 @@ def stream_actions(stream):
     return sorted(rows)
 
 
-GENERATORS = (workload, overload, late, soft_limit, gaps, resets, registers, resets_cut, tail_hits)
+def cfg_reset(loop):
+    rng = random.Random(10010)
+    blocks = 5
+    target = 3
+    count = blocks * system.BLOCK_SAMPLES
+
+    # A sine with the last four samples of every block at zero, so that no block carries a
+    # tail into the warm-up of the next. Every lane has the same samples.
+    samples = sine(count, rng.randrange(3, 60) / 256, 8000, rng)
+    for block in range(blocks):
+        force(samples, block, system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES, system.WARM_UP_SAMPLES, 0)
+    # Block 3 hits first on x[511], whose replay is admitted at 1,144 with exactly the
+    # replay reserve left and refused at 1,136.
+    latency = 1144
+    hit = latency - system.READY_TO_DISPATCH - system.DISPATCH_TO_LOOP - 2 - system.REPLAY_BUDGET
+    hard_limit = place_last_hit(samples, target, hit, loop)
+
+    # A block announced after the reset takes 1,136, eight cycles less than the block
+    # before it. The source pauses before blocks 3 and 4, so that releases stay 128 cycles
+    # apart whichever latency block 3 takes.
+    pause = 8
+    writes = [Write(0, system.RELEASE_LATENCY_ADDRESS, latency)] + all_lanes(system.HARD_LIMIT_OFFSET, hard_limit)
+    offers = steady_offers(count, first_offer(writes))
+    offers = [offer + pause * sum(1 for k in (target, target + 1) if i >= system.BLOCK_SAMPLES * k)
+              for i, offer in enumerate(offers)]
+    beats = to_beats([samples] * system.LANES)
+    ready = system.ready_cycles(system.transfer_cycles(offers))
+
+    # The reset latency reaches the lanes in R(3) or in R(3) + 1, the two sides of the
+    # announcement of block 3.
+    cases = []
+    for name, cycle, taken in (('cfg_reset_before', ready[target], system.LATENCY_RESET),
+                               ('cfg_reset_after', ready[target] + 1, latency)):
+        case = Case(name, writes, beats, offers, cfg_resets=[cycle])
+        stream = simulate(case, loop)
+        check_common(case)
+        expected = 'replay' if taken == latency else 'refused'
+        for lane, result in enumerate(stream.lanes):
+            for block in result.blocks:
+                actions = block_actions(block)
+                wanted = [(0, hit + 2, expected)] if block.index == target else []
+                require(actions == wanted, f'{name} lane {lane} block {block.index}: actions {actions}')
+                kept = latency if block.index < target else taken if block.index == target else system.LATENCY_RESET
+                require(block.release == block.ready + kept,
+                        f'{name} lane {lane} block {block.index} released {block.release - block.ready} after R(k)')
+                require(not block.late, f'{name} lane {lane} block {block.index} is late')
+            record = result.blocks[target]
+            require(record.submod == target and record.dispatch == record.ready + system.READY_TO_DISPATCH
+                    and not any(record.start_state), f'{name} lane {lane}: block {target} does not start afresh')
+            if taken == latency:
+                # The replay ends too late for the release time that the reset latency gives.
+                require(record.ready + system.LATENCY_RESET - record.final_end < system.RELEASE_MARGIN,
+                        f'{name} lane {lane}: the replay of block {target} would be in time at 1,136')
+        cases.append(case)
+    return cases
+
+
+def place_last_hit(samples, block, target, loop):
+    """Force a tail into the block and return a hard limit that it first crosses on x[target].
+
+    The block starts from a zero state at gain step 0, and its replay at step 1 must not
+    hit again. Tails end at sample 59, since samples 60 to 63 stay zero.
+    """
+    settings = system.Registers.at_reset(loop).lanes[0]
+    last = system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES
+    for first in range(last - 4, last - 16, -1):
+        for sign in (1, -1):
+            for level in range(FULL_SCALE, 7999, -512):
+                trial = list(samples)
+                force(trial, block, first, last - first, sign * level)
+                pass_samples = system.block_samples(trial, block)
+                peaks = limit_peaks(loop, pass_samples, settings)
+                below = max(peaks[:target])
+                if peaks[target] <= below:
+                    continue
+                hard_limit = max(below + 1, peaks[target] & ~0xFF)
+
+                def attempt(step):
+                    return loop.simulate_attempt((0,) * system.STATE_COUNT, pass_samples, settings.gains[step],
+                                                 settings.soft_limit, hard_limit, lambda m: True, gain_step=step)
+                first_try, replay = attempt(0), attempt(1)
+                if first_try['replay_at'] == target + 2 and not first_try['loop_resets'] \
+                        and replay['replay_at'] is None and not replay['loop_resets']:
+                    samples[:] = trial
+                    return hard_limit
+    raise CaseError(f'no tail gives a first hit on x[{target}]')
+
+
+def limit_peaks(loop, pass_samples, settings):
+    """Largest hard limit that each state x[n] of a first attempt crosses, as if it had no action."""
+    states = loop_states(loop, (0,) * system.STATE_COUNT, pass_samples, settings)
+    return [max(((abs(value) + (1 << shift) - 1) >> shift) - 1 for value, shift in zip(state, loop.LIMIT_SHIFTS))
+            for state in states]
+
+
+def occupancy(loop):
+    rng = random.Random(11011)
+    blocks = 120
+    period = 6
+    count = blocks * system.BLOCK_SAMPLES
+
+    # A quiet sine with the last four samples of every block at zero. Every sixth block
+    # goes to full scale near its end and hits the hard limit at gain step 0 on x[363]
+    # to x[373], and its replay at step 1, a quarter of that gain, stays below the
+    # limit. A replay on x[n] takes n + 39 more cycles, so the lane is asked for one
+    # replay of at most 412 cycles in six blocks: 69 cycles a block, inside the 96
+    # spare cycles of a block at full rate.
+    samples = sine(count, rng.randrange(3, 60) / 256, 8000, rng)
+    for block in range(blocks):
+        force(samples, block, system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES, system.WARM_UP_SAMPLES, 0)
+    gains = (0x800, 0x200, 0x100, 0x080)
+    writes = []
+    for lane in range(system.LANES):
+        writes += [lane_write(lane, system.GAIN_OFFSET + 4 * step, gain)
+                   for step, gain in enumerate(gains) if gain != loop.GAIN_RESET[step]]
+        writes.append(lane_write(lane, system.HARD_LIMIT_OFFSET, 0x4000))
+    offers = steady_offers(count, first_offer(writes))
+    hits = range(363, 374)
+    placed = place_full_scale(samples, offers, writes, range(0, blocks, period), hits, loop)
+
+    case = Case('occupancy', writes, to_beats([samples] * system.LANES), offers)
+    stream = simulate(case, loop)
+    check_common(case)
+    for lane, result in enumerate(stream.lanes):
+        for block in result.blocks:
+            actions = block_actions(block)
+            wanted = [(0, placed[block.index] + 2, 'replay')] if block.index in placed else []
+            require(actions == wanted, f'occupancy lane {lane} block {block.index}: actions {actions}')
+            backlog = block.dispatch - block.ready - system.READY_TO_DISPATCH
+            require(backlog <= 64, f'occupancy lane {lane} block {block.index} waits {backlog} cycles for dispatch')
+        counts = result.counts
+        require(counts['replays'] == len(placed) == blocks // period and counts['loop_resets'] == 0
+                and counts['late'] == 0, f'occupancy lane {lane} counts {counts}')
+    return [case]
+
+
+def place_full_scale(samples, offers, writes, blocks, hits, loop):
+    """Turn each listed block to full scale from a sample near its end, so that it hits first on x[n] in hits.
+
+    The blocks are placed in order, since a block starts from the state that the
+    block before it on its sub-modulator left. Returns n for every block.
+    """
+    timeline = system.Timeline(writes, loop)
+    ready = system.ready_cycles(system.transfer_cycles(offers))
+    last = system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES
+    placed = {}
+    for index in blocks:
+        end = system.BLOCK_SAMPLES * (index + 1)
+        result = system.simulate_lane(samples[:end], ready[:index + 1], timeline.setup, 0, loop, timeline)
+        record = result.blocks[index]
+        for first in (40, 39, 41, 38, 42):
+            for sign in ((1, -1) if index % 2 else (-1, 1)):
+                trial = list(samples)
+                force(trial, index, first, last - first, sign * FULL_SCALE)
+                block = system.Block(index=index, ready=record.ready, release=record.release,
+                                     dispatch=record.dispatch, carried_resets=record.carried_resets,
+                                     quiet_through=record.quiet_through)
+                system.run_block(block, record.start_state, system.block_samples(trial, index),
+                                 lambda start: timeline.settings(0, start), loop)
+                actions = block_actions(block)
+                if len(actions) == 1 and actions[0][:1] == (0,) and actions[0][2] == 'replay' \
+                        and actions[0][1] - 2 in hits:
+                    samples[:] = trial
+                    placed[index] = actions[0][1] - 2
+                    break
+            if index in placed:
+                break
+        require(index in placed, f'occupancy: block {index} takes no first hit on x[{hits[0]}] to x[{hits[-1]}]')
+    return placed
+
+
+GENERATORS = (workload, overload, late, soft_limit, gaps, resets, registers, resets_cut, tail_hits, cfg_reset,
+              occupancy)
 
 
 # FILES
@@ -776,6 +954,8 @@ def write_case(case, folder):
         files['actions.hex'] = hex_lines(64, [(cycle << 32) | (lane << 28) | (step << 24) | (block << 16)
                                               | (status << 12) | m
                                               for cycle, lane, step, block, status, m in case.actions])
+    if case.cfg_resets:
+        files['cfg_reset.hex'] = hex_lines(32, case.cfg_resets)
     if case.accesses:
         files['accesses.hex'] = hex_lines(64, [(kind << 60) | (address << 32) | data
                                                for kind, address, data in case.accesses])

@@ -178,8 +178,9 @@ def as_writes(writes):
 class Timeline:
     """Lane settings over time, as the attempts of one lane read them."""
 
-    def __init__(self, writes, loop):
+    def __init__(self, writes, loop, cfg_resets=()):
         self.setup = Registers.at_reset(loop)
+        self.cfg_resets = sorted(cfg_resets)
         timed = []
         for write in as_writes(writes):
             if write.cycle == 0:
@@ -196,6 +197,17 @@ class Timeline:
 
     @property
     def latency(self):
+        return self.setup.latency
+
+    def latency_at(self, ready):
+        """Release latency of a block whose R(k) is cycle ready.
+
+        A cfg reset returns the global registers to their reset values while the lane
+        registers and the stream go on. Each cycle in cfg_resets is the first in which the
+        lanes see the reset latency, and a block keeps the latency of its cycle R(k).
+        """
+        if any(cycle <= ready for cycle in self.cfg_resets):
+            return LATENCY_RESET
         return self.setup.latency
 
     def settings(self, lane, start):
@@ -320,7 +332,7 @@ class Stream:
 
     @property
     def releases(self):
-        return [ready + self.registers.latency for ready in self.ready]
+        return [ready + self.timeline.latency_at(ready) for ready in self.ready]
 
     @property
     def last_release(self):
@@ -383,6 +395,8 @@ def run_block(block, x0, pass_samples, settings_at, loop):
         result = loop.simulate_attempt(x0, pass_samples, settings.gains[step], settings.soft_limit,
                                        settings.hard_limit, allow_replay, gain_step=step,
                                        carried_resets=carried_resets, quiet_through=quiet_through)
+        if step == 0:
+            saved_state = result['saved_state']
         attempt.loop_resets = list(result['loop_resets'])
         for w, word in result['words']:
             words[w] = word
@@ -401,6 +415,7 @@ def run_block(block, x0, pass_samples, settings_at, loop):
         if refusals.get(attempt.replay_at, True):
             raise ModelError(f'block {block.index}: replay at {attempt.replay_at} was not admitted')
         start = attempt.end + ACTION_TO_LOOP
+        x0 = saved_state
         carried_resets = ()
         quiet_through = -1
         step += 1
@@ -451,14 +466,13 @@ def simulate_lane(samples, ready, registers, lane, loop=None, timeline=None):
     if timeline is None:
         timeline = Timeline([], loop)
         timeline.setup = registers
-    latency = registers.latency
     free_from = [0] * SUBMODS
     last_blocks = [None] * SUBMODS
     previous_dispatch = -1
     blocks = []
 
     for k, ready_cycle in enumerate(ready):
-        block = Block(index=k, ready=ready_cycle, release=ready_cycle + latency)
+        block = Block(index=k, ready=ready_cycle, release=ready_cycle + timeline.latency_at(ready_cycle))
         earliest = max(ready_cycle + READY_TO_DISPATCH, previous_dispatch + 1)
         block.dispatch = max(earliest, min(free_from))
         block.submod = min(s for s in range(SUBMODS) if free_from[s] <= block.dispatch)
@@ -551,9 +565,9 @@ def apply_writes(writes, loop):
     return Timeline(writes, loop).setup
 
 
-def simulate_stream(beats, offers, writes=(), loop=None):
+def simulate_stream(beats, offers, writes=(), loop=None, cfg_resets=()):
     loop = loop or load_loop()
-    timeline = Timeline(writes, loop)
+    timeline = Timeline(writes, loop, cfg_resets)
     transfers = transfer_cycles(offers)
     ready = ready_cycles(transfers)
     results = []
