@@ -337,9 +337,10 @@ hit on x[n] in cycle R(k) + 40 + n, with 1,096 - n cycles left:
 
 Hits in the last 40 checked loop cycles of a first attempt thus get no gain
 step, which misses the requirement that every hard limit is requantized at
-the next lower gain before the loop is reset. Covering them would take
-L = 40 + 543 + 593 = 1,176 and a replay after the loop has stopped, for
-which the count above comes to eleven slots. A block dispatched d cycles after R(k)+2 loses its last d
+the next lower gain before the loop is reset. Covering x[504] to x[541]
+would take L = 40 + 541 + 593 = 1,174, for which the count above comes to
+eleven slots. x[542] and x[543] act after the loop has stopped, where no
+replay is made. A block dispatched d cycles after R(k)+2 loses its last d
 loop cycles of replay window as well. Within a replay attempt started from
 a hit on x[n], a hit on x[n'] can be replayed again only while
 n + n' <= 464.
