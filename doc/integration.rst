@@ -485,11 +485,22 @@ budgets, is committed as the SDC files and the lane's port budget table.
 Hold buffers
 ------------
 
-``scripts/hold_table.tcl`` sorts the hold buffers of each level by what they
-drive: a clock crossing, a macro input, scan inputs only, or any other path.
-Each share is of the level's own standard-cell area. The top's figure counts
-the top's own cells and leaves the lanes out. The lanes' figure is given per
-lane, and every lane is the same.
+``scripts/hold_table.tcl`` counts every cell that a hold step of the flow
+inserts: the buffers of ``repair_timing -hold`` (``hold<N>``) and, at the top,
+the clock tree stage's delay before each lane's clk_tx chain head
+(``<lane>_tx_head_delay_<n>``) and before the top's own chain heads in shift
+mode (``scan_in_<k>__shift_head_delay_<n>``). The tree stages' delay cells on
+clock paths are left out, and a delay cell of any other step stops the table.
+Each cell is sorted by the pins that it finally drives, through any buffers
+after it: scan inputs only (SI pins and the lanes' ``scan_in`` pins, each of
+which feeds the first SI of a chain), a macro input, a clock crossing, or any
+other path. Each share is of the level's own standard-cell area. The top's
+figure counts the top's own cells and leaves the lanes out. The lanes' figure
+is given per lane, and every lane is the same.
+
+The figures below were taken before the chain-head delay was counted, the
+buffers at the lanes' ``scan_in`` pins were filed as scan and the loads were
+traced through other buffers, so the top's scan-only share of 1.85% is low.
 
 .. list-table::
    :header-rows: 1

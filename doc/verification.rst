@@ -873,8 +873,9 @@ run of each level. Each fails when a tool, file or report line is missing.
 
 - ``scripts/check_targets.tcl``: insertion and skew per clock, lane
   utilization, channels between lanes and the SLVT share.
-- ``scripts/hold_table.tcl``: hold-buffer area per level, split into
-  crossings, macro pins, scan and the rest.
+- ``scripts/hold_table.tcl``: the area of every cell that a hold step
+  inserts, repair's buffers and the top's chain-head delay, per level, split
+  into crossings, macro pins, scan and the rest.
 - ``scripts/flat_timing.tcl``: both netlists with each lane's parasitics by
   ``-path``, in func and shift at SS, TT and FF, each mode and corner in a
   session of its own. It reads the parasitics before the SDC, as sign-off

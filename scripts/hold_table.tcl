@@ -14,10 +14,57 @@ set group_titles {
   other "other paths"
 }
 
-# repair_timing -hold names every buffer it inserts hold<N>, under the hierarchy of the net.
-proc is_hold_buffer {inst} {
-  return [expr {![[$inst getMaster] isBlock] && [regexp {(^|/)hold\d+$} [$inst getName]]}]
+# HOLD CELLS
+# Names that the hold steps of flow/scripts give the cells they insert: repair_timing -hold
+# (hold<N>), and the top's tree stage, which delays each lane's clk_tx chain head
+# (<lane>_tx_head_delay_<n>) and the top's own chain heads in shift mode
+# (scan_in_<k>__shift_head_delay_<n>). Each name lies under the hierarchy of its net, and
+# insert_buffer appends digits to it.
+set hold_patterns {
+  {(^|/)hold\d+$}
+  {(^|/)u_lane\d+_tx_head_delay_\d+$}
+  {(^|/)scan_in_\d+__shift_head_delay_\d+$}
 }
+# The tree stages' other delay cells balance clock arrivals, and count with the clock tree. A
+# delay cell of any other step stops the table, so that no new hold step goes uncounted.
+set clock_delay_patterns {
+  {(^|/)(trunk_balance|tree_balance|clk_core_common|clk_cfg|scan_cfg)_delay_\d+$}
+  {(^|/)(clk_tx|scan_tx)_delay_\d+$}
+}
+
+proc is_hold_cell {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set name [$inst getName]
+  foreach pattern $::hold_patterns {
+    if {[regexp $pattern $name]} {
+      return 1
+    }
+  }
+  if {[regexp {_delay_\d+$} $name]} {
+    foreach pattern $::clock_delay_patterns {
+      if {[regexp $pattern $name]} {
+        return 0
+      }
+    }
+    error "$name is a delay cell of no step that the table knows"
+  }
+  return 0
+}
+
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::buffer_masters $master]} {
+    set cells [get_lib_cells -quiet */$master]
+    if {[llength $cells] == 0} {
+      error "no Liberty cell for $master ([$inst getName])"
+    }
+    dict set ::buffer_masters $master [get_property [lindex $cells 0] is_buffer]
+  }
+  return [dict get $::buffer_masters $master]
+}
+set buffer_masters [dict create]
 
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -28,7 +75,8 @@ proc output_iterm {inst} {
   error "[$inst getName] has no output"
 }
 
-# The pins that a hold buffer finally drives, through any chain of hold buffers after it.
+# The pins that a hold cell finally drives, through any buffers after it: the tree stage's
+# chain-head delay can stand ahead of a scan port's repeaters.
 proc chain_loads {inst} {
   set loads {}
   set net [[output_iterm $inst] getNet]
@@ -40,10 +88,11 @@ proc chain_loads {inst} {
       continue
     }
     set load [$iterm getInst]
-    if {[is_hold_buffer $load]} {
+    set master [$load getMaster]
+    if {![$master isBlock] && [is_buffer $load]} {
       lappend loads {*}[chain_loads $load]
     } else {
-      lappend loads [list [$load getName] [[$iterm getMTerm] getName] [[$load getMaster] isBlock]]
+      lappend loads [list [$load getName] [[$iterm getMTerm] getName] [$master isBlock]]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -72,8 +121,9 @@ proc crossing_pins {} {
   return $pins
 }
 
-# A scan buffer drives SI pins only. Otherwise a buffer that drives a macro pin is counted
-# there, and one on a path between two clocks is a crossing.
+# A scan cell drives only SI pins and the lanes' scan_in pins, each of which feeds the first SI
+# of a chain. Otherwise a cell that drives a macro pin is counted there, and one on a path
+# between two clocks is a crossing.
 proc buffer_group {inst crossings} {
   set loads [chain_loads $inst]
   if {[llength $loads] == 0} {
@@ -83,11 +133,12 @@ proc buffer_group {inst crossings} {
   set macro 0
   foreach load $loads {
     lassign $load name pin is_block
-    if {$pin ne "SI"} {
-      set scan 0
-    }
     if {$is_block} {
       set macro 1
+    }
+    set scan_pin [expr {$is_block ? [regexp {^scan_in\[\d+\]$} $pin] : $pin eq "SI"}]
+    if {!$scan_pin} {
+      set scan 0
     }
   }
   if {$scan} {
@@ -126,7 +177,7 @@ proc hold_table {} {
     }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
-    if {[is_hold_buffer $inst]} {
+    if {[is_hold_cell $inst]} {
       set group [buffer_group $inst $crossings]
       dict incr counts $group
       dict set areas $group [expr {[dict get $areas $group] + $area}]

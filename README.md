@@ -70,7 +70,7 @@ and the SDC's uncertainty.
 | skew within a lane | at most 80 ps | clk_core 47 ps, clk_tx 6 ps | same |
 | `clk_cfg_out` at its pin | 580 to 680 ps (interface note) | 629 ps; the master's 420 ps rule is open | same |
 | hold buffers, lane | under 8%, scan-only under 2% | 1.00%, scan-only 0.03% (28 buffers) | `top_route_14`, `scripts/hold_table.tcl` |
-| hold buffers, top | under 10%, scan-only under 2% | 6.87%, scan-only 1.85% | same |
+| hold buffers, top | under 10%, scan-only under 2% | 6.87%, scan-only 1.85%, without the tree stage's chain-head delay, which the table now counts | same |
 | SerDes port buffers at the top | a buffer at every port | `port_buffers` passes (72 strip buffers) | `top_signoff_14` |
 | static IR drop, lane / top | 0.5% / 1.5% (2% in all) | 0.281% / 1.281% (8.97 mV on VSS) | `lane_signoff_12`, `top_signoff_14` |
 | power, workload at TT | reported | 229.4 mW for the block, 14.44 mW a lane (the lane bench's workload) | `top_signoff_14`, `lane_signoff_12` |
