@@ -107,6 +107,12 @@ set_input_delay {*}$cfg_arrival -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$cfg_arrival -max 100 [get_ports {scan_out[1]}]
 set_output_delay {*}$cfg_arrival -min 0 [get_ports {scan_out[1]}]
 
+# The clk_tx registers are inside the lanes, where at_mean_arrival does not look, so these
+# budgets count from the clk_txK edge at the port. The lane's view asks the data at its
+# scan_in[1] to be held until 145 ps (FF) to 211 ps (SS) after its clk_tx pin, mostly the
+# lane's own clk_tx tree, and the clock tree stage puts delay before that pin. The hold check
+# is kept, because sign-off keeps one on every clocked port and the shift SDC asks the same of
+# these ports.
 for {set lane 0} {$lane < 8} {incr lane} {
     set chain [expr {3 + 2 * $lane}]
     set tx_arrival [at_mean_arrival clk_tx$lane]

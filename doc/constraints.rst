@@ -20,7 +20,10 @@ The files are arranged by clock and then by interface. Every exception carries
 its reason in a comment, and there is no clock group and no full false path
 between clocks. Port budgets count from the mean clock arrival at the
 registers, through ``at_mean_arrival`` from the sign-off tool's SDC helper,
-except at the SerDes, where the data is timed against the clk_tx pin.
+except at the SerDes, where the data is timed against the clk_tx pin. At the
+top a budget on clk_txK (the lanes' clk_tx chain ports, and in shift mode the
+SerDes data too) counts from the clk_txK edge at the port, because the clk_tx
+registers are inside the lanes, where ``at_mean_arrival`` does not look.
 
 Clocks
 ------
@@ -305,6 +308,15 @@ Scan ports
   mode. The tester holds the scan inputs static in this mode, and lane 7's
   chain head lies over 500 um from the west pins, where a 450 ps budget left
   -178 ps at global route (``top_route_02``).
+- The top's budgets on chain 3 + 2k count from the clk_txK edge at the port.
+  The lane's view asks the data at the lane's ``scan_in[1]`` to be held until
+  145 ps (FF) to 211 ps (SS) after its clk_tx pin in the committed lane views,
+  most of it the lane's own clk_tx tree, so the top's clock tree stage puts
+  delay buffers before each lane's ``scan_in[1]`` until its hold slack is
+  20 ps. The hold check stays in func mode, where the port carries nothing,
+  because sign-off keeps a hold check on every clocked port. A false path
+  there would not save the delay, since the shift SDC asks the same hold of
+  these ports.
 - In shift mode every port, scan and functional, has 1000 ps (a quarter of
   the scan_clk period) outside the block for the tester. The functional inputs
   are held by the tester during shift and change no earlier than 500 ps after
