@@ -62,7 +62,7 @@ reason = "each SerDes reset goes straight to its lane, which synchronizes it on 
 
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.cfg_rdata"]
+from = ["u_lane*.cfg_rdata[16]", "u_lane*.cfg_rdata[17]", "u_lane*.cfg_rdata[18]", "u_lane*.cfg_rdata[19]", "u_lane*.cfg_rdata[20]", "u_lane*.cfg_rdata[21]", "u_lane*.cfg_rdata[22]", "u_lane*.cfg_rdata[23]", "u_lane*.cfg_rdata[24]", "u_lane*.cfg_rdata[25]", "u_lane*.cfg_rdata[26]", "u_lane*.cfg_rdata[27]", "u_lane*.cfg_rdata[28]", "u_lane*.cfg_rdata[29]", "u_lane*.cfg_rdata[30]", "u_lane*.cfg_rdata[31]"]
 to = ["u_register_bridge.lane_rdata"]
 reason = "the upper 16 bits of a lane's read data are tied to zero inside the lane, so its view gives them no clock"
 
