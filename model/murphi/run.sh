@@ -69,7 +69,8 @@ check() {
 # RUNS
 check block_protocol block_protocol || failed=1
 check scheduler_pipeline scheduler_pipeline || failed=1
-check scheduler_pipeline_late scheduler_pipeline LATENCY=11 || failed=1
-check scheduler_pipeline_due_cycle scheduler_pipeline LATENCY=12 || failed=1
+check scheduler_pipeline_wait scheduler_pipeline LATENCY=25 TX_RESETS=0 SHOWN=2 PROGRESS=0 || failed=1
+check scheduler_pipeline_late scheduler_pipeline LATENCY=13 SHOWN=0 || failed=1
+check scheduler_pipeline_due_cycle scheduler_pipeline LATENCY=14 SHOWN=0 || failed=1
 
 exit $failed

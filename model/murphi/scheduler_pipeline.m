@@ -6,6 +6,7 @@ const
   ENTRIES: 4;                  -- release entries, indexed by block number modulo 4
   BLOCK_IDS: 8;                -- so that blocks k and k + 4 differ
   BIT_WORDS: 2;                -- the last word plays the part of word 7
+  SAMPLE_WORDS: 3;             -- sample words of a pass, 17
   STEPS: 2;                    -- gain steps, so at most one replay
   CREDITS: 2;                  -- gearbox FIFO depth
 
@@ -14,18 +15,35 @@ const
 -- follows each one). Port and pipeline delays keep their cycle counts.
   BLOCK_CYCLES: 8;             -- shortest R(k) to R(k + 1), 128
   LATENCY: 23;                 -- L, 1,136
-  PREFETCH: 2;                 -- dispatch to loop cycle 0, 36
-  RESTART: 3;                  -- replay action to loop cycle 0, 37
-  LAST_LOOP: 5;                -- 546
-  WORD_LOOPS: 3;               -- loop cycles per bit word, 64
+  PROLOGUE: 3;                 -- dispatch to loop cycle 0, 36
+  RESTART: PROLOGUE + 1;       -- replay action to loop cycle 0, 37
+  LAST_LOOP: 6;                -- 543
+  HANDOVER: LAST_LOOP + 1 - PROLOGUE;                 -- first loop cycle beside the next prologue, 508
+  FIRST_REPLAY: 3;             -- first action cycle that can replay, on x[1]
+  BIT_WORD_LOOP: 3;            -- loop cycle that completes bit word 0, 95
   WORD_PATH: 5;                -- last loop cycle to a full flag seen by the release, the longest bit writer wait included, 10
-  REPLAY_TIME: RESTART + LAST_LOOP + WORD_PATH;       -- 593
-  FIRST_TIME: PREFETCH + LAST_LOOP + WORD_PATH;       -- time that a first attempt needs at dispatch
+  REPLAY_TIME: RESTART + LAST_LOOP + WORD_PATH;       -- 590, which the design's 593 exceeds by three
+  FIRST_TIME: PROLOGUE + LAST_LOOP + WORD_PATH;       -- time that a first attempt needs at dispatch
   MIN_LATENCY: 2 + FIRST_TIME;                        -- shortest L at which no block can be late
   WORD_CYCLES: 4;              -- gearbox cycles per word, 16
   RELEASE_DELAY: 2;            -- release RAM read to gearbox FIFO write
   CREDIT_DELAY: 2;             -- gearbox FIFO read to credit at the release buffer
   TX_RESET_CYCLES: 4;          -- shortest time that the gearbox is held in reset
+
+-- SAMPLE WORDS
+-- A word asked for in cycle q is answered in q + 1 and can be read from
+-- q + 2, where the design answers from q + 9 (requested in q + 1). Word 0 is
+-- asked for in prologue cycle 0, word 2 in the loop cycle that reads word 0
+-- for the last time.
+  WORD1_ASKED: 1;              -- prologue cycle, 16
+  WORD0_LAST: 1;               -- loop cycles -1 to 1 read word 0, -2 to 16
+  WORD1_LAST: 3;               -- loop cycles 2 to 3 read word 1, 24 to 48
+                               -- loop cycles 4 to 6 read word 2, 504 to 528 for word 16
+
+-- RUN SETTINGS
+  SHOWN: 1;                    -- covers checked: 1 the hand-over, 2 a hand-over that waits for time, 0 none
+  TX_RESETS: 1;                -- 0 keeps the gearbox out of reset
+  PROGRESS: 1;                 -- 0 leaves the progress properties to another run
 
 type
   SubId: 0..SUBMODS - 1;
@@ -34,6 +52,7 @@ type
   EntryId: 0..ENTRIES - 1;
   BlockId: 0..BLOCK_IDS - 1;
   BitWord: 0..BIT_WORDS - 1;
+  SampleWord: 0..SAMPLE_WORDS - 1;
   Step: 0..STEPS - 1;
   Remaining: 0..LATENCY;
 
@@ -68,16 +87,33 @@ type
     word: BitWord;
   end;
 
-  Phase: enum {IDLE, FETCH, LOOP};
-
-  SubModulator: record
-    phase: Phase;
-    count: 0..LAST_LOOP;       -- cycles to loop cycle 0, or the loop cycle
+  Attempt: record
+    active: boolean;
+    count: 0..LAST_LOOP;       -- prologue cycle or loop cycle
     step: Step;
     block: BlockId;
     slot: SlotId;
     remaining: Remaining;      -- T(k) - c, held at zero
     in_time: boolean;
+  end;
+
+  -- block is not hardware: it records whose word an entry or answer holds
+  SampleTag: record
+    block: BlockId;
+    word: SampleWord;
+  end;
+
+  -- The prologue of the next block runs beside the loop of the block
+  -- before. An entry's tag is dropped after its last read, so that an
+  -- answer written over a word still to be read is seen at once.
+  SubModulator: record
+    prologue: Attempt;
+    running: Attempt;
+    tail: 0..2;                -- cycles since the loop stopped, while H[542] and H[543] still act
+    fill_parity: boolean;      -- entry swap of the block last dispatched
+    loop_parity: boolean;      -- and of the block in the loop
+    entry: array [0..1] of SampleTag;
+    answer: SampleTag;         -- answered in the next cycle
   end;
 
   Pending: record
@@ -141,10 +177,47 @@ end;
 
 function may_replay(i: SubId): boolean;
 begin
-  return sub[i].phase = LOOP
-    & sub[i].count >= 3
-    & sub[i].step < STEPS - 1
-    & sub[i].remaining >= REPLAY_TIME;
+  return sub[i].running.active
+    & sub[i].running.count >= FIRST_REPLAY
+    & sub[i].running.step < STEPS - 1
+    & sub[i].running.remaining >= REPLAY_TIME;
+end;
+
+-- A sub-modulator takes the next block once its loop has stopped, or from
+-- loop cycle HANDOVER on when no replay of its block can be admitted.
+function can_take(i: SubId): boolean;
+begin
+  return !sub[i].prologue.active
+    & (!sub[i].running.active
+       | (sub[i].running.count >= HANDOVER & sub[i].running.remaining < REPLAY_TIME));
+end;
+
+function busy(i: SubId): boolean;
+begin
+  return sub[i].prologue.active | sub[i].running.active;
+end;
+
+function word_read(count: 0..LAST_LOOP): SampleWord;
+begin
+  if count <= WORD0_LAST then
+    return 0;
+  elsif count <= WORD1_LAST then
+    return 1;
+  end;
+  return 2;
+end;
+
+function last_read(count: 0..LAST_LOOP): boolean;
+begin
+  return count = WORD0_LAST | count = WORD1_LAST | count = LAST_LOOP;
+end;
+
+function entry_of(word: SampleWord; parity: boolean): 0..1;
+begin
+  if (word % 2 = 1) != parity then
+    return 1;
+  end;
+  return 0;
 end;
 
 function distance(newer: BlockId; older: BlockId): BlockId;
@@ -235,8 +308,19 @@ begin
     end;
   end;
   for i: SubId do
-    if sub[i].phase != IDLE then
-      sub[i].block := older(sub[i].block);
+    if sub[i].prologue.active then
+      sub[i].prologue.block := older(sub[i].prologue.block);
+    end;
+    if sub[i].running.active then
+      sub[i].running.block := older(sub[i].running.block);
+    end;
+    for e: 0..1 do
+      if !isundefined(sub[i].entry[e].block) then
+        sub[i].entry[e].block := older(sub[i].entry[e].block);
+      end;
+    end;
+    if !isundefined(sub[i].answer.block) then
+      sub[i].answer.block := older(sub[i].answer.block);
     end;
     if !isundefined(word_wait[i].block) then
       word_wait[i].block := older(word_wait[i].block);
@@ -253,21 +337,59 @@ begin
   end;
 end;
 
-procedure wait_for_loop(i: SubId; cycles: 1..RESTART);
+procedure ask(i: SubId; block: BlockId; word: SampleWord);
 begin
-  if cycles = 1 then
-    sub[i].phase := LOOP;
-    sub[i].count := 0;
-  else
-    sub[i].phase := FETCH;
-    sub[i].count := cycles - 1;
+  assert isundefined(sub[i].answer.block) "two sample words of one sub-modulator asked for in one cycle";
+  sub[i].answer.block := block;
+  sub[i].answer.word := word;
+end;
+
+procedure read_word(i: SubId; block: BlockId; word: SampleWord; parity: boolean);
+var
+  e: 0..1;
+begin
+  e := entry_of(word, parity);
+  assert !isundefined(sub[i].entry[e].block)
+    & sub[i].entry[e].block = block & sub[i].entry[e].word = word
+    "sample word read from an entry that holds another word";
+end;
+
+procedure stop_attempt(var attempt: Attempt);
+begin
+  undefine attempt;
+  attempt.active := false;
+end;
+
+-- Only the relation of the two parities counts, so states that differ by
+-- a swap of the two entries are one state, and values that nothing reads
+-- again are cleared.
+procedure canonical(i: SubId);
+var
+  held: SampleTag;
+begin
+  if sub[i].fill_parity then
+    held := sub[i].entry[0];
+    sub[i].entry[0] := sub[i].entry[1];
+    sub[i].entry[1] := held;
+    sub[i].fill_parity := false;
+    sub[i].loop_parity := !sub[i].loop_parity;
+  end;
+  if !sub[i].running.active then
+    sub[i].loop_parity := false;
+    if !sub[i].prologue.active then
+      sub[i].tail := 0;
+    end;
   end;
 end;
 
 procedure idle_sub(i: SubId);
 begin
   undefine sub[i];
-  sub[i].phase := IDLE;
+  stop_attempt(sub[i].prologue);
+  stop_attempt(sub[i].running);
+  sub[i].tail := 0;
+  sub[i].fill_parity := false;
+  sub[i].loop_parity := false;
 end;
 
 procedure clear_entry(e: EntryId);
@@ -298,6 +420,8 @@ var
   dispatching: boolean;
   chosen: SubId;
   head: Pending;
+  restart: Attempt;
+  side: 0..1;
   granted: boolean;
   new_bits: BitWordTag;
   new_free: SlotId;
@@ -486,7 +610,7 @@ begin
   dispatching := false;
   if pending_count > 0 then
     for i: SubId do
-      if !dispatching & sub[i].phase = IDLE then
+      if !dispatching & can_take(i) then
         dispatching := true;
         chosen := i;
       end;
@@ -495,44 +619,90 @@ begin
 
   -- SUB-MODULATORS
   for i: SubId do
-    switch sub[i].phase
-    case IDLE:
-
-    case FETCH:
-      sub[i].remaining := count_down(sub[i].remaining);
-      if sub[i].count = 1 then
-        sub[i].phase := LOOP;
-        sub[i].count := 0;
-      else
-        sub[i].count := sub[i].count - 1;
+    -- Sample reads see the entries as they were at the start of the cycle.
+    if sub[i].prologue.active & sub[i].prologue.count = PROLOGUE - 1 then
+      read_word(i, sub[i].prologue.block, 0, sub[i].fill_parity);
+    end;
+    if sub[i].running.active then
+      read_word(i, sub[i].running.block, word_read(sub[i].running.count), sub[i].loop_parity);
+      if last_read(sub[i].running.count) then
+        undefine sub[i].entry[entry_of(word_read(sub[i].running.count), sub[i].loop_parity)];
       end;
+    end;
 
-    case LOOP:
-      if sub[i].count % WORD_LOOPS = WORD_LOOPS - 1 & sub[i].count < LAST_LOOP then
-        assert isundefined(word_wait[i].block) "bit word handed over before the last one left";
-        word_wait[i].block := sub[i].block;
-        word_wait[i].word := sub[i].count / WORD_LOOPS;
-        word_wait[i].step := sub[i].step;
-        word_wait[i].in_time := sub[i].in_time;
-      end;
+    if !isundefined(sub[i].answer.block) then
+      side := entry_of(sub[i].answer.word, sub[i].fill_parity);
+      assert isundefined(sub[i].entry[side].block) "sample word answer written over a word still to be read";
+      sub[i].entry[side] := sub[i].answer;
+      undefine sub[i].answer;
+    end;
 
+    if sub[i].prologue.active & sub[i].prologue.count = 0 then
+      ask(i, sub[i].prologue.block, 0);
+    elsif sub[i].prologue.active & sub[i].prologue.count = WORD1_ASKED then
+      ask(i, sub[i].prologue.block, 1);
+    end;
+    if sub[i].running.active & sub[i].running.count = WORD0_LAST then
+      assert !sub[i].prologue.active "loop word asked for beside the prologue of the next block";
+      ask(i, sub[i].running.block, 2);
+    end;
+
+    if sub[i].tail = 2 then
+      sub[i].tail := 0;
+    elsif sub[i].tail = 1 then
+      sub[i].tail := 2;
+    end;
+
+    -- The replay's prologue starts in the next cycle.
+    undefine restart;
+    restart.active := false;
+    if sub[i].running.active then
       if hit(hits, i) then
-        sub[i].step := sub[i].step + 1;
-        sub[i].remaining := count_down(sub[i].remaining);
-        wait_for_loop(i, RESTART);
-      elsif sub[i].count = LAST_LOOP then
+        assert !sub[i].prologue.active "replay admitted beside the prologue of the next block";
+        restart := sub[i].running;
+        restart.step := restart.step + 1;
+        restart.count := 0;
+        restart.remaining := count_down(restart.remaining);
+        stop_attempt(sub[i].running);
+        undefine sub[i].entry;
+      elsif sub[i].running.count = LAST_LOOP then
         assert isundefined(word_wait[i].block) "last bit word handed over before the one before it left";
-        word_wait[i].block := sub[i].block;
+        word_wait[i].block := sub[i].running.block;
         word_wait[i].word := BIT_WORDS - 1;
-        word_wait[i].step := sub[i].step;
-        word_wait[i].in_time := sub[i].in_time;
+        word_wait[i].step := sub[i].running.step;
+        word_wait[i].in_time := sub[i].running.in_time;
         assert isundefined(free_wait[i]) "blk_free still waiting from the block before";
-        free_wait[i] := sub[i].slot;
-        idle_sub(i);
+        free_wait[i] := sub[i].running.slot;
+        stop_attempt(sub[i].running);
+        sub[i].tail := 1;
       else
-        sub[i].remaining := count_down(sub[i].remaining);
-        sub[i].count := sub[i].count + 1;
+        if sub[i].running.count = BIT_WORD_LOOP then
+          assert isundefined(word_wait[i].block) "bit word handed over before the last one left";
+          word_wait[i].block := sub[i].running.block;
+          word_wait[i].word := 0;
+          word_wait[i].step := sub[i].running.step;
+          word_wait[i].in_time := sub[i].running.in_time;
+        end;
+        sub[i].running.remaining := count_down(sub[i].running.remaining);
+        sub[i].running.count := sub[i].running.count + 1;
       end;
+    end;
+
+    if sub[i].prologue.active then
+      sub[i].prologue.remaining := count_down(sub[i].prologue.remaining);
+      if sub[i].prologue.count = PROLOGUE - 1 then
+        assert !sub[i].running.active "loop started before the loop of the block before stopped";
+        sub[i].running := sub[i].prologue;
+        sub[i].running.count := 0;
+        sub[i].loop_parity := sub[i].fill_parity;
+        stop_attempt(sub[i].prologue);
+      else
+        sub[i].prologue.count := sub[i].prologue.count + 1;
+      end;
+    end;
+
+    if restart.active then
+      sub[i].prologue := restart;
     end;
   end;
 
@@ -550,12 +720,21 @@ begin
     undefine pending[SLOTS - 1];
     pending_count := pending_count - 1;
 
-    sub[chosen].block := head.block;
-    sub[chosen].slot := head.slot;
-    sub[chosen].step := 0;
-    sub[chosen].in_time := head.remaining + 1 >= FIRST_TIME;
-    sub[chosen].remaining := head.remaining;
-    wait_for_loop(chosen, PREFETCH);
+    -- The dispatch cycle is prologue cycle 0, which asks for word 0.
+    assert !sub[chosen].prologue.active "replay admitted in the cycle of a dispatch beside the loop";
+    sub[chosen].prologue.active := true;
+    sub[chosen].prologue.count := 1;
+    sub[chosen].prologue.block := head.block;
+    sub[chosen].prologue.slot := head.slot;
+    sub[chosen].prologue.step := 0;
+    sub[chosen].prologue.in_time := head.remaining + 1 >= FIRST_TIME;
+    sub[chosen].prologue.remaining := head.remaining;
+    sub[chosen].fill_parity := !sub[chosen].fill_parity;
+    ask(chosen, head.block, 0);
+  end;
+
+  for i: SubId do
+    canonical(i);
   end;
 
   if !isundefined(ready_port.block) then
@@ -697,7 +876,7 @@ ruleset progress: boolean; hits: HitSet; toggle: boolean do
   rule "clock"
     (progress -> !isundefined(fill_slot))
     & (forall i: SubId do hit(hits, i) -> may_replay(i) end)
-    & (toggle -> (!tx_reset | reset_left = 0))
+    & (toggle -> (TX_RESETS = 1 & (!tx_reset | reset_left = 0)))
   ==>
   begin
     clock(progress, hits, toggle);
@@ -707,8 +886,10 @@ end;
 -- OWNERSHIP
 invariant "a busy sub-modulator owns its slot"
   forall i: SubId do
-    sub[i].phase != IDLE ->
-      (!isundefined(slot_owner[sub[i].slot]) & slot_owner[sub[i].slot] = sub[i].block)
+    (sub[i].prologue.active ->
+       (!isundefined(slot_owner[sub[i].prologue.slot]) & slot_owner[sub[i].prologue.slot] = sub[i].prologue.block))
+    & (sub[i].running.active ->
+       (!isundefined(slot_owner[sub[i].running.slot]) & slot_owner[sub[i].running.slot] = sub[i].running.block))
   end;
 
 invariant "a pending block owns its slot"
@@ -719,16 +900,65 @@ invariant "a pending block owns its slot"
 
 invariant "the slot being filled is not in the lane"
   !isundefined(fill_slot) ->
-    ((forall i: SubId do sub[i].phase != IDLE -> sub[i].slot != fill_slot end)
+    ((forall i: SubId do
+        (sub[i].prologue.active -> sub[i].prologue.slot != fill_slot)
+        & (sub[i].running.active -> sub[i].running.slot != fill_slot)
+      end)
      & (forall p: 0..SLOTS - 1 do p < pending_count -> pending[p].slot != fill_slot end))
   ;
 
-invariant "two sub-modulators never hold one slot"
+invariant "two blocks in the sub-modulators never hold one slot"
   forall i: SubId do
-    forall j: SubId do
-      (i < j & sub[i].phase != IDLE & sub[j].phase != IDLE) -> sub[i].slot != sub[j].slot
+    (sub[i].prologue.active & sub[i].running.active -> sub[i].prologue.slot != sub[i].running.slot)
+    & forall j: SubId do
+      i < j ->
+        ((sub[i].prologue.active & sub[j].prologue.active -> sub[i].prologue.slot != sub[j].prologue.slot)
+         & (sub[i].prologue.active & sub[j].running.active -> sub[i].prologue.slot != sub[j].running.slot)
+         & (sub[i].running.active & sub[j].prologue.active -> sub[i].running.slot != sub[j].prologue.slot)
+         & (sub[i].running.active & sub[j].running.active -> sub[i].running.slot != sub[j].running.slot))
     end
   end;
+
+-- HAND-OVER
+invariant "H[542] and H[543] act by loop cycle 1 of the next block"
+  forall i: SubId do
+    (sub[i].tail > 0 & sub[i].running.active) -> sub[i].running.count < sub[i].tail
+  end;
+
+cover "a block is dispatched beside the loop of the block before"
+  SHOWN != 1 | exists i: SubId do sub[i].prologue.active & sub[i].running.active end;
+
+cover "the word entries hold words of two blocks"
+  SHOWN != 1
+  | exists i: SubId do
+      !isundefined(sub[i].entry[0].block) & !isundefined(sub[i].entry[1].block)
+      & sub[i].entry[0].block != sub[i].entry[1].block
+    end;
+
+cover "a hit beside the prologue of the next block is refused"
+  SHOWN != 1
+  | exists i: SubId do
+      sub[i].prologue.active & sub[i].running.active
+      & sub[i].running.count >= FIRST_REPLAY & sub[i].running.step < STEPS - 1
+    end;
+
+cover "H[542] acts in loop cycle 0 of the next block"
+  SHOWN != 1 | exists i: SubId do sub[i].tail = 1 & sub[i].running.active end;
+
+cover "H[543] acts in loop cycle 1 of the next block"
+  SHOWN != 1 | exists i: SubId do sub[i].tail = 2 & sub[i].running.active & sub[i].running.count = 1 end;
+
+cover "H[543] acts in loop cycle 0 of a next block that starts one cycle later"
+  SHOWN != 1 | exists i: SubId do sub[i].tail = 2 & sub[i].running.active & sub[i].running.count = 0 end;
+
+cover "a waiting block is kept from a loop that can still replay"
+  SHOWN != 2
+  | (pending_count > 0
+     & exists i: SubId do
+         !sub[i].prologue.active & sub[i].running.active
+         & sub[i].running.count >= HANDOVER & sub[i].running.remaining >= REPLAY_TIME
+       end)
+  ;
 
 invariant "an entry is never both full and marked for discard"
   forall e: EntryId do
@@ -759,10 +989,10 @@ invariant "release credits are conserved"
 
 -- PROGRESS
 liveness "blocks keep arriving"
-  !isundefined(ready_port.block);
+  PROGRESS = 0 | !isundefined(ready_port.block);
 
 liveness "every sub-modulator can go idle"
-  forall i: SubId do sub[i].phase = IDLE end;
+  PROGRESS = 0 | forall i: SubId do !busy(i) end;
 
 liveness "release credits come back"
-  credits = CREDITS & !sending;
+  PROGRESS = 0 | (credits = CREDITS & !sending);
