@@ -321,14 +321,14 @@ shows them.
      - Default latency 1,136 and replay reserve 593 (commit 03496a8),
        derived in the specification (Block timing, Release latency and
        replay reserve). Hits on x[1] to x[503] of a first attempt now replay
-       without backlog. Hits on x[504] to x[544] are still refused, a listed
+       without backlog. Hits on x[504] to x[543] are still refused, a listed
        miss of the requirement that every hard limit is requantized at the
        next lower gain before the loop is reset. By the same derivation the
        plan's statement that every hard limit gets its replay when there is
        no backlog does not hold.
      - lane and top benches at 1,136 and 593, Murphi ``scheduler_pipeline``
        at L = 23, bench case ``tail_hits`` at both levels
-     - fixed in part, x[504] to x[544] open
+     - fixed in part, x[504] to x[543] open
    * - T2
      - With the lane's ``scan_clk`` port gone, nothing may still name it.
      - minor

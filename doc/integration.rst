@@ -570,10 +570,10 @@ Every row of ``signoff/pending``, with its figure:
        (fanout of four clock leaves, 21 against 20).
      - ``top_route_14``, ``top_route_15``
    * - ``lane_replay_window``
-     - Hard-limit hits on x[504] to x[544] of a first attempt reach the
-       action cycle with 592 to 552 cycles left and are refused, so the loop
-       is reset at gain step 0. Covering x[544] needs L = 1,177 and eleven
-       sample slots.
+     - Hard-limit hits on x[504] to x[543] of a first attempt reach the
+       action cycle with 592 to 553 cycles left and are refused, so the loop
+       is reset at gain step 0. Covering x[543] needs L = 1,176, eleven
+       sample slots and a replay after the loop has stopped.
      - bench case ``tail_hits``, ``top_signoff_14``
    * - ``top_clk_cfg_out_window``
      - ``clk_cfg_out`` within the interface note's window at its pin (Clocks

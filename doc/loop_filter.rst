@@ -350,7 +350,8 @@ The one-cycle loop sits in ``overload_control`` beside the clamp, the
 hard-limit check and the saved state, so that synthesis maps the loop on its
 own (see Pipeline). Cycles below are counted from loop cycle 0 of the
 attempt, or from the dispatch cycle D or the action cycle m of a replay.
-The 36 cycles before loop cycle 0 are the prologue.
+The 36 cycles before loop cycle 0 are the prologue, which for a new block
+can run beside loop cycles 508 to 543 of the block before.
 
 .. list-table::
    :header-rows: 1
@@ -358,35 +359,51 @@ The 36 cycles before loop cycle 0 are the prologue.
 
    * - event
      - cycle
-   * - gains and limits taken from the ports
-     - end of D (GAIN0), end of m + 1 after a replay (the next gain)
    * - ``busy``
-     - high from D + 1 to the end of loop cycle 546 of the final attempt
+     - high from D + 1 through the prologue and the loop, and low from loop
+       cycle 508 of an attempt while ``replay_allowed`` is low, so that the
+       next block can be dispatched beside the loop
    * - request of words 0 and 1
-     - loop cycles -35 and -34 (D + 1 and D + 2, or m + 2 and m + 3)
+     - loop cycles -35 and -19 (D + 1 and D + 17, or m + 2 and m + 18)
    * - latest answer for word 0
      - loop cycle -3 (D + 33, or m + 34)
+   * - gain taken from the ports
+     - end of loop cycle -3 (GAIN0 for a first attempt, the next gain after
+       a replay)
+   * - sample 0 picked from word 0
+     - loop cycle -2
+   * - limits taken from the ports
+     - end of loop cycle -1
    * - request of word w + 2 (w = 0 to 14)
      - loop cycle 32 w + 16, unless the attempt ended before
    * - latest answer for word w + 1 (w = 0 to 15)
      - loop cycle 32 w + 23
-   * - x[0] copied to the saved state
+   * - x[0], or zero when x[0] lies over the hard limit, copied to the saved
+       state
      - loop cycle 0 of the first attempt
    * - ``bit_valid`` for word w = 0 to 6
      - loop cycle 96 + 64 w
    * - ``bit_valid`` for word 7 and ``pass_done``
-     - loop cycle 547 of the final attempt, the first cycle with ``busy`` low
+     - loop cycle 544 of the final attempt, the cycle after the loop stops
+   * - actions of H[542] and H[543]
+     - loop cycles 544 and 545 of the final attempt, which are loop cycles 0
+       and 1 of the next block when its loop follows directly
    * - ``replay_event`` or ``loop_reset_event``
      - m + 1
    * - ``replay_refused_event``, with ``loop_reset_event``
-     - m + 1, for a hit on x[n] with n > 0 below step 3 while
-       ``replay_allowed`` is low in m
+     - m + 1, for a hit on x[n] with n > 0 below step 3 that is not
+       replayed, because ``replay_allowed`` is low in m, the next prologue
+       runs beside the loop, or the action falls after the loop has stopped
    * - saved state loaded after a replay
      - end of m
 
 Answers that are still due when a replay starts belong to the old attempt
 and are dropped, since answers come back in request order. At most four
-requests of one sub-modulator are outstanding, two of them old.
+requests of one sub-modulator are outstanding, two of them old. Word w of a
+block goes to word entry w mod 2, and the two entries swap on every other
+block. Words 0 and 1 of a block dispatched beside the loop before therefore
+land on the entries of its words 15 and 16, which that loop reads for the
+last time in loop cycles 496 and 528.
 
 Pipeline
 --------
@@ -482,6 +499,9 @@ compares every request, bit word, replay, loop-reset and refused-replay
 event, the end of each pass and the end state. Its cases cover random
 blocks, word 0 answered in loop cycle -3 (and, as a check of the test, one
 cycle later, which must change the bits), all four gain steps, repeated loop
-resets at step 3, hits on x[0], replays refused for lack of time, first hits
-on x[542] to x[544], replays next to word requests and answers, the soft
-limit, and resets in the loop, in a prologue and while the loop holds.
+resets at step 3, hits on x[0] with the replays that follow them, replays
+refused for lack of time, first hits on x[541] to x[543], hits on x[542] and
+x[543] that act in loop cycles 0 and 1 of the next block, replays next to
+word requests and answers, the soft limit, and resets in the loop, in a
+prologue, in the last loop cycles and in a prologue beside the loop of the
+block before.

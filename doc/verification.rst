@@ -125,8 +125,10 @@ Runs
    * - ``overload``
      - ``overload``, then ``tail_hits``
      - Replays on every sub-modulator at once, on blocks k and k+N, first
-       actions in loop cycles 545 and 546, refusals for time, timed writes
-       of ``HARD_LIMIT`` in a source pause and hits on x[0]. After a core
+       actions in loop cycles 544 and 545, one of them in loop cycle 0 of
+       the next block on its sub-modulator, refusals for time, timed writes
+       of ``HARD_LIMIT`` in a source pause, and hits on x[0], some of them
+       followed by a replay that starts from zero. After a core
        reset, ``tail_hits`` with every action of lane 0 checked on its own
        (see Hard limits late in a pass), and one line
        ``FIGURE tail_hit_xN_ACTION`` per hit block with the cycles left.
@@ -395,7 +397,8 @@ Review cases
      - Bit-exact blocks with the clamp active in every lane.
    * - R9
      - ``overload``
-     - Blocks whose first action falls in loop cycles 545 and 546.
+     - Blocks whose first action falls in loop cycles 544 and 545, after
+       the loop has stopped.
    * - R10
      - ``registers``
      - Clear-on-read counters read during the stream sum to the model's
@@ -413,7 +416,7 @@ Review cases
      - ``overload`` (``tail_hits``); lane bench ``tail_hits``
      - Hits late in a first attempt at zero backlog and L = 1,136 get the
        action of the specification's table, and the replayed block is in
-       time. The requirement is still missed for x[504] to x[544] (see
+       time. The requirement is still missed for x[504] to x[543] (see
        Hard limits late in a pass).
 
 R8, R11 to R13, S1 and S4 are covered by synthesis, layout, timing and
@@ -424,9 +427,10 @@ Hard limits late in a pass
 
 Review finding T1 was a hard limit late in a pass that got a loop reset at
 gain step 0 with no backlog. ``tail_hits`` puts one hit in each of 18
-blocks, on x[529] to x[544] and on the boundary x[503] and x[504], each in
-a first attempt dispatched in R(k)+2 at the default L. Every lane carries the
-same samples. The checks are these:
+blocks, on x[528] to x[543] and on the boundary x[503] and x[504], each in
+a first attempt dispatched in R(k)+2 at the default L. The hits on x[542]
+and x[543] act in loop cycles 544 and 545, after the loop has stopped.
+Every lane carries the same samples. The checks are these:
 
 - Action. After each action of lane 0 the top bench reads
   ``REPLAY_COUNT``, ``LOOP_RESET_COUNT`` and ``STATUS`` of lane 0 and of
@@ -462,26 +466,26 @@ in the action cycle.
    * - x[503]
      - 39
      - 593
-     - replay at gain step 1, word 7 on the bits port at T(k) - 7
+     - replay at gain step 1, word 7 on the bits port at T(k) - 10
    * - x[504]
      - 1
      - 592
      - loop reset, reported as a refused replay
-   * - x[529] to x[544]
-     - 3 to 31 and 37
-     - 567 to 552
+   * - x[528] to x[543]
+     - 3 to 29, 33 and 37
+     - 568 to 553
      - loop reset, reported as a refused replay, for each
 
 Listed miss:
 
 - The requirement that every hard limit is requantized at the next lower
-  gain before the loop is reset is not met for hits on x[504] to x[544] of
+  gain before the loop is reset is not met for hits on x[504] to x[543] of
   a first attempt dispatched in R(k)+2 at L = 1,136. These act in cycles
-  R(k)+544 to R(k)+584 (loop cycles 506 to 546, 592 to 552 cycles left) and
+  R(k)+544 to R(k)+583 (loop cycles 506 to 545, 592 to 553 cycles left) and
   reset the loop at gain step 0. ``tail_hits`` shows it for x[504] and for
-  each of x[529] to x[544]. The bench holds the design to the
+  each of x[528] to x[543]. The bench holds the design to the
   specification's behaviour here, so the run passes while the requirement
-  stays missed. x[505] to x[528], and blocks dispatched later than R(k)+2,
+  stays missed. x[505] to x[527], and blocks dispatched later than R(k)+2,
   which lose more of the window, were not run.
 
 Each new check was seen to fail on a bad input, with copies of the RTL and
@@ -504,8 +508,8 @@ of the model outside the repository:
   of block 39's replay attempt (``request for word 0 of slot 3, which holds
   no block in use``).
 - ``REPLAY_BUDGET`` at 592 in the model. ``make_cases`` refused
-  ``tail_hits``, because no block gave a hit on x[544] or x[503] with the
-  action that the table asks for.
+  ``tail_hits``, because the hit on x[504] of block 1 gave a replay where
+  the table asks for a refused replay.
 - A missing case folder. The lane bench failed on ``sizes.hex``.
 
 Not covered:
@@ -636,20 +640,21 @@ bench, and it catches 27 of 30 alone.
        saved state or zero, and the next prologue reloads ``u``.
 
 At most four blocks wait in a lane at the top. A block with an admitted
-replay ends its final pass by T(k) - 10, and a block without one ends 582
-cycles after its dispatch. Take the first cycle in which a pop meets five
+replay ends loop cycle 543 of its final attempt by T(k) - 13, and a block
+without one ends it 579 cycles after its dispatch, and neither holds its
+sub-modulator after that. Take the first cycle in which a pop meets five
 pending blocks w to w+4, or four with w+4 arriving. The five sub-modulators
 then hold blocks up to w-1, so the oldest of them, block j with j <= w-5,
-is still busy in cycle R(w+4)+1. That is at least 1,153 cycles after R(j),
-and for L of 1,144 or less after T(j) - 10, so block j had no admitted
-replay and was dispatched no earlier than R(w+4) - 581. Blocks j+1 to j+4
-are older than w and had arrived 640 or more cycles before R(w+4), so that
-dispatch was already a pop that met five pending blocks, which contradicts
-the choice of the first one. Mutants 0 and 10 thus need L of at least 1,163,
-which the lane bench drives (L = 2,047) and the interface note forbids at
-the top. Such a latency can also run the sample slots out, and the model
-does not follow an ingest stall, so we added no case for it. In the
-``overload`` run ``pending_count`` reaches three in every lane (two in
+still holds its sub-modulator in cycle R(w+4)+1. That is at least 1,153
+cycles after R(j), and for L of 1,144 or less after T(j) - 13, so block j
+had no admitted replay and was dispatched no earlier than R(w+4) - 578.
+Blocks j+1 to j+4 are older than w and had arrived 640 or more cycles
+before R(w+4), so that dispatch was already a pop that met five pending
+blocks, which contradicts the choice of the first one. Mutants 0 and 10
+thus need L of at least 1,166, which the lane bench drives (L = 2,047) and
+the interface note forbids at the top. Such a latency can also run the
+sample slots out, and the model does not follow an ingest stall, so we added
+no case for it. In the ``overload`` run ``pending_count`` reaches three in every lane (two in
 ``workload``, one in ``gaps``), as the model predicts, and a model trial
 with a peak in nearly every block and L = 1,144 kept four blocks waiting.
 These depths and the lane 3 shifts of ``overload`` were read with a probe
