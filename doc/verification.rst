@@ -765,9 +765,13 @@ first cycle after a core reset was lost that way.
      - none
      - L = 2047 and ``blk_ready_valid`` in consecutive cycles, which the top
        never produces. Two bursts keep four blocks pending while
-       sub-modulators free up and fill the pending FIFO with 15 blocks, the
-       last five at full scale with the hard limit at 0x6000. No replay may
-       be refused for time while every block has at least 593 cycles left.
+       sub-modulators free up, each new block written to the fourth entry in
+       the cycle in which a sub-modulator takes the oldest, and fill the
+       pending FIFO with 15 blocks, the last five at full scale with the hard
+       limit at 0x6000. No replay may be refused for time while every block
+       has at least 593 cycles left. Because ``STATUS[2]`` also reports hits
+       on x[542] and x[543] below step 3, the run must end without a loop
+       reset for this check to be made.
    * - ``reset_tx``
      - ``resets``, lane 0
      - clk_tx resets of 4 edges at T(k) + d for k = 3, 6, 9, 12, 15 and 18,

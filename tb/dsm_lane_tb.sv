@@ -49,11 +49,12 @@ module dsm_lane_tb;
 
   // BLOCK TIMING
   // A block that finds a sub-modulator idle is dispatched in the cycle after
-  // its blk_ready_valid is on the port. A pass without a hard-limit hit runs
-  // from dispatch D to its first idle cycle D + 36 + 547.
-  localparam int PASS_CYCLES = 36 + 547;
+  // its blk_ready_valid is on the port. A pass without a hard-limit hit that
+  // still has replay time at loop cycle 508, as every pass at L = 2047 has,
+  // ends its loop cycle 543 in D + 36 + 543 and hands over in the next cycle.
+  localparam int PASS_CYCLES = 36 + 544;
   localparam int REPLAY_TIME = 593;         // shortest remaining time that admits a replay
-  localparam int ACTION_TO_END = 37 + 547;  // an action precedes the end of the final attempt by this
+  localparam int ACTION_TO_END = 37 + 544;  // a replay's action precedes word 7 of its attempt by at least this
   localparam logic [10:0] LATENCY = 11'd2047;    // queues test
 
   // BENCH BOUNDS
@@ -1675,7 +1676,9 @@ module dsm_lane_tb;
   endtask
 
   // Every block that ended early enough had at least REPLAY_TIME cycles left
-  // at each of its actions, so no replay may have been refused for time.
+  // at each of its replays, so no replay may have been refused for time.
+  // STATUS[2] also reports every hit on x[542] or x[543] below step 3, which
+  // the ports cannot tell apart, so the check holds only without loop resets.
   task automatic check_refusals();
     logic [31:0] status;
     logic [31:0] replays;
@@ -1704,6 +1707,9 @@ module dsm_lane_tb;
     end
     if (tightest < REPLAY_TIME) begin
       fail($sformatf("a block had only %0d cycles left, so the refusal check cannot be made", tightest));
+    end else if (loop_resets != 0) begin
+      fail($sformatf("%0d loop resets, which may be late hits that set STATUS[2], so the refusal check cannot be made",
+                     loop_resets));
     end else if (status[2]) begin
       fail("STATUS reports a replay refused for time");
     end
