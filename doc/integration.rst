@@ -583,8 +583,9 @@ Every row of ``signoff/pending``, with its figure:
    * - ``lane_replay_window``
      - Hard-limit hits on x[504] to x[543] of a first attempt reach the
        action cycle with 592 to 553 cycles left and are refused, so the loop
-       is reset at gain step 0. Covering x[543] needs L = 1,176, eleven
-       sample slots and a replay after the loop has stopped.
+       is reset at gain step 0. Covering x[541] needs L = 1,174 and eleven
+       sample slots. x[542] and x[543] act after the loop has stopped and are
+       never replayed.
      - bench case ``tail_hits``, ``top_signoff_14``
    * - ``top_clk_cfg_out_window``
      - ``clk_cfg_out`` within the interface note's window at its pin (Clocks

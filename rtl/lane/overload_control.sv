@@ -195,8 +195,8 @@ module overload_control
   logic [ORDER-1:0] over_now;
   logic             start_over;
 
-  // A block that starts from a state over the hard limit is reset at its loop cycle 2, and
-  // its replays start from zero, as they would after that reset, not from the same state.
+  // A block that starts from a state over the hard limit saves zero instead, so that its
+  // replays start from zero and not from that state.
   assign start_over = over_now != '0;
   logic [ORDER-1:0] over;
 
