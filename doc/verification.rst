@@ -127,17 +127,18 @@ Runs
        rate is the figure. The window is also printed in nanoseconds for the
        power run.
    * - ``overload``
-     - ``overload``, then ``tail_hits``, then ``occupancy``
+     - ``overload``, then ``tail_hits``, then ``backlog``
      - Replays on every sub-modulator at once, on blocks k and k+N, first
        actions in loop cycles 545 and 546, refusals for time, timed writes
        of ``HARD_LIMIT`` in a source pause and hits on x[0]. After a core
        reset, ``tail_hits`` with every action of lane 0 checked on its own
        (see Hard limits late in a pass), and one line
        ``FIGURE tail_hit_xN_ACTION`` per hit block with the cycles left.
-       After another, ``occupancy``: 120 blocks at full rate with one replay
-       of up to 412 cycles in every six, all of which must be replayed
-       (``REPLAY_COUNT`` 20, ``LOOP_RESET_COUNT`` 0 and ``STATUS`` 0x1 on
-       every lane) with every block bit-exact at its T(k).
+       After another, ``backlog``: blocks wait up to four deep for a
+       sub-modulator, and two that waited third in the queue replay with
+       exactly the replay reserve left (``REPLAY_COUNT`` 7,
+       ``LOOP_RESET_COUNT`` 0 and ``STATUS`` 0x1 on every lane), with every
+       block bit-exact at its T(k).
    * - ``soft_limit``
      - ``soft_limit``
      - Bit-exact blocks with the soft clamp active on every lane.
@@ -234,9 +235,10 @@ which at N = 5 and full rate leaves 96 spare cycles per block for replays.
 ``occupancy`` asks each lane for one replay of at most 412 cycles in six
 blocks, 69 cycles a block. ``make_cases`` requires that the model replays
 all 20 hits at gain step 1, resets no loop and lets no block wait more than
-64 cycles for dispatch (64 is the longest wait). The top bench compares the
-counts and ``STATUS`` of every lane at the stop cycle and every block on the
-pins, and the lane bench every bit word and the 20 repeated word 0 requests.
+64 cycles for dispatch (64 is the longest wait). The lane bench plays it
+after ``tail_hits`` and checks every bit word and the 20 repeated word 0
+requests. The top bench plays ``backlog`` in its place, to keep its runs
+short, and still takes ``+test=occupancy`` on its own.
 
 With ``rtl/lane`` of 619d327, whose sub-modulator is held for 583 cycles
 per block (57 spare cycles), both benches fail the case, run alone with

@@ -912,8 +912,130 @@ def place_full_scale(samples, offers, writes, blocks, hits, loop):
     return placed
 
 
+def backlog(loop):
+    rng = random.Random(12012)
+    blocks = 16
+    count = blocks * system.BLOCK_SAMPLES
+
+    # A quiet sine with the last four samples of every block at zero, as in occupancy.
+    # Blocks 0 to 4 replay on x[440] to x[503], so that every sub-modulator is held for
+    # about 1,040 cycles and the blocks after them queue up to four deep. GAIN1 is a
+    # quarter of GAIN0, so that no replay hits again.
+    samples = sine(count, rng.randrange(3, 60) / 256, 8000, rng)
+    for block in range(blocks):
+        force(samples, block, system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES, system.WARM_UP_SAMPLES, 0)
+    writes = all_lanes(system.GAIN_OFFSET + 4, 0x200) + all_lanes(system.HARD_LIMIT_OFFSET, 0x6000)
+    offers = steady_offers(count, first_offer(writes))
+    for block in range(system.SUBMODS):
+        hit = place_first_hit(samples, offers, writes, block, range(440, LAST_REPLAYED_HIT + 1), loop)
+        require(hit is not None, f'backlog: block {block} takes no replay on x[440] to x[503]')
+
+    # Two blocks that move up from the third place of the pending FIFO hit first with
+    # exactly the replay reserve left. The source pauses for two cycles between them,
+    # so their expiry times differ in bit 1 on any time base.
+    reserve_blocks = []
+    block = system.SUBMODS
+    while len(reserve_blocks) < 2 and block < blocks:
+        result = lane_model(samples, offers, writes, block, loop)
+        record = result.blocks[block]
+        hit = record.release - system.REPLAY_BUDGET - record.dispatch - system.DISPATCH_TO_LOOP - system.ACTION_DELAY
+        if block in third_places(result.blocks) and place_first_hit(samples, offers, writes, block, [hit], loop):
+            reserve_blocks.append(block)
+            if len(reserve_blocks) == 1:
+                pause_from = system.BLOCK_SAMPLES * (block + 2) - 1
+                offers = offers[:pause_from] + [offer + 2 for offer in offers[pause_from:]]
+                block += 1
+        block += 1
+    require(len(reserve_blocks) == 2, f'backlog: reserve hits placed in blocks {reserve_blocks} only')
+
+    case = Case('backlog', writes, to_beats([samples] * system.LANES), offers)
+    stream = simulate(case, loop)
+    check_common(case)
+    for lane, result in enumerate(stream.lanes):
+        require(result.pending_max == 4, f'backlog lane {lane}: pending FIFO at most {result.pending_max} deep')
+        moved = third_places(result.blocks)
+        for index in reserve_blocks:
+            record = result.blocks[index]
+            attempt = record.attempts[0]
+            require(index in moved and attempt.replay_at is not None
+                    and record.release - attempt.start - attempt.replay_at == system.REPLAY_BUDGET,
+                    f'backlog lane {lane} block {index}: no replay with the reserve left')
+        require(result.counts['late'] == 0, f'backlog lane {lane} has a late block')
+    first, second = (stream.lanes[0].blocks[index].release for index in reserve_blocks)
+    require((second - first) % 4 == 2, 'backlog: the reserve blocks fall due in the same phase of four cycles')
+    return [case]
+
+
+def lane_model(samples, offers, writes, last, loop):
+    """Lane model of the blocks up to last, from the samples of one lane."""
+    timeline = system.Timeline(writes, loop)
+    ready = system.ready_cycles(system.transfer_cycles(offers))
+    end = system.BLOCK_SAMPLES * (last + 1)
+    return system.simulate_lane(samples[:end], ready[:last + 1], timeline.setup, 0, loop, timeline)
+
+
+def third_places(blocks):
+    """Blocks that move from the third place of the pending FIFO to the second at a dispatch."""
+    stored = [block for block in blocks if block.dispatch > block.ready + system.READY_TO_DISPATCH]
+    moved = set()
+    for popped in stored:
+        waiting = [block.index for block in stored
+                   if block.ready + system.READY_TO_DISPATCH < popped.dispatch <= block.dispatch]
+        if len(waiting) > 2:
+            moved.add(waiting[2])
+    return moved
+
+
+def place_first_hit(samples, offers, writes, index, hits, loop):
+    """Force a run of samples of a block so that its only action is a replay on x[n], n in hits.
+
+    Returns n, or None when no run of 2 to 12 samples starting up to 16 samples ahead
+    of the hit gives one.
+    """
+    timeline = system.Timeline(writes, loop)
+    record = lane_model(samples, offers, writes, index, loop).blocks[index]
+    settings = timeline.settings(0, record.attempts[0].start)
+    states = loop_states(loop, record.start_state, system.block_samples(samples, index), settings)
+    last = system.BLOCK_SAMPLES - system.WARM_UP_SAMPLES
+    lowest, highest = min(hits), max(hits)
+    latest = min(last - 2, highest // loop.INTERPOLATION - system.WARM_UP_SAMPLES + 1)
+    for first in range(latest, max(-1, latest - 16), -1):
+        for length in range(2, min(12, last - first) + 1):
+            for sign in (1, -1):
+                def trial_at(level):
+                    trial = list(samples)
+                    force(trial, index, first, length, sign * level)
+                    n = first_hit(loop, states, system.block_samples(trial, index), settings,
+                                  max(0, loop.INTERPOLATION * (system.WARM_UP_SAMPLES + first - 2)))
+                    return n, trial
+
+                n, _ = trial_at(FULL_SCALE)
+                if n is None or n > highest:
+                    continue
+                low, high = 0, FULL_SCALE
+                while high - low > 1:
+                    middle = (low + high) // 2
+                    n, _ = trial_at(middle)
+                    if n is not None and n <= highest:
+                        high = middle
+                    else:
+                        low = middle
+                n, trial = trial_at(high)
+                if n is None or n < lowest:
+                    continue
+                block = system.Block(index=index, ready=record.ready, release=record.release,
+                                     dispatch=record.dispatch, carried_resets=record.carried_resets,
+                                     quiet_through=record.quiet_through)
+                system.run_block(block, record.start_state, system.block_samples(trial, index),
+                                 lambda start: timeline.settings(0, start), loop)
+                if block_actions(block) == [(0, n + system.ACTION_DELAY, 'replay')]:
+                    samples[:] = trial
+                    return n
+    return None
+
+
 GENERATORS = (workload, overload, late, soft_limit, gaps, resets, registers, resets_cut, tail_hits, cfg_reset,
-              occupancy)
+              occupancy, backlog)
 
 
 # FILES

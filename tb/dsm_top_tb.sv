@@ -2174,10 +2174,9 @@ module dsm_top_tb;
     check_counters();
   endtask
 
-  // RUN: SUB-MODULATOR OCCUPANCY
-  // occupancy asks each lane for one replay of up to 412 cycles in every six
-  // blocks at full rate, which fits the spare cycles of five sub-modulators
-  // only when a block holds its sub-modulator for 544 cycles.
+  // RUN: A CASE AFTER A CORE RESET
+  // backlog queues blocks four deep on every lane, and two blocks that waited
+  // third in the queue replay with exactly the replay reserve left.
   task automatic run_case_after_reset(input string name);
     load_case(name);
     wait_cycles(random_between(10, 40));
@@ -2444,7 +2443,7 @@ module dsm_top_tb;
       "overload": begin
         run_case("overload");
         run_tail_hits(1'b1);
-        run_case_after_reset("occupancy");
+        run_case_after_reset("backlog");
       end
       "tail_hits": run_tail_hits(1'b0);
       "gaps": run_gaps();
