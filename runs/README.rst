@@ -418,6 +418,24 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0 (284 of 1,416 windows)
      - 587.952 x 236.520 = 139,062
+   * - ``lane_route_16`` / ``lane_signoff_16``
+     - dsm_lane
+     - the lane with the sub-modulator hand-over and the zero saved state (6e78009; from the ECO on 73d32ee), to views; the route stage's incremental global route after repair stopped on ``GRT-0228`` and the stage's new fallback routed the whole design again; ``lane_signoff_16`` SIGNOFF FAIL on setup (-3.9 ps at SS on the saved-state clear) and on the record's wire length
+     - -3.9
+     - -29.2
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 64.800 x 180.360 = 11,687
+   * - ``top_route_16``
+     - dsm_top
+     - ``make signoff SIGNOFF_ARGS=--record`` on 1114664 with ``lane_route_16``'s views, in the lane's build folder; started, not finished at this commit
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

@@ -15,54 +15,66 @@ lanes in one row above the port strip on the south edge.
 
 ## Status
 
-Both levels give SIGNOFF PASS, under the plain bars and under the release
-bars. One `make signoff` from an empty build folder (`runs/top_route_14.rst`)
-laid out both levels, and `signoff run` passed `dsm_lane` (`lane_signoff_12`,
-27 checks) and `dsm_top` (`top_signoff_14`, 29 checks). `signoff run
---release` on the same databases passed both (`lane_release_02`,
-`top_release_02`). Flat timing of the top with its eight lanes is met in both
-modes at SS, TT and FF, and the four-state reset, scan shift, chain order and
-hold-buffer checks pass.
+The design is not signed off. The RTL changed after `top_route_15`
+(`runs/rtl_changes.rst`): a sub-modulator now takes its next block beside
+the last loop cycles of the block before, so that a block holds it for 544
+cycles at full rate as the requirements ask (it was 583), and the release
+buffer takes the release latency of cycle R(k), as the lane does, so that a
+cfg reset in mid-stream gives each block one release time. Both changes have
+bench cases that fail on the RTL before them (`occupancy` in the lane bench's
+`tail_hits` run, and the cfg reset sweep in the top bench's `reset_cfg` run,
+`doc/verification.rst`), and the benches, coverage and mutants pass at both
+levels in CI.
 
-The design is not signed off as a whole. `top_route_14` misses one target
-of its own checks: the clk_core skew over the top's registers and the lanes'
-flops is 118 ps against 100 (`top_clk_core_skew`). A clock skew round on the
-routed top now measures and repairs it (`top-clock-skew`). In
-`top_route_15`, one `make signoff` from an empty build folder with the round
-(`runs/top_route_15.rst`), the skew is 84 ps and the targets pass, but
-`top_signoff_15` fails sign-off's electrical check: the round moved four
-registers onto clock leaves that already drove 20 pins, the SDC's fanout
-limit, and flat timing fails hold out of lane 4 into the top by 11.8 ps at
-FF, because the round's balance buffer puts the top's registers 24 ps later
-and the hold rounds see those paths only through the lane views. The round
-now moves a register only to a leaf below the limit, and runs before the
-clock-pin slew round; no run has shown that version yet, and the flat hold
-miss is open (`flat_timing`).
+The lane was laid out again on the new RTL (`runs/lane_route_16.rst`)
+and `lane_signoff_16` passes every check but two: setup misses by
+3.9 ps at SS on the path that the zero saved state added (the hard-limit
+compare of a block's start state into the clear of its saved state), and
+the record check fails on the wire length, since the design changed after
+the recorded run. Its views are committed in `views/dsm_lane`. The top
+has not been laid out on them yet: `top_route_16`, a `make signoff` on them,
+was started and had not finished at this commit. The top figures in the
+table below are therefore still those of `top_route_14` and `top_route_15`,
+laid out on the RTL before the change.
+
+On that RTL, both levels gave SIGNOFF PASS in `top_route_14` (`lane_signoff_12`,
+`top_signoff_14`, also under the release bars), with flat timing met, but the
+clk_core skew over the top's registers and the lanes' flops was 118 ps
+against 100 (`top_clk_core_skew`). The clock skew round on the routed top
+(`top-clock-skew`) brought it to 84 ps in `top_route_15`, whose top failed
+sign-off's fanout check (four clock leaves at 21 pins) and flat timing (hold
+out of lane 4 by 11.8 ps at FF, `flat_timing`). The round now moves a
+register only to a leaf below the fanout limit; no run has shown that
+version yet.
 
 The other open items, among them the refused replays of `lane_replay_window`,
 stand in `signoff/pending` with their figures and are listed below.
 
 ## Targets and results
 
-The figures are those of `top_route_14`: both levels built from an empty
-build folder by `make signoff` and signed off as `lane_signoff_12` and
-`top_signoff_14` (layout on commit 730bf5b, sign-off steps on c4bf4d1,
-figures in `runs/signoff.csv`). Slack is at sign-off's corners with 5% OCV
-and the SDC's uncertainty.
+The lane's own figures are those of `lane_signoff_16`, on the RTL of this
+commit (`runs/lane_route_16.rst`). The other figures are those of
+`top_route_14`, on the RTL before the sub-modulator hand-over: both levels
+built from an empty build folder by `make signoff` and signed off as
+`lane_signoff_12` and `top_signoff_14` (layout on commit 730bf5b, sign-off
+steps on c4bf4d1, figures in `runs/signoff.csv`). Slack is at sign-off's
+corners with 5% OCV and the SDC's uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off, lane / top | SIGNOFF PASS | SIGNOFF PASS, 27 / 29 checks passed | `lane_signoff_12`, `top_signoff_14` |
-| release bars, lane / top | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 / 30 checks passed | `lane_release_02`, `top_release_02` |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: setup -3.9 ps at SS (11 endpoints) and the record's wire length; 25 checks passed | `lane_signoff_16` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (before the RTL change) | `top_signoff_14` |
+| release bars, lane / top | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 / 30 checks passed (before the RTL change) | `lane_release_02`, `top_release_02` |
 | throughput, lowest lane | at least 4.0 bits per cycle | 4.0 | `top_signoff_14` |
-| bench against the model | every run passes | 12 of 12 runs at each level, the lane on its own bench | `lane_signoff_12`, `top_signoff_14` |
-| coverage | 90% of lines and branches | lane 100% / 99.5%, top 100% / 99.4% | same |
-| mutants | 85% of all, 70% of control | lane 90% / 95%, top 86.7% / 95% | same |
-| setup, SS | met in both modes | lane +9.9 ps, top +36.6 ps | same |
-| hold, SS / TT / FF | met in both modes | lane +14.9 / +9.5 / +2.2 ps, top +8.5 / +8.7 / +6.2 ps | same |
+| bench against the model, lane | every run passes | 12 of 12 runs, on the lane's own bench | `lane_signoff_16` |
+| bench against the model, top | every run passes | 12 of 12 runs on the RTL of this commit (CI); 12 of 12 in `top_signoff_14` | CI on 6e7f912, `top_signoff_14` |
+| coverage | 90% of lines and branches | lane 100% / 99.5% (`lane_signoff_16`), top 100% / 99.4% (`top_signoff_14`) | same |
+| mutants | 85% of all, 70% of control | lane 93.3% / 95% (`lane_signoff_16`), top 86.7% / 85% on the RTL of this commit | `lane_signoff_16`, `make bench-top` |
+| setup, SS | met in both modes | lane -3.9 ps in func, not met (`lane_signoff_16`); top +36.6 ps (`top_signoff_14`) | same |
+| hold, SS / TT / FF | met in both modes | lane +20.2 / +10.3 / +3.2 ps (`lane_signoff_16`), top +8.5 / +8.7 / +6.2 ps (`top_signoff_14`) | same |
 | flat timing, eight lanes in the top | met in both modes at SS, TT and FF | met: func setup +9.9 ps at SS, func hold +0.6 ps at FF inside lane 1, shift hold +6.2 ps at FF | `top_signoff_14` with `lane_signoff_12`, `scripts/flat_timing.tcl` |
-| cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,519, top 33,557 by sign-off's count | `lane_signoff_12`, `top_signoff_14` |
-| lane utilization | 62%, within one point | 61.1% | `lane_signoff_12` |
+| cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,749, top 33,557 by sign-off's count | `lane_signoff_16`, `top_signoff_14` |
+| lane utilization | 62%, within one point | 61.4% | `lane_signoff_16` |
 | clk_core insertion at the lane flops | 595 ps, within 5% | 618 ps (573 to 650) | `top_route_14`, `scripts/check_targets.tcl` |
 | clk_core skew, top and lanes | at most 100 ps | 118 ps, not met (91 ps in `top_route_13`; 84 ps in `top_route_15`, whose top failed sign-off's fanout check) | same |
 | clk_cfg insertion | 420 ps, within 5% | 428 ps (426 to 430) | same |
@@ -72,18 +84,24 @@ and the SDC's uncertainty.
 | hold buffers, lane | under 8%, scan-only under 2% | 1.00%, scan-only 0.03% (28 buffers) | `top_route_14`, `scripts/hold_table.tcl` |
 | hold buffers, top | under 10%, scan-only under 2% | 6.87%, scan-only 1.85%, without the tree stage's chain-head delay, which the table now counts | same |
 | SerDes port buffers at the top | a buffer at every port | `port_buffers` passes (72 strip buffers) | `top_signoff_14` |
-| static IR drop, lane / top | 0.5% / 1.5% (2% in all) | 0.281% / 1.281% (8.97 mV on VSS) | `lane_signoff_12`, `top_signoff_14` |
-| power, workload at TT | reported | 229.4 mW for the block, 14.44 mW a lane (the lane bench's workload) | `top_signoff_14`, `lane_signoff_12` |
+| static IR drop, lane / top | 0.5% / 1.5% (2% in all) | 0.302% / 1.281% (8.97 mV on VSS) | `lane_signoff_16`, `top_signoff_14` |
+| power, workload at TT | reported | 229.4 mW for the block (`top_signoff_14`), 14.25 mW a lane (the lane bench's workload, `lane_signoff_16`) | same |
 | SLVT share | at most 32% | 0% at both levels | `top_route_14` |
 | die outline | about 2.5:1, at most 143,500 um2 | 587.952 x 236.520 um, 139,062 um2, 2.49:1 | `top_signoff_14` |
 | scan shift | every chain shifts | 2 lane chains and 18 top chains pass | `top_route_14`, `tests/scanshift` |
 | four-state reset | no unknown at an output after reset | passes in three reset orders | `top_route_14`, `tests/fourstate` |
-| CI (`make check`) | under 20 minutes | 10 min 42 s on a clean clone with an empty HOME | 14b99d5 |
+| CI (`make check`) | under 20 minutes | 25 min 17 s on a clean clone with an empty HOME, on a machine busy with a layout run (10 min 42 s on 14b99d5 on a quiet one) | 6e7f912 |
 
 ## Open
 
 Each item has its row in `signoff/pending` with its figure:
 
+- `dsm_lane:slack:setup/func/SS`: -3.9 ps at SS in `lane_signoff_16` on the
+  clear of the saved state from the hard-limit compare of a block's start
+  state. Clearing it one cycle later from the registered flags removes the
+  path and needs a new layout of the lane.
+- `dsm_lane:record:wire_length_um`: the design changed after the recorded
+  run; the next signed-off run renews the record.
 - `top_clk_core_skew`: 118 ps in `top_route_14`. The clock skew round
   brings it to 84 ps in `top_route_15` (87 ps on a trial from
   `top_route_14`'s routed database), but its first rule overloaded four clock
@@ -93,13 +111,19 @@ Each item has its row in `signoff/pending` with its figure:
   `u_sample_buffer4` by 11.8 ps at FF (and one AXI4-Stream input by 3.1 ps at
   SS), a cost of the skew round's balance buffer that the hold rounds do not
   see through the lane views. `top_route_14` met flat timing.
-- `lane_replay_window`: hard-limit hits on x[504] to x[544] of a first
+- `lane_replay_window`: hard-limit hits on x[504] to x[543] of a first
   attempt are refused at zero backlog (bench case `tail_hits`), because ten
-  sample slots limit the release latency to 1,154 cycles.
+  sample slots limit the release latency to 1,154 cycles, and x[542] and
+  x[543] act after the loop has stopped.
 - `top_clk_cfg_out_window`: `clk_cfg_out` reaches its west pin at 629 ps, so
   a master clocked from it cannot meet the interface note's 420 ps.
 - `top_liberty_clk_cfg_ports`: the top's Liberty has no arcs on the ports
   timed on clk_cfg; the chip times them flat.
+
+The top has not been laid out on the RTL of this commit (`top_route_16` was
+started on `lane_route_16`'s views), so its sign-off, the own checks and the
+hold-buffer table that counts the chain-head delay are still to come from
+that run.
 
 ## Releases
 
