@@ -60,6 +60,23 @@ module overload_control
 
   assign save = block_first;
 
+  // A block that starts from a state over the hard limit clears its saved state in loop
+  // cycle 1, from the registered flags of x[0], so that its replays start from zero and not
+  // from that state. The saved state is first read by a replay in loop cycle 3.
+  logic [ORDER-1:0] over;
+  logic             saved_fresh;
+  logic             saved_clear;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      saved_fresh <= 1'b0;
+    end else begin
+      saved_fresh <= save;
+    end
+  end
+
+  assign saved_clear = saved_fresh && over != '0;
+
   clock_gate u_loop_gate (
     .clk         (clk),
     .enable      (looping || replay || clear || reset),
@@ -69,7 +86,7 @@ module overload_control
 
   clock_gate u_saved_gate (
     .clk         (clk),
-    .enable      (save || reset),
+    .enable      (save || saved_clear || reset),
     .scan_enable (scan_enable),
     .gated_clk   (saved_clock)
   );
@@ -193,12 +210,6 @@ module overload_control
 
   // PER-STATE COMPARES, CLAMP AND REGISTERS
   logic [ORDER-1:0] over_now;
-  logic             start_over;
-
-  // A block that starts from a state over the hard limit saves zero instead, so that its
-  // replays start from zero and not from that state.
-  assign start_over = over_now != '0;
-  logic [ORDER-1:0] over;
 
   // One compare per state and limit covers both signs. With m = x for
   // x >= 0 and m = -x - 1 for x < 0, the carry of m - T - 1 + sign is set
@@ -257,7 +268,7 @@ module overload_control
     end
 
     always_ff @(posedge saved_clock) begin
-      if (reset || start_over) begin
+      if (reset || saved_clear) begin
         saved <= '0;
       end else begin
         saved <= value;
