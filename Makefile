@@ -55,9 +55,11 @@ OPENROAD_CHECK := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: own-checks fourstate chains-lane scanshift-lane scanshift-top targets-lane targets-top hold-lane hold-top flat-timing
+.PHONY: lane-early-derate
 .PHONY: hold-margin-lane
 
-own-checks: fourstate chains-lane scanshift-lane scanshift-top targets-lane targets-top hold-lane hold-top flat-timing
+own-checks: fourstate chains-lane scanshift-lane scanshift-top targets-lane targets-top hold-lane hold-top flat-timing \
+    lane-early-derate
 
 fourstate:
 	bash tests/fourstate/run.sh
@@ -92,6 +94,14 @@ hold-top:
 	env LEVEL=dsm_top INPUT_DB=$(TOP_FINAL_ODB) SDC=$(TOP_FUNC_SDC) SPEF=$(TOP_BUILD)/final.spef \
 	    LANE_LIB=$(LANE_VIEWS)/dsm_lane_ss.lib OUT=$(OWN)/hold_dsm_top.rst \
 	    $(OPENROAD_CHECK) scripts/hold_table.tcl
+
+# The top SDCs' early derate on the lane instances against the routed lane, one corner a session.
+lane-early-derate:
+	@mkdir -p $(OWN)
+	for corner in ss tt ff; do \
+	    env INPUT_DB=$(LANE_FINAL_ODB) SPEF=$(LANE_SPEF) SDC=$(LANE_FUNC_SDC) CORNER=$$corner \
+	    TOP_SDCS="$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)" OUT=$(OWN)/lane_early_derate_$$corner.txt \
+	    $(OPENROAD_CHECK) scripts/lane_early_derate.tcl || exit 1; done
 
 flat-timing:
 	@mkdir -p $(OWN)

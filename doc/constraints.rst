@@ -164,6 +164,16 @@ Margins and electrical limits
 - The SRAMs (``fakeram_256x64``, ``fakeram7_128x64``) have only a typical
   view, so their cell delays carry 0.90 early and 1.10 late at every corner.
   Timing figures through them are estimates.
+- At the top each lane instance carries 0.87 early on its cell delays. The
+  lane's view has one clock-to-output arc per output and edge, taken from the
+  lane's late search without derates, and the top's early search uses that
+  arc too. The lane's own early arrival at an output, with the lane's
+  derates and its shorter clock and data paths, is lower: its ratio to the
+  late arrival was 0.884 at SS, 0.891 at TT and 0.895 at FF on
+  ``lane_route_16`` at worst (``scan_out[0]``). ``make lane-early-derate``
+  times the routed lane at each corner and fails when the top's figure is
+  above that ratio. Flat timing reads the same SDC on the hierarchical
+  netlists, where the derate on a hierarchical instance changes no delay.
 - Maximum transition 160 ps, half of the 320 ps at which the kit's Liberty
   tables end. Maximum capacitance 60 fF, below the 92 fF of a BUFx2.
   Maximum fanout 20.

@@ -167,8 +167,9 @@ run --early` at both levels, in four groups side by side.
 committed lane views in `views/dsm_lane`), runs `signoff run` on each and then
 the project's own checks (`make own-checks`): the four-state reset simulation,
 scan shift through every chain, the routed lane's chains against their order,
-insertion, skew, utilization and SLVT targets, the hold-buffer table and flat
-timing across both levels. It took 3 h 20 min in `top_route_14`, most of it in the
+insertion, skew, utilization and SLVT targets, the hold-buffer table, flat
+timing across both levels, and the top SDCs' early derate on the lane instances
+against the routed lane (`make lane-early-derate`). It took 3 h 20 min in `top_route_14`, most of it in the
 layout of the two levels side by side. `make lane-port-buffers` checks the
 lane's own buffer behind each SerDes port. A flow stage redoes itself when the content of its inputs
 changes, and every stage runs on 8 threads (`flow/flow.mk`), since placement,
