@@ -418,8 +418,9 @@ forces hard-limit flags and dispatch cycles.
        started from x3 = -24,599 left by block 29).
      - minor
      - A first attempt whose x[0] lies over the hard limit saves zero as
-       its start state (``overload_control``, commit 6e78009), as the
-       specification now says.
+       its start state (``overload_control``, commits 6e78009 and
+       6f9ed5d: the saved state is cleared in loop cycle 1, before a
+       replay first reads it), as the specification now says.
      - lane and top benches, case ``overload``
      - fixed
    * - H4

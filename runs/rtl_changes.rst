@@ -144,3 +144,18 @@ T(3), and every lane's block 3 was late.
 
 Change (commit 00f42d2): ``release_buffer`` takes the latency through one
 register, so both levels use the value of cycle R(k).
+
+Saved-state clear one cycle later
+---------------------------------
+
+Reason: the zero saved state of the hand-over change (review finding H3)
+cleared the 127 saved-state registers from the hard-limit compare of x[0] in
+loop cycle 0, in the same cycle as the save. ``lane_signoff_16`` read setup
+at SS at -3.9 ps on that path (11 endpoints, from
+``u_overload/hard_positive`` into ``g_state[6].saved[16]``).
+
+Change (commit 6f9ed5d): ``overload_control`` saves x[0] in loop cycle 0 as
+before, and in loop cycle 1 clears the saved state when the registered
+hard-limit flags of x[0] are set. A replay reads the saved state in loop
+cycle 3 at the earliest, so nothing at the ports changes; the lane bench
+(16 of 16) and the sub-modulator unit tests (10 of 10) pass on it.
