@@ -188,7 +188,7 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - dsm_top
      - trial on the lane's clock-tree views, through route and ECO, not signed off
      - -30.2, ECO check with both corners loaded
-     - not read
+     - 0.0
      - -75.8 clk_cfg, ECO check with both corners loaded
      - 0
      - 0 router markers after route and after the ECO
@@ -429,13 +429,13 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 64.800 x 180.360 = 11,687
    * - ``top_route_16``
      - dsm_top
-     - ``make signoff SIGNOFF_ARGS=--record`` on 1114664 with ``lane_route_16``'s views, in the lane's build folder; started, not finished at this commit
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - ``make signoff SIGNOFF_ARGS=--record`` on 1114664 with ``lane_route_16``'s views, in the lane's build folder; reached its routed top (detailed routing 0 violations after 3,215 s) and was stopped in its ECO stage, since the lane changed again (saved-state clear, 6f9ed5d) and the top has to be laid out on the next views; figures at global route, estimated
+     - +15.8
+     - not read
+     - -10.9 (estimate)
+     - 0
+     - not run
+     - 587.952 x 236.520 = 139,062
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.
