@@ -431,7 +431,7 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - dsm_top
      - ``make signoff SIGNOFF_ARGS=--record`` on 1114664 with ``lane_route_16``'s views, in the lane's build folder; reached its routed top (detailed routing 0 violations after 3,215 s) and was stopped in its ECO stage, since the lane changed again (saved-state clear, 6f9ed5d) and the top has to be laid out on the next views; figures at global route, estimated
      - +15.8
-     - not read
+     - 0.0
      - -10.9 (estimate)
      - 0
      - not run
