@@ -48,11 +48,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # Each lane's view has one clock-to-output arc per output and edge, written from the lane's
 # late search without derates, which the early search uses too. Derated early by 0.95 it
 # stays above the lane's own early arrival, which takes the shorter clock and data paths:
-# the smallest ratio of early (derated) to late (nominal) arrival over the lane's outputs was
-# 0.884 at SS, 0.891 at TT and 0.895 at FF on lane_route_16 (scan_out[0]; scripts/
-# lane_early_derate.tcl, make lane-early-derate, which fails when this figure is above the
-# ratio of the lane in the build). So the lane instances' early cell delays are derated to
-# 0.87. Flat timing, which reads this file on the hierarchical netlists, is not changed by it.
+# the smallest ratio of early (derated) to late (nominal) arrival over the lane's outputs is
+# 0.892 at SS, 0.899 at TT and 0.903 at FF on lane_route_17, whose views are committed
+# (scan_out[0]; scripts/lane_early_derate.tcl, make lane-early-derate, which fails when this
+# figure is above the ratio of the lane in the build). So the lane instances' early cell
+# delays are derated to 0.87. Flat timing, which reads this file on the hierarchical netlists, is not changed by it.
 set_timing_derate -early -cell_delay 0.87 [get_cells u_lane*]
 
 # AXI4-STREAM

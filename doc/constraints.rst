@@ -169,8 +169,9 @@ Margins and electrical limits
   lane's late search without derates, and the top's early search uses that
   arc too. The lane's own early arrival at an output, with the lane's
   derates and its shorter clock and data paths, is lower: its ratio to the
-  late arrival was 0.884 at SS, 0.891 at TT and 0.895 at FF on
-  ``lane_route_16`` at worst (``scan_out[0]``). ``make lane-early-derate``
+  late arrival is 0.892 at SS, 0.899 at TT and 0.903 at FF on
+  ``lane_route_17`` at worst (``scan_out[0]``; 0.884, 0.891 and 0.895 on
+  ``lane_route_16``). ``make lane-early-derate``
   times the routed lane at each corner and fails when the top's figure is
   above that ratio. Flat timing reads the same SDC on the hierarchical
   netlists, where the derate on a hierarchical instance changes no delay.
