@@ -1,4 +1,4 @@
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-stitch lane-cts lane-route lane-eco lane-hold-shift lane-final lane-views lane-views-commit
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-stitch lane-cts lane-route lane-eco lane-hold-shift lane-repair-routed lane-final lane-views lane-views-commit
 .PHONY: top-synth top-floorplan top-scan top-pdn top-region top-place top-stitch top-cts top-route top-eco top-hold-func top-hold-shift top-hold-shift-fast top-clock-slew top-clock-skew top-repair-routed top-final
 .PHONY: picture-top
 
@@ -168,12 +168,32 @@ lane-hold-shift: lane-eco
 	        SDC=$(LANE_SHIFT_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
 	        $(LANE_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
-lane-final: lane-hold-shift
+# Repair on the routed wires after the hold round in shift, whose whole reroute is judged only
+# for hold at FF: on lane_route_17 it left five output ports over the slew limit at SS
+# (cfg_rdata[1] at 195 ps against 160, lane_signoff_17). This round is the ECO's own repair
+# again (func, both corners) and reroutes only the changed cells' nets; when that stops, a
+# session of its own makes the same repair and reroutes the whole lane from a fresh global
+# route, as the ECO does. It is a no-op when the check finds nothing to repair.
+LANE_REPAIR_ROUTED_ODB := $(LANE_BUILD)/8_2_repair_routed.odb
+
+lane-repair-routed: lane-hold-shift
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_2_repair_routed.log \
+	    -o $(LANE_REPAIR_ROUTED_ODB) \
+	    -i "$(LANE_HOLD_SHIFT_ODB) $(LANE_FUNC_SDC) flow/scripts/eco.tcl flow/scripts/report.tcl $(STAGE_SCRIPTS)" -- \
+	    bash -c 'for attempt in check repair reroute; do [ -f $(LANE_REPAIR_ROUTED_ODB) ] && break; \
+	        phase=$${attempt/reroute/repair}; radii=$$([ $$attempt = reroute ] && echo all || echo 0); \
+	        env ECO_PHASE=$$phase ECO_STAGE=8_2_repair_routed ECO_PADDING=2 ECO_RADII=$$radii \
+	        DESIGN=dsm_lane INPUT_DB=$(LANE_HOLD_SHIFT_ODB) OUTPUT_DB=$(LANE_REPAIR_ROUTED_ODB) \
+	        SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
+	        $(LANE_OPENROAD) flow/scripts/eco.tcl || [ $$attempt = repair ] || exit 1; done; \
+	        [ -f $(LANE_REPAIR_ROUTED_ODB) ]'
+
+lane-final: lane-repair-routed
 	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_final.log -o $(LANE_FINAL_ODB) \
 	    -o $(LANE_BUILD)/final.def -o $(LANE_BUILD)/final.v -o $(LANE_BUILD)/final.spef \
 	    -o $(LANE_BUILD)/final.gds \
-	    -i "$(LANE_HOLD_SHIFT_ODB) flow/scripts/final.tcl flow/scripts/gds.sh $(STAGE_SCRIPTS)" -- \
-	    bash -c 'env INPUT_DB=$(LANE_HOLD_SHIFT_ODB) OUTPUT_DB=$(LANE_FINAL_ODB) DEF=$(LANE_BUILD)/final.def \
+	    -i "$(LANE_REPAIR_ROUTED_ODB) flow/scripts/final.tcl flow/scripts/gds.sh $(STAGE_SCRIPTS)" -- \
+	    bash -c 'env INPUT_DB=$(LANE_REPAIR_ROUTED_ODB) OUTPUT_DB=$(LANE_FINAL_ODB) DEF=$(LANE_BUILD)/final.def \
 	        NETLIST=$(LANE_BUILD)/final.v SPEF=$(LANE_BUILD)/final.spef \
 	        $(LANE_OPENROAD) flow/scripts/final.tcl && \
 	        bash flow/scripts/gds.sh dsm_lane $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds "" ""'
