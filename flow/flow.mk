@@ -169,23 +169,32 @@ lane-hold-shift: lane-eco
 	        $(LANE_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
 # Repair on the routed wires after the hold round in shift, whose whole reroute is judged only
-# for hold at FF: on lane_route_17 it left five output ports over the slew limit at SS
-# (cfg_rdata[1] at 195 ps against 160, lane_signoff_17). This round is the ECO's own repair
-# again (func, both corners) and reroutes only the changed cells' nets; when that stops, a
+# for hold at FF: on lane_route_17 it left five pins over the slew limit at SS (the output port
+# cfg_rdata[1] at 195 ps against 160, and the clk_tx delay chain's first input, 157 um from the
+# clk_tx port, at 170 ps; lane_signoff_17). This round is the ECO's own repair again (func, both
+# corners), with flow/scripts/slew_drivers.tcl around it, since repair_design judges the nets
+# that it would change without their routed wire: after it, each driver of a pin within
+# LANE_SLEW_MARGIN % of the SDC's 160 ps takes the next larger size, and a net driven by an input
+# port takes a buffer at the port. It reroutes only the changed cells' nets; when that stops, a
 # session of its own makes the same repair and reroutes the whole lane from a fresh global
 # route, as the ECO does. It is a no-op when the check finds nothing to repair.
+LANE_SLEW_LIMIT := 160
+LANE_SLEW_MARGIN := 10
+LANE_PORT_BUFFER := BUFx12f_ASAP7_75t_L
 LANE_REPAIR_ROUTED_ODB := $(LANE_BUILD)/8_2_repair_routed.odb
 
 lane-repair-routed: lane-hold-shift
 	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_2_repair_routed.log \
 	    -o $(LANE_REPAIR_ROUTED_ODB) \
-	    -i "$(LANE_HOLD_SHIFT_ODB) $(LANE_FUNC_SDC) flow/scripts/eco.tcl flow/scripts/report.tcl $(STAGE_SCRIPTS)" -- \
+	    -i "$(LANE_HOLD_SHIFT_ODB) $(LANE_FUNC_SDC) flow/scripts/slew_drivers.tcl flow/scripts/eco.tcl \
+	    flow/scripts/report.tcl $(STAGE_SCRIPTS)" -- \
 	    bash -c 'for attempt in check repair reroute; do [ -f $(LANE_REPAIR_ROUTED_ODB) ] && break; \
 	        phase=$${attempt/reroute/repair}; radii=$$([ $$attempt = reroute ] && echo all || echo 0); \
 	        env ECO_PHASE=$$phase ECO_STAGE=8_2_repair_routed ECO_PADDING=2 ECO_RADII=$$radii \
+	        ECO_SLEW_LIMIT=$(LANE_SLEW_LIMIT) ECO_SLEW_MARGIN=$(LANE_SLEW_MARGIN) ECO_PORT_BUFFER=$(LANE_PORT_BUFFER) \
 	        DESIGN=dsm_lane INPUT_DB=$(LANE_HOLD_SHIFT_ODB) OUTPUT_DB=$(LANE_REPAIR_ROUTED_ODB) \
 	        SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
-	        $(LANE_OPENROAD) flow/scripts/eco.tcl || [ $$attempt = repair ] || exit 1; done; \
+	        $(LANE_OPENROAD) flow/scripts/slew_drivers.tcl || [ $$attempt = repair ] || exit 1; done; \
 	        [ -f $(LANE_REPAIR_ROUTED_ODB) ]'
 
 lane-final: lane-repair-routed
