@@ -1,4 +1,4 @@
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-stitch lane-cts lane-route lane-eco lane-hold-shift lane-repair-routed lane-final lane-views lane-views-commit
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-stitch lane-cts lane-route lane-eco lane-hold-shift lane-repair-routed lane-hold-final lane-final lane-views lane-views-commit
 .PHONY: top-synth top-floorplan top-scan top-pdn top-region top-place top-stitch top-cts top-route top-eco top-hold-func top-hold-shift top-hold-shift-fast top-clock-slew top-clock-skew top-repair-routed top-final
 .PHONY: picture-top
 
@@ -197,12 +197,33 @@ lane-repair-routed: lane-hold-shift
 	        $(LANE_OPENROAD) flow/scripts/slew_drivers.tcl || [ $$attempt = repair ] || exit 1; done; \
 	        [ -f $(LANE_REPAIR_ROUTED_ODB) ]'
 
-lane-final: lane-repair-routed
+# A hold round in func at FF closes the lane's flow, rerouting only the nets of its hold
+# buffers and, when that stops, the whole lane: the repair round's whole reroute moved the
+# hold of the input cfg_wdata[14] from above the round's 3 ps margin to -0.4 ps at FF
+# (lane_signoff_17b), since each port budget counts from the register nearest the clock's mean
+# arrival, which a reroute can change. It is a no-op when hold is met within its margin.
+LANE_HOLD_FINAL_ODB := $(LANE_BUILD)/8_3_hold_func_fast.odb
+LANE_HOLD_FINAL_MARGIN := 5
+
+lane-hold-final: lane-repair-routed
+	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_3_hold_func_fast.log \
+	    -o $(LANE_HOLD_FINAL_ODB) \
+	    -i "$(LANE_REPAIR_ROUTED_ODB) $(LANE_FUNC_SDC) flow/scripts/eco.tcl flow/scripts/report.tcl $(STAGE_SCRIPTS)" -- \
+	    bash -c 'for attempt in check repair reroute; do [ -f $(LANE_HOLD_FINAL_ODB) ] && break; \
+	        phase=$${attempt/reroute/repair}; radii=$$([ $$attempt = reroute ] && echo all || echo 0); \
+	        env ECO_PHASE=$$phase ECO_STAGE=8_3_hold_func_fast ECO_PADDING=2 ECO_RADII=$$radii ECO_CORNERS=fast \
+	        ECO_REPAIR=hold ECO_HOLD_MARGIN=$(LANE_HOLD_FINAL_MARGIN) \
+	        DESIGN=dsm_lane INPUT_DB=$(LANE_REPAIR_ROUTED_ODB) OUTPUT_DB=$(LANE_HOLD_FINAL_ODB) \
+	        SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
+	        $(LANE_OPENROAD) flow/scripts/eco.tcl || [ $$attempt = repair ] || exit 1; done; \
+	        [ -f $(LANE_HOLD_FINAL_ODB) ]'
+
+lane-final: lane-hold-final
 	@THREADS=$(LANE_THREADS) $(STAGE) -c $(LANE_CONFIG) -l $(LANE_BUILD)/logs/8_final.log -o $(LANE_FINAL_ODB) \
 	    -o $(LANE_BUILD)/final.def -o $(LANE_BUILD)/final.v -o $(LANE_BUILD)/final.spef \
 	    -o $(LANE_BUILD)/final.gds \
-	    -i "$(LANE_REPAIR_ROUTED_ODB) flow/scripts/final.tcl flow/scripts/gds.sh $(STAGE_SCRIPTS)" -- \
-	    bash -c 'env INPUT_DB=$(LANE_REPAIR_ROUTED_ODB) OUTPUT_DB=$(LANE_FINAL_ODB) DEF=$(LANE_BUILD)/final.def \
+	    -i "$(LANE_HOLD_FINAL_ODB) flow/scripts/final.tcl flow/scripts/gds.sh $(STAGE_SCRIPTS)" -- \
+	    bash -c 'env INPUT_DB=$(LANE_HOLD_FINAL_ODB) OUTPUT_DB=$(LANE_FINAL_ODB) DEF=$(LANE_BUILD)/final.def \
 	        NETLIST=$(LANE_BUILD)/final.v SPEF=$(LANE_BUILD)/final.spef \
 	        $(LANE_OPENROAD) flow/scripts/final.tcl && \
 	        bash flow/scripts/gds.sh dsm_lane $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds "" ""'
