@@ -130,7 +130,14 @@ the tree stage also frees ``scan_mode``, held in both modes, for its repair,
 because its net crosses the whole die. The ECO stage reads the SDC as
 sign-off does, after the extracted parasitics, so that each port budget counts
 from the register that sign-off picks as nearest the clock's mean arrival. At
-the top a clock skew round follows it (``top-clock-skew``,
+the lane a hold round in shift at FF follows it (``lane-hold-shift``), and then
+a repair round on the routed wires with the func SDC at both corners
+(``lane-repair-routed``), in which ``flow/scripts/slew_drivers.tcl`` wraps the
+ECO's slew repair: the repair judges the nets that it would change without
+their routed wire, so after it each driver of a pin within 10% of the slew
+limit on the extracted wires takes the next larger size, and a net driven by
+an input port takes a buffer at the port. At
+the top a clock skew round follows the ECO (``top-clock-skew``,
 ``flow/scripts/clock_skew.tcl``), with the func SDC at the slow corner, which
 measures the clk_core skew over the top's registers and the lanes' flops as
 ``scripts/check_targets.tcl`` does and, above 90 ps, moves a register behind a

@@ -503,10 +503,8 @@ lane-views``) and copied in by ``make lane-views-commit``. The lane's sign-off
 holds them to the views it rebuilds from its own database (``[[rebuilt]]`` in
 ``signoff/dsm_lane.toml``, each Liberty within 1%), so a lane change that
 moves them fails the lane's sign-off until they are committed again. The
-committed set is that of ``lane_route_09`` after its hold round in shift,
-which moved pin capacitances by up to 4% and was committed again (commit
-227423d), and written again from the same database with the derate raises
-(commit 730bf5b). At the top, sign-off also holds the lane's LEF to the layout it was
+committed set is that of ``lane_route_17``, written from its final database
+after the repair round on the routed wires. At the top, sign-off also holds the lane's LEF to the layout it was
 made with and its Liberty to the LEF's pins (``macros``).
 
 The top's views are not committed. Nothing is built on them, so they are

@@ -436,6 +436,33 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - not run
      - 587.952 x 236.520 = 139,062
+   * - ``lane_route_17`` / ``lane_signoff_17``
+     - dsm_lane
+     - the lane with the saved-state clear in loop cycle 1 (6f9ed5d), to views after its hold round in shift; ``lane_signoff_17`` SIGNOFF FAIL on the slew of five pins at SS (``cfg_rdata[1]`` 195.4 ps against 160; the ECO's slew repair judged routed nets without their wire) and on the two pending rows that the run cleared (setup and record)
+     - +15.9
+     - 0.0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 64.800 x 180.360 = 11,687
+   * - ``lane_route_17`` / ``lane_signoff_17b``
+     - dsm_lane
+     - the same lane after the new repair round on the routed wires (1dea470; drivers upsized, a buffer at the clk_tx port, whole reroute), views committed in 713dd83; ``lane_signoff_17b`` fails hold at FF by 0.4 ps on the input ``cfg_wdata[14]`` only; a hold round in func at FF (4d13fec) was running at this commit
+     - HOLDSETUP
+     - 0.0
+     - -0.4 (FF)
+     - 0
+     - 0
+     - 64.800 x 180.360 = 11,687
+   * - ``top_route_17``
+     - dsm_top
+     - the top on the views of ``lane_route_17``, in the lane's clone: started twice and stopped by hand each time the lane's views were about to change (in its tree stage when the repair round was added, in its placement stage for the hold round); a trial in a clone of its own on the views from before the repair round (1dea470) reached its route stage and was stopped too; no figure is recorded
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

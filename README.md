@@ -18,42 +18,50 @@ lanes in one row above the port strip on the south edge.
 The design is not signed off. The RTL changed after `top_route_15`
 (`runs/rtl_changes.rst`): a sub-modulator now takes its next block beside
 the last loop cycles of the block before, so that a block holds it for 544
-cycles at full rate as the requirements ask (it was 583), and the release
+cycles at full rate as the requirements ask (it was 583), the release
 buffer takes the release latency of cycle R(k), as the lane does, so that a
-cfg reset in mid-stream gives each block one release time. Both changes have
-bench cases that fail on the RTL before them (`occupancy` in the lane bench's
+cfg reset in mid-stream gives each block one release time, and a block
+whose start state lies over the hard limit saves zero, cleared in loop cycle
+1 from the registered flags of x[0]. The first two changes have bench cases
+that fail on the RTL before them (`occupancy` in the lane bench's
 `tail_hits` run, and the cfg reset sweep in the top bench's `reset_cfg` run,
 `doc/verification.rst`), and the benches, coverage and mutants pass at both
 levels in CI.
 
-The lane was laid out again on the new RTL (`runs/lane_route_16.rst`)
-and `lane_signoff_16` passes every check but two: setup misses by
-3.9 ps at SS on the path that the zero saved state added (the hard-limit
-compare of a block's start state into the clear of its saved state), and
-the record check fails on the wire length, since the design changed after
-the recorded run. Its views are committed in `views/dsm_lane`. The top
-has not been laid out on them yet: `top_route_16`, a `make signoff` on them,
-was started and had not finished at this commit. The top figures in the
-table below are therefore still those of `top_route_14` and `top_route_15`,
-laid out on the RTL before the change.
+The lane was laid out on this RTL as `lane_route_17` (`runs/lane_route_17.rst`).
+Its first sign-off (`lane_signoff_17`) failed on the slew of five pins at SS,
+which no stage judged after the last reroute; the lane's flow now has a
+repair round on the routed wires that upsizes the drivers of such pins
+(`flow/scripts/slew_drivers.tcl`). The lane from that round
+(`lane_signoff_17b`) passes every check but hold at FF: the input
+`cfg_wdata[14]` misses by 0.4 ps in both modes after the round's whole
+reroute. The views of that lane are committed in `views/dsm_lane`. A hold
+round in func at FF now closes the lane's flow and was running at this
+commit; its lane, its views and its sign-off come next.
 
-On that RTL, both levels gave SIGNOFF PASS in `top_route_14` (`lane_signoff_12`,
-`top_signoff_14`, also under the release bars), with flat timing met, but the
-clk_core skew over the top's registers and the lanes' flops was 118 ps
-against 100 (`top_clk_core_skew`). The clock skew round on the routed top
-(`top-clock-skew`) brought it to 84 ps in `top_route_15`, whose top failed
-sign-off's fanout check (four clock leaves at 21 pins) and flat timing (hold
-out of lane 4 by 11.8 ps at FF, `flat_timing`). The round now moves a
-register only to a leaf below the fanout limit; no run has shown that
-version yet.
+The top has not been laid out on the new RTL: each change of the lane's
+views above restarted it. The top figures in the table below are therefore
+still those of `top_route_14` and `top_route_15`, laid out on the RTL
+before the change. On that RTL, both levels gave SIGNOFF PASS in
+`top_route_14` (`lane_signoff_12`, `top_signoff_14`, also under the release
+bars), with flat timing met, but the clk_core skew over the top's registers
+and the lanes' flops was 118 ps against 100 (`top_clk_core_skew`). The
+clock skew round on the routed top (`top-clock-skew`) brought it to 84 ps in
+`top_route_15`, whose top failed sign-off's fanout check (four clock leaves
+at 21 pins) and flat timing (hold out of lane 4 by 11.8 ps at FF,
+`flat_timing`). The round now moves a register only to a leaf below the
+fanout limit, and the top SDCs now derate the lane instances' early cell
+delays to 0.87, since a lane view's single clock-to-output arc is taken
+from the lane's late search (`make lane-early-derate` holds the figure to
+the routed lane). No top has run with either yet.
 
 The other open items, among them the refused replays of `lane_replay_window`,
 stand in `signoff/pending` with their figures and are listed below.
 
 ## Targets and results
 
-The lane's own figures are those of `lane_signoff_16`, on the RTL of this
-commit (`runs/lane_route_16.rst`). The other figures are those of
+The lane's own figures are those of `lane_signoff_17b`, on the RTL of this
+commit (`runs/lane_route_17.rst`), before the lane's final hold round. The other figures are those of
 `top_route_14`, on the RTL before the sub-modulator hand-over: both levels
 built from an empty build folder by `make signoff` and signed off as
 `lane_signoff_12` and `top_signoff_14` (layout on commit 730bf5b, sign-off
@@ -62,30 +70,30 @@ corners with 5% OCV and the SDC's uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: setup -3.9 ps at SS (11 endpoints) and the record's wire length; 25 checks passed | `lane_signoff_16` |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: hold at FF -0.4 ps (func) and -0.5 ps (shift) on the input `cfg_wdata[14]`, 1 endpoint; 26 checks passed | `lane_signoff_17b` |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (before the RTL change) | `top_signoff_14` |
 | release bars, lane / top | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 / 30 checks passed (before the RTL change) | `lane_release_02`, `top_release_02` |
 | throughput, lowest lane | at least 4.0 bits per cycle | 4.0 | `top_signoff_14` |
-| bench against the model, lane | every run passes | 12 of 12 runs, on the lane's own bench | `lane_signoff_16` |
+| bench against the model, lane | every run passes | bench check 16 of 16 items, on the lane's own bench | `lane_signoff_17b` |
 | bench against the model, top | every run passes | 12 of 12 runs on the RTL of this commit (CI); 12 of 12 in `top_signoff_14` | CI on 6e7f912, `top_signoff_14` |
-| coverage | 90% of lines and branches | lane 100% / 99.5% (`lane_signoff_16`), top 100% / 99.4% (`top_signoff_14`) | same |
-| mutants | 85% of all, 70% of control | lane 93.3% / 95% (`lane_signoff_16`), top 86.7% / 85% on the RTL of this commit | `lane_signoff_16`, `make bench-top` |
-| setup, SS | met in both modes | lane -3.9 ps in func, not met (`lane_signoff_16`); top +36.6 ps (`top_signoff_14`) | same |
-| hold, SS / TT / FF | met in both modes | lane +20.2 / +10.3 / +3.2 ps (`lane_signoff_16`), top +8.5 / +8.7 / +6.2 ps (`top_signoff_14`) | same |
+| coverage | 90% of lines and branches | lane 100% / 99.5% (`lane_signoff_17b`), top 100% / 99.4% (`top_signoff_14`) | same |
+| mutants | 85% of all, 70% of control | lane 93.3% / 95% (`lane_signoff_17b`), top 86.7% / 85% on the RTL of this commit | `lane_signoff_17b`, `make bench-top` |
+| setup, SS | met in both modes | lane +14.1 ps (`lane_signoff_17b`); top +36.6 ps (`top_signoff_14`) | same |
+| hold, SS / TT / FF | met in both modes | lane +15.5 / +6.2 / -0.4 ps, not met at FF (`lane_signoff_17b`), top +8.5 / +8.7 / +6.2 ps (`top_signoff_14`) | same |
 | flat timing, eight lanes in the top | met in both modes at SS, TT and FF | met: func setup +9.9 ps at SS, func hold +0.6 ps at FF inside lane 1, shift hold +6.2 ps at FF | `top_signoff_14` with `lane_signoff_12`, `scripts/flat_timing.tcl` |
-| cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,749, top 33,557 by sign-off's count | `lane_signoff_16`, `top_signoff_14` |
-| lane utilization | 62%, within one point | 61.4% | `lane_signoff_16` |
+| cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,706, top 33,557 by sign-off's count | `lane_signoff_17b`, `top_signoff_14` |
+| lane utilization | 62%, within one point | 61.3% | `lane_signoff_17b` |
 | clk_core insertion at the lane flops | 595 ps, within 5% | 618 ps (573 to 650) | `top_route_14`, `scripts/check_targets.tcl` |
 | clk_core skew, top and lanes | at most 100 ps | 118 ps, not met (91 ps in `top_route_13`; 84 ps in `top_route_15`, whose top failed sign-off's fanout check) | same |
 | clk_cfg insertion | 420 ps, within 5% | 428 ps (426 to 430) | same |
 | clk_tx insertion | 350 ps, within 5% | 353 ps (349 to 355) | same |
 | skew within a lane | at most 80 ps | clk_core 47 ps, clk_tx 6 ps | same |
 | `clk_cfg_out` at its pin | 580 to 680 ps (interface note) | 629 ps; the master's 420 ps rule is open | same |
-| hold buffers, lane | under 8%, scan-only under 2% | 1.00%, scan-only 0.03% (28 buffers) | `top_route_14`, `scripts/hold_table.tcl` |
+| hold buffers, lane | under 8%, scan-only under 2% | 0.85% (794 buffers), scan-only 0.03% (26) | `lane_route_17` after its repair round, `scripts/hold_table.tcl` |
 | hold buffers, top | under 10%, scan-only under 2% | 6.87%, scan-only 1.85%, without the tree stage's chain-head delay, which the table now counts | same |
 | SerDes port buffers at the top | a buffer at every port | `port_buffers` passes (72 strip buffers) | `top_signoff_14` |
-| static IR drop, lane / top | 0.5% / 1.5% (2% in all) | 0.302% / 1.281% (8.97 mV on VSS) | `lane_signoff_16`, `top_signoff_14` |
-| power, workload at TT | reported | 229.4 mW for the block (`top_signoff_14`), 14.25 mW a lane (the lane bench's workload, `lane_signoff_16`) | same |
+| static IR drop, lane / top | 0.5% / 1.5% (2% in all) | 0.283% / 1.281% (8.97 mV on VSS) | `lane_signoff_17b`, `top_signoff_14` |
+| power, workload at TT | reported | 229.4 mW for the block (`top_signoff_14`), 14.33 mW a lane (the lane bench's workload, `lane_signoff_17b`) | same |
 | SLVT share | at most 32% | 0% at both levels | `top_route_14` |
 | die outline | about 2.5:1, at most 143,500 um2 | 587.952 x 236.520 um, 139,062 um2, 2.49:1 | `top_signoff_14` |
 | scan shift | every chain shifts | 2 lane chains and 18 top chains pass | `top_route_14`, `tests/scanshift` |
@@ -96,12 +104,10 @@ corners with 5% OCV and the SDC's uncertainty.
 
 Each item has its row in `signoff/pending` with its figure:
 
-- `dsm_lane:slack:setup/func/SS`: -3.9 ps at SS in `lane_signoff_16` on the
-  clear of the saved state from the hard-limit compare of a block's start
-  state. Clearing it one cycle later from the registered flags removes the
-  path and needs a new layout of the lane.
-- `dsm_lane:record:wire_length_um`: the design changed after the recorded
-  run; the next signed-off run renews the record.
+- `dsm_lane:slack:hold/func/FF` and `dsm_lane:slack:hold/shift/FF`: -0.4 and
+  -0.5 ps at FF on the input `cfg_wdata[14]` in `lane_signoff_17b`, after the
+  repair round's whole reroute. The hold round in func at FF that now closes
+  the lane's flow repairs it; its lane, views and sign-off come next.
 - `top_clk_core_skew`: 118 ps in `top_route_14`. The clock skew round
   brings it to 84 ps in `top_route_15` (87 ps on a trial from
   `top_route_14`'s routed database), but its first rule overloaded four clock
@@ -109,8 +115,11 @@ Each item has its row in `signoff/pending` with its figure:
   waits for a run.
 - `flat_timing`: in `top_route_15` flat timing fails hold out of lane 4 into
   `u_sample_buffer4` by 11.8 ps at FF (and one AXI4-Stream input by 3.1 ps at
-  SS), a cost of the skew round's balance buffer that the hold rounds do not
-  see through the lane views. `top_route_14` met flat timing.
+  SS), a cost of the skew round's balance buffer that the hold rounds did not
+  see through the lane views, whose clock-to-output arcs serve the early
+  search with late delays. The top SDCs now derate the lane instances' early
+  cell delays to 0.87 (`doc/constraints.rst`); no top has run with it yet.
+  `top_route_14` met flat timing.
 - `lane_replay_window`: hard-limit hits on x[504] to x[543] of a first
   attempt are refused at zero backlog (bench case `tail_hits`), because ten
   sample slots limit the release latency to 1,154 cycles, and x[542] and
@@ -120,10 +129,10 @@ Each item has its row in `signoff/pending` with its figure:
 - `top_liberty_clk_cfg_ports`: the top's Liberty has no arcs on the ports
   timed on clk_cfg; the chip times them flat.
 
-The top has not been laid out on the RTL of this commit (`top_route_16` was
-started on `lane_route_16`'s views), so its sign-off, the own checks and the
-hold-buffer table that counts the chain-head delay are still to come from
-that run.
+The top has not been laid out on the RTL of this commit, so its sign-off,
+the own checks and the hold-buffer table that counts the chain-head delay
+are still to come. No ECO script or metal patch stands outside the flow:
+every repair is a flow stage (`flow/flow.mk`).
 
 ## Releases
 
