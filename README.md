@@ -79,7 +79,7 @@ corners with 5% OCV and the SDC's uncertainty.
 | coverage | 90% of lines and branches | lane 100% / 99.5% (`lane_signoff_17b`), top 100% / 99.4% (`top_signoff_14`) | same |
 | mutants | 85% of all, 70% of control | lane 93.3% / 95% (`lane_signoff_17b`), top 86.7% / 85% on the RTL of this commit | `lane_signoff_17b`, `make bench-top` |
 | setup, SS | met in both modes | lane +14.1 ps (`lane_signoff_17b`); top +36.6 ps (`top_signoff_14`) | same |
-| hold, SS / TT / FF | met in both modes | lane +15.5 / +6.2 / -0.4 ps, not met at FF (`lane_signoff_17b`), top +8.5 / +8.7 / +6.2 ps (`top_signoff_14`) | same |
+| hold, SS / TT / FF | met in both modes | lane +15.5 / +6.3 / -0.4 ps, not met at FF (`lane_signoff_17b`), top +8.5 / +8.7 / +6.2 ps (`top_signoff_14`) | same |
 | flat timing, eight lanes in the top | met in both modes at SS, TT and FF | met: func setup +9.9 ps at SS, func hold +0.6 ps at FF inside lane 1, shift hold +6.2 ps at FF | `top_signoff_14` with `lane_signoff_12`, `scripts/flat_timing.tcl` |
 | cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,706, top 33,557 by sign-off's count | `lane_signoff_17b`, `top_signoff_14` |
 | lane utilization | 62%, within one point | 61.3% | `lane_signoff_17b` |
