@@ -454,9 +454,18 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0
      - 64.800 x 180.360 = 11,687
+   * - ``lane_route_17`` / ``lane_signoff_17c``
+     - dsm_lane
+     - the same lane after the new hold round in func at FF (4d13fec; 20 hold buffers, whole reroute), views committed in 01d54f1; ``lane_signoff_17c`` meets hold and setup and fails the slew of one output port (``cfg_rdata[8]``, 164.8 ps against 160)
+     - +16.7
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 64.800 x 180.360 = 11,687
    * - ``top_route_17``
      - dsm_top
-     - the top on the views of ``lane_route_17``, in the lane's clone: started twice and stopped by hand each time the lane's views were about to change (in its tree stage when the repair round was added, in its placement stage for the hold round); a trial in a clone of its own on the views from before the repair round (1dea470) reached its route stage and was stopped too; no figure is recorded
+     - the top on the views of ``lane_route_17``, in the lane's clone: started twice and stopped by hand each time the lane's views were about to change (in its tree stage when the repair round was added, in its placement stage for the hold round); a trial in a clone of its own on the views from before the repair round (1dea470) reached its route stage and was stopped too; started a third time on the views of 01d54f1 at the end of the session; no figure is recorded
      - not yet
      - not yet
      - not yet

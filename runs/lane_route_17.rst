@@ -47,6 +47,12 @@ Stages
    * - final, GDS, views
      - 9 min
      - the LEF is unchanged; the Liberty of each corner is new (commit 713dd83)
+   * - hold round in func at FF (new)
+     - 96 min
+     - extracted: hold -0.4 ps at FF against the round's 5 ps margin; 20 hold buffers; the reroute of their 40 nets alone stood at 246 violations after its first iteration and was stopped by hand; the stage's fallback routed the whole lane again from a fresh global route, 0 violations
+   * - final, GDS, views
+     - 9 min
+     - the LEF is unchanged; the Liberty of each corner is new (commit 01d54f1)
 
 Slew repair
 -----------
@@ -195,12 +201,38 @@ the worst hold at FF was +2.9 ps on ``cfg_wdata[9]``. A hold round in func at
 FF with a 5 ps margin now closes the lane's flow (``lane-hold-final``,
 4d13fec). It was rerouting the nets of its 20 changed cells at this commit.
 
+The same command after the hold round (``lane_signoff_17c``)::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/SS: 1 pins over; worst cfg_rdata[8] 0.1648 ns (at most 0.16)
+            fail slew/shift/SS: 1 pins over; worst cfg_rdata[8] 0.1648 ns (at most 0.16)
+    FAIL  slack        30 of 32 items passed
+            fail pending/hold/func/FF: nothing fails under the pending row dsm_lane:slack:hold/func/FF: remove the row
+            fail pending/hold/shift/FF: nothing fails under the pending row dsm_lane:slack:hold/shift/FF: remove the row
+
+Hold is met: +22.0 / +11.0 / +3.7 ps at SS / TT / FF in func (+4.2 ps at FF
+in shift), setup at SS +16.7 ps. The two hold rows were removed from
+``signoff/pending``. The hold round's whole reroute put the output port
+``cfg_rdata[8]`` at 164.8 ps of slew, 4.8 ps over the limit; the repair round
+before had left its driver below the 144 ps threshold. Every other check
+passed (25): bench 16 of 16, coverage 100% / 99.5%, mutants 93.3% (control
+95%), gatesim, equivalence, DRC 0, LVS, IR 0.283% (1.98 mV), 14.34 mW, rebuilt
+views. The figures that ``--record`` wrote were not kept.
+
+After the hold round (``make targets-lane``, ``make hold-lane``, ``make
+lane-early-derate`` on the final lane): clk_core 225 / 248 / 265 ps, skew 41
+ps, clk_tx 337 / 340 / 343 ps, utilization 61.4%; 814 hold buffers (0.87%),
+28 of them scan-only (0.03%); smallest early-to-late ratio 0.8920 at SS,
+0.8980 at TT, 0.9023 at FF (``LANE_EARLY_DERATE PASS`` at 0.87).
+
 What this run leaves
 --------------------
 
-- The lane is not signed off: hold at FF by 0.4 ps, which the new hold round
-  repairs; its lane, views and sign-off come next.
-- The views committed in 713dd83 are those of ``lane_signoff_17b``; the hold
-  round changes the input checks of the views again.
-- The top was not laid out on these views (``runs/README.rst``,
-  ``top_route_17``).
+- The lane is not signed off: the slew of ``cfg_rdata[8]`` at SS, 164.8 ps
+  against 160 (``signoff/pending``). Every whole reroute from a fresh global
+  route moves the output ports' slews by some ps (``cfg_rdata[1]`` at 195.4
+  ps after the shift round's, every port within 160 ps after the repair
+  round's, ``cfg_rdata[8]`` at 164.8 ps after the hold round's), so the next fix belongs at the ports: a driver at each
+  output port sized for its wire to the lane edge, placed before routing.
+- The views committed in 01d54f1 are those of ``lane_signoff_17c``.
+- The top was started on them at the end of the session (``top_route_17``).
