@@ -175,12 +175,20 @@ lane-hold-shift: lane-eco
 # corners), with flow/scripts/slew_drivers.tcl around it, since repair_design judges the nets
 # that it would change without their routed wire: after it, each driver of a pin within
 # LANE_SLEW_MARGIN % of the SDC's 160 ps takes the next larger size, and a net driven by an input
-# port takes a buffer at the port. It reroutes only the changed cells' nets; when that stops, a
-# session of its own makes the same repair and reroutes the whole lane from a fresh global
-# route, as the ECO does. It is a no-op when the check finds nothing to repair.
+# port takes a buffer at the port. Each output port whose driving cell stands over
+# LANE_PORT_REACH um from it takes LANE_PORT_OUT_BUFFER at the port, whatever its slew: the 16
+# cfg_rdata drivers stood 72 to 80 um from their ports, and each whole reroute moved those
+# ports' slews by tens of ps with the wire (cfg_rdata[8] at 164.8 ps after the final hold
+# round, lane_signoff_17c), where every other output's driver stands within 24 um. The round
+# reroutes the whole lane from a fresh global route, as the ECO does: on lane_route_17 the
+# reroute of only the changed cells' nets (radius 0) stalled on M1 and M2 spacing violations
+# (about 215 after its first iterations) and was stopped. It is a no-op when the check finds
+# nothing to repair and no far output port.
 LANE_SLEW_LIMIT := 160
 LANE_SLEW_MARGIN := 10
 LANE_PORT_BUFFER := BUFx12f_ASAP7_75t_L
+LANE_PORT_OUT_BUFFER := BUFx6f_ASAP7_75t_L
+LANE_PORT_REACH := 40
 LANE_REPAIR_ROUTED_ODB := $(LANE_BUILD)/8_2_repair_routed.odb
 
 lane-repair-routed: lane-hold-shift
@@ -188,10 +196,10 @@ lane-repair-routed: lane-hold-shift
 	    -o $(LANE_REPAIR_ROUTED_ODB) \
 	    -i "$(LANE_HOLD_SHIFT_ODB) $(LANE_FUNC_SDC) flow/scripts/slew_drivers.tcl flow/scripts/eco.tcl \
 	    flow/scripts/report.tcl $(STAGE_SCRIPTS)" -- \
-	    bash -c 'for attempt in check repair reroute; do [ -f $(LANE_REPAIR_ROUTED_ODB) ] && break; \
+	    bash -c 'for attempt in check reroute; do [ -f $(LANE_REPAIR_ROUTED_ODB) ] && break; \
 	        phase=$${attempt/reroute/repair}; radii=$$([ $$attempt = reroute ] && echo all || echo 0); \
 	        env ECO_PHASE=$$phase ECO_STAGE=8_2_repair_routed ECO_PADDING=2 ECO_RADII=$$radii \
-	        ECO_SLEW_LIMIT=$(LANE_SLEW_LIMIT) ECO_SLEW_MARGIN=$(LANE_SLEW_MARGIN) ECO_PORT_BUFFER=$(LANE_PORT_BUFFER) \
+	        ECO_SLEW_LIMIT=$(LANE_SLEW_LIMIT) ECO_SLEW_MARGIN=$(LANE_SLEW_MARGIN) ECO_PORT_BUFFER=$(LANE_PORT_BUFFER) ECO_PORT_OUT_BUFFER=$(LANE_PORT_OUT_BUFFER) ECO_PORT_REACH=$(LANE_PORT_REACH) \
 	        DESIGN=dsm_lane INPUT_DB=$(LANE_HOLD_SHIFT_ODB) OUTPUT_DB=$(LANE_REPAIR_ROUTED_ODB) \
 	        SDC=$(LANE_FUNC_SDC) REPORTS=$(LANE_BUILD)/reports MACRO_LIBS= \
 	        $(LANE_OPENROAD) flow/scripts/slew_drivers.tcl || [ $$attempt = repair ] || exit 1; done; \

@@ -12,10 +12,19 @@
 # and left; sign-off judges it. eco.tcl then places and reroutes the resized cells as it does
 # its own changes.
 #
+# After that, each output port whose driving cell stands more than ECO_PORT_REACH um from the
+# port gets a buffer at the port, whatever its slew: on lane_route_17 the drivers of the 16
+# cfg_rdata ports stood 72 to 80 um from their ports, and each whole reroute from a fresh global
+# route moved their slews by tens of ps with the wire (cfg_rdata[1] 195 ps after the hold round
+# in shift, cfg_rdata[8] 164.8 ps against 160 after the final hold round, lane_signoff_17a and
+# 17c), where every other output's driver stood within 24 um. With the buffer at the port the
+# port's 10 fF load hangs on a short wire, and the long wire drives one buffer input.
+#
 # Environment: that of eco.tcl, and ECO_SLEW_LIMIT, ECO_SLEW_MARGIN, ECO_PORT_BUFFER (the cell put
-# behind an input port whose own net is over).
+# behind an input port whose own net is over), ECO_PORT_OUT_BUFFER (the cell put ahead of an
+# output port whose driver is far) and ECO_PORT_REACH (um).
 
-foreach variable {ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_PORT_BUFFER} {
+foreach variable {ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_PORT_BUFFER ECO_PORT_OUT_BUFFER ECO_PORT_REACH} {
   if {![info exists ::env($variable)]} {
     error "slew_drivers.tcl needs $variable"
   }
@@ -84,6 +93,60 @@ proc port_buffer {net pin slew} {
   return 1
 }
 
+# Output ports whose driving cell stands more than ECO_PORT_REACH um (Manhattan, from the
+# cell's origin to the port's centre) from the port, as a list of port name, net name, driver
+# name, distance (um) and port location (um). A port driven by a port or by no single cell is
+# listed in the log and left.
+proc far_output_ports {} {
+  set block [ord::get_db_block]
+  set far {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [set net [$bterm getNet]] eq "NULL"} {
+      puts "ECO: output port $name has no net, left"
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]] != 1} {
+      puts "ECO: output port $name has [llength $drivers] driving cell pins and [llength [$net getBTerms]] ports on its net, left"
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver [[lindex $drivers 0] getInst]
+    lassign [$driver getLocation] dx dy
+    set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+    if {$distance > $::env(ECO_PORT_REACH)} {
+      lappend far [list $name [$net getName] [$driver getName] $distance \
+        [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    }
+  }
+  return $far
+}
+
+# Each far output port gets ECO_PORT_OUT_BUFFER at the port, between its driver and the port.
+proc output_port_buffers {} {
+  set inserted 0
+  foreach item [far_output_ports] {
+    lassign $item name net driver distance location
+    set buffer_name port_out_buffer_[regsub -all {[^A-Za-z0-9]} $name _]
+    insert_buffer -net [get_nets $net] -buffer_cell $::env(ECO_PORT_OUT_BUFFER) \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net -location $location
+    puts [format "ECO: output port %s driven by %s %.1f um away; %s inserted at %s" $name \
+      $driver $distance $::env(ECO_PORT_OUT_BUFFER) $location]
+    incr inserted
+  }
+  puts "ECO: $inserted output ports buffered"
+  return $inserted
+}
+
 proc upsize_slew_drivers {} {
   set threshold [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
   # An output port is timed as the top instance's pin of that name.
@@ -142,9 +205,25 @@ proc upsize_slew_drivers {} {
     set over [slew_pins_over $threshold [lmap item $over {lindex $item 0}]]
   }
   puts [format "ECO: %d drivers resized for slew, %d pins left over %.1f ps" $resized [llength $over] $threshold]
+  # The port buffers come last: a far port's driver is first sized for the port's load on the
+  # extracted wire, which then carries one buffer input instead. The new nets have no extracted
+  # wire, so nothing after the insertion is judged here.
+  output_port_buffers
 }
 
 if {![info exists ::slew_drivers_probe]} {
+  # The check session counts a far output port as a slew miss, so that a database whose slews
+  # all have room still gets its port buffers.
+  rename sta::max_slew_check_slack_limit eco_max_slew_check_slack_limit
+  proc sta::max_slew_check_slack_limit {} {
+    set room [eco_max_slew_check_slack_limit]
+    set far [far_output_ports]
+    if {[llength $far] > 0} {
+      puts "ECO: [llength $far] output ports have their driver over $::env(ECO_PORT_REACH) um away, counted as slew misses"
+      return [expr {min($room, -1.0)}]
+    }
+    return $room
+  }
   rename repair_design eco_repair_design
   proc repair_design {args} {
     eco_repair_design {*}$args
