@@ -438,13 +438,13 @@ TOP_HOLD_SHIFT_FAST_MARGIN := 5
 # a session of its own makes the same changes again and reroutes the whole top from a fresh
 # global route, as the clock-pin slew round does, and the repair round after it takes up what
 # that reroute leaves.
-# The lane's own clk_core part over its flops, 225 to 265 ps at SS, is lane_route_17's
+# The lane's own clk_core part over its flops, 224 to 265 ps at SS, is lane_route_18's
 # (scripts/check_targets.tcl on the lane database whose views are committed in views/dsm_lane);
 # it changes when the views do.
 TOP_CLOCK_SKEW_ODB := $(TOP_BUILD)/8_0_clock_skew.odb
 TOP_SKEW_LIMIT := 100
 TOP_SKEW_MARGIN := 10
-TOP_LANE_CLOCK_PART := 225 265
+TOP_LANE_CLOCK_PART := 224 265
 # A register moves only to a leaf below the SDC's set_max_fanout.
 TOP_CLOCK_FANOUT_LIMIT := 20
 top-clock-skew: top-eco
