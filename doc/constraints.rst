@@ -135,8 +135,11 @@ a repair round on the routed wires with the func SDC at both corners
 (``lane-repair-routed``), in which ``flow/scripts/slew_drivers.tcl`` wraps the
 ECO's slew repair: the repair judges the nets that it would change without
 their routed wire, so after it each driver of a pin within 10% of the slew
-limit on the extracted wires takes the next larger size, and a net driven by
-an input port takes a buffer at the port. At
+limit on the extracted wires takes the next larger size, a net driven by
+an input port takes a buffer at the port, and an output port whose driver
+stands over 40 um away takes a buffer at the port, so that its slew does not
+move with the long wire at each reroute (the lane's ``cfg_rdata[15:0]``,
+``runs/lane_route_18.rst``). At
 the top a clock skew round follows the ECO (``top-clock-skew``,
 ``flow/scripts/clock_skew.tcl``), with the func SDC at the slow corner, which
 measures the clk_core skew over the top's registers and the lanes' flops as
@@ -176,9 +179,10 @@ Margins and electrical limits
   lane's late search without derates, and the top's early search uses that
   arc too. The lane's own early arrival at an output, with the lane's
   derates and its shorter clock and data paths, is lower: its ratio to the
-  late arrival is 0.892 at SS, 0.899 at TT and 0.903 at FF on
-  ``lane_route_17`` at worst (``scan_out[0]``; 0.884, 0.891 and 0.895 on
-  ``lane_route_16``). ``make lane-early-derate``
+  late arrival is 0.892 at SS, 0.898 at TT and 0.902 at FF on
+  ``lane_route_18`` at worst (``scan_out[0]`` at SS, ``cfg_rdata[12]`` at TT
+  and FF; 0.884, 0.891 and 0.895
+  on ``lane_route_16``). ``make lane-early-derate``
   times the routed lane at each corner and fails when the top's figure is
   above that ratio. Flat timing reads the same SDC on the hierarchical
   netlists, where the derate on a hierarchical instance changes no delay.

@@ -503,8 +503,8 @@ lane-views``) and copied in by ``make lane-views-commit``. The lane's sign-off
 holds them to the views it rebuilds from its own database (``[[rebuilt]]`` in
 ``signoff/dsm_lane.toml``, each Liberty within 1%), so a lane change that
 moves them fails the lane's sign-off until they are committed again. The
-committed set is that of ``lane_route_17``, written from its final database
-after the hold round that closes the lane's flow. At the top, sign-off also holds the lane's LEF to the layout it was
+committed set is that of ``lane_route_18`` (``lane_signoff_18``), written
+from its final database after the hold round that closes the lane's flow. At the top, sign-off also holds the lane's LEF to the layout it was
 made with and its Liberty to the LEF's pins (``macros``).
 
 The top's views are not committed. Nothing is built on them, so they are

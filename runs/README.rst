@@ -465,7 +465,25 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 64.800 x 180.360 = 11,687
    * - ``top_route_17``
      - dsm_top
-     - the top on the views of ``lane_route_17``, in the lane's clone: started twice and stopped by hand each time the lane's views were about to change (in its tree stage when the repair round was added, in its placement stage for the hold round); a trial in a clone of its own on the views from before the repair round (1dea470) reached its route stage and was stopped too; started a third time on the views of 01d54f1 at the end of the session; no figure is recorded
+     - the top on the views of ``lane_route_17``, in the lane's clone: started twice and stopped by hand each time the lane's views were about to change (in its tree stage when the repair round was added, in its placement stage for the hold round); a trial in a clone of its own on the views from before the repair round (1dea470) reached its route stage and was stopped too; started a third time on the views of 01d54f1 at the end of a session, resumed from its stamps in the next (placement again, since the session's stop had ended it there), paused in its route stage to give the lane's rounds the cores, and stopped by hand when ``lane_route_18``'s views were written; no figure is recorded
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+   * - ``lane_route_18`` / ``lane_signoff_18``
+     - dsm_lane
+     - ``lane_route_17`` from its hold round in shift on, with a BUFx6f at each of the 16 ``cfg_rdata`` output ports whose drivers stood 72 to 80 um away (4bcf7c1), then the hold round in func at FF again (25 buffers; both rounds rerouted the whole lane); views committed in 0bdcf9b; ``lane_signoff_18`` SIGNOFF PASS (27 checks passed) after the two pending slew rows of ``lane_signoff_17c`` were removed (``lane_signoff_18a`` asked for that and passed every other check)
+     - +14.6
+     - 0.0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 64.800 x 180.360 = 11,687
+   * - ``top_route_18``
+     - dsm_top
+     - the top on the views of ``lane_route_18`` (06677fc), in a clone of its own with the lane's build folder copied in; every top stage from synthesis on ran again, since synthesis reads the lane's Liberty; in its placement stage at this commit, no figure yet
      - not yet
      - not yet
      - not yet

@@ -1,17 +1,17 @@
 name,figure,value
-dsm_lane,cell_area_um2,6758.46
+dsm_lane,cell_area_um2,6793.89
 dsm_lane,core_area_um2,11162.4
 dsm_lane,die_area_um2,11687.3
 dsm_lane,excepted_endpoints,150
 dsm_lane,exceptions,13
-dsm_lane,hold_slack_ns,0.002179
+dsm_lane,hold_slack_ns,0.001753
 dsm_lane,max_delays_ns,0.941
 dsm_lane,period_ns,0.941
-dsm_lane,power_mw,14.4414
-dsm_lane,setup_slack_ns,0.009863
-dsm_lane,synth_cells,47364
-dsm_lane,timed_endpoints,21850
-dsm_lane,wire_length_um,214751
+dsm_lane,power_mw,14.3339
+dsm_lane,setup_slack_ns,0.014579
+dsm_lane,synth_cells,47815
+dsm_lane,timed_endpoints,21770
+dsm_lane,wire_length_um,218930
 dsm_top,bench_tail_hit_x503_replay,593
 dsm_top,bench_tail_hit_x504_refused,592
 dsm_top,bench_tail_hit_x529_refused,567

@@ -28,23 +28,24 @@ that fail on the RTL before them (`occupancy` in the lane bench's
 `doc/verification.rst`), and the benches, coverage and mutants pass at both
 levels in CI.
 
-The lane was laid out on this RTL as `lane_route_17` (`runs/lane_route_17.rst`).
-Its first sign-off (`lane_signoff_17`) failed on the slew of five pins at SS,
-which no stage judged after the last reroute; the lane's flow now has a
-repair round on the routed wires that upsizes the drivers of such pins
-(`flow/scripts/slew_drivers.tcl`). The lane from that round
-(`lane_signoff_17b`) missed hold at FF by 0.4 ps on the input
-`cfg_wdata[14]` after the round's whole reroute, so a hold round in func at
-FF now closes the lane's flow. The lane from that round (`lane_signoff_17c`)
-meets setup and hold and passes every check but one: the slew of the output
-port `cfg_rdata[8]` at SS, 164.8 ps against 160, moved there by the hold
-round's whole reroute. Its views are committed in `views/dsm_lane`. Each whole
-reroute moves the output ports' slews by some ps, so the next fix is a
-driver at each output port sized for its wire to the lane edge.
+The lane was laid out on this RTL as `lane_route_17` (`runs/lane_route_17.rst`)
+and finished as `lane_route_18` (`runs/lane_route_18.rst`). Its sign-offs on
+the way failed on the slew of pins that no stage judged after the last
+reroute, then on hold at FF after the new repair round's reroute, then on the
+slew of the output port `cfg_rdata[8]` (164.8 ps against 160), whose driver,
+like those of the other 15 `cfg_rdata` ports, stood 77 um from the port, so
+that each whole reroute moved the port's slew with the wire. The lane's flow
+now ends with a repair round on the routed wires, which sizes the drivers of
+pins near the slew limit on the extracted wires and puts a buffer at each
+output port whose driver stands over 40 um away
+(`flow/scripts/slew_drivers.tcl`), and a hold round in func at FF.
+`lane_signoff_18`, on the lane of that flow, gives SIGNOFF PASS (27 checks
+passed), and its views are committed in `views/dsm_lane` and its figures in
+`runs/signoff.csv`.
 
 The top has not been laid out on the new RTL: each change of the lane's
-views above restarted it, and `top_route_17` on the views of this commit
-was started at the end of the session. The top figures in the table below are therefore
+views above restarted it. `top_route_18`, on the views of this commit, was
+in its placement stage when this commit was made. The top figures in the table below are therefore
 still those of `top_route_14` and `top_route_15`, laid out on the RTL
 before the change. On that RTL, both levels gave SIGNOFF PASS in
 `top_route_14` (`lane_signoff_12`, `top_signoff_14`, also under the release
@@ -64,8 +65,8 @@ stand in `signoff/pending` with their figures and are listed below.
 
 ## Targets and results
 
-The lane's own figures are those of `lane_signoff_17c`, on the RTL and the
-lane views of this commit (`runs/lane_route_17.rst`). The other figures are those of
+The lane's own figures are those of `lane_signoff_18`, on the RTL and the
+lane views of this commit (`runs/lane_route_18.rst`). The other figures are those of
 `top_route_14`, on the RTL before the sub-modulator hand-over: both levels
 built from an empty build folder by `make signoff` and signed off as
 `lane_signoff_12` and `top_signoff_14` (layout on commit 730bf5b, sign-off
@@ -74,30 +75,30 @@ corners with 5% OCV and the SDC's uncertainty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: the slew of `cfg_rdata[8]` at SS, 164.8 ps against 160, and the two hold rows that the run cleared | `lane_signoff_17c` |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `lane_signoff_18` |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (before the RTL change) | `top_signoff_14` |
 | release bars, lane / top | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 / 30 checks passed (before the RTL change) | `lane_release_02`, `top_release_02` |
 | throughput, lowest lane | at least 4.0 bits per cycle | 4.0 | `top_signoff_14` |
-| bench against the model, lane | every run passes | bench check 16 of 16 items, on the lane's own bench | `lane_signoff_17c` |
+| bench against the model, lane | every run passes | bench check 16 of 16 items, on the lane's own bench | `lane_signoff_18` |
 | bench against the model, top | every run passes | 12 of 12 runs on the RTL of this commit (CI); 12 of 12 in `top_signoff_14` | CI on 6e7f912, `top_signoff_14` |
-| coverage | 90% of lines and branches | lane 100% / 99.5% (`lane_signoff_17c`), top 100% / 99.4% (`top_signoff_14`) | same |
-| mutants | 85% of all, 70% of control | lane 93.3% / 95% (`lane_signoff_17c`), top 86.7% / 85% on the RTL of this commit | `lane_signoff_17c`, `make bench-top` |
-| setup, SS | met in both modes | lane +16.7 ps (`lane_signoff_17c`); top +36.6 ps (`top_signoff_14`) | same |
-| hold, SS / TT / FF | met in both modes | lane +22.0 / +11.0 / +3.7 ps (`lane_signoff_17c`), top +8.5 / +8.7 / +6.2 ps (`top_signoff_14`) | same |
+| coverage | 90% of lines and branches | lane 100% / 99.5% (`lane_signoff_18`), top 100% / 99.4% (`top_signoff_14`) | same |
+| mutants | 85% of all, 70% of control | lane 93.3% / 95% (`lane_signoff_18`), top 86.7% / 85% on the RTL of this commit | `lane_signoff_18`, `make bench-top` |
+| setup, SS | met in both modes | lane +14.6 ps (`lane_signoff_18`); top +36.6 ps (`top_signoff_14`) | same |
+| hold, SS / TT / FF | met in both modes | lane +20.9 / +10.4 / +1.8 ps (`lane_signoff_18`), top +8.5 / +8.7 / +6.2 ps (`top_signoff_14`) | same |
 | flat timing, eight lanes in the top | met in both modes at SS, TT and FF | met: func setup +9.9 ps at SS, func hold +0.6 ps at FF inside lane 1, shift hold +6.2 ps at FF | `top_signoff_14` with `lane_signoff_12`, `scripts/flat_timing.tcl` |
-| cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,706, top 33,557 by sign-off's count | `lane_signoff_17c`, `top_signoff_14` |
-| lane utilization | 62%, within one point | 61.4% | `lane_route_17`, `scripts/check_targets.tcl` |
+| cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,706, top 33,557 by sign-off's count | `lane_signoff_18`, `top_signoff_14` |
+| lane utilization | 62%, within one point | 61.4% | `lane_route_18`, `scripts/check_targets.tcl` |
 | clk_core insertion at the lane flops | 595 ps, within 5% | 618 ps (573 to 650) | `top_route_14`, `scripts/check_targets.tcl` |
 | clk_core skew, top and lanes | at most 100 ps | 118 ps, not met (91 ps in `top_route_13`; 84 ps in `top_route_15`, whose top failed sign-off's fanout check) | same |
 | clk_cfg insertion | 420 ps, within 5% | 428 ps (426 to 430) | same |
 | clk_tx insertion | 350 ps, within 5% | 353 ps (349 to 355) | same |
 | skew within a lane | at most 80 ps | clk_core 47 ps, clk_tx 6 ps | same |
 | `clk_cfg_out` at its pin | 580 to 680 ps (interface note) | 629 ps; the master's 420 ps rule is open | same |
-| hold buffers, lane | under 8%, scan-only under 2% | 0.87% (814 buffers), scan-only 0.03% (28) | `lane_route_17`, `scripts/hold_table.tcl` |
+| hold buffers, lane | under 8%, scan-only under 2% | 0.87% (819 buffers), scan-only 0.03% (29) | `lane_route_18`, `scripts/hold_table.tcl` |
 | hold buffers, top | under 10%, scan-only under 2% | 6.87%, scan-only 1.85%, without the tree stage's chain-head delay, which the table now counts | same |
 | SerDes port buffers at the top | a buffer at every port | `port_buffers` passes (72 strip buffers) | `top_signoff_14` |
-| static IR drop, lane / top | 0.5% / 1.5% (2% in all) | 0.283% / 1.281% (8.97 mV on VSS) | `lane_signoff_17c`, `top_signoff_14` |
-| power, workload at TT | reported | 229.4 mW for the block (`top_signoff_14`), 14.34 mW a lane (the lane bench's workload, `lane_signoff_17c`) | same |
+| static IR drop, lane / top | 0.5% / 1.5% (2% in all) | 0.284% / 1.281% (8.97 mV on VSS) | `lane_signoff_18`, `top_signoff_14` |
+| power, workload at TT | reported | 229.4 mW for the block (`top_signoff_14`), 14.33 mW a lane (the lane bench's workload, `lane_signoff_18`) | same |
 | SLVT share | at most 32% | 0% at both levels | `top_route_14` |
 | die outline | about 2.5:1, at most 143,500 um2 | 587.952 x 236.520 um, 139,062 um2, 2.49:1 | `top_signoff_14` |
 | scan shift | every chain shifts | 2 lane chains and 18 top chains pass | `top_route_14`, `tests/scanshift` |
@@ -108,10 +109,6 @@ corners with 5% OCV and the SDC's uncertainty.
 
 Each item has its row in `signoff/pending` with its figure:
 
-- `dsm_lane:electrical:slew/func/SS` and `.../shift/SS`: the output port
-  `cfg_rdata[8]` at 164.8 ps against 160 at SS in `lane_signoff_17c`, after
-  the final hold round's whole reroute. The fix belongs at the lane's output
-  ports (a driver sized for the wire to the lane edge), not in another round.
 - `top_clk_core_skew`: 118 ps in `top_route_14`. The clock skew round
   brings it to 84 ps in `top_route_15` (87 ps on a trial from
   `top_route_14`'s routed database), but its first rule overloaded four clock
