@@ -663,6 +663,16 @@ The lane's survivors are mutants 9 and 26, which are equivalent, mutant 11,
 which changes only the grant order (see below), and among the control
 mutants a remaining-time counter compared only below 4.
 
+These figures and survivors are from the RTL before the changes of
+``runs/rtl_changes.rst``, on which sign-off draws other mutants. On the RTL
+of this commit the lane's sign-off (``lane_signoff_17c`` and
+``lane_signoff_18``) reads 100% of lines, 99.5% of branches, 28 of 30
+mutants (93.3%) and 19 of 20 control mutants (95%). Its survivors there are
+mutant 9 (bit 1 of the gearbox's synchronized read pointer inverted, as
+above), mutant 13 (the constant 3 in ``after_last`` read as 2, the grant
+order change above) and control mutant 100 (``remaining[24]`` stuck at 1 in
+the block scheduler's count-down); mutant 100 has not been traced further.
+
 Lane mutants and the top bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
