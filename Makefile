@@ -5,7 +5,8 @@ PYTHON ?= python3
 THREADS ?= 4
 BUILD := build
 
-.PHONY: all check test-model cases-check bench-top bench-lane early-lane early-top floorplan-check model signoff clean
+.PHONY: all check test-model cases-check bench-top bench-lane mutant-proof early-lane early-top floorplan-check model \
+    signoff clean
 
 all: check
 
@@ -25,6 +26,10 @@ bench-top:
 
 bench-lane:
 	signoff run signoff/dsm_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/dsm_lane
+
+# Equivalence of the lane's surviving control mutant, which no bench can kill
+mutant-proof:
+	bash tests/mutantproof/run.sh
 
 # EARLY SIGN-OFF
 early-lane: lane-stitch

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 # Groups run side by side and their steps in order. The lane's placement holds 8 threads and
 # the benches and mutant runs most of the rest, within the machine's 15 cores.
 groups=(
-    "test-model cases-check bench-lane"
+    "test-model cases-check mutant-proof bench-lane"
     "bench-top"
     "lane-stitch floorplan-check early-lane"
     "top-synth early-top"
