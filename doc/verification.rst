@@ -671,7 +671,27 @@ mutants (93.3%) and 19 of 20 control mutants (95%). Its survivors there are
 mutant 9 (bit 1 of the gearbox's synchronized read pointer inverted, as
 above), mutant 13 (the constant 3 in ``after_last`` read as 2, the grant
 order change above) and control mutant 100 (``remaining[24]`` stuck at 1 in
-the block scheduler's count-down); mutant 100 has not been traced further.
+the block scheduler's count-down).
+
+Mutant 100 ties bit 2 of pin A of the line-213 multiplexer of
+``remaining[24]`` to 1. Pin A is the held value, chosen only when the count
+is zero, so the mutant reloads 4 where the design holds 0 and counts down
+again. ``remaining`` is read only by its zero test and by the comparison with
+594 for ``replay_allowed``, which give the same answer at 0 to 4, so no bench
+can kill it and we prove it equivalent instead. ``tests/mutantproof/run.sh``
+(``make mutant-proof``, in CI) elaborates the block scheduler with yosys from
+the lane's file list at SUBMODS = 5, finds the only line-213 multiplexer with
+``remaining[24]`` on pin A and ties that pin bit to 1. The design and the
+mutant start in one common state, any state, which covers the state after
+reset, and ABC's ``dprove`` shows that their outputs are equal for every
+input sequence for unbounded time (``MUTANTPROOF PASS`` in about 8 s). A
+second miter that also compares ``remaining`` must show a difference, so a
+tie that changes nothing fails. With the decrement's bit 2 tied instead
+(``run.sh B 2 1``) the check ends in ``MUTANTPROOF FAIL``, with a
+counterexample in which ``replay_allowed[2]`` of the two copies differs in
+cycle 3. ABC's ``pdr`` alone did not close on this miter, and ``dprove``
+leaves a reload of 512 (``run.sh A 9 1``, also equivalent by the same
+argument) undecided after 144 s, which the check reports as a failure.
 
 Lane mutants and the top bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -169,7 +169,8 @@ open is listed above under Open.
 The test command is `make check`. CI calls it through `.ci/run`, which first
 installs the Python packages of `requirements.txt` into `build/venv`. It runs
 the unit tests, the case check, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the lane's flow through
+lock,design,bench,coverage,mutants` at both levels, the equivalence proof of
+the lane's surviving control mutant (`make mutant-proof`), the lane's flow through
 placement and chain stitching with the floorplan and chain check, and `signoff
 run --early` at both levels, in four groups side by side.
 
