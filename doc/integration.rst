@@ -2,21 +2,23 @@ Chip integration notes
 ======================
 
 ``dsm_top`` is delivered as one hard macro of 587.952 x 236.520 um
-(``top_signoff_14``). It holds the eight ``dsm_lane`` macros in a row 1.08 um
+(``top_signoff_18``). It holds the eight ``dsm_lane`` macros in a row 1.08 um
 above its south edge, over a strip of port buffers, and the sixteen SRAMs and
 the shared logic in the band above them. Each lane's SerDes abuts the south
 edge under its own lane. Ports and registers are given in the interface note,
 and the clock plan in the specification (Clocking).
 
-Figures name the run they come from (``runs/``). Both levels come from
-``top_route_14``, one ``make signoff`` from an empty build folder: the lane,
-equal to ``lane_route_09`` and its committed views, signed off as
-``lane_signoff_12``, and the top, built on those views and signed off as
-``top_signoff_14``. Both gave SIGNOFF PASS, also under the release bars
-(``lane_release_02``, ``top_release_02``), and the own checks ran on the same
-databases. The hand-off set is built from these databases, and ``make
-handoff`` puts the same reports in it (``targets.txt`` and
-``hold_buffers.rst`` of each level).
+Figures name the run they come from (``runs/``). The hand-off set is built
+from ``top_route_18``: the lane of ``lane_route_18`` with its committed
+views, signed off as ``lane_signoff_18`` and again as ``lane_signoff_19`` in
+the top's build folder, and the top, built on those views and signed off as
+``top_signoff_18``. Both gave SIGNOFF PASS, and the own checks ran on the
+same databases. Flat timing across both levels misses hold at FF by 1.2 ps
+on one path out of lane 3 (``flat_timing`` in ``signoff/pending``). ``make
+handoff`` puts the same reports in the set (``targets.txt`` and
+``hold_buffers.rst`` of each level). Figures below that name ``top_route_14``
+or ``top_signoff_14`` are from the RTL before the sub-modulator hand-over and
+have not been renewed.
 
 Clocks at the ports
 -------------------
@@ -39,44 +41,40 @@ with the least and the greatest in parentheses.
      - 941
      - 595 ps at the lane flops, top flops balanced to it, skew at most
        100 ps over both levels
-     - 618 (573 to 650) at the lane flops, 579 (538 to 657) at the top's,
-       skew 118, not met
+     - 593 (564 to 621) at the lane flops, 578 (548 to 621) at the top's,
+       skew 73
    * - ``clk_cfg``
      - none, divided by 2 inside the block
      - 1,882
      - 420 ps at its registers, met from 399 to 441 ps
-     - 428 (426 to 430)
+     - 440 (437 to 442)
    * - ``clk_cfg_out``
      - ``clk_cfg_out``, west edge, output
      - 1,882
      - at the pin 580 ps to 680 ps after ``clk_core`` at ours
-     - 629
+     - 637
    * - ``clk_tx0`` .. ``clk_tx7``
      - south edge, under lane K
      - 1,882
      - 350 ps at the lane flops
-     - 353 (349 to 355), of which 321 inside the lane
+     - 343 (341 to 346), of which 339 inside the lane (mean)
    * - ``scan_clk``
      - west edge
      - 4,000
      - none, shift mode only
      -
 
-The measured column is that of ``top_route_14``. The tree stage balances
-clk_cfg 48 ps above its target, because the stage's own repair and the routed
+The measured column is that of ``top_route_18``. The tree stage balances
+clk_cfg above its target, because the stage's own repair and the routed
 wires each take about 24 ps off it (``top_route_12`` read 398 ps with a
-24 ps allowance). The clk_core skew misses its target in this run
-(``top_clk_core_skew`` in ``signoff/pending``): the response registers of
-``u_sample_buffer3`` reach 657 ps behind their clock gate, and the lane pins
-spread over 350 to 380 ps. ``top_route_13`` read 91 ps with the same flow.
-A clock skew round on the routed top now measures and repairs it
-(``top-clock-skew``); ``top_route_15`` read 84 ps with it (top registers
-565 to 643 ps, lane flops 560 to 636 ps), but its top failed sign-off's
-fanout check and flat timing failed hold out of lane 4 into the top by
-11.8 ps at FF, so the figures above stay those of ``top_route_14``.
+24 ps allowance). A clock skew round on the routed top (``top-clock-skew``)
+measures the clk_core skew over both levels and repairs it. In
+``top_route_18`` it read 97.3 ps as routed and sized the clock gate of
+``u_sample_buffer3``'s response registers and its far-sink buffer, which came
+last, to reach 74.3 ps (73 ps on the final top).
 
 The SRAM clock pins hang on the register tree ahead of the flops that drive
-them: 565 ps mean, 552 to 584 ps (``top_route_14``).
+them: 569 ps mean, 560 to 578 ps (``top_route_18``).
 
 The AXI4-Lite master must clock its flops 420 ps after ``clk_core`` reaches
 our ``clk_core`` pin (interface note, AXI4-Lite control port), and the 850 ps

@@ -483,13 +483,13 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 64.800 x 180.360 = 11,687
    * - ``top_route_18``
      - dsm_top
-     - the top on the views of ``lane_route_18`` (06677fc), in a clone of its own with the lane's build folder copied in; every top stage from synthesis on ran again, since synthesis reads the lane's Liberty; in its placement stage at this commit, no figure yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - the top on the views of ``lane_route_18`` (06677fc), in a clone of its own with the lane's build folder copied in, from synthesis on, resumed from its stamps in its route stage after a session's stop; the clock skew round sized one clock gate and kept no balance buffer (skew 73 ps, TARGETS PASS); ``lane_signoff_19`` and ``top_signoff_18`` SIGNOFF PASS in the same build folder, hold-buffer table 6.85% with scan-only 1.61%, flat timing fails hold at FF by 1.2 ps on one path out of lane 3
+     - +59.5
+     - 0.0
+     - +3.6 (shift FF)
+     - 0
+     - 0
+     - 587.952 x 236.520 = 139,062
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

@@ -14,6 +14,7 @@ dsm_lane,timed_endpoints,21770
 dsm_lane,wire_length_um,218930
 dsm_top,bench_tail_hit_x503_replay,593
 dsm_top,bench_tail_hit_x504_refused,592
+dsm_top,bench_tail_hit_x528_refused,568
 dsm_top,bench_tail_hit_x529_refused,567
 dsm_top,bench_tail_hit_x530_refused,566
 dsm_top,bench_tail_hit_x531_refused,565
@@ -29,20 +30,19 @@ dsm_top,bench_tail_hit_x540_refused,556
 dsm_top,bench_tail_hit_x541_refused,555
 dsm_top,bench_tail_hit_x542_refused,554
 dsm_top,bench_tail_hit_x543_refused,553
-dsm_top,bench_tail_hit_x544_refused,552
 dsm_top,bench_tx_bits_per_cycle,4
 dsm_top,bench_window_end_ns,6314.68
 dsm_top,bench_window_start_ns,1978.56
-dsm_top,cell_area_um2,6312.24
+dsm_top,cell_area_um2,6318.58
 dsm_top,core_area_um2,139062
 dsm_top,die_area_um2,139062
 dsm_top,excepted_endpoints,40
 dsm_top,exceptions,10
-dsm_top,hold_slack_ns,0.006212
+dsm_top,hold_slack_ns,0.003569
 dsm_top,max_delays_ns,0.941
 dsm_top,period_ns,0.941
-dsm_top,power_mw,229.402
-dsm_top,setup_slack_ns,0.036615
-dsm_top,synth_cells,37566
-dsm_top,timed_endpoints,37302
-dsm_top,wire_length_um,356404
+dsm_top,power_mw,228.624
+dsm_top,setup_slack_ns,0.059536
+dsm_top,synth_cells,37156
+dsm_top,timed_endpoints,37654
+dsm_top,wire_length_um,360865
