@@ -379,8 +379,10 @@ SerDes.
 The bounds below hold for every phase of clk_txK against clk_core. The first
 byte of block k is put on ``txK_data`` by a clk_txK edge that comes more than
 10 and at most 12 clk_core cycles after edge T(k), so the SerDes takes it 12
-to 14 cycles after that edge. The first word is on ``rel_valid`` in T(k) + 4
-(specification, Release (top)), and the gearbox's port register and write
+to 14 cycles after that edge, except for the blocks that follow a cfg reset
+that lowered the latency (specification, Release (top)). The first word is
+on ``rel_valid`` in T(k) + 4 (specification, Release (top)), and the
+gearbox's port register and write
 pointer bring it into the FIFO at edge T(k) + 6. The next clk_txK edge comes
 within one clk_txK cycle, that is two clk_core cycles, and takes the pointer
 into its synchronizer. Two more clk_txK edges bring the pointer out of the
@@ -394,18 +396,24 @@ the lane's reset register, and it stays ``0x55`` until the first block that
 falls due after the discard window below.
 
 A SerDes reset discards every block that falls due from 12 cycles after
-``txK_rst_n`` falls until 8 cycles after it rises, and no block that falls
-due up to 9 cycles after the fall or more than 11 cycles after the rise. In
-between, the clk_txK phase and the moment of each edge of ``txK_rst_n``
-decide. The clk_txK side of the gearbox stops at clk_txK edge g + 3, 6 to 8
-cycles after the fall. The clk_core side sees that through a two-stage
-synchronizer, raises ``rel_tx_reset`` and passes it to the release buffer's
-port register, which adds 3 to 4 cycles. After the rise the clk_txK side
-runs again three clk_txK edges after the first edge that samples
-``txK_rst_n`` high, and the last cycle in which a block that falls due is
-discarded starts 2 to 3 cycles later. A block that fell due before the
-window and is still in the gearbox when ``txK_data`` turns to ``0x55`` is
-cut short or lost.
+``txK_rst_n`` falls until 8 cycles after it rises. It discards no block that
+falls due up to 9 cycles after the fall, and none that falls due more than
+11 cycles after the rise or more than 21 cycles after the fall, whichever is
+later. The second figure is the later one for a pulse shorter than 10
+cycles. In between, the clk_txK phase and the moment of each edge of
+``txK_rst_n`` decide. The clk_txK side of the gearbox stops at clk_txK edge
+g + 3, 6 to 8 cycles after the fall. The clk_core side sees that through a
+two-stage synchronizer, drops ``core_run``, raises ``rel_tx_reset`` and
+passes it to the release buffer's port register, which adds 3 to 4 cycles.
+``core_run`` is low from 8 to 9 cycles after edge g, so its clk_txK
+synchronizer shows it low from edge g + 6, and the read pointer is clear
+from edge g + 7. The clk_txK side runs again at the later of two edges:
+the third clk_txK edge after the first edge that samples ``txK_rst_n`` high,
+and edge g + 8, 16 to 18 cycles after the fall (g + 7 when the read pointer
+was zero already). The last cycle in which a block that falls due is
+discarded starts 2 to 3 cycles after that edge. A block that fell due
+before the window and is still in the gearbox when ``txK_data`` turns to
+``0x55`` is cut short or lost.
 
 Reset ports
 -----------

@@ -269,6 +269,12 @@ Release (top)
   sends them one per cycle, lowest number first, and ``blk_free_valid``
   likewise. The times from loop cycle 543 of the final attempt to the full
   flag and to the free slot are given below.
+- Blocks are sent in order. A block that falls due while the block before
+  is still being sent follows it directly, so it and the blocks after it come
+  up to L - 1,136 cycles (at most 8) later than the times below, L being the
+  latency before the reset. This happens only after a cfg reset that lowers
+  the latency under a stream, and it lasts until the stream pauses for at
+  least that many cycles.
 - The first word of a released block is on ``rel_valid`` in cycle T(k) + 4.
 - ``rel_tx_reset`` stays high for at least 3 clk_core cycles once raised,
   which is longer than the path from a release RAM read to the FIFO and from
@@ -530,7 +536,9 @@ A reset of one domain alone has these effects:
   reset is formed on clk_core from the synchronized ``cfg_rst_n``, and it is
   held for at least four clk_cfg cycles after the divider runs again. The
   clk_core logic keeps running, and so does the stream. Each block keeps the
-  latency in force when it is announced, and later blocks use 1,136.
+  latency in force when it is announced, and later blocks use 1,136. A reset
+  that lowers the latency under a stream can delay the blocks after it
+  (Release (top), the rule that blocks are sent in order).
 - ``txK_rst_n`` resets the clk_tx side of lane K's gearbox. The clk_core side
   sees it through a synchronizer and raises ``rel_tx_reset``. The release
   buffer then discards the blocks that fall due, over the window that the
