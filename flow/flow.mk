@@ -418,6 +418,15 @@ TOP_HOLD_FUNC_MARGIN := 5
 TOP_HOLD_SHIFT_MARGIN := 10
 TOP_HOLD_SHIFT_FAST_MARGIN := 5
 
+# The two fast-corner rounds time the lanes' outputs with the lane instances' early cell delays
+# derated to 0.80, below the SDC's 0.87. The lanes' views carry the lane SDC's 10 fF output load
+# in every clock-to-output arc, on top of the load that the top puts on the pin, and flat
+# timing of top_route_18 read the lane outputs up to 12.8 ps earlier than the views at FF
+# (u_lane3/bits_data[23] into u_release_buffer3: -1.2 ps flat, +10.1 ps on the views).
+# Derating a 190 to 220 ps arc by 0.07 more takes 13 to 15 ps off it.
+TOP_HOLD_LANE_DERATE := 0.80
+TOP_HOLD_LANE_SDC = { cat $(1); echo "set_timing_derate -early -cell_delay $(TOP_HOLD_LANE_DERATE) [get_cells u_lane*]"; } > $(2)
+
 # Repair on the routed wires: the ECO reroutes the whole top from a fresh global route after
 # its repair, and on the 62% lane that reroute left 13 slew misses at SS (up to 187 ps against
 # 160, on u_register_bridge and u_release_buffer2 nets), func setup at +17.7 ps against the
@@ -482,11 +491,12 @@ top-hold-func: top-repair-routed
 	    -o $(TOP_HOLD_FUNC_ODB) \
 	    -i "$(TOP_REPAIR_ROUTED_ODB) $(TOP_FUNC_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
-	    bash -c 'for phase in check repair; do [ -f $(TOP_HOLD_FUNC_ODB) ] && break; \
+	    bash -c '$(call TOP_HOLD_LANE_SDC,$(TOP_FUNC_SDC),$(TOP_BUILD)/8_1_hold_func.sdc) && \
+	        for phase in check repair; do [ -f $(TOP_HOLD_FUNC_ODB) ] && break; \
 	        env ECO_PHASE=$$phase ECO_STAGE=8_1_hold_func ECO_PADDING=2 ECO_RADII=0 ECO_CORNERS=fast ECO_REPAIR=hold \
 	        ECO_HOLD_MARGIN=$(TOP_HOLD_FUNC_MARGIN) \
 	        DESIGN=dsm_top INPUT_DB=$(TOP_REPAIR_ROUTED_ODB) OUTPUT_DB=$(TOP_HOLD_FUNC_ODB) \
-	        SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_BUILD)/reports \
+	        SDC=$(TOP_BUILD)/8_1_hold_func.sdc REPORTS=$(TOP_BUILD)/reports \
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
@@ -511,11 +521,12 @@ top-hold-shift-fast: top-hold-shift
 	    -o $(TOP_HOLD_SHIFT_FAST_ODB) \
 	    -i "$(TOP_HOLD_SHIFT_ODB) $(TOP_SHIFT_SDC) $(LANE_LIBS) flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(STAGE_SCRIPTS)" -- \
-	    bash -c 'for phase in check repair; do [ -f $(TOP_HOLD_SHIFT_FAST_ODB) ] && break; \
+	    bash -c '$(call TOP_HOLD_LANE_SDC,$(TOP_SHIFT_SDC),$(TOP_BUILD)/8_3_hold_shift_fast.sdc) && \
+	        for phase in check repair; do [ -f $(TOP_HOLD_SHIFT_FAST_ODB) ] && break; \
 	        env ECO_PHASE=$$phase ECO_STAGE=8_3_hold_shift_fast ECO_PADDING=2 ECO_RADII=0 ECO_CORNERS=fast \
 	        ECO_REPAIR=hold ECO_HOLD_MARGIN=$(TOP_HOLD_SHIFT_FAST_MARGIN) \
 	        DESIGN=dsm_top INPUT_DB=$(TOP_HOLD_SHIFT_ODB) OUTPUT_DB=$(TOP_HOLD_SHIFT_FAST_ODB) \
-	        SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_BUILD)/reports \
+	        SDC=$(TOP_BUILD)/8_3_hold_shift_fast.sdc REPORTS=$(TOP_BUILD)/reports \
 	        MACRO_LIBS="$(TOP_MACRO_LIBS)" LANE_VIEWS=$(LANE_VIEWS) \
 	        $(TOP_OPENROAD) flow/scripts/eco.tcl || exit 1; done'
 
