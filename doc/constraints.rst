@@ -186,6 +186,13 @@ Margins and electrical limits
   times the routed lane at each corner and fails when the top's figure is
   above that ratio. Flat timing reads the same SDC on the hierarchical
   netlists, where the derate on a hierarchical instance changes no delay.
+- The lane's views are written with the lane SDC's 10 fF output load, which
+  the clock-to-output arcs carry on top of the load at the top. The ratio
+  above is taken at that load too, so it misses the offset: flat timing of
+  ``top_route_18`` read lane outputs driven by small cells up to 13.5 ps
+  earlier than their views at FF. The top's hold rounds at FF therefore
+  derate the lane instances' early cell delays to 0.80 (``flow/flow.mk``),
+  and flat timing judges the result.
 - Maximum transition 160 ps, half of the 320 ps at which the kit's Liberty
   tables end. Maximum capacitance 60 fF, below the 92 fF of a BUFx2.
   Maximum fanout 20.

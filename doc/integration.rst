@@ -9,13 +9,14 @@ edge under its own lane. Ports and registers are given in the interface note,
 and the clock plan in the specification (Clocking).
 
 Figures name the run they come from (``runs/``). The hand-off set is built
-from ``top_route_18``: the lane of ``lane_route_18`` with its committed
+from ``top_route_20``: the lane of ``lane_route_18`` with its committed
 views, signed off as ``lane_signoff_18`` and again as ``lane_signoff_19`` in
-the top's build folder, and the top, built on those views and signed off as
-``top_signoff_18``. Both gave SIGNOFF PASS, and the own checks ran on the
-same databases. Flat timing across both levels misses hold at FF by 1.2 ps
-on one path out of lane 3 (``flat_timing`` in ``signoff/pending``). ``make
-handoff`` puts the same reports in the set (``targets.txt`` and
+the top's build folder, and the top, built on those views as
+``top_route_18``, finished with hold rounds that time the lanes' outputs
+pessimistically, and signed off as ``top_signoff_20``. Both gave SIGNOFF
+PASS, and the own checks ran on the same databases, flat timing across both
+levels included (hold +3.5 ps at FF). Figures that name ``top_route_18``
+hold for ``top_route_20``, which changed 23 cells. ``make handoff`` puts the same reports in the set (``targets.txt`` and
 ``hold_buffers.rst`` of each level). Figures below that name ``top_route_14``
 or ``top_signoff_14`` are from the RTL before the sub-modulator hand-over and
 have not been renewed.
@@ -459,7 +460,9 @@ Notes on the views:
   with several corners loaded every view gets the slow clock-to-output
   (``flow/scripts/views.tcl``). The SDC is read without its driving cells,
   since ``write_timing_model`` would count the driver of the clock port into
-  every arc.
+  every arc. It is read with its 10 fF output load, which the same command
+  counts into every clock-to-output arc as well, so the arcs of this set are
+  late by that load (``view_output_load`` below).
 - ``write_timing_model`` leaves ``set_timing_derate`` out: a view written
   with and without the SDC's derates is the same file. A chip flow derates
   the model's delay arcs as cells, but not its setup and hold constraints,
@@ -568,14 +571,6 @@ Every row of ``signoff/pending``, with its figure:
    * - pending row
      - figure
      - run
-   * - ``top_clk_core_skew``
-     - The clk_core skew over the top's registers and the lanes' flops is
-       118 ps against 100 (Clocks at the ports). Paths across the skew are
-       timed by sign-off and by flat timing, which both pass, so the miss
-       is against the target and not against timing. The clock skew round
-       brought it to 84 ps in ``top_route_15``, whose top is not signed off
-       (fanout of four clock leaves, 21 against 20).
-     - ``top_route_14``, ``top_route_15``
    * - ``lane_replay_window``
      - Hard-limit hits on x[504] to x[543] of a first attempt reach the
        action cycle with 592 to 553 cycles left and are refused, so the loop
@@ -592,6 +587,14 @@ Every row of ``signoff/pending``, with its figure:
      - No arcs on the AXI4-Lite ports, ``irq`` and chain 1's scan ports in the
        top's Liberty.
      - hand-off views of ``top_route_14``
+   * - ``view_output_load``
+     - The Liberty views of both levels count the SDC's 10 fF output load
+       into every clock-to-output arc, on top of the load at the pin. The
+       top's hand-off views read its outputs 3.5 to 18.2 ps late at FF at
+       the smallest load (``s_axis_tready`` 18.2 ps, ``txK_data`` 13.1 ps),
+       so a chip that times hold on our outputs from them reads it
+       optimistic by as much.
+     - hand-off views of ``top_route_18``
 
 Release 1.0 (``top_route_13``) has its own list in the ``signoff/pending``
 of its tag.

@@ -421,7 +421,7 @@ TOP_HOLD_SHIFT_FAST_MARGIN := 5
 # The two fast-corner rounds time the lanes' outputs with the lane instances' early cell delays
 # derated to 0.80, below the SDC's 0.87. The lanes' views carry the lane SDC's 10 fF output load
 # in every clock-to-output arc, on top of the load that the top puts on the pin, and flat
-# timing of top_route_18 read the lane outputs up to 12.8 ps earlier than the views at FF
+# timing of top_route_18 read the lane outputs up to 13.5 ps earlier than the views at FF
 # (u_lane3/bits_data[23] into u_release_buffer3: -1.2 ps flat, +10.1 ps on the views).
 # Derating a 190 to 220 ps arc by 0.07 more takes 13 to 15 ps off it.
 TOP_HOLD_LANE_DERATE := 0.80

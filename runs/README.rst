@@ -490,6 +490,15 @@ that of sign-off's deck and router check. Synthesis runs are recorded in
      - 0
      - 0
      - 587.952 x 236.520 = 139,062
+   * - ``top_route_20``
+     - dsm_top
+     - ``top_route_18``'s build folder (a copy) from its hold rounds on (a0fff8f), the rounds at FF timing the lanes' outputs with the lane instances' early cell delays derated to 0.80, since the lanes' views carry the SDC's 10 fF output load (22 hold buffers into ``u_release_buffer3``, one in the shift round at SS, one changed cell at FF); ``top_signoff_20`` SIGNOFF PASS beside ``lane_signoff_19``, flat timing passes (hold +3.5 ps at FF), hold-buffer table 6.87% with scan-only 1.62%
+     - +59.5
+     - 0.0
+     - +3.8 (shift FF)
+     - 0
+     - 0
+     - 587.952 x 236.520 = 139,062
 
 The lane aims at a placed WNS of -47 ps (5% of the period) or better, so that
 the clock tree and routing start near closure.

@@ -33,16 +33,16 @@ dsm_top,bench_tail_hit_x543_refused,553
 dsm_top,bench_tx_bits_per_cycle,4
 dsm_top,bench_window_end_ns,6314.68
 dsm_top,bench_window_start_ns,1978.56
-dsm_top,cell_area_um2,6318.58
+dsm_top,cell_area_um2,6320.11
 dsm_top,core_area_um2,139062
 dsm_top,die_area_um2,139062
 dsm_top,excepted_endpoints,40
 dsm_top,exceptions,10
-dsm_top,hold_slack_ns,0.003569
+dsm_top,hold_slack_ns,0.003796
 dsm_top,max_delays_ns,0.941
 dsm_top,period_ns,0.941
-dsm_top,power_mw,228.624
-dsm_top,setup_slack_ns,0.059536
+dsm_top,power_mw,228.625
+dsm_top,setup_slack_ns,0.059535
 dsm_top,synth_cells,37156
 dsm_top,timed_endpoints,37654
-dsm_top,wire_length_um,360865
+dsm_top,wire_length_um,360886

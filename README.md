@@ -7,9 +7,9 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as two levels: `dsm_lane`, hardened
 once and placed eight times, and `dsm_top`, which holds the lanes, the 16 SRAMs,
 the AXI4-Stream ingest and the AXI4-Lite control port.
 
-![top with its lanes, final (top_route_18)](runs/img/top_route_18_lanes.png)
+![top with its lanes, final (top_route_20)](runs/img/top_route_20_lanes.png)
 
-The picture is the final top of `top_route_18`, each lane drawn from the
+The picture is the final top of `top_route_20`, each lane drawn from the
 lane's own placement: the SRAMs and the top's cells in the band, the eight
 lanes in one row above the port strip on the south edge.
 
@@ -31,22 +31,28 @@ The lane was laid out as `lane_route_17` and finished as `lane_route_18`
 (`runs/lane_route_18.rst`), whose flow ends with a repair round on the
 routed wires and a hold round in func at FF. Its views are committed in
 `views/dsm_lane`. The top was laid out on them as `top_route_18`
-(`runs/top_route_18.rst`), from synthesis on. Both levels give SIGNOFF PASS
-in its build folder (`lane_signoff_19`, `top_signoff_18`), and every own
-check passes but flat timing across both levels, which misses hold at FF by
-1.2 ps on one path out of lane 3 into the top (`flat_timing`). The clk_core
-skew over the top's registers and the lanes' flops is 73 ps against 100, so
-`top_clk_core_skew` is closed.
+(`runs/top_route_18.rst`), from synthesis on, and finished as `top_route_20`
+(`runs/top_route_20.rst`), whose hold rounds at FF time the lanes' outputs
+with the lane instances derated to 0.80. Both levels give SIGNOFF PASS in its
+build folder (`lane_signoff_19`, `top_signoff_20`), and every own check
+passes, flat timing across both levels included. The clk_core skew over the
+top's registers and the lanes' flops is 73 ps against 100.
+
+The lanes' views, and the top's hand-off views, count the SDC's 10 fF
+output load into every clock-to-output arc (`view_output_load`), which is
+why `top_route_18` missed hold in flat timing by 1.2 ps. The views written
+without that load change the top from synthesis on, and that top has not
+been signed off.
 
 The open items, among them the refused replays of `lane_replay_window`,
 stand in `signoff/pending` with their figures and are listed below.
 
 ## Targets and results
 
-The figures are those of `top_route_18` on the RTL and the lane views of
+The figures are those of `top_route_20` on the RTL and the lane views of
 this commit: the lane of `lane_route_18`, signed off as `lane_signoff_18`
 and again as `lane_signoff_19` in the top's build folder, and the top signed
-off as `top_signoff_18` (figures in `runs/signoff.csv`), with the own checks
+off as `top_signoff_20` (figures in `runs/signoff.csv`), with the own checks
 in the same build folder. The release bars were last run on `top_route_14`,
 before the RTL change. Slack is at sign-off's corners with 5% OCV and the
 SDC's uncertainty.
@@ -54,44 +60,47 @@ SDC's uncertainty.
 | target | requirement | measured | run |
 |---|---|---|---|
 | sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 with the record compared | `lane_signoff_18`, `lane_signoff_19` |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top_signoff_18` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top_signoff_20` |
 | release bars, lane / top | SIGNOFF PASS with `--release` | not run on this RTL; SIGNOFF PASS, 28 / 30 checks passed before the RTL change | `lane_release_02`, `top_release_02` |
-| throughput, lowest lane | at least 4.0 bits per cycle | 4.0 | `top_signoff_18` |
+| throughput, lowest lane | at least 4.0 bits per cycle | 4.0 | `top_signoff_20` |
 | bench against the model, lane | every run passes | bench check 16 of 16 items, on the lane's own bench | `lane_signoff_18` |
-| bench against the model, top | every run passes | 12 of 12 runs | `top_signoff_18`, CI on ef91225 |
-| coverage | 90% of lines and branches | lane 100% / 99.5% (`lane_signoff_18`), top 100% / 99.5% (`top_signoff_18`) | same |
-| mutants | 85% of all, 70% of control | lane 93.3% / 95% (`lane_signoff_18`), top 86.7% / 85% (`top_signoff_18`) | same |
-| setup, SS | met in both modes | lane +14.6 ps (`lane_signoff_18`); top +59.5 ps (`top_signoff_18`) | same |
-| hold, SS / TT / FF | met in both modes | lane +20.9 / +10.4 / +1.8 ps (`lane_signoff_18`), top +9.6 / +6.5 / +3.6 ps (`top_signoff_18`) | same |
-| flat timing, eight lanes in the top | met in both modes at SS, TT and FF | not met: hold -1.2 ps at FF in both modes (lane 3 into `u_release_buffer3`); func setup +14.6 ps at SS, func hold +5.7 ps at SS | `top_signoff_18` with `lane_signoff_19`, `scripts/flat_timing.tcl` |
-| cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,706, top 33,169 by sign-off's count | `lane_signoff_18`, `top_signoff_18` |
+| bench against the model, top | every run passes | 12 of 12 runs | `top_signoff_20`, CI on ef91225 |
+| coverage | 90% of lines and branches | lane 100% / 99.5% (`lane_signoff_18`), top 100% / 99.5% (`top_signoff_20`) | same |
+| mutants | 85% of all, 70% of control | lane 93.3% / 95% (`lane_signoff_18`), top 86.7% / 85% (`top_signoff_20`) | same |
+| setup, SS | met in both modes | lane +14.6 ps (`lane_signoff_18`); top +59.5 ps (`top_signoff_20`) | same |
+| hold, SS / TT / FF | met in both modes | lane +20.9 / +10.4 / +1.8 ps (`lane_signoff_18`), top +9.6 / +6.8 / +3.8 ps (`top_signoff_20`) | same |
+| flat timing, eight lanes in the top | met in both modes at SS, TT and FF | met: func setup +14.6 ps at SS, hold +3.5 ps (func) and +3.8 ps (shift) at FF; -1.2 ps at FF in `top_route_18` | `top_signoff_20` with `lane_signoff_19`, `scripts/flat_timing.tcl` |
+| cells | lane at most 54,000, top 30,000 planned (sign-off bars 81,000 and 45,000) | lane 43,706, top 33,169 by sign-off's count | `lane_signoff_18`, `top_signoff_20` |
 | lane utilization | 62%, within one point | 61.4% | `lane_route_18`, `scripts/check_targets.tcl` |
-| clk_core insertion at the lane flops | 595 ps, within 5% | 593 ps (564 to 621) | `top_route_18`, `scripts/check_targets.tcl` |
+| clk_core insertion at the lane flops | 595 ps, within 5% | 593 ps (564 to 622) | `top_route_20`, `scripts/check_targets.tcl` |
 | clk_core skew, top and lanes | at most 100 ps | 73 ps (118 ps in `top_route_14`) | same |
 | clk_cfg insertion | 420 ps, within 5% | 440 ps (437 to 442) | same |
 | clk_tx insertion | 350 ps, within 5% | 343 ps (341 to 346) | same |
 | skew within a lane | at most 80 ps | clk_core 41 ps, clk_tx 5 ps | `lane_route_18` |
-| `clk_cfg_out` at its pin | 580 to 680 ps (interface note) | 637 ps; the master's 420 ps rule is open | `top_route_18` |
+| `clk_cfg_out` at its pin | 580 to 680 ps (interface note) | 637 ps; the master's 420 ps rule is open | `top_route_20` |
 | hold buffers, lane | under 8%, scan-only under 2% | 0.87% (819 buffers), scan-only 0.03% (29) | `lane_route_18`, `scripts/hold_table.tcl` |
-| hold buffers, top | under 10%, scan-only under 2% | 6.85% (6,095 buffers), scan-only 1.61% (1,435), the tree stage's chain-head delay counted | `top_route_18`, `scripts/hold_table.tcl` |
-| SerDes port buffers at the top | a buffer at every port | `port_buffers` passes | `top_signoff_18` |
-| static IR drop, lane / top | 0.5% / 1.5% (2% in all) | 0.284% / 1.282% (8.97 mV on VSS) | `lane_signoff_18`, `top_signoff_18` |
-| power, workload at TT | reported | 228.6 mW for the block (`top_signoff_18`), 14.33 mW a lane (the lane bench's workload, `lane_signoff_18`) | same |
-| SLVT share | at most 32% | 0% at both levels | `lane_route_18`, `top_route_18` |
-| die outline | about 2.5:1, at most 143,500 um2 | 587.952 x 236.520 um, 139,062 um2, 2.49:1 | `top_signoff_18` |
-| scan shift | every chain shifts | 2 lane chains and 18 top chains pass | `top_route_18`, `tests/scanshift` |
-| four-state reset | no unknown at an output after reset | passes in three reset orders | `top_route_18`, `tests/fourstate` |
+| hold buffers, top | under 10%, scan-only under 2% | 6.87% (6,116 buffers), scan-only 1.62% (1,437), the tree stage's chain-head delay counted | `top_route_20`, `scripts/hold_table.tcl` |
+| SerDes port buffers at the top | a buffer at every port | `port_buffers` passes | `top_signoff_20` |
+| static IR drop, lane / top | 0.5% / 1.5% (2% in all) | 0.284% / 1.282% (8.97 mV on VSS) | `lane_signoff_18`, `top_signoff_20` |
+| power, workload at TT | reported | 228.6 mW for the block (`top_signoff_20`), 14.33 mW a lane (the lane bench's workload, `lane_signoff_18`) | same |
+| SLVT share | at most 32% | 0% at both levels | `lane_route_18`, `top_route_20` |
+| die outline | about 2.5:1, at most 143,500 um2 | 587.952 x 236.520 um, 139,062 um2, 2.49:1 | `top_signoff_20` |
+| scan shift | every chain shifts | 2 lane chains and 18 top chains pass | `top_route_18` (lane), `top_route_20` (top), `tests/scanshift` |
+| four-state reset | no unknown at an output after reset | passes in three reset orders | `top_route_20`, `tests/fourstate` |
 | CI (`make check`) | under 20 minutes | 24 min 4 s on a clean clone with an empty HOME, niced beside a layout run (ef91225); 10 min 42 s on 14b99d5 on a quiet machine | ef91225 |
 
 ## Open
 
 Each item has its row in `signoff/pending` with its figure:
 
-- `flat_timing`: in `top_route_18` flat timing misses hold at FF by 1.2 ps
-  in both modes, from lane 3's `u_bit_writer/bits_data[23]` into
-  `u_release_buffer3/word_data[23]`, where the top's sign-off on the lane
-  views reads every hold path at +3.6 ps or more. Every other mode and
-  corner is met (`top_route_15` missed by 11.8 ps).
+- `view_output_load`: the Liberty views of both levels count the SDC's
+  10 fF output load into every clock-to-output arc, on top of the load at
+  the pin. The lane's views read outputs driven by small cells up to
+  26.8 ps late at FF, and the top's hand-off views read its outputs 3.5 to
+  18.2 ps late at FF, which hides hold from a chip that times our outputs on
+  them. The top's hold rounds at FF make up for the lane's views
+  (`TOP_HOLD_LANE_DERATE`), and flat timing is met. Views written without
+  the load need a new top from synthesis on.
 - `lane_replay_window`: hard-limit hits on x[504] to x[543] of a first
   attempt are refused at zero backlog (bench case `tail_hits`), because ten
   sample slots limit the release latency to 1,154 cycles, and x[542] and
@@ -115,7 +124,7 @@ lane views carry the SDC's derates in their setup and hold checks, which
 closed the flat-timing miss, and the lane is signed off on its own bench.
 They miss the clk_core skew target above.
 
-`make handoff` builds the hand-off set from the databases of `top_route_18` into
+`make handoff` builds the hand-off set from the databases of `top_route_20` into
 `build/handoff/dsm_lane/` and `build/handoff/dsm_top/`, and
 `scripts/check_handoff.py` passed on both (`HANDOFF PASS`, with `TARGETS PASS`
 and `HOLD_BUFFERS PASS` in the set of each level). No release has been
@@ -126,7 +135,7 @@ tagged from these databases, and the release bars have not been run on them.
 | `LEVEL.odb`, `LEVEL.gds` | routed database and GDS; the top's GDS holds the lanes' layout |
 | `LEVEL.v` | netlist |
 | `LEVEL_ss.spef`, `_tt.spef`, `_ff.spef` | parasitics per corner |
-| `views/LEVEL.lef`, `views/LEVEL_ss.lib`, `_tt.lib`, `_ff.lib` | abstract and timing models, each corner written in a session of its own from an SDC without driving cells, with setup and hold raised for the SDC's derates (listed in `views/LEVEL_CORNER.derate.txt`) |
+| `views/LEVEL.lef`, `views/LEVEL_ss.lib`, `_tt.lib`, `_ff.lib` | abstract and timing models, each corner written in a session of its own from an SDC without driving cells but with its output load (`view_output_load`), with setup and hold raised for the SDC's derates (listed in `views/LEVEL_CORNER.derate.txt`) |
 | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | constraints of both modes |
 | `dsm_lane_port_budgets.rst` | the lane's port budgets by group and mode |
 | `targets.txt`, `hold_buffers.rst` | insertion, skew and utilization targets, and the hold-buffer table |
