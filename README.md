@@ -64,7 +64,7 @@ SDC's uncertainty.
 | release bars, lane / top | SIGNOFF PASS with `--release` | not run on this RTL; SIGNOFF PASS, 28 / 30 checks passed before the RTL change | `lane_release_02`, `top_release_02` |
 | throughput, lowest lane | at least 4.0 bits per cycle | 4.0 | `top_signoff_20` |
 | bench against the model, lane | every run passes | bench check 16 of 16 items, on the lane's own bench | `lane_signoff_18` |
-| bench against the model, top | every run passes | 12 of 12 runs | `top_signoff_20`, CI on ef91225 |
+| bench against the model, top | every run passes | 12 of 12 runs | `top_signoff_20`, CI on 6f9a04f |
 | coverage | 90% of lines and branches | lane 100% / 99.5% (`lane_signoff_18`), top 100% / 99.5% (`top_signoff_20`) | same |
 | mutants | 85% of all, 70% of control | lane 93.3% / 95% (`lane_signoff_18`), top 86.7% / 85% (`top_signoff_20`) | same |
 | setup, SS | met in both modes | lane +14.6 ps (`lane_signoff_18`); top +59.5 ps (`top_signoff_20`) | same |
@@ -87,7 +87,7 @@ SDC's uncertainty.
 | die outline | about 2.5:1, at most 143,500 um2 | 587.952 x 236.520 um, 139,062 um2, 2.49:1 | `top_signoff_20` |
 | scan shift | every chain shifts | 2 lane chains and 18 top chains pass | `top_route_18` (lane), `top_route_20` (top), `tests/scanshift` |
 | four-state reset | no unknown at an output after reset | passes in three reset orders | `top_route_20`, `tests/fourstate` |
-| CI (`make check`) | under 20 minutes | 24 min 4 s on a clean clone with an empty HOME, niced beside a layout run (ef91225); 10 min 42 s on 14b99d5 on a quiet machine | ef91225 |
+| CI (`make check`) | under 20 minutes | 19 min 18 s on a clean clone with an empty HOME, beside a layout run (6f9a04f); 10 min 42 s on 14b99d5 on a quiet machine | 6f9a04f |
 
 ## Open
 
